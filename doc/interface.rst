@@ -140,3 +140,42 @@ evt_*              out    1     one-cycle counter events: hit, miss, stall,
                                 dropped fill
 scan_*             in/out       four chains, as at the top
 =================  =====  ====  =============================================
+
+Pipeline timing at the ports
+----------------------------
+
+Edges are counted from the edge on which a transfer happens at the block's
+port (edge 0). The figures hold with no conflict in the slices.
+
+========  ==================================================================
+Edge      Lookup path
+========  ==================================================================
+0         index beat taken into the west input register
+1         hash, queue allocation, lookup bus register
+2         slice input register
+3         request FIFO write and read; the tag macros capture the set
+4         tag compare, way select and victim choice registered
+5         miss table match or allocation, tag write
+6         slice output register: the result, and a new miss's request
+7         queue slot write; the miss arbiter registers the request
+8         ``shreq_valid`` rises at the south edge
+========  ==================================================================
+
+The lookup latency in the plan's counting (cycle 1 is the input register) is
+8, against the bound of 10. Hits and misses take the same path, so at the
+ports the latency is seen on a cold index as the edge on which
+``shreq_valid`` rises less the edge of the index transfer.
+
+A fill taken at edge F passes the fill router register (F+1) and the slice
+input register (F+2). The miss entry records it and the slice registers the
+broadcast on the same edge (F+3), so every result that could have seen the
+entry unfilled leaves no later than the broadcast. The queue applies the
+broadcast at F+4, matching a slot written on that edge too.
+
+A retire read captured by the slice input register at edge a returns on
+``read_data*`` after edge a+2. For a complete triangle at the head with
+``prim_ready`` high, the reads are registered (1), reach the slice input
+register (2), read the data macros (3), leave the slice output register (4),
+are collected from the lanes (5), assembled (6) and registered at the east
+edge (7), against the bound of 9. A triangle becomes complete at edge 7 after
+its last index transfer when it hits, or at F+4 after its last fill.

@@ -1,0 +1,10 @@
+# Tool commands, so that the stage rules in mk/ name no tool
+
+SYNTH ?= gatesyn
+PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
+PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+SIM4 ?= poppy sim
+VERILATE ?= poppy verilate
+EQUIV ?= eqcheck
+
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))

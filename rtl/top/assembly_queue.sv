@@ -1,0 +1,188 @@
+// Assembly queue: 32 triangles of three vertex slots, in sequence order
+//
+// The slot of a triangle is its sequence number modulo 32. Each vertex slot
+// takes its lookup result from the slice that the hash named, and then watches
+// that slice's fill broadcast for the miss entry it waits on. A result and the
+// broadcast it waits for can arrive on the same edge, so the result is compared
+// with its own slice's broadcast before it is written. The head is the oldest
+// triangle and only moves when its primitive has left the block.
+module assembly_queue
+  import vrc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          scan_en,
+
+  // allocation
+  input  logic                          alloc_valid,
+  input  logic [SLOT_BITS-1:0]          alloc_slot,
+  input  logic [LANES*SLICE_BITS-1:0]   alloc_slice,
+  input  logic [LANES*SET_BITS-1:0]     alloc_set,
+  input  logic [BATCH_BITS-1:0]         alloc_batch,
+
+  // slice results and broadcasts
+  input  logic [SLICES-1:0]             result_valid,
+  input  logic [SLICES*SLOT_BITS-1:0]   result_slot,
+  input  logic [SLICES*2-1:0]           result_lane,
+  input  logic [SLICES*WAY_BITS-1:0]    result_way,
+  input  logic [SLICES-1:0]             result_ready,
+  input  logic [SLICES*ENTRY_BITS-1:0]  result_entry,
+  input  logic [SLICES-1:0]             bcast_valid,
+  input  logic [SLICES*ENTRY_BITS-1:0]  bcast_entry,
+
+  // head
+  input  logic                          leave,
+  output logic [SEQ_BITS-1:0]           head_seq,
+  output logic [SEQ_BITS-1:0]           slice_head_seq,
+  output logic                          retire_pulse,
+
+  // read port for the retire scheduler
+  input  logic [SLOT_BITS-1:0]          read_slot,
+  output logic                          read_complete,
+  output logic [LANES*SLICE_BITS-1:0]   read_slice,
+  output logic [LANES*SET_BITS-1:0]     read_set,
+  output logic [LANES*WAY_BITS-1:0]     read_way,
+  output logic [BATCH_BITS-1:0]         read_batch
+);
+
+  localparam int SLOTS = QUEUE_DEPTH * LANES;
+
+  logic reset;
+
+  assign reset = !reset_n;
+
+  // Per-slice result decode and same-edge broadcast match
+
+  logic [SLICES-1:0][SLOTS-1:0]       result_hit;
+  logic [SLICES-1:0]                  result_filled;
+  logic [SLICES-1:0][WAY_BITS-1:0]    slice_way;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]  slice_entry;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]  slice_bcast;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_way[slice] = result_way[slice*WAY_BITS +: WAY_BITS];
+      slice_entry[slice] = result_entry[slice*ENTRY_BITS +: ENTRY_BITS];
+      slice_bcast[slice] = bcast_entry[slice*ENTRY_BITS +: ENTRY_BITS];
+      result_filled[slice] = result_ready[slice]
+                          || (bcast_valid[slice] && slice_bcast[slice] == slice_entry[slice]);
+      for (int slot = 0; slot < SLOTS; slot++)
+        result_hit[slice][slot] = result_valid[slice]
+                               && result_slot[slice*SLOT_BITS +: SLOT_BITS] == SLOT_BITS'(slot / LANES)
+                               && result_lane[slice*2 +: 2] == 2'(slot % LANES);
+    end
+  end
+
+  // Fields written at allocation
+
+  logic [QUEUE_DEPTH-1:0][LANES-1:0][SLICE_BITS-1:0] slot_slice;
+  logic [QUEUE_DEPTH-1:0][LANES-1:0][SET_BITS-1:0]   slot_set;
+  logic [QUEUE_DEPTH-1:0][BATCH_BITS-1:0]            entry_batch;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic                          entry_clk;
+    logic [LANES*SLICE_BITS-1:0]   slice;
+    logic [LANES*SET_BITS-1:0]     set;
+    logic [BATCH_BITS-1:0]         batch;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((alloc_valid && alloc_slot == SLOT_BITS'(entry)) || reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slice <= alloc_slice;
+      set   <= alloc_set;
+      batch <= alloc_batch;
+    end
+
+    assign slot_slice[entry]  = slice;
+    assign slot_set[entry]    = set;
+    assign entry_batch[entry] = batch;
+  end
+
+  // Vertex slots
+
+  logic [SLOTS-1:0]                   slot_seen;
+  logic [SLOTS-1:0]                   slot_ready;
+  logic [SLOTS-1:0][WAY_BITS-1:0]     slot_way;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0]   slot_entry;
+  logic [SLOTS-1:0]                   slot_write;
+  logic [SLOTS-1:0]                   slot_fill;
+  logic [SLOTS-1:0]                   slot_clear;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [SLICE_BITS-1:0] slice;
+      slice = slot_slice[slot / LANES][slot % LANES];
+      slot_write[slot] = result_hit[slice][slot];
+      slot_fill[slot] = bcast_valid[slice] && slice_bcast[slice] == slot_entry[slot];
+      slot_clear[slot] = leave && head_seq[SLOT_BITS-1:0] == SLOT_BITS'(slot / LANES);
+    end
+  end
+
+  // A slot is cleared when its triangle leaves, so a free entry never looks complete
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_seen  <= '0;
+      slot_ready <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic [SLICE_BITS-1:0] slice;
+        slice = slot_slice[slot / LANES][slot % LANES];
+        if (slot_clear[slot]) begin
+          slot_seen[slot]  <= 1'b0;
+          slot_ready[slot] <= 1'b0;
+        end else if (slot_write[slot]) begin
+          slot_seen[slot]  <= 1'b1;
+          slot_ready[slot] <= result_filled[slice];
+        end else if (slot_seen[slot] && slot_fill[slot]) begin
+          slot_ready[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [SLICE_BITS-1:0] slice;
+      slice = slot_slice[slot / LANES][slot % LANES];
+      if (slot_write[slot]) begin
+        slot_way[slot]   <= slice_way[slice];
+        slot_entry[slot] <= slice_entry[slice];
+      end
+    end
+  end
+
+  // Head
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_seq       <= '0;
+      slice_head_seq <= '0;
+      retire_pulse   <= 1'b0;
+    end else begin
+      head_seq       <= head_seq + SEQ_BITS'(leave);
+      slice_head_seq <= head_seq;
+      retire_pulse   <= leave;
+    end
+  end
+
+  // Read port
+
+  always_comb begin
+    read_complete = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int slot;
+      slot = int'(read_slot) * LANES + lane;
+      read_complete = read_complete && slot_seen[slot] && slot_ready[slot];
+      read_way[lane*WAY_BITS +: WAY_BITS] = slot_way[slot];
+    end
+    read_slice = slot_slice[read_slot];
+    read_set = slot_set[read_slot];
+    read_batch = entry_batch[read_slot];
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// Data store access: retire reads from the four data macros or from a miss
+// entry that still holds its fill, and fill writes into the pair that the
+// retire read leaves free. One multiplexer over the entries serves both, so a
+// read from an entry writes that entry's fill through when its pair is free.
+module data_store
+  import vrc_pkg::*;
+#(
+  parameter int MISS_ENTRIES = 32
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_mode,
+
+  // retire reads from the slice input register
+  input  logic                             read_valid,
+  input  logic [SET_BITS-1:0]              read_set,
+  input  logic [WAY_BITS-1:0]              read_way,
+  input  logic [READ_TAG_BITS-1:0]         read_tag,
+  output logic                             read_data_valid,
+  output logic [POS_BITS-1:0]              read_data,
+  output logic [READ_TAG_BITS-1:0]         read_data_tag,
+
+  // miss table
+  input  logic [MISS_ENTRIES-1:0]          entry_held,
+  input  logic [MISS_ENTRIES*SET_BITS-1:0] entry_set_flat,
+  input  logic [MISS_ENTRIES*WAY_BITS-1:0] entry_way_flat,
+  output logic [MISS_ENTRIES-1:0]          data_select,
+  input  logic [POS_BITS-1:0]              entry_data,
+  output logic [MISS_ENTRIES-1:0]          written
+);
+
+  localparam int HALF_BITS = POS_BITS / 2;
+  localparam int ADDRESS_BITS = 2 + SET_BITS;
+
+  logic [SET_BITS-1:0] entry_set [MISS_ENTRIES];
+  logic [WAY_BITS-1:0] entry_way [MISS_ENTRIES];
+
+  for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_fields
+    assign entry_set[e] = entry_set_flat[e*SET_BITS +: SET_BITS];
+    assign entry_way[e] = entry_way_flat[e*WAY_BITS +: WAY_BITS];
+  end
+
+  // Read, first cycle: macro address and entry match
+  logic [MISS_ENTRIES-1:0] read_match;
+  logic [ADDRESS_BITS-1:0] read_address;
+
+  assign read_address = {read_way[1:0], read_set};
+
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      read_match[e] = entry_held[e] && entry_set[e] == read_set && entry_way[e] == read_way;
+    end
+  end
+
+  logic                    second_valid;
+  logic [READ_TAG_BITS-1:0] second_tag;
+  logic                    second_pair;
+  logic                    second_from_entry;
+  logic [MISS_ENTRIES-1:0] second_select;
+  logic [ADDRESS_BITS-1:0] second_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+      second_from_entry <= 1'b0;
+    end else begin
+      second_valid <= read_valid;
+      second_from_entry <= read_valid & |read_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_tag <= read_tag;
+    second_pair <= read_way[2];
+    second_select <= read_match;
+    second_address <= read_address;
+  end
+
+  // Fill write candidates, one per pair, chosen a cycle ahead
+  logic [MISS_ENTRIES-1:0] candidate_select [2];
+  logic                    candidate_valid [2];
+  logic [ADDRESS_BITS-1:0] candidate_address [2];
+
+  // Fill write: an entry read writes its own fill through when the current
+  // read leaves its pair free; otherwise a candidate of the free pair goes.
+  logic                    write_pair;
+  logic                    write_enable;
+  logic [ADDRESS_BITS-1:0] write_address;
+
+  always_comb begin
+    if (second_from_entry) begin
+      data_select = second_select;
+      write_pair = second_pair;
+      write_enable = ~(read_valid & (read_way[2] == second_pair));
+      write_address = second_address;
+    end else begin
+      write_pair = read_valid ? ~read_way[2] : ~candidate_valid[0];
+      data_select = candidate_select[write_pair];
+      write_enable = candidate_valid[write_pair];
+      write_address = candidate_address[write_pair];
+    end
+  end
+
+  assign written = data_select & {MISS_ENTRIES{write_enable}};
+
+  logic [MISS_ENTRIES-1:0] waiting [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_candidate
+    always_comb begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        waiting[p][e] = entry_held[e] & ~written[e] & (entry_way[e][2] == 1'(p));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        candidate_valid[p] <= 1'b0;
+      end else begin
+        candidate_valid[p] <= |waiting[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      candidate_select[p] <= waiting[p] & ~(waiting[p] - 1'b1);
+      for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+        if (waiting[p][e]) begin
+          candidate_address[p] <= {entry_way[e][1:0], entry_set[e]};
+        end
+      end
+    end
+  end
+
+  // Macros: pair p = way[2], even macro x and y, odd macro z and w
+  logic [HALF_BITS-1:0] macro_read [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    localparam bit PAIR = 1'(m / 2);
+    logic pair_read;
+    logic pair_write;
+
+    assign pair_read = read_valid & (read_way[2] == PAIR);
+    assign pair_write = write_enable & (write_pair == PAIR);
+
+    data_ram u_data (
+      .clk        (clk),
+      .scan_mode  (scan_mode),
+      .enable     (pair_read | pair_write),
+      .write_en   (pair_write),
+      .addr       (pair_write ? write_address : read_address),
+      .write_data (entry_data[(m % 2)*HALF_BITS +: HALF_BITS]),
+      .read_data  (macro_read[m])
+    );
+  end
+
+  // Read, second cycle: output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_data_valid <= 1'b0;
+      read_data_tag <= '0;
+      read_data <= '0;
+    end else begin
+      read_data_valid <= second_valid;
+      read_data_tag <= second_tag;
+      if (second_from_entry) begin
+        read_data <= entry_data;
+      end else if (second_pair) begin
+        read_data <= {macro_read[3], macro_read[2]};
+      end else begin
+        read_data <= {macro_read[1], macro_read[0]};
+      end
+    end
+  end
+
+endmodule

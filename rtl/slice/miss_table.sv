@@ -1,0 +1,263 @@
+// Miss table: one entry per outstanding miss, from allocation until its fill
+// is in the data store. An entry is busy from allocation, holds its fill once
+// the shader answers, and is freed on the edge that writes the fill into the
+// data store. Requests go to the arbiter in allocation order.
+module miss_table
+  import vrc_pkg::*;
+#(
+  parameter int MISS_ENTRIES = 32
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic [SLICE_BITS-1:0]                slice_id,
+
+  // busy ways of the set in the issue stage
+  input  logic [SET_BITS-1:0]                  query_set,
+  output logic [WAYS-1:0]                      query_busy_ways,
+  output logic                                 free_one,
+  output logic                                 free_two,
+
+  // allocation and pending-way match from the update stage
+  input  logic                                 allocate,
+  input  logic [SET_BITS-1:0]                  update_set,
+  input  logic [WAY_BITS-1:0]                  update_way,
+  input  logic [REM_BITS-1:0]                  update_remainder,
+  output logic [ENTRY_BITS-1:0]                allocate_entry,
+  output logic                                 match_found,
+  output logic [ENTRY_BITS-1:0]                match_entry,
+  output logic                                 match_filled,
+  output logic [MISS_ENTRIES-1:0]              entry_filled,
+
+  // fills from the slice input register
+  input  logic                                 fill_valid,
+  input  logic [ENTRY_BITS-1:0]                fill_entry,
+  input  logic [POS_BITS-1:0]                  fill_data,
+  output logic                                 bcast_valid,
+  output logic [ENTRY_BITS-1:0]                bcast_entry,
+  output logic                                 evt_fill_drop,
+
+  // miss requests
+  output logic                                 miss_valid,
+  input  logic                                 miss_ready,
+  output logic [INDEX_BITS-1:0]                miss_index,
+  output logic [ENTRY_BITS-1:0]                miss_entry,
+
+  // data store side
+  output logic [MISS_ENTRIES-1:0]              entry_held,
+  output logic [MISS_ENTRIES*SET_BITS-1:0]     entry_set_flat,
+  output logic [MISS_ENTRIES*WAY_BITS-1:0]     entry_way_flat,
+  input  logic [MISS_ENTRIES-1:0]              data_select,
+  output logic [POS_BITS-1:0]                  data_out,
+  input  logic [MISS_ENTRIES-1:0]              written,
+  output logic                                 any_busy
+);
+
+  localparam int SELECT_BITS = $clog2(MISS_ENTRIES);
+
+  logic [MISS_ENTRIES-1:0] busy;
+  logic [MISS_ENTRIES-1:0] filled;
+  logic [REM_BITS-1:0]     entry_remainder [MISS_ENTRIES];
+  logic [SET_BITS-1:0]     entry_set [MISS_ENTRIES];
+  logic [WAY_BITS-1:0]     entry_way [MISS_ENTRIES];
+  logic [POS_BITS-1:0]     entry_data [MISS_ENTRIES];
+
+  logic [MISS_ENTRIES-1:0] allocate_select;
+  logic [MISS_ENTRIES-1:0] fill_select;
+  logic                    fill_accepted;
+
+  // Lowest free entry
+  always_comb begin
+    allocate_entry = '0;
+    for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
+      if (!busy[e]) begin
+        allocate_entry = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  assign free_one = |(~busy);
+  assign free_two = $countones(~busy) >= 2;
+
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      allocate_select[e] = allocate && allocate_entry == ENTRY_BITS'(e);
+      fill_select[e] = fill_valid && fill_entry == ENTRY_BITS'(e);
+    end
+  end
+
+  assign fill_accepted = |(fill_select & busy);
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      filled <= '0;
+    end else begin
+      busy <= (busy | allocate_select) & ~written;
+      filled <= (filled | (fill_select & busy)) & ~written;
+    end
+  end
+
+  // Entry fields and fills, each behind its own clock gate
+  for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_entry
+    logic field_clock;
+    logic data_clock;
+
+    clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (allocate_select[e] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (field_clock)
+    );
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      ((fill_select[e] & busy[e]) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    logic [REM_BITS-1:0] remainder;
+    logic [SET_BITS-1:0] set;
+    logic [WAY_BITS-1:0] way;
+    logic [POS_BITS-1:0] data;
+
+    always_ff @(posedge field_clock) begin
+      remainder <= update_remainder;
+      set <= update_set;
+      way <= update_way;
+    end
+
+    always_ff @(posedge data_clock) begin
+      data <= fill_data;
+    end
+
+    assign entry_remainder[e] = remainder;
+    assign entry_set[e] = set;
+    assign entry_way[e] = way;
+    assign entry_data[e] = data;
+
+    assign entry_set_flat[e*SET_BITS +: SET_BITS] = entry_set[e];
+    assign entry_way_flat[e*WAY_BITS +: WAY_BITS] = entry_way[e];
+  end
+
+  // Busy ways of the queried set
+  always_comb begin
+    query_busy_ways = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (busy[e] && entry_set[e] == query_set) begin
+        query_busy_ways[entry_way[e]] = 1'b1;
+      end
+    end
+  end
+
+  // Pending-way match of a hit
+  always_comb begin
+    match_found = 1'b0;
+    match_entry = '0;
+    match_filled = 1'b0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      if (busy[e] && entry_set[e] == update_set && entry_way[e] == update_way) begin
+        match_found = 1'b1;
+        match_entry = ENTRY_BITS'(e);
+        match_filled = filled[e];
+      end
+    end
+  end
+
+  assign entry_filled = filled;
+  assign entry_held = busy & filled;
+  assign any_busy = |busy;
+
+  // Fill data for the data store
+  always_comb begin
+    data_out = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      data_out = data_out | (entry_data[e] & {POS_BITS{data_select[e]}});
+    end
+  end
+
+  // Fill record and broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bcast_valid <= 1'b0;
+      bcast_entry <= '0;
+      evt_fill_drop <= 1'b0;
+    end else begin
+      bcast_valid <= fill_accepted;
+      bcast_entry <= fill_entry;
+      evt_fill_drop <= fill_valid & ~fill_accepted;
+    end
+  end
+
+  // Request order
+  logic [ENTRY_BITS-1:0] order [MISS_ENTRIES];
+  logic [SELECT_BITS-1:0] order_head;
+  logic [SELECT_BITS-1:0] order_tail;
+  logic [SELECT_BITS:0]   order_count;
+  logic                  miss_fresh;
+  logic                  miss_taken;
+  logic                  miss_load;
+  logic [ENTRY_BITS-1:0] next_entry;
+  logic [REM_BITS-1:0]   next_remainder;
+  logic [SET_BITS-1:0]   next_set;
+
+  function automatic logic [SELECT_BITS-1:0] order_next(input logic [SELECT_BITS-1:0] position);
+    if (position == SELECT_BITS'(MISS_ENTRIES - 1)) begin
+      order_next = '0;
+    end else begin
+      order_next = position + 1'b1;
+    end
+  endfunction
+
+  // The slice registers miss_ready, so a ready captured on the edge that
+  // loaded a new request belongs to the one before it and is ignored.
+  assign miss_taken = miss_valid & miss_ready & ~miss_fresh;
+  assign miss_load = (~miss_valid | miss_taken) & (order_count != '0);
+  assign next_entry = order[order_head];
+  assign next_remainder = entry_remainder[next_entry[SELECT_BITS-1:0]];
+  assign next_set = entry_set[next_entry[SELECT_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      order[order_tail] <= allocate_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+    end else begin
+      if (allocate) begin
+        order_tail <= order_next(order_tail);
+      end
+      if (miss_load) begin
+        order_head <= order_next(order_head);
+      end
+      order_count <= order_count + (SELECT_BITS+1)'(allocate) - (SELECT_BITS+1)'(miss_load);
+    end
+  end
+
+  // Miss request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      miss_fresh <= 1'b0;
+      miss_index <= '0;
+      miss_entry <= '0;
+    end else begin
+      miss_fresh <= miss_load;
+      if (miss_load) begin
+        miss_valid <= 1'b1;
+        miss_entry <= next_entry;
+        miss_index <= {next_remainder, index_low(next_remainder, {next_set, slice_id})};
+      end else if (miss_taken) begin
+        miss_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,451 @@
+Erigeron-VRC specification
+==========================
+
+Erigeron-VRC is the position-pass vertex reuse cache of the geometry front
+end. Each of the two geometry front ends of the GPU has one. Index fetch hands
+it triangles of three 32-bit vertex indices, and it hands the binning unit the
+same triangles, in the same order, as three clip-space positions of four FP32
+words each. A position that is not in the cache is asked of the position
+shader, and the triangle waits in an assembly queue until the answer is back.
+
+The block is eight identical cache slices (``vrc_slice``, instances
+``u_slice0`` to ``u_slice7``) and the top logic around them (``vrc_top``). A
+slice is hardened once and placed eight times. Together the levels come to
+about 226,000 placed instances and 64 SRAM macros. Everything except the
+AHB-Lite slave runs on ``core_clk`` at 1.067 GHz.
+
+What is seen at the pins, cycle by cycle, is in the *Erigeron-VRC
+interface*.
+
+How a triangle goes through
+---------------------------
+
+Take a triangle with indices 0x1234, 0x1235 and 0x1400 that arrives while
+all three are cached. The top registers the beat at the west edge, gives the
+triangle the next sequence number and a queue entry, and hashes each index
+to a slice and a set. The three lookups go out on one shared lookup bus,
+here to slices 5, 4 and 2. Each slice reads the set from its four tag
+macros, finds the index in one of the eight ways and sends the way back to
+the queue. Once all three vertex slots of the entry are ready and the
+triangle is among the oldest complete ones, the retire scheduler asks each
+of the three slices for its position. The three positions are collected
+on lanes that run east along the spine, assembled into one 384-bit
+primitive, and sent from the east edge.
+
+If 0x1400 had not been cached, slice 2 would have claimed a way for it,
+written the new tag and taken a miss entry. The entry's request goes to the
+miss arbiter and out on ``shreq_*``. When the fill comes back on ``fill_*``,
+the fill router steers it to slice 2 by its tag, the slice keeps it in the
+entry and broadcasts the entry number to the queue, and every vertex slot
+waiting on that entry becomes ready. The entry writes the fill into the data
+store and is then free again.
+
+Index hash
+----------
+
+The hash folds the 32-bit index so that neighbouring indices land in
+different slices while the stored remainder still identifies the index
+exactly.
+
+.. code-block:: text
+
+   h         = idx[8:0] ^ idx[17:9] ^ idx[26:18] ^ {4'b0, idx[31:27]}
+   slice     = h[2:0]
+   set       = h[8:3]
+   remainder = idx[31:9]
+
+The low nine bits of the index are ``h`` folded with bits of the
+remainder, so a slice rebuilds the full index of a miss from its own
+number, the set and the remainder. For example:
+
+========================  ==========  ==========  ==========
+Index                     0x00001234  0x00001235  0x00001400
+========================  ==========  ==========  ==========
+``idx[8:0]``              0x034       0x035       0x000
+``idx[17:9]``             0x009       0x009       0x00A
+``h``                     0x03D       0x03C       0x00A
+Slice                     5           4           2
+Set                       7           7           1
+Remainder                 0x000009    0x000009    0x00000A
+========================  ==========  ==========  ==========
+
+Sequence numbers and the queue
+------------------------------
+
+Every triangle gets an 8-bit sequence number when it enters the assembly
+queue, and its queue entry is the sequence number modulo 32. The queue holds
+32 triangles, so at most 32 sequence numbers are live. The head is the
+oldest triangle in the queue, and it moves on only when that triangle's
+primitive has left the block. With the queue empty, the head is the number
+that the next triangle will get.
+
+A vertex slot of an entry holds the slice, set and way of its vertex, a
+ready bit, and the miss entry it waits on while it is not ready. The head is
+also sent to every slice, where it decides which ways may be replaced.
+
+Top units
+---------
+
+====================  ========================================================
+Unit                  Job
+====================  ========================================================
+Index input           Takes the beat at the west edge into an input register
+                      with a skid register behind it, hashes the indices, and
+                      lets the beat into the queue only when the queue has a
+                      free entry and every slice that the beat needs has
+                      request FIFO credits for it. Holds a draw start.
+Assembly queue        32 entries of three vertex slots. Takes up to eight
+                      lookup results per clock, one from each slice, and eight
+                      fill broadcasts, and matches every broadcast against all
+                      96 slots.
+Retire scheduler      Loads complete triangles in order into the output
+                      buffer, and issues their position reads, oldest first
+                      and at most one per slice per clock.
+Output assembly       Collects the read data from the lanes into an eight-
+                      primitive buffer and drives ``prim_*`` from the east
+                      output register.
+Miss arbiter          Round robin over the slices' miss requests, one per
+                      clock, onto ``shreq_*``.
+Fill router           Registers each fill at the south edge and steers it to
+                      its slice by the slice field of ``fill_tag``.
+AHB-Lite slave        ``hclk`` domain. ID and STATUS locally, the other
+                      registers through a request and acknowledge handshake
+                      with the core registers.
+Core registers        CONTROL, CORE_STATUS and the counters, in the core
+                      domain.
+Core reset            Synchronizes ``core_rst_n``, copies it to every unit and
+                      slice through a register, and makes the core-ready
+                      level.
+====================  ========================================================
+
+Slice units
+-----------
+
+====================  ========================================================
+Unit                  Job
+====================  ========================================================
+Request FIFO          Eight lookups, up to three written and one read per
+                      clock, in lane order. A triangle whose indices share a
+                      slice still enters in one clock, and the slice sees its
+                      lookups strictly in sequence order.
+Lookup pipeline       Reads the set from the four tag macros, compares the
+                      eight tags, selects the way and chooses a victim in one
+                      cycle, then writes the new tag word and matches or
+                      allocates a miss entry.
+Age scrub             Uses tag cycles that no lookup needs to rewrite stale
+                      ages. The same unit runs the sweeps that write every tag
+                      word invalid.
+Miss table            ``MISS_ENTRIES`` entries (32, accepted range 16 to 40).
+                      An entry holds the index, set, way, state and the
+                      128-bit fill.
+Data store access     One retire read per clock, from the data macros or from
+                      a miss entry that holds its fill, and fill writes into
+                      the macro pair that the read leaves free.
+====================  ========================================================
+
+Tag word and age
+----------------
+
+Each way has one 32-bit tag word.
+
+========  ==========  ==================================================
+Bits      Field       Meaning
+========  ==========  ==================================================
+31:9      remainder   ``idx[31:9]`` of the cached index
+8         valid       the way holds an index
+7:0       age         sequence number of the last triangle that looked
+                      the way up
+========  ==========  ==================================================
+
+A valid way is *old* when ``(head - age) mod 256`` lies in 1 to 224. An
+invalid way is always old. A live reference, one from a triangle still in
+the queue, has ``head <= age <= head + 31`` in sequence order, which gives
+0 or 225 to 255 and so never tests old. A way that is not old may still be
+needed by a triangle in the queue, so it is never replaced.
+
+The slice's copy of the head is two cycles behind the queue. A late head is
+older than the true one, which only makes ways look younger than they are,
+so it never lets a live way be replaced.
+
+Lookup, victim choice and stalls
+--------------------------------
+
+A lookup compares its remainder against the eight valid tags of its set. A
+match is a hit, even when the way still waits for its fill. A hit writes
+the triangle's sequence number into the way's age. If the way has a busy
+miss entry, the result carries that entry and is not ready. Otherwise the
+result is ready.
+
+A miss claims a way, writes the new tag word (remainder, valid, the
+triangle's sequence number as age) and allocates a miss entry for it. The
+way is the lowest-numbered invalid way without a busy miss entry, or
+failing that the lowest-numbered old way without a busy miss entry. A
+search by age across the eight ways does not fit in the one-cycle compare,
+so the choice is by way number. If no way qualifies, or no miss entry is
+free, the lookup stalls. It writes nothing and is read again from the
+request FIFO, and any younger lookup of the slice that has already issued
+is dropped and read again after it.
+
+A stall always ends. Once the stalled lookup's own triangle is the head and
+the older triangles' fills are written, the only live references left in
+the slice are that triangle's earlier vertices, at most two ways of the
+set and two miss entries. At least six ways of the set are then old and
+free of busy entries. While a lookup stays stalled, it is retried at most
+every other tag cycle, and the cycles between are left to the age scrub.
+
+Forwarding
+----------
+
+The tag macro is a two-port register file. A read of the word that is being
+written on the same edge returns an undefined value, so the slice never
+relies on it. Every lookup and scrub visit sees every tag write, busy-entry
+change and miss allocation of the older operations in the slice, including
+one made on the same edge as its own tag read. The compare stage therefore
+takes the whole set, tags and busy ways, from the update stage or else from
+the stage after it, whenever either holds the same set.
+
+Two vertices with the same index, in one triangle or in neighbouring ones,
+therefore share one way and one shader request.
+
+Miss table
+----------
+
+==========  ==========================================  =====================
+State       The entry holds                             It moves on when
+==========  ==========================================  =====================
+free        nothing                                     a miss allocates it
+requested   index, set, way; the request waits for or   the shader's fill for
+            has passed the arbiter                      it arrives
+filled      the 128-bit fill                            the fill is written
+                                                        into the data store
+==========  ==========================================  =====================
+
+Requests of one slice go to the arbiter in allocation order. A fill is
+taken only by an entry whose request has left the slice and that has no
+fill yet. Any other fill, for a free entry, a filled one or an entry number
+at or above ``MISS_ENTRIES``, is dropped and counted in FILLS_DROPPED.
+
+The slice compares every hit's set and way against the busy entries, so a
+hit on a way that waits for its fill joins that fill and no second request
+is sent. At most one request for an index is outstanding at any time,
+because a way with a busy entry is never claimed.
+
+Fill broadcast
+--------------
+
+The queue must see the broadcast of entry ``e`` after every result that
+left the slice saying it waits for ``e``. The slice decides whether a result
+waits when the result enters its output register, and it registers the
+broadcast in that same register on the edge on which the entry takes its
+fill. A result that enters on that edge or later finds the entry filled and
+leaves ready. The queue compares each broadcast with the slot being written
+on the same edge, as well as with the slots already written.
+
+The entry is freed on the edge that writes its fill into the data store,
+which is no earlier than the broadcast. A new allocation of the same entry
+number can therefore only produce results that reach the queue after the
+old broadcast.
+
+Data store access
+-----------------
+
+The data store is four single-port 256x64 macros in two pairs. A retire
+read of a way reads both macros of its pair on one edge. A fill write
+writes both macros of its pair. Reads have priority, and a fill is written
+in a cycle when the read, if any, is in the other pair. At the full rate of
+one triangle per clock a slice has three reads in eight cycles, so a fill
+rarely waits more than a cycle.
+
+A retire read of a way whose entry still holds the fill takes the data from
+the entry. The entry's multiplexer serves both that read and the fill write,
+so when such a read finds its own pair otherwise free the fill is written
+through in the same cycle. A read of an entry only happens after the
+entry's broadcast, because the queue marks no slot ready before it, so a
+retire read never meets an entry that has no fill.
+
+The macro model leaves the read port unknown after a write. The slice
+output register takes the macro output only on the edge after a read.
+
+Retire and output
+-----------------
+
+The retire scheduler loads complete triangles in sequence order, one per
+clock, and only when the output buffer has a free slot for the primitive.
+A loaded triangle whose three reads could not all issue waits in a window
+of three, and each clock the window and the next triangle compete for the
+slices, oldest first, at most one read per slice. Reads come back on the
+lane of their vertex. A fourth, spare lane carries a read whose own lane is
+already taken in that clock. The buffer slot fills as the lanes arrive, and
+the oldest slot moves to the east output register once its three vertices
+are in.
+
+Because reads are only issued for a reserved buffer slot, a low
+``prim_ready`` stops the reads and loses nothing. The queue entry is freed
+only when the primitive leaves, so a way that a buffered primitive was read
+from still counts as live until then.
+
+Age scrub
+---------
+
+Ages of ways that no live triangle references keep their value while the
+head moves on. After 225 more triangles such an age would wrap into the
+live range and the way could no longer be replaced, which would stall
+misses in ordinary traffic. The scrub prevents that. It visits the sets in
+order, reads one set, and rewrites every age that tests old to head minus
+64. It owes one visit for every two triangles that leave the block.
+
+The bound follows from the visit rate. A full sweep of 64 sets takes 128
+retired triangles, and the scrub may fall eight visits (16 triangles)
+behind before it takes tag cycles from lookups. A rewritten age is 64
+behind the head, so it is at most 64 + 128 + 16 = 208 behind at its next
+visit, which is inside the old range of 1 to 224. We rewrite to head minus
+64, and not minus 1, so that the margin also covers the slice's late copy
+of the head.
+
+At one triangle per clock, lookups use 3/8 of a slice's tag cycles and the
+scrub 1/2, which leaves 1/8 for bursts.
+
+Draw start and tag sweeps
+-------------------------
+
+The same index means a different vertex in a new draw. A beat with
+``idx_draw_start`` is taken at the port as usual but held in the input
+register. The block waits until every earlier triangle has left and every
+slice is idle, then starts a sweep in all slices that writes every tag word
+invalid with age 0. The sweep takes 64 clocks, and the held triangle then
+enters the queue. Its lookups all miss.
+
+Each slice runs the same sweep after a core reset, and again whenever
+``scan_mode`` has been high, because the wrappers block every macro write
+while it is high. A slice reports ready only after a sweep that ran with
+``scan_mode`` low.
+
+Throughput
+----------
+
+*Hits.* The block must average one triangle per clock at full hit rate with
+the indices spread over the slices. Each triangle makes three lookups and
+three reads, and each slice does one of each per clock, so a slice is
+loaded to 3/8 on both sides. About a third of the triangles have two or
+three indices in one slice. The request FIFOs take the three lookups of a
+beat in one clock, and the retire window lets younger triangles use the
+slices that an older one leaves idle. The workload run is the measure (the
+*Erigeron-VRC verification plan* gives it).
+
+*Misses.* Misses run at one per clock or at the miss-table depth per shader
+round trip, whichever is less. Let R be the round trip at the ports, from
+the edge on which a request transfers to the edge on which its fill
+transfers. An entry is allocated four edges before its request can
+transfer, and can be allocated again five edges after its fill at the
+earliest, so each entry serves one miss per R + 9 cycles. A slice with all the misses
+therefore reaches ``MISS_ENTRIES / (R + 9)`` misses per clock. The ratio to
+``MISS_ENTRIES / R`` is R / (R + 9), which is 0.95 or better for R of 171
+cycles or more. For shorter round trips the slice's own nine cycles show.
+Misses spread over the slices share the one ``shreq_*`` port, and a single
+slice sends at most one request every three clocks.
+
+*Queue.* A triangle holds its queue entry from allocation until its
+primitive leaves. Without conflicts the entry is allocated on edge 1 after
+the index transfer, the last result is written on edge 7, the east output
+register is loaded on edge 14 and the primitive transfers on edge 15, so
+the entry is held for 14 cycles. At one triangle per clock about 14
+entries are in use, and the other 18 absorb request FIFO waits, retire
+conflicts and short drops of ``prim_ready``. The queue was sized for the
+two latency bounds, so a pipeline change that lengthens either must be
+checked against it.
+
+Timing budgets
+--------------
+
+*One-cycle compare.* Tag compare, way select and victim choice take one
+cycle at the slow corner (SS, 0.63 V, 100 C). The tag macros have only a
+typical Liberty view, so their 218 ps read takes the 10% derate on top of
+the 5% OCV, which gives about 251 ps.
+
+=================================  ==========
+Item                               ps
+=================================  ==========
+``core_clk`` period                937
+Setup uncertainty                  -30
+Tag read, derated                  -251
+Capture flop setup                 -33
+Left for the cone, derated         623
+Left for the cone, before the 5%   593
+=================================  ==========
+
+The cone is estimated at 684 ps in RVT and 502 ps in LVT, and at about
+540 ps in LVT with the wire between facing tag columns. Tag macros 100 um
+apart would add about 50 ps. The cone is therefore built in LVT or SLVT,
+about 1,000 cells a slice, and the two tag columns face each other across
+about 25 um (the floorplan places them). The SLVT limit of 32% of the cells
+in each level leaves plenty of room for this.
+
+*Partition boundary.* Every slice input goes straight to a register at the
+slice's edge, and every slice output comes from one. A boundary path is a
+register at one level, the pins and a register at the other. We give the
+top's side 60% of the period, because its wires run along the spine, and
+the slice's side the rest.
+
+==========================  ==========================================
+Slice port budget           Value
+==========================  ==========================================
+Input delay                 562 ps max, 0 min, from the mean arrival
+Output delay                562 ps max, 0 min, from the mean arrival
+==========================  ==========================================
+
+The top's ports take the budgets of the *Erigeron-VRC interface*.
+
+Size
+----
+
+The requirements estimate 26,000 cells per slice and 18,000 at the top. The
+miss table moves the slice size most, because each entry is about 165
+flops (the fill, the index and the state) plus its share of two 32-way
+multiplexers of 128 bits, one for retire reads and one for fill writes.
+That is roughly 450 cells an entry, or 14,000 of a slice's 26,000 at 32
+entries. ``MISS_ENTRIES`` is set at the first synthesis to the value that
+comes nearest the estimate, within 16 to 40.
+
+=============================  ===========  ============
+Flop estimate                  Slice        Top (core)
+=============================  ===========  ============
+Miss table                     5,300
+Request FIFO and pipeline      500
+Port registers                 350          1,100
+Assembly queue                              2,150
+Output buffer and lanes                     3,650
+Other                          100          450
+Total                          about 6,250  about 7,350
+=============================  ===========  ============
+
+The ``hclk`` domain has about 100 flops.
+
+Memories
+--------
+
+The old plan's 256x128 position macro is withdrawn. The kit set-up makes a
+run-time copy of the platform without any view of ``fakeram_256x128``, so
+a netlist or floorplan that names it fails the build.
+
+================  =========================  =====  ==========================
+Store             Macro                      Per    Organisation
+                                             slice
+================  =========================  =====  ==========================
+Tags              ``fakeregfile_64x64``,     4      word = set, two ways per
+                  one read and one write            macro, written by mask
+                  port
+Positions         ``fakeram_256x64``,        4      two pairs of four ways,
+                  single port                       x and y in one macro of a
+                                                    pair, z and w in the other
+================  =========================  =====  ==========================
+
+Every macro sits behind a wrapper (``tag_ram`` or ``data_ram``) that blocks
+writes while ``scan_mode`` is high, so that scan capture cannot change
+stored data. The bit-level map is in the *Erigeron-VRC data-store memory
+map*. The shipped register-file model does not match its LEF, so the
+project has its own models of both macros.
+
+Both macros have typical-only Liberty. Every figure that rests on their
+timing or power is an estimate, and their arcs take the 10% derate. For IR
+analysis each 256x64 takes 2.6 mW and each 64x64 1.4 mW at one access per
+clock, 16 mW a slice.

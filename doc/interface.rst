@@ -1,9 +1,12 @@
 Erigeron-VRC interface
 ======================
 
-This is the first draft of the interface. It fixes the ports, the handshakes,
-the register map and the partition boundary. Sections marked *to complete*
-are expanded as the specification is written.
+Erigeron-VRC takes triangles of three vertex indices from index fetch on the
+west edge and gives them, in the same order, to the binning unit on the east
+edge as primitives of three clip-space positions. Positions that it lacks
+are asked of the position shader on the south edge. Control and counters are
+reached over AHB-Lite on the north edge. All ports but the AHB-Lite ones
+belong to ``core_clk``.
 
 Clocks and resets
 -----------------
@@ -20,47 +23,122 @@ hresetn       in     AHB reset, active low, deasserted synchronously to hclk;
                      arrives
 ============  =====  ==========================================================
 
+Handshakes
+----------
+
+Index fetch, primitives, shader requests and fills each use a valid and
+ready pair. A transfer happens on a rising edge of ``core_clk`` where both
+are high. Once the sender raises valid, it keeps valid and the data stable
+until the transfer. Ready may rise and fall at any time. The block drives
+every valid, ready and data output from a register, and it lowers
+``prim_valid`` or ``shreq_valid`` before the transfer only in a core reset.
+
 Index fetch (west edge)
 -----------------------
 
-A beat carries one triangle: index k in ``idx_data[32k+31:32k]``, the batch
-tag in ``idx_batch`` and ``idx_draw_start`` for the first triangle of a draw.
-A beat transfers on a rising edge of ``core_clk`` where ``idx_valid`` and
-``idx_ready`` are both high. ``idx_ready`` comes from a register. It is low
-during core reset and the tag initialisation, while the block holds a draw
-start, and when the assembly queue or a slice's request FIFO has no room.
+==================  ====  =====  ==============================================
+Port                Dir   Bits   Description
+==================  ====  =====  ==============================================
+idx_valid           in    1      a beat is offered
+idx_ready           out   1      the block takes a beat on this edge
+idx_data            in    96     index k in ``idx_data[32k+31:32k]``
+idx_batch           in    8      batch tag, returned with the primitive
+idx_draw_start      in    1      the beat is the first triangle of a draw
+==================  ====  =====  ==============================================
+
+A beat carries one triangle. ``idx_ready`` is low during core reset and the
+tag initialisation, while the block holds a draw start, and when the
+assembly queue or a slice's request FIFO has no room. The block holds at
+most 34 triangles between the index port and the east edge (the input and
+skid registers and 32 queue entries), so the number of beats taken less the
+primitives sent never exceeds 34.
+
+A draw-start beat is taken like any other. ``idx_ready`` then stays low
+until every earlier primitive has been sent, every earlier shader request
+has had its fill, and the tags of all slices have been written invalid,
+which takes 64 further clocks. The draw-start triangle's lookups all miss.
 
 Primitives (east edge)
 ----------------------
 
-``prim_data`` holds vertex k in bits 128k+127 to 128k, with words x, y, z, w
-from the bottom, and ``prim_batch`` repeats the triangle's batch tag.
-Primitives leave in the order in which their triangles were accepted.
-``prim_valid`` and the data come from registers and stay stable until
-``prim_ready`` is sampled high.
+==================  ====  =====  ==============================================
+Port                Dir   Bits   Description
+==================  ====  =====  ==============================================
+prim_valid          out   1      a primitive is offered
+prim_ready          in    1      the binning unit takes it on this edge
+prim_data           out   384    vertex k in bits 128k+127 to 128k, words x,
+                                 y, z, w from the bottom of each
+prim_batch          out   8      the triangle's ``idx_batch``
+==================  ====  =====  ==============================================
+
+Primitives leave in the order in which their beats were taken, one for
+every beat. Vertex k of a primitive is the position that the shader
+returned for index k of the beat, in the same draw. A low ``prim_ready``
+stops the block after its output buffer fills, and loses nothing.
 
 Shader requests and fills (south edge)
 --------------------------------------
 
-A miss sends ``shreq_index`` (the full 32-bit index) with
-``shreq_tag = {slice, miss entry}``. The request stays stable until
-``shreq_ready`` is sampled high. The shader answers each request once, in any
-order, with ``fill_tag`` equal to the request's tag and ``fill_data`` holding
-x, y, z, w from the bottom. ``fill_ready`` is high whenever the core is out of
-reset and initialised. A fill whose tag names a free miss entry is dropped and
-counted in FILLS_DROPPED.
+==================  ====  =====  ==============================================
+Port                Dir   Bits   Description
+==================  ====  =====  ==============================================
+shreq_valid         out   1      a request is offered
+shreq_ready         in    1      the shader takes it on this edge
+shreq_index         out   32     the full index whose position is wanted
+shreq_tag           out   9      ``{slice, miss entry}``
+fill_valid          in    1      a fill is offered
+fill_ready          out   1      the block takes it on this edge
+fill_tag            in    9      the tag of the request being answered
+fill_data           in    128    x, y, z, w from the bottom
+==================  ====  =====  ==============================================
+
+A request is sent for a lookup that finds its index neither cached nor
+already requested, so at most one request for an index is outstanding at
+any time. The shader must answer every request exactly once, with
+``fill_tag`` equal to the request's tag. Fills may come in any order and
+after any delay.
+
+Requests of one slice leave in the order in which the slice found the
+misses. Requests of different slices are taken round robin over the slices
+that have one waiting, and a slice sends at most one request every three
+clocks. The miss entry field of a tag is below ``MISS_ENTRIES`` (32), and
+the block never has more than ``MISS_ENTRIES`` requests of one slice
+outstanding.
+
+``fill_ready`` is high whenever the core is out of reset and initialised. A
+fill is dropped and counted in FILLS_DROPPED when its tag names no entry
+that waits for a fill: an entry that is free, that already has its fill, or
+whose number is ``MISS_ENTRIES`` or more. A fill whose tag names an entry
+whose request has not yet transferred is outside the contract, and may be
+taken or dropped.
 
 AHB-Lite slave (north edge)
 ---------------------------
 
+=============  ====  ====  =================================================
+Port           Dir   Bits  Description
+=============  ====  ====  =================================================
+ahb_hsel       in    1     the slave is selected
+ahb_haddr      in    12    byte address within the block's 4 KB window
+ahb_htrans     in    2     transfer type
+ahb_hwrite     in    1     write when high
+ahb_hsize      in    3     transfer size
+ahb_hwdata     in    32    write data
+ahb_hready     in    1     the previous transfer on the bus has completed
+ahb_hreadyout  out   1     this slave's transfer completes
+ahb_hresp      out   1     ERROR when high
+ahb_hrdata     out   32    read data
+=============  ====  ====  =================================================
+
 A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``
-are high. Only word transfers (``ahb_hsize`` = 2) to the addresses below are
-legal. Any other size or address completes with the two-cycle ERROR response.
-Writes to read-only registers are ignored with OKAY. Registers in the core
-domain are reached through a request and acknowledge handshake, with wait
-states. While the synchronized core-ready level is low, an access to a
-core-domain register ends at once with ERROR, and one already waiting ends the
-same way when the level falls.
+are high, so SEQ is taken like NONSEQ and IDLE and BUSY complete at once
+with OKAY. Only word transfers (``ahb_hsize`` = 2) to the addresses below
+are legal. Any other size or address completes with the two-cycle ERROR
+response. Writes to read-only registers are ignored with OKAY. Registers in
+the core domain are reached through a request and acknowledge handshake,
+with wait states. While the synchronized core-ready level is low, an access
+to a core-domain register ends at once with ERROR, and one already waiting
+ends the same way when the level falls.
 
 ======  ==============  ======  ======  =========================================
 Offset  Name            Domain  Access  Contents
@@ -85,7 +163,93 @@ Offset  Name            Domain  Access  Contents
 ======  ==============  ======  ======  =========================================
 
 Counters are 32 bits, wrap, and count only while COUNT_EN is 1. A counter
-write is ignored.
+write is ignored. Bits that the table does not name read 0 and ignore
+writes.
+
+A few words on the counters. TRIANGLES_IN and DRAWS count a triangle when
+it enters the assembly queue, which for a draw start is after the drain
+and the tag sweep. Once the block is idle, HITS plus MISSES is three times
+TRIANGLES_IN, and TRIANGLES_IN equals TRIANGLES_OUT, provided COUNT_EN
+stayed 1 since the last clear. STALL_CYCLES counts one for each slice and
+clock in which a lookup waits because no way of its set may be replaced.
+A wait for a free miss entry is not counted. FILLS_DROPPED counts every
+fill dropped by the rule of the section on shader fills.
+
+*Wait states.* ID and STATUS complete with no wait state. A core-register
+access completes after 3 to 10 wait states. The count depends on the phase
+of the two clocks, and it is highest when the access closely follows
+another core-register access, whose acknowledge must first be seen low.
+
+*Collisions.* The core register block acts on a request on one
+``core_clk`` edge.
+
+- A write of COUNT_CLEAR clears every counter on that edge. Events counted
+  on the same edge are lost, and later ones are counted at once, so a
+  counter read back while traffic runs may already be above 0.
+- A write of COUNT_EN takes effect on that edge. An event within a clock of
+  it may be counted under either value.
+- A counter read takes all 32 bits on that edge, so it never mixes two
+  values.
+- An access that the core has acknowledged completes with OKAY even if a
+  core reset follows, and a read then returns the value taken before the
+  reset. An access not yet acknowledged when core-ready falls ends with
+  ERROR, and a write that ends with ERROR may or may not have taken effect.
+
+Resets
+------
+
+The two resets are independent. They may be asserted and released in any
+order, and may overlap in any way. Each clock must run while its reset is
+low, and ``core_clk`` must also run while ``hresetn`` is low.
+
+============  ===================  ============================================
+Reset         Minimum length       Why
+============  ===================  ============================================
+core_rst_n    2 core_clk cycles    The synchronizer then samples the reset low
+                                   on at least one clean edge, and every core
+                                   flop and clock gate gets one reset edge.
+                                   The reset is passed on as a level, so the
+                                   pipeline that copies it to the units and
+                                   slices keeps its length.
+hresetn       4 hclk cycles        The AHB request falls on the first reset
+                                   edge, but the core may still take it up to
+                                   three core_clk edges later and hold its
+                                   acknowledge for one more. That acknowledge
+                                   then needs two hclk edges to leave the
+                                   synchronizer. In all, 2 hclk periods plus
+                                   4 core_clk periods (8.8 ns) must pass before
+                                   the slave may start a new request.
+============  ===================  ============================================
+
+*Core reset alone.* At the latest six rising edges of ``core_clk`` after
+``core_rst_n`` falls, ``idx_ready`` and ``fill_ready`` are low and
+``prim_valid`` and ``shreq_valid`` are low. Transfers on the edges before
+that may still be taken, and are lost with everything else in the block.
+The reset discards every triangle in flight, every outstanding request and
+every cached position. It clears the counters, sets COUNT_EN, and restarts
+the sequence numbers at 0. The position shader must be reset together with
+the core, because a request that was outstanding gets no use of its fill.
+
+While the core is in reset and initialising, ID and STATUS answer as usual
+and STATUS shows CORE_READY low. Core-register accesses end with ERROR, as
+the register rules say. After ``core_rst_n`` rises, the slices write every
+tag word invalid, and ``idx_ready`` and ``fill_ready`` rise together 64 to
+100 ``core_clk`` cycles after the rise. CORE_READY follows two or three
+``hclk`` cycles later. A beat or fill offered from the first cycle after
+the reset is simply held off until then.
+
+*AHB reset alone.* While ``hresetn`` is low the slave takes no transfer and
+drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. A transfer in progress
+is abandoned without a response, and a core-register write in progress
+may or may not take effect. The core side carries on, and triangles,
+requests and counters are not affected. A transfer offered in the first
+cycle after ``hresetn`` rises is taken and answered as usual.
+
+*Test mode.* The slices repeat the tag initialisation whenever
+``scan_mode`` has been high, and the core does not report ready while it is
+high, so ``idx_ready`` stays low. After test, ``core_rst_n`` must be
+asserted before functional use, because scan leaves every flop with
+arbitrary contents.
 
 Test
 ----
@@ -95,51 +259,30 @@ Test
 bits 32 to 35 for the top's core chains and bit 36 for the hclk chain. In the
 RTL the scan outputs are tied low; the chains are stitched after placement.
 
-Partition boundary
-------------------
+Port timing
+-----------
 
-Each slice (``vrc_slice``, instances ``u_slice0`` to ``u_slice7``) has the
-ports below. Every slice input is registered at the slice's edge, and every
-slice output comes from a register, so that the spine wires have a whole
-cycle. ``slice_id`` is tied at the top.
+Port delays count from the mean arrival of the port's clock at the
+registers. The ready signal of each handshake takes its interface's budget.
 
-=================  =====  ====  =============================================
-Port               Dir    Bits  Description
-=================  =====  ====  =============================================
-core_clk           in     1     core clock
-core_rst_n         in     1     synchronous reset from the top's synchronizer
-slice_id           in     3     this slice's number
-lookup_valid       in     3     lane k of this beat hashes to this slice
-lookup_seq         in     8     the triangle's sequence number
-lookup_rem         in     69    index remainder ``idx[31:9]`` for each lane
-lookup_set         in     18    set for each lane
-lookup_pop         out    1     one request left the request FIFO (a credit)
-head_seq           in     8     sequence number of the queue head
-retire_pulse       in     1     a primitive left the block (paces the scrub)
-inval_start        in     1     invalidate every tag word (draw start)
-slice_ready        out    1     tags initialised and no invalidation running
-slice_idle         out    1     no lookup, miss entry or fill in flight
-result_valid       out    1     a lookup result for queue slot
-                                ``result_slot``, vertex ``result_lane``
-result_way         out    3     way that holds or will hold the index
-result_ready       out    1     the position is in the data store or held
-                                filled in the miss table
-result_entry       out    6     miss entry waited on when not ready
-bcast_valid        out    1     the fill for miss entry ``bcast_entry`` is
-                                held; every queue slot waiting on it is ready
-miss_valid         out    1     miss request to the arbiter, held until
-                                ``miss_ready``
-miss_index         out    32    full index of the miss
-miss_entry         out    6     its miss entry
-fill_valid         in     1     fill for ``fill_entry`` with ``fill_data``
-read_valid         in     1     retire read of ``read_set``, ``read_way``,
-                                returned with ``read_tag``
-read_data_valid    out    1     read data, a fixed number of cycles after the
-                                request, with its tag
-evt_*              out    1     one-cycle counter events: hit, miss, stall,
-                                dropped fill
-scan_*             in/out       four chains, as at the top
-=================  =====  ====  =============================================
+=====================================  ========  ============  ============
+Ports                                  Clock     Input delay   Output delay
+=====================================  ========  ============  ============
+``idx_*``                              core_clk  380 ps        380 ps
+``fill_*``                             core_clk  470 ps        470 ps
+``prim_*``                             core_clk  470 ps        470 ps
+``shreq_*``                            core_clk  515 ps        515 ps
+``ahb_*``                              hclk      1.1 ns        1.1 ns
+``hresetn``                            hclk      470 ps
+Scan chains 0 to 35, functional mode   core_clk  470 ps        515 ps
+Scan chain 36, functional mode         hclk      470 ps        515 ps
+Every port in scan shift               its own   2.0 ns        2.0 ns
+=====================================  ========  ============  ============
+
+The minimum delay is 0 for every port. Inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and outputs load 10 fF. ``core_rst_n`` has no fixed
+phase to ``core_clk`` and is bounded to one core period up to its
+synchronizer.
 
 Pipeline timing at the ports
 ----------------------------
@@ -161,10 +304,11 @@ Edge      Lookup path
 8         ``shreq_valid`` rises at the south edge
 ========  ==================================================================
 
-The lookup latency in the plan's counting (cycle 1 is the input register) is
-8, against the bound of 10. Hits and misses take the same path, so at the
-ports the latency is seen on a cold index as the edge on which
-``shreq_valid`` rises less the edge of the index transfer.
+The lookup latency, counting the input register as cycle 1, is 8 against
+the bound of 10. The second and third lookups of a triangle whose indices
+share a slice follow one and two cycles later. Hits and misses take the
+same path, so at the ports the latency is seen on a cold index as the edge
+on which ``shreq_valid`` rises less the edge of the index transfer.
 
 A fill taken at edge F passes the fill router register (F+1) and the slice
 input register (F+2). The miss entry records it and the slice registers the
@@ -178,4 +322,91 @@ A retire read captured by the slice input register at edge a returns on
 register (2), read the data macros (3), leave the slice output register (4),
 are collected from the lanes (5), assembled (6) and registered at the east
 edge (7), against the bound of 9. A triangle becomes complete at edge 7 after
-its last index transfer when it hits, or at F+4 after its last fill.
+its last index transfer when it hits, or at F+4 after its last fill. Each
+further read that the triangle needs from one slice adds a cycle.
+
+In an idle block with ``prim_ready`` high, this gives the following edges
+on which ``prim_valid`` rises.
+
+===========================================  ==========================
+Case                                         ``prim_valid`` rises at
+===========================================  ==========================
+All three indices hit, in three slices       edge 14 after the beat
+All three hit, two of them in one slice      edge 16 after the beat
+All three hit, all in one slice              edge 18 after the beat
+A fill completes the head, three slices      edge F+11
+===========================================  ==========================
+
+Partition boundary
+------------------
+
+Each slice (``vrc_slice``, instances ``u_slice0`` to ``u_slice7``) has the
+ports below. Every slice input is registered at the slice's edge, and every
+slice output comes from a register, so that the spine wires have a whole
+cycle. ``slice_id`` is tied at the top.
+
+=================  =====  ====  =============================================
+Port               Dir    Bits  Description
+=================  =====  ====  =============================================
+core_clk           in     1     core clock
+core_rst_n         in     1     synchronous reset from the top's reset
+                                pipeline
+slice_id           in     3     this slice's number
+lookup_valid       in     3     lane k of this beat hashes to this slice
+lookup_seq         in     8     the triangle's sequence number
+lookup_rem         in     69    index remainder ``idx[31:9]`` for each lane
+lookup_set         in     18    set for each lane
+lookup_pop         out    1     one lookup left the request FIFO (a credit)
+head_seq           in     8     sequence number of the queue head
+retire_pulse       in     1     a primitive left the block (paces the scrub)
+inval_start        in     1     invalidate every tag word (draw start)
+slice_ready        out    1     tags initialised and no invalidation running
+slice_idle         out    1     no lookup, miss entry or fill in flight
+result_valid       out    1     a lookup result
+result_slot        out    5     its queue slot, ``lookup_seq`` modulo 32
+result_lane        out    2     its vertex
+result_way         out    3     way that holds or will hold the index
+result_ready       out    1     the position is in the data store or held
+                                filled in the miss table
+result_entry       out    6     miss entry waited on when not ready
+bcast_valid        out    1     the fill for miss entry ``bcast_entry`` is
+                                held; every queue slot waiting on it is ready
+bcast_entry        out    6     the entry whose fill is held
+miss_valid         out    1     miss request to the arbiter, held until
+                                ``miss_ready``
+miss_ready         in     1     one-clock pulse: the arbiter took the request
+miss_index         out    32    full index of the miss
+miss_entry         out    6     its miss entry
+fill_valid         in     1     fill for ``fill_entry`` with ``fill_data``
+fill_entry         in     6     the miss entry named by the fill's tag
+fill_data          in     128   x, y, z, w from the bottom
+read_valid         in     1     retire read of ``read_set``, ``read_way``,
+                                returned with ``read_tag``
+read_set           in     6     set of the read
+read_way           in     3     way of the read
+read_tag           in     5     returned unchanged with the data
+read_data_valid    out    1     read data, three cycles after
+                                ``read_valid`` at the pins
+read_data          out    128   the position, x, y, z, w from the bottom
+read_data_tag      out    5     the read's ``read_tag``
+evt_hit            out    1     one-cycle counter event: a hit
+evt_miss           out    1     one-cycle counter event: a miss
+evt_stall          out    1     one-cycle counter event: a lookup waits for
+                                a way
+evt_fill_drop      out    1     one-cycle counter event: a dropped fill
+scan_en            in     1     shift
+scan_mode          in     1     test
+scan_in            in     4     four chains
+scan_out           out    4     four chains
+=================  =====  ====  =============================================
+
+The top keeps a credit count of eight for each slice's request FIFO and
+gets one credit back with every ``lookup_pop``. It sends at most one fill
+and one read to a slice per clock, and the slice takes both
+unconditionally. Results and broadcasts likewise go to the queue without
+back-pressure. After a ``miss_ready`` pulse the slice presents its next
+request from the following clock, and the arbiter leaves that slice out
+of the two arbitrations after a grant.
+
+The slice port budgets are in the *Erigeron-VRC specification*, section
+Timing budgets.

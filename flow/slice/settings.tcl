@@ -1,0 +1,95 @@
+# Slice outline, macro and pin placement, grid and scan settings
+
+# Outline
+# The core holds the cells after tree and repair plus the eight macros at 53%.
+# outline.py derives it from the synthesized netlist. The first netlist of the
+# slice has 17,266 cells (6,986 flops) in 3,190 um2. Scan flops add 0.073 um2
+# a flop and the tree and repair about 10%, so we plan for 4,069 um2 of cells.
+# The macros take 4 x 16.72 x 42 + 4 x 8.36 x 28 = 3,745 um2, and the core is
+# (4,069 + 3,745) / 0.53 = 14,744 um2.
+# Four slices and three 12 um channels span the width of the 3:2 die, whose
+# height is two slices, the 40 um spine and the 35 um strip. So
+# 4 W + 36 = 1.5 (2 H + 75), and with W H = 14,744 um2 the slice is
+# W = 115.3 um by H = 127.8 um. W is rounded up to 0.432 um (sites and M5
+# tracks) and H to 0.54 um (two rows). The top's die is then 497.4 x 331.0 um.
+# The core fills the die, because the top reaches the supplies on M6.
+set design vrc_slice
+set die_width 115.344
+set die_height 127.98
+set core_margin 0
+set site asap7sc7p5t
+set utilization 0.53
+
+# Cells added after synthesis
+# SDFHx1 is 0.0729 um2 larger than DFFHQNx1.
+set scan_area_per_flop 0.0729
+set repair_growth 0.10
+
+# Macros
+set data_master fakeram_256x64
+set tag_master fakeregfile_64x64
+
+# Data columns stand flush against the west and east edges, pair 0 west.
+# The west column is mirrored so that both columns face the centre.
+set data_top_margin 4.32
+
+# Tag columns face each other across the lookup logic. The gap is the
+# width of the eight-way compare, and their tops sit near the pin edge.
+set tag_gap 25.056
+set tag_top_margin 6.48
+
+# Tap cells every 25 um keep every cell within the kit's 30 um of a tap
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Rows are cut this far around every macro
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# Pins
+# The pins run along the north edge (the spine side) on M5, in groups ordered
+# by the data flow along the spine, from west to east:
+#   lookup bus and queue state, which arrive from the index input at the west
+#   end and feed the request FIFO;
+#   lookup results, fill broadcasts and events, to the queue at the centre;
+#   clock, reset, slice number and scan;
+#   miss requests and fills, to and from the fill router at the centre;
+#   retire read requests and read data, whose lanes run east to the output
+#   assembly at the east end.
+set pin_side N
+set pin_layer M5
+set pin_edge_margin 2.16
+set pin_groups {
+  {lookup_valid lookup_seq lookup_rem lookup_set lookup_pop head_seq inval_start retire_pulse
+   slice_ready slice_idle}
+  {result_.* bcast_.* evt_.*}
+  {core_clk core_rst_n slice_id scan_en scan_mode scan_in scan_out}
+  {miss_.* fill_.*}
+  {read_valid read_set read_way read_tag read_data_valid read_data read_data_tag}
+}
+
+# Power grid
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 4.32
+set pdn_m5_offset 1.5
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 4.32
+set pdn_m6_offset 1.504
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# Placement
+# Repair keeps to the cells that synthesis may use.
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# Scan
+set scan_chains {core_clk {0 1 2 3}}
+set scan_max_length 2500
+set scan_sync_first_stage {*stage1*}

@@ -1,0 +1,155 @@
+Erigeron-VRC verification plan
+==============================
+
+The block is verified at the top level by one self-checking testbench that
+drives the four interfaces as index fetch, the binning unit, the position
+shader and the AHB master would. It is written from the *Erigeron-VRC
+interface* and this plan, by someone other than the RTL's author, and it
+runs unchanged on the RTL and on the final netlists. A reference model of
+the cache, written from the specification, gives the expected primitives
+and the figures that depend on cycle timing.
+
+What the bench checks all the time
+----------------------------------
+
+Every run checks the following, whatever traffic it drives.
+
+- Every beat taken gives exactly one primitive, in order, with its
+  ``idx_batch``. Vertex k is the position that the bench's shader returned
+  for index k of the beat.
+- The bench's shader makes its answer depend on the draw and on the number
+  of core resets so far, as well as on the index. A position kept across a
+  draw start or a reset then shows up as a wrong primitive.
+- Every valid and data output stays stable until its transfer.
+- A request is never sent for an index that already has one outstanding,
+  its tag names an entry below ``MISS_ENTRIES``, and no slice has more
+  than ``MISS_ENTRIES`` requests outstanding.
+- Beats taken less primitives sent never exceeds 34.
+- No port takes a transfer from the sixth ``core_clk`` edge after
+  ``core_rst_n`` falls until the block is ready again, and the AHB slave
+  takes none while ``hresetn`` is low.
+- AHB responses follow the register rules, and a core-register access
+  completes within 10 wait states.
+- Once the block is idle, the counters agree with the traffic as the
+  interface's counter notes say.
+
+A watchdog ends any run that makes no progress for 2,000 cycles.
+
+Figures
+-------
+
+The bench prints each figure as a ``FIGURE`` line, from the one run named
+here.
+
+=============================  ============  =============================================
+Figure                         Run           Definition
+=============================  ============  =============================================
+``hit_triangles_per_clock``    workload      beats taken per ``core_clk`` cycle over the
+                                             measured window (target at least 0.99)
+``lookup_latency_cycles``      latency       largest lookup latency seen (target at most
+                                             10)
+``retire_latency_cycles``      latency       largest retire latency seen (target at most 9)
+``miss_rate_fraction``         misses        the lesser of the two miss-rate ratios below
+                                             (target at least 0.95)
+=============================  ============  =============================================
+
+*Workload.* The bench sends a regular mesh that fits in the cache several
+times in a row, with ``prim_ready`` high and the shader answering after a
+fixed delay. The first pass loads every position, so the later passes hit
+on every index, and neighbouring indices spread over the slices. The figure
+is measured over the later passes. This run also gives the switching
+activity for power.
+
+*Latency.* Ports show the two halves of the path only through fixed
+offsets, which the interface's section on pipeline timing gives. The run
+sends isolated triangles into an idle block.
+
+- Lookup latency is measured on a triangle with exactly one cold index, as
+  the edge on which ``shreq_valid`` rises less the edge of the beat. The
+  run puts the cold index in each of the three lanes, with the other two
+  indices cached in the same slice and in other slices, so that the cold
+  one is first, second and third in its slice's FIFO.
+- Retire latency is measured on a head triangle completed by a fill, as
+  the edge on which ``prim_valid`` rises less the fill's edge, less the
+  four edges from the fill to the queue. The run covers vertices in three
+  slices, two sharing a slice, and all three in one slice.
+
+*Misses.* Every index is new. Two measurements are made, each over a
+window that starts once the miss table has filled.
+
+- All indices hash to one slice and the shader answers 256 cycles after
+  each request. The ratio is the measured misses per clock over
+  ``MISS_ENTRIES / 256``.
+- Indices spread over all slices and the shader answers 8 cycles after
+  each request. The ratio is the measured misses per clock over 1.
+
+The specification's section on throughput explains why the first ratio
+can reach about 0.96 and no more.
+
+Runs
+----
+
+The bench has at most twelve runs, selected by ``+test=NAME``.
+
+==============  ============================================================
+Run             What it drives
+==============  ============================================================
+workload        the figure above, steady hits
+latency         the figures above, isolated triangles
+misses          the figure above, then random shader delays and order
+hazards         lookups of one set at distances 1 to 4 in the slice, in hit
+                and miss mixes; repeated indices within a triangle and in
+                neighbouring ones; a stalled miss released onto the head's
+                own ways by the head's advance
+backpressure    ``prim_ready`` low at random and for long periods while
+                misses force evictions; ``shreq_ready`` low at random
+grid            a 512-wide mesh past 256 triangles, and a cold start past 256
+                triangles, each checking that STALL_CYCLES stays below one
+                twentieth of MISSES
+draw            draw starts at random points, one at sequence number 230
+                followed by a miss stream, and a draw start in the first
+                beat after reset
+core_reset      core resets in mid-traffic, one with every miss entry busy
+                followed by a miss that must be requested at once, AHB
+                accesses before, during and in each cycle around the reset,
+                a reset released with ``scan_mode`` high, and a beat and a
+                fill offered in the first cycle after the reset
+ahb_reset       ``hresetn`` in mid-traffic and during each cycle of a
+                core-register access, and a write in the first cycle after
+                ``hresetn`` rises, read back
+resets          both resets at their minimum lengths, alone and together,
+                in every cycle of a register transfer between the clocks,
+                from a random start state
+registers       every register, illegal sizes and addresses, writes to
+                read-only registers, counter clear and enable under traffic
+fills           fills for free, filled and out-of-range entries, counted in
+                FILLS_DROPPED, and fills in reverse and random order
+==============  ============================================================
+
+Every counterexample that the protocol models of the miss and fill
+messages and of the lookup pipeline find becomes a case of the hazards or
+fills run.
+
+Checks outside the bench
+------------------------
+
+=========================================  ====================================
+Target                                     Checked by
+=========================================  ====================================
+Testbench on RTL and netlists, coverage,   the sign-off command
+mutants, equivalence, crossings, timing,
+electrical rules, IR drop, DRC and LVS
+No netlist or floorplan names              the kit set-up and a netlist check
+``fakeram_256x128``
+Scan shift through every chain             a shift simulation of the stitched
+                                           netlist
+No control output unknown after reset      a short four-state simulation
+Flat timing across the slice boundary      a flat timing run of both levels
+Utilization 53% in the slice, channels     a check of the placed design and the
+at most 12 um, keep-out, pin sides,        flow settings
+macro orientation, chains, routing layers
+SLVT at most 32% of cells in each level    a count on each netlist
+=========================================  ====================================
+
+Figures that rest on the SRAMs' timing or power come from typical-only
+views, and the documents mark them as estimates.

@@ -1,0 +1,118 @@
+Erigeron-VRC integration notes
+==============================
+
+Erigeron-VRC is a hard block of about 548 x 365 um, placed once in each of
+the GPU's two geometry front ends. The two copies share nothing. Index
+fetch sits to its west, the binning unit to its east, the position shader
+to its south, and the AHB fabric, the GPU PLL and the test controller to
+its north. These notes list what chip integration has to provide and what
+it receives.
+
+Hand-over
+---------
+
+=================================  ============================================
+View                               Contents
+=================================  ============================================
+GDS and LEF of ``vrc_top``         the full block, eight slices included
+Liberty of ``vrc_top``             one view for each of SS, TT and FF
+Netlists                           the top and the slice, after routing
+SPEF                               each level, at each corner
+SDC                                one file for each mode, ``func`` and
+                                   ``shift``
+Slice abstract and timing model    LEF and Liberty of ``vrc_slice``
+Top database                       the routed top with the eight slice
+                                   placements
+Data-store memory map              the *Erigeron-VRC data-store memory map*
+=================================  ============================================
+
+The SRAMs have only typical Liberty, so every timing and power figure that
+depends on them is an estimate.
+
+Placement
+---------
+
+The north edge must face the GPU PLL. A 30 x 30 um keep-out, centred on the
+north edge, is reserved for the PLL, which chip integration places there.
+The block has no cell, pin or wire inside it, and no cell in its 5 um
+halo. The block routes its signals on M1 to M7 and its power on M8 and M9,
+so chip-level wires must not cross it. The pin sides are fixed by the
+*Erigeron-VRC floorplan*.
+
+Clocks and resets
+-----------------
+
+``core_clk`` comes from the GPU PLL at 1.067 GHz and ``hclk`` from the AHB
+fabric at 400 MHz. The two have no phase relation. In scan shift the
+tester drives both at 100 MHz.
+
+``core_rst_n`` may be asserted and released at any time, because the block
+synchronizes it. ``hresetn`` must be released synchronously to ``hclk``.
+Their minimum lengths, and what each does alone, are in the *Erigeron-VRC
+interface*, section Resets. Two of its rules reach beyond the block:
+
+- The position shader must be reset together with the core. The block
+  forgets its outstanding requests, and a fill that arrives for one of them
+  later is dropped.
+- After test, ``core_rst_n`` must be asserted before functional traffic.
+
+Neighbours
+----------
+
+Every data interface is a valid and ready pair, and the block registers
+every port. The neighbours must keep to these rules.
+
+================  ==============================================================
+Neighbour         Rule
+================  ==============================================================
+Index fetch       Holds a beat stable while ``idx_valid`` is high and
+                  ``idx_ready`` low. Marks the first triangle of each draw with
+                  ``idx_draw_start``, which drains the block and costs the drain
+                  time plus 64 clocks.
+Binning unit      May hold ``prim_ready`` low for any time. The block then stops
+                  taking beats once its buffers fill.
+Position shader   Answers every request exactly once, with the request's tag,
+                  in any order. Must not stop answering while the block waits,
+                  because a draw start and a full miss table both wait for
+                  fills.
+AHB fabric        Decodes the block's 4 KB window into ``ahb_hsel``. Uses word
+                  transfers only. Allows up to 10 wait states on a core
+                  register.
+================  ==============================================================
+
+Port timing
+-----------
+
+The port budgets and the driver and load they assume are in the
+*Erigeron-VRC interface*, section Port timing. A budget counts from the
+mean clock arrival at the block's port registers, so the chip's clock
+tree must deliver ``core_clk`` to the block's clock pin with the latency
+that the Liberty view gives.
+
+Power
+-----
+
+The block's grid ends in an M8 and M9 mesh under bumps on a 50 um grid. Its
+static IR drop is within 2.5% of the supply per rail, counted from the
+bumps, so the chip's own drop to the bumps comes on top. For IR
+analysis each 256x64 macro draws 2.6 mW and each 64x64 register file
+1.4 mW at one access per clock, which is 128 mW for the 64 macros.
+
+Test
+----
+
+The block has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``,
+numbered as the interface's test section says. Chain 36 is clocked by
+``hclk`` and the others by ``core_clk``. ``scan_mode`` stays high for the
+whole test and ``scan_en`` selects shift. The stitching records each
+chain's length, at most 2,500 flops, and its polarity, because ASAP7's
+scan flop inverts and a chain may therefore invert its data.
+
+Limits worth knowing
+--------------------
+
+- The lookup and retire latency bounds hold without slice conflicts. A
+  draw-start triangle waits for the drain and the tag sweep first.
+- With all misses in one slice, the miss rate is ``MISS_ENTRIES / (R + 9)``
+  per clock for a shader round trip of R cycles. It is within 5% of
+  ``MISS_ENTRIES / R`` only for R of 171 cycles or more.

@@ -1,8 +1,8 @@
 Erigeron-VRC integration notes
 ==============================
 
-Erigeron-VRC is a hard block of about 548 x 365 um, placed once in each of
-the GPU's two geometry front ends. The two copies share nothing. Index
+Erigeron-VRC is a hard block placed once in each of the GPU's two
+geometry front ends. The two copies share nothing. Index
 fetch sits to its west, the binning unit to its east, the position shader
 to its south, and the AHB fabric, the GPU PLL and the test controller to
 its north. These notes list what chip integration has to provide and what
@@ -36,8 +36,8 @@ The north edge must face the GPU PLL. A 30 x 30 um keep-out, centred on the
 north edge, is reserved for the PLL, which chip integration places there.
 The block has no cell, pin or wire inside it, and no cell in its 5 um
 halo. The block routes its signals on M1 to M7 and its power on M8 and M9,
-so chip-level wires must not cross it. The pin sides are fixed by the
-*Erigeron-VRC floorplan*.
+so chip-level wires must not cross it. The outline and the pin sides are
+fixed by the *Erigeron-VRC floorplan*.
 
 Clocks and resets
 -----------------
@@ -67,8 +67,8 @@ Neighbour         Rule
 ================  ==============================================================
 Index fetch       Holds a beat stable while ``idx_valid`` is high and
                   ``idx_ready`` low. Marks the first triangle of each draw with
-                  ``idx_draw_start``, which drains the block and costs the drain
-                  time plus 64 clocks.
+                  ``idx_draw_start``, which drains the block and sweeps its tags
+                  before the next triangle enters.
 Binning unit      May hold ``prim_ready`` low for any time. The block then stops
                   taking beats once its buffers fill.
 Position shader   Answers every request exactly once, with the request's tag,
@@ -76,8 +76,8 @@ Position shader   Answers every request exactly once, with the request's tag,
                   because a draw start and a full miss table both wait for
                   fills.
 AHB fabric        Decodes the block's 4 KB window into ``ahb_hsel``. Uses word
-                  transfers only. Allows up to 10 wait states on a core
-                  register.
+                  transfers only. Allows the wait states that the interface
+                  gives for a core register.
 ================  ==============================================================
 
 Port timing
@@ -94,9 +94,9 @@ Power
 
 The block's grid ends in an M8 and M9 mesh under bumps on a 50 um grid. Its
 static IR drop is within 2.5% of the supply per rail, counted from the
-bumps, so the chip's own drop to the bumps comes on top. For IR
-analysis each 256x64 macro draws 2.6 mW and each 64x64 register file
-1.4 mW at one access per clock, which is 128 mW for the 64 macros.
+bumps, so the chip's own drop to the bumps comes on top. The macro power
+that the IR analysis assumes is in the *Erigeron-VRC specification*,
+section Memories.
 
 Test
 ----
@@ -105,14 +105,14 @@ The block has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``,
 numbered as the interface's test section says. Chain 36 is clocked by
 ``hclk`` and the others by ``core_clk``. ``scan_mode`` stays high for the
 whole test and ``scan_en`` selects shift. The stitching records each
-chain's length, at most 2,500 flops, and its polarity, because ASAP7's
-scan flop inverts and a chain may therefore invert its data.
+chain's length and polarity, because ASAP7's scan flop inverts and a chain
+may therefore invert its data.
 
 Limits worth knowing
 --------------------
 
 - The lookup and retire latency bounds hold without slice conflicts. A
   draw-start triangle waits for the drain and the tag sweep first.
-- With all misses in one slice, the miss rate is ``MISS_ENTRIES / (R + 9)``
-  per clock for a shader round trip of R cycles. It is within 5% of
-  ``MISS_ENTRIES / R`` only for R of 171 cycles or more.
+- With all misses in one slice, the slice adds nine cycles of its own to
+  every shader round trip, which shows when the round trip is short. The
+  *Erigeron-VRC specification*, section Throughput, gives the figures.

@@ -24,12 +24,11 @@ Every run checks the following, whatever traffic it drives.
 - A request is never sent for an index that already has one outstanding,
   its tag names an entry below ``MISS_ENTRIES``, and no slice has more
   than ``MISS_ENTRIES`` requests outstanding.
-- Beats taken less primitives sent never exceeds 34.
-- No port takes a transfer from the sixth ``core_clk`` edge after
-  ``core_rst_n`` falls until the block is ready again, and the AHB slave
-  takes none while ``hresetn`` is low.
-- AHB responses follow the register rules, and a core-register access
-  completes within 10 wait states.
+- Beats taken less primitives sent stays within the interface's bound.
+- No port takes a transfer during a reset, from the edge that the
+  interface's section on resets gives until the block is ready again.
+- AHB responses follow the register rules, and every access completes
+  within the interface's wait states.
 - Once the block is idle, the counters agree with the traffic as the
   interface's counter notes say.
 

@@ -180,7 +180,7 @@ A miss claims a way, writes the new tag word (remainder, valid, the
 triangle's sequence number as age) and allocates a miss entry for it. The
 way is the lowest-numbered invalid way without a busy miss entry, or
 failing that the lowest-numbered old way without a busy miss entry. A
-search by age across the eight ways does not fit in the one-cycle compare,
+choice by age across the eight ways would lengthen the one-cycle compare,
 so the choice is by way number. If no way qualifies, or no miss entry is
 free, the lookup stalls. It writes nothing and is read again from the
 request FIFO, and any younger lookup of the slice that has already issued
@@ -288,17 +288,19 @@ Age scrub
 ---------
 
 Ages of ways that no live triangle references keep their value while the
-head moves on. After 225 more triangles such an age would wrap into the
-live range and the way could no longer be replaced, which would stall
+head moves on. Once the head is 225 or more past such an age, the age
+tests live again and the way can no longer be replaced, which would stall
 misses in ordinary traffic. The scrub prevents that. It visits the sets in
 order, reads one set, and rewrites every age that tests old to head minus
 64. It owes one visit for every two triangles that leave the block.
 
 The bound follows from the visit rate. A full sweep of 64 sets takes 128
-retired triangles, and the scrub may fall eight visits (16 triangles)
-behind before it takes tag cycles from lookups. A rewritten age is 64
-behind the head, so it is at most 64 + 128 + 16 = 208 behind at its next
-visit, which is inside the old range of 1 to 224. We rewrite to head minus
+retired triangles. The scrub takes tag cycles from lookups once it owes
+more than eight visits, and a stalled lookup's retries leave it every
+other cycle, so it is never more than nine visits (18 triangles) behind.
+A rewritten age is 64 behind the head, so it is at most
+64 + 128 + 18 = 210 behind at its next visit, which is inside the old
+range of 1 to 224. We rewrite to head minus
 64, and not minus 1, so that the margin also covers the slice's late copy
 of the head.
 
@@ -337,12 +339,13 @@ round trip, whichever is less. Let R be the round trip at the ports, from
 the edge on which a request transfers to the edge on which its fill
 transfers. An entry is allocated four edges before its request can
 transfer, and can be allocated again five edges after its fill at the
-earliest, so each entry serves one miss per R + 9 cycles. A slice with all the misses
-therefore reaches ``MISS_ENTRIES / (R + 9)`` misses per clock. The ratio to
-``MISS_ENTRIES / R`` is R / (R + 9), which is 0.95 or better for R of 171
-cycles or more. For shorter round trips the slice's own nine cycles show.
-Misses spread over the slices share the one ``shreq_*`` port, and a single
-slice sends at most one request every three clocks.
+earliest, so each entry serves one miss per R + 9 cycles. A slice with all
+the misses therefore reaches ``MISS_ENTRIES / (R + 9)`` misses per clock.
+The ratio to ``MISS_ENTRIES / R`` is R / (R + 9), which is 0.95 or better
+for R of 171 cycles or more. For shorter round trips the slice's own nine
+cycles show. Misses spread over the slices share the one ``shreq_*`` port,
+which then sets the limit of one per clock, and a single slice sends at
+most one request every three clocks.
 
 *Queue.* A triangle holds its queue entry from allocation until its
 primitive leaves. Without conflicts the entry is allocated on edge 1 after
@@ -359,18 +362,18 @@ Timing budgets
 
 *One-cycle compare.* Tag compare, way select and victim choice take one
 cycle at the slow corner (SS, 0.63 V, 100 C). The tag macros have only a
-typical Liberty view, so their 218 ps read takes the 10% derate on top of
-the 5% OCV, which gives about 251 ps.
+typical Liberty view, so their 218 ps read takes a 10% derate in place of
+the 5% OCV, which gives 240 ps.
 
 =================================  ==========
 Item                               ps
 =================================  ==========
 ``core_clk`` period                937
 Setup uncertainty                  -30
-Tag read, derated                  -251
+Tag read, derated                  -240
 Capture flop setup                 -33
-Left for the cone, derated         623
-Left for the cone, before the 5%   593
+Left for the cone, derated         634
+Left for the cone, before the 5%   604
 =================================  ==========
 
 The cone is estimated at 684 ps in RVT and 502 ps in LVT, and at about

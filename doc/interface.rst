@@ -56,7 +56,7 @@ primitives sent never exceeds 34.
 A draw-start beat is taken like any other. ``idx_ready`` then stays low
 until every earlier primitive has been sent, every earlier shader request
 has had its fill, and the tags of all slices have been written invalid,
-which takes 64 further clocks. The draw-start triangle's lookups all miss.
+which takes at least 64 further clocks. The draw-start triangle's lookups all miss.
 
 Primitives (east edge)
 ----------------------
@@ -296,10 +296,10 @@ Edge      Lookup path
 0         index beat taken into the west input register
 1         hash, queue allocation, lookup bus register
 2         slice input register
-3         request FIFO write and read; the tag macros capture the set
+3         request FIFO write and read, and the tag macros capture the set
 4         tag compare, way select and victim choice registered
 5         miss table match or allocation, tag write
-6         slice output register: the result, and a new miss's request
+6         slice output register with the result and a new miss's request
 7         queue slot write; the miss arbiter registers the request
 8         ``shreq_valid`` rises at the south edge
 ========  ==================================================================

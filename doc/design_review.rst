@@ -25,7 +25,7 @@ verification plan*.
      - Serious
      - Forwarding covers every stage from the tag read to the completed
        write, the same-cycle write included, and the busy entries too.
-     - hazards run; the pipeline protocol model
+     - hazards run and the pipeline protocol model
    * - O2
      - After a reset every way holds age 0 and fails the age test for the
        second triangle. In a 512-wide index grid the eight ways of a set
@@ -34,7 +34,7 @@ verification plan*.
      - Serious
      - An invalid way is always old and is taken first. The age scrub
        rewrites stale ages and keeps them within 208 of the head.
-     - grid run; an assertion that the scrub stays within its bound
+     - grid run, and an assertion that the scrub stays within its bound
    * - O3
      - The read pointer moved on when the head's read was issued. A stalled
        lookup then found that way old and allocated an entry on it, and the
@@ -43,7 +43,7 @@ verification plan*.
      - The head is the oldest triangle in the queue and leaves only with
        its primitive. A retire read takes data from an entry only once the
        entry holds its fill.
-     - hazards run; the pipeline protocol model
+     - hazards run and the pipeline protocol model
    * - L1
      - With ``prim_ready`` low for ten cycles, triangles already read had
        nowhere to go, and their ways could be refilled before they left.
@@ -114,7 +114,7 @@ verification plan*.
      - Moderate
      - The compare cone is LVT or SLVT, and the tag macros stand in facing
        columns near the middle of the slice.
-     - placed timing of the compare path at SS; the SLVT count of each
+     - placed timing of the compare path at SS, and the SLVT count of each
        level
    * - B4
      - The units of the plan came to 21,000 to 23,000 cells at the top

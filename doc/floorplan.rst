@@ -171,7 +171,7 @@ Top         M1 to M7            rails on M1 and M2, M7 straps joining the
 
 M8 and M9 carry only power. They are fed from bumps on a 50 um grid, whose
 positions the power scripts state. The static IR drop limit of 2.5% per
-rail is shared because the drops of the two levels add: 1.0% in the slice
-(6.3 mV at 0.63 V) and 1.5% at the top (9.5 mV). The macros' power is
+rail is shared between the levels because their drops add. The slice gets
+1.0% (6.3 mV at 0.63 V) and the top 1.5% (9.5 mV). The macros' power is
 fixed by the *Erigeron-VRC specification*, section Memories, and the
 logic's share comes from the workload's activity on the placed design.

@@ -214,8 +214,8 @@ Miss table
 State       The entry holds                             It moves on when
 ==========  ==========================================  =====================
 free        nothing                                     a miss allocates it
-requested   index, set, way; the request waits for or   the shader's fill for
-            has passed the arbiter                      it arrives
+requested   index, set and way, while the request       the shader's fill for
+            waits for the arbiter or the shader         it arrives
 filled      the 128-bit fill                            the fill is written
                                                         into the data store
 ==========  ==========================================  =====================

@@ -97,11 +97,11 @@ workload        the figure above, steady hits
 latency         the figures above, isolated triangles
 misses          the figure above, then random shader delays and order
 hazards         lookups of one set at distances 1 to 4 in the slice, in hit
-                and miss mixes; repeated indices within a triangle and in
-                neighbouring ones; a stalled miss released onto the head's
-                own ways by the head's advance
+                and miss mixes, repeated indices within a triangle and in
+                neighbouring ones, and a stalled miss released onto the
+                head's own ways by the head's advance
 backpressure    ``prim_ready`` low at random and for long periods while
-                misses force evictions; ``shreq_ready`` low at random
+                misses force evictions, and ``shreq_ready`` low at random
 grid            a 512-wide mesh past 256 triangles, and a cold start past 256
                 triangles, each checking that STALL_CYCLES stays below one
                 twentieth of MISSES

@@ -122,7 +122,7 @@ to the centre of the spine, then east and west along it. Each slice gets
 its clock at its pin edge, next to the spine. The slice has its own tree,
 and its latency is in the slice's timing views, so the top's tree drives
 the slice clock pins earlier by that latency. The core's port registers
-stand at the west, east and south edges, up to 548 um apart, and their
+stand at the west, east and south edges, about 500 um apart, and their
 clock arrivals must
 stay within 30 ps of the mean, so the tree is balanced for them and not
 only for its skew inside each region. Clock nets route on M4 to M7.
@@ -140,13 +140,13 @@ lockup latch.
 ============================  ======  ======================  ==============
 Chains                        Clock   Flops in each, about    Limit
 ============================  ======  ======================  ==============
-4 in each slice (32)          core    1,560                   2,500
-4 at the top                  core    1,840                   2,500
+4 in each slice (32)          core    1,750                   2,500
+4 at the top                  core    2,040                   2,500
 1 at the top                  hclk    100                     2,500
 ============================  ======  ======================  ==============
 
-The flop counts come from the estimate in the *Erigeron-VRC
-specification*, section Size. Chains are stitched by location after the
+The slice's figure comes from its first synthesis and the top's from the
+estimate in the *Erigeron-VRC specification*, section Size. Chains are stitched by location after the
 first global placement. No chain ends on the first stage of a
 synchronizer, because the crossing check rejects that. ASAP7's scan flop
 has only an inverted output, so a chain may invert its data. The

@@ -105,7 +105,7 @@ verification plan*.
        north pins.
      - Serious
      - A 35 um strip along the north edge holds the keep-out, the AHB slave
-       and the north pins. The die grows to about 548 x 365 um.
+       and the north pins. The die grows by the strip's height.
      - the floorplan check of channels, keep-out and pin sides
    * - B3
      - The one-cycle compare leaves 592 ps of cell delay at SS. The cone

@@ -24,32 +24,38 @@ retire lanes already run.
 Sizes
 -----
 
-A slice holds about 6,100 um2 of cells after the clock tree and repair, and
-3,745 um2 of macros (four 256x64 macros of 16.72 x 42 um and four 64x64
-register files of 8.36 x 28 um). At the 53% utilization target that is a
-core of about 18,600 um2.
+The slice's core holds its cells after scan, the clock tree and repair,
+and its eight macros, at 53% utilization. The plan started from about
+6,100 um2 of cells. The first synthesis of the slice gave 17,266 cells in
+3,190 um2, 6,986 of them flops. Scan flops are 0.073 um2 larger than plain
+ones and the tree and repair add about 10%, so we plan for 4,069 um2 of
+cells. The macros take 3,745 um2 (four 256x64 macros of 16.72 x 42 um and
+four 64x64 register files of 8.36 x 28 um), and the core is
+(4,069 + 3,745) / 0.53 = 14,744 um2.
 
 The outline then follows from the stack of slices. With slice width W and
 height H, 12 um channels, a 40 um spine and a 35 um strip, the die is
-``4W + 36`` wide and ``2H + 75`` tall. Setting the ratio to 3:2 and the
-area to 18,600 um2 gives ``4W = 3H + 76.5`` and so H = 145.2 um and
-W = 128 um.
+``4W + 36`` wide and ``2H + 75`` tall. Setting the ratio to 3:2 gives
+``4W + 36 = 1.5 (2H + 75)``, and with ``W H = 14,744`` um2 the slice is
+115.3 um by 127.8 um. W is rounded up to 0.432 um (sites and M5 tracks)
+and H to 0.54 um (two rows).
 
 ============================  =======================
 Item                          Size
 ============================  =======================
-Slice                         128 x 145.2 um
+Slice                         115.344 x 127.98 um
 Channel between slices        12 um
 Spine                         40 um
 North strip                   35 um
-Die                           548 x 365.4 um
+Die                           497.4 x 331.0 um
 PLL keep-out                  30 x 30 um, 5 um halo
 ============================  =======================
 
-The floorplan script reads the slice's own size from its LEF and snaps the
-slices to a 1.728 um grid, the least common multiple of the site width and
-the M3, M5 and M7 pitches, so that slice pins land on the top's tracks.
-The figures above move by a fraction of a micron.
+The outline is derived again from each new slice netlist by a script of
+the flow, so these figures follow the design. The top's floorplan reads
+the slice's size from its LEF and places the slices on a 1.728 um grid,
+the least common multiple of the site width and the M3, M5 and M7
+pitches, so that slice pins land on the top's tracks.
 
 The strip is 35 um because the keep-out is 30 um tall and its halo adds 5
 on the south side. The keep-out is centred on the north edge, over the
@@ -111,7 +117,7 @@ more of spine adds about 180 tracks, and 7.5 um of width to keep 3:2.
 From west to east the spine holds the index input at the west edge, the
 assembly queue, fill router, miss arbiter, retire scheduler and core
 registers at the centre, and the output assembly ending at the east edge.
-The top's cells use only about a fifth of the spine's area.
+The top's cells use only about a quarter of the spine's area.
 
 Pins
 ----

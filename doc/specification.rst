@@ -101,7 +101,7 @@ Assembly queue        32 entries of three vertex slots. Takes up to eight
 Retire scheduler      Loads complete triangles in order into the output
                       buffer, and issues their position reads, oldest first
                       and at most one per slice per clock.
-Output assembly       Collects the read data from the lanes into an eight-
+Output assembly       Collects the read data from the lanes into a ten-
                       primitive buffer and drives ``prim_*`` from the east
                       output register.
 Miss arbiter          Round robin over the slices' miss requests, one per
@@ -416,12 +416,14 @@ Miss table                     5,300
 Request FIFO and pipeline      500
 Port registers                 350          1,100
 Assembly queue                              2,150
-Output buffer and lanes                     3,650
+Output buffer and lanes                     4,450
 Other                          100          450
-Total                          about 6,250  about 7,350
+Total                          about 6,250  about 8,150
 =============================  ===========  ============
 
-The ``hclk`` domain has about 100 flops.
+The ``hclk`` domain has about 100 flops. The first synthesis of the slice,
+with 32 entries, gave 17,266 cells and 6,986 flops, so the estimate of
+26,000 cells is high and the flop estimate a little low.
 
 Memories
 --------

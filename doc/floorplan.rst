@@ -51,8 +51,8 @@ Die                           497.4 x 331.0 um
 PLL keep-out                  30 x 30 um, 5 um halo
 ============================  =======================
 
-The outline is derived again from each new slice netlist by a script of
-the flow, so these figures follow the design. The top's floorplan reads
+A script of the flow derives the outline from a slice netlist in the same
+way, so these figures move when the netlist does. The top's floorplan reads
 the slice's size from its LEF and places the slices on a 1.728 um grid,
 the least common multiple of the site width and the M3, M5 and M7
 pitches, so that slice pins land on the top's tracks.

@@ -1,0 +1,31 @@
+# Port buffers, repair and detailed placement of the slice
+
+source $::env(FLOW_COMMON)/stage.tcl
+source $::env(FLOW_COMMON)/report_paths.tcl
+
+open_stage 5_place_global
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+# Timing at the slow corner
+estimate_parasitics -placement
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+report_worst_paths $reports/placed_worst.tsv -group_path_count 20 -endpoint_path_count 1
+report_worst_paths $reports/placed_tag_compare.tsv \
+  -from [get_cells -filter "ref_name == $tag_master"] -group_path_count 10 -endpoint_path_count 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/placed_paths.txt
+report_worst_slack -max > $reports/placed_summary.txt
+report_tns >> $reports/placed_summary.txt
+report_worst_slack -min >> $reports/placed_summary.txt
+report_design_area >> $reports/placed_summary.txt
+
+save_stage placed

@@ -15,9 +15,12 @@
 // of it is in the compare stage, so at least every other tag cycle is left to
 // the scrub, which therefore never falls more than nine visits behind.
 //
-// Forwarding: the compare stage takes the whole set, tags and busy ways, from
-// the update stage or else the written stage when either holds the same set,
-// because a read on the edge of a write to its set returns nothing usable.
+// Forwarding: the compare stage takes the whole set from the update stage, or
+// else from the written stage, when either holds the same set, because a read
+// on the edge of a write to its set returns nothing usable. Busy ways are
+// looked up in the issue stage. An allocation made since then needs no
+// forwarding, because the way already carries the allocating lookup's age,
+// which tests live, so no miss can take it.
 module lookup_pipeline
   import vrc_pkg::*;
 #(
@@ -109,8 +112,6 @@ module lookup_pipeline
   logic                update_live;
 
   word_t               written_image [WAYS];
-  logic                written_allocate;
-  logic [WAY_BITS-1:0] written_way;
 
   logic                stall_pending;
   logic                stall_for_way;
@@ -218,7 +219,6 @@ module lookup_pipeline
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_live;
-  logic [WAYS-1:0] way_busy;
 
   assign use_forward = compare_from_update | compare_from_written;
 
@@ -242,9 +242,6 @@ module lookup_pipeline
       way_hit[w] = use_forward ? forward_hit : macro_hit;
       way_live[w] = use_forward ? forward_live : macro_live;
 
-      way_busy[w] = compare_busy[w]
-                  | (compare_from_update && update_allocate && update_way == WAY_BITS'(w))
-                  | (compare_from_written && written_allocate && written_way == WAY_BITS'(w));
     end
   end
 
@@ -259,8 +256,8 @@ module lookup_pipeline
   logic                victim_found;
   logic                entry_free;
 
-  assign invalid_free = ~way_valid & ~way_busy;
-  assign old_free = (~way_valid | ~way_live) & ~way_busy;
+  assign invalid_free = ~way_valid & ~compare_busy;
+  assign old_free = (~way_valid | ~way_live) & ~compare_busy;
   assign any_hit = |way_hit;
   assign victim_found = |old_free;
 
@@ -363,15 +360,6 @@ module lookup_pipeline
   assign allocate = update_allocate;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written_allocate <= 1'b0;
-    end else begin
-      written_allocate <= update_allocate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    written_way <= update_way;
     written_image <= update_image;
   end
 

@@ -54,6 +54,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
+# Port budgets count from the mean clock arrival at the registers, so the depth of the tree
+# must not move port paths. A given latency of zero stops the estimate of the tree.
+set_clock_latency 0 [all_clocks]
+
 # Instantiated clock gates stay, also where an enable is constant
 set gates {}
 foreach cell [get_cells -hierarchical *] {

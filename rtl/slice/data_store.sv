@@ -122,10 +122,13 @@ module data_store
 
     always_ff @(posedge clk) begin
       candidate_select[p] <= waiting[p] & ~(waiting[p] - 1'b1);
-      for (int e = MISS_ENTRIES - 1; e >= 0; e--) begin
-        if (waiting[p][e]) begin
-          candidate_address[p] <= {entry_way[e][1:0], entry_set[e]};
-        end
+    end
+
+    always_comb begin
+      candidate_address[p] = '0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        candidate_address[p] = candidate_address[p]
+                             | ({entry_way[e][1:0], entry_set[e]} & {ADDRESS_BITS{candidate_select[p][e]}});
       end
     end
   end

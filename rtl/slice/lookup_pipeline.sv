@@ -18,7 +18,7 @@
 // Forwarding: the compare stage takes the whole set from the update stage, or
 // else from the written stage, when either holds the same set, because a read
 // on the edge of a write to its set returns nothing usable. Busy ways are
-// looked up in the issue stage. An allocation made since then needs no
+// looked up in the compare stage. The allocation of the update stage needs no
 // forwarding, because the way already carries the allocating lookup's age,
 // which tests live, so no miss can take it.
 module lookup_pipeline
@@ -96,7 +96,6 @@ module lookup_pipeline
   logic [SEQ_BITS-1:0] compare_seq;
   logic [1:0]          compare_lane;
   logic [REM_BITS-1:0] compare_remainder;
-  logic [WAYS-1:0]     compare_busy;
   logic                compare_from_update;
   logic                compare_from_written;
 
@@ -105,6 +104,8 @@ module lookup_pipeline
   logic [1:0]          update_lane;
   word_t               update_view [WAYS];
   logic [WAYS-1:0]     update_mask;
+  logic [WAYS-1:0]     update_take_word;
+  logic [WAYS-1:0]     update_take_age;
   logic [SEQ_BITS-1:0] update_scrub_age;
   logic                update_hit;
   logic                update_allocate;
@@ -153,7 +154,6 @@ module lookup_pipeline
   assign request_issue = issue_op == OP_LOOKUP;
   assign request_rewind = update_stall;
   assign request_commit = update_live;
-  assign query_set = issue_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +168,6 @@ module lookup_pipeline
     compare_seq <= request_seq;
     compare_lane <= request_lane;
     compare_remainder <= request_remainder;
-    compare_busy <= query_busy_ways;
     compare_from_update <= (compare_op != OP_NONE) && compare_set == issue_set;
     compare_from_written <= (update_op != OP_NONE) && update_set == issue_set;
   end
@@ -256,19 +255,21 @@ module lookup_pipeline
   logic                victim_found;
   logic                entry_free;
 
-  assign invalid_free = ~way_valid & ~compare_busy;
-  assign old_free = (~way_valid | ~way_live) & ~compare_busy;
+  // Busy ways are looked up from the registered set, which is early enough for
+  // the victim choice at the end of the cone
+  assign query_set = compare_set;
+  assign invalid_free = ~way_valid & ~query_busy_ways;
+  assign old_free = (~way_valid | ~way_live) & ~query_busy_ways;
   assign any_hit = |way_hit;
   assign victim_found = |old_free;
 
+  // An index is held in one way at most, so the hit way is encoded as an OR
   always_comb begin
     hit_way = '0;
     invalid_way = '0;
     old_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (way_hit[w]) begin
-        hit_way = WAY_BITS'(w);
-      end
+      hit_way = hit_way | (way_hit[w] ? WAY_BITS'(w) : '0);
       if (invalid_free[w]) begin
         invalid_way = WAY_BITS'(w);
       end
@@ -294,25 +295,22 @@ module lookup_pipeline
   logic            compare_lookup;
   logic            stall;
   logic            miss_allocate;
-  logic [WAYS-1:0] compare_mask;
+  logic [WAYS-1:0] lookup_mask;
+  logic [WAYS-1:0] scrub_mask;
 
   assign compare_lookup = (compare_op == OP_LOOKUP) & ~update_stall;
   assign stall = compare_lookup & ~any_hit & ~(victim_found & entry_free);
   assign miss_allocate = compare_lookup & ~any_hit & victim_found & entry_free;
 
-  always_comb begin
-    case (compare_op)
-      OP_LOOKUP: compare_mask = (compare_lookup & ~stall) ? WAYS'(1) << chosen_way : '0;
-      OP_SCRUB:  compare_mask = way_valid & ~way_live;
-      OP_CLEAR:  compare_mask = '1;
-      default:   compare_mask = '0;
-    endcase
-  end
+  assign lookup_mask = (compare_lookup & ~stall) ? WAYS'(1) << chosen_way : '0;
+  assign scrub_mask = (compare_op == OP_SCRUB) ? way_valid & ~way_live : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_op <= OP_NONE;
       update_mask <= '0;
+      update_take_word <= '0;
+      update_take_age <= '0;
       update_hit <= 1'b0;
       update_allocate <= 1'b0;
       update_stall <= 1'b0;
@@ -321,7 +319,9 @@ module lookup_pipeline
       stall_for_way <= 1'b0;
     end else begin
       update_op <= compare_op;
-      update_mask <= compare_mask;
+      update_mask <= lookup_mask | scrub_mask | {WAYS{compare_op == OP_CLEAR}};
+      update_take_word <= lookup_mask;
+      update_take_age <= scrub_mask;
       update_hit <= compare_lookup & any_hit;
       update_allocate <= miss_allocate;
       update_stall <= stall;
@@ -343,16 +343,17 @@ module lookup_pipeline
     update_scrub_age <= head_seq - SEQ_BITS'(64);
   end
 
-  // Update stage: new tag words
+  // Update stage: new tag words, one AND-OR level from registers because the
+  // compare stage forwards them. A clear leaves every select low.
+  word_t lookup_word;
+
+  assign lookup_word = {update_remainder, 1'b1, update_seq};
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      word_t new_word;
-      case (update_op)
-        OP_LOOKUP: new_word = {update_remainder, 1'b1, update_seq};
-        OP_SCRUB:  new_word = {update_view[w][31:8], update_scrub_age};
-        default:   new_word = '0;
-      endcase
-      update_image[w] = update_mask[w] ? new_word : update_view[w];
+      update_image[w] = (lookup_word & {TAG_WORD_BITS{update_take_word[w]}})
+                      | ({update_view[w][31:8], update_scrub_age} & {TAG_WORD_BITS{update_take_age[w]}})
+                      | (update_view[w] & {TAG_WORD_BITS{~update_mask[w]}});
     end
   end
 

@@ -12,7 +12,7 @@ module miss_table
   input  logic                                 scan_en,
   input  logic [SLICE_BITS-1:0]                slice_id,
 
-  // busy ways of the set in the issue stage
+  // busy ways of the set in the compare stage
   input  logic [SET_BITS-1:0]                  query_set,
   output logic [WAYS-1:0]                      query_busy_ways,
   output logic                                 free_one,
@@ -152,19 +152,20 @@ module miss_table
     end
   end
 
-  // Pending-way match of a hit
+  // Pending-way match of a hit: at most one busy entry holds a set and way,
+  // so the match is encoded as an OR rather than by priority.
+  logic [MISS_ENTRIES-1:0] match_select;
+
   always_comb begin
-    match_found = 1'b0;
     match_entry = '0;
-    match_filled = 1'b0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if (busy[e] && entry_set[e] == update_set && entry_way[e] == update_way) begin
-        match_found = 1'b1;
-        match_entry = ENTRY_BITS'(e);
-        match_filled = filled[e];
-      end
+      match_select[e] = busy[e] && entry_set[e] == update_set && entry_way[e] == update_way;
+      match_entry = match_entry | (match_select[e] ? ENTRY_BITS'(e) : '0);
     end
   end
+
+  assign match_found = |match_select;
+  assign match_filled = |(match_select & filled);
 
   assign entry_filled = filled;
   assign entry_held = busy & filled;

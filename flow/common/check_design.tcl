@@ -24,6 +24,11 @@ foreach query $queries {
   rename ${query}_unwrapped $query
 }
 
+# A test case may edit the design here, to show that a check below fails
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
+
 foreach query $unmatched {
   puts "constraint check: $query matches nothing"
 }
@@ -35,8 +40,11 @@ set setup_faults [string trim [sta::redirect_string_end]]
 if {$setup_faults ne ""} {
   puts $setup_faults
 }
-if {[llength $unmatched] || $setup_faults ne ""} {
-  error "constraint check: [llength $unmatched] queries match nothing, check_setup reports faults"
+if {[llength $unmatched]} {
+  error "constraint check: [llength $unmatched] queries match nothing"
+}
+if {$setup_faults ne ""} {
+  error "constraint check: unconstrained endpoints or clock faults, listed above"
 }
 puts "constraint check: every query matches and every endpoint is constrained"
 

@@ -56,6 +56,7 @@ module miss_table
   localparam int SELECT_BITS = $clog2(MISS_ENTRIES);
 
   logic [MISS_ENTRIES-1:0] busy;
+  logic [MISS_ENTRIES-1:0] sent;
   logic [MISS_ENTRIES-1:0] filled;
   logic [REM_BITS-1:0]     entry_remainder [MISS_ENTRIES];
   logic [SET_BITS-1:0]     entry_set [MISS_ENTRIES];
@@ -63,8 +64,10 @@ module miss_table
   logic [POS_BITS-1:0]     entry_data [MISS_ENTRIES];
 
   logic [MISS_ENTRIES-1:0] allocate_select;
+  logic [MISS_ENTRIES-1:0] taken_select;
   logic [MISS_ENTRIES-1:0] fill_select;
-  logic                    fill_accepted;
+  logic [MISS_ENTRIES-1:0] fill_take;
+  logic                    miss_taken;
 
   // Lowest free entry
   always_comb begin
@@ -82,20 +85,24 @@ module miss_table
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       allocate_select[e] = allocate && allocate_entry == ENTRY_BITS'(e);
+      taken_select[e] = miss_taken && miss_entry == ENTRY_BITS'(e);
       fill_select[e] = fill_valid && fill_entry == ENTRY_BITS'(e);
     end
   end
 
-  assign fill_accepted = |(fill_select & busy);
+  // Only an entry whose request has left and that has no fill takes one
+  assign fill_take = fill_select & busy & sent & ~filled;
 
   // Entry state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
+      sent <= '0;
       filled <= '0;
     end else begin
       busy <= (busy | allocate_select) & ~written;
-      filled <= (filled | (fill_select & busy)) & ~written;
+      sent <= (sent | taken_select) & ~written;
+      filled <= (filled | fill_take) & ~written;
     end
   end
 
@@ -113,7 +120,7 @@ module miss_table
 
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      ((fill_select[e] & busy[e]) | ~rst_n),
+      .enable      (fill_take[e] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (data_clock)
     );
@@ -186,9 +193,9 @@ module miss_table
       bcast_entry <= '0;
       evt_fill_drop <= 1'b0;
     end else begin
-      bcast_valid <= fill_accepted;
+      bcast_valid <= |fill_take;
       bcast_entry <= fill_entry;
-      evt_fill_drop <= fill_valid & ~fill_accepted;
+      evt_fill_drop <= fill_valid & ~|fill_take;
     end
   end
 
@@ -198,7 +205,6 @@ module miss_table
   logic [SELECT_BITS-1:0] order_tail;
   logic [SELECT_BITS:0]   order_count;
   logic                  miss_fresh;
-  logic                  miss_taken;
   logic                  miss_load;
   logic [ENTRY_BITS-1:0] next_entry;
   logic [REM_BITS-1:0]   next_remainder;

@@ -8,7 +8,8 @@
 module output_assembly
   import vrc_pkg::*;
 #(
-  localparam int BUFFER_BITS = READ_TAG_BITS - 2
+  parameter int BUFFER_SLOTS = 10,
+  localparam int BUFFER_BITS = $clog2(BUFFER_SLOTS)
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
@@ -34,7 +35,6 @@ module output_assembly
   output logic                          leave
 );
 
-  localparam int BUFFER_SLOTS = 1 << BUFFER_BITS;
   localparam int DATA_LANES = LANES + 1;
   localparam int SPARE_LANE = LANES;
   // Read request register to read data: slice input register and two more edges
@@ -67,7 +67,7 @@ module output_assembly
     for (int slice = 0; slice < SLICES; slice++) begin
       logic [1:0] vertex;
       logic       spare;
-      vertex = read_data_tag[slice*READ_TAG_BITS +: 2];
+      vertex = 2'(read_data_tag[slice*READ_TAG_BITS +: READ_TAG_BITS] % LANES);
       spare = spare_stage[RETURN_STAGES-1][slice];
       for (int lane = 0; lane < LANES; lane++)
         lane_select[lane][slice] = read_data_valid[slice] && !spare && vertex == 2'(lane);
@@ -100,8 +100,8 @@ module output_assembly
 
     always_ff @(posedge lane_clk) begin
       lane_data[lane]   <= data;
-      lane_slot[lane]   <= tag[READ_TAG_BITS-1:2];
-      lane_vertex[lane] <= tag[1:0];
+      lane_slot[lane]   <= BUFFER_BITS'(tag / LANES);
+      lane_vertex[lane] <= 2'(tag % LANES);
     end
 
     always_ff @(posedge clk) begin
@@ -193,7 +193,8 @@ module output_assembly
       leave        <= 1'b0;
     end else begin
       prim_valid   <= move || (prim_valid && !prim_ready);
-      out_slot     <= out_slot + BUFFER_BITS'(move);
+      if (move)
+        out_slot <= out_slot == BUFFER_BITS'(BUFFER_SLOTS - 1) ? '0 : out_slot + 1'b1;
       buffer_freed <= move;
       leave        <= prim_valid && prim_ready;
     end

@@ -5,11 +5,13 @@
 // issue waits in a window of three, and each clock the window and the next
 // triangle compete for the slices, oldest first, at most one read per slice.
 // A read travels back on the lane of its vertex, and a fourth, spare lane takes
-// one read whose vertex lane is already taken in that clock.
+// one read whose vertex lane is already taken in that clock. The read tag is
+// the buffer slot times three plus the vertex, which fits ten slots in five bits.
 module retire_scheduler
   import vrc_pkg::*;
 #(
-  localparam int BUFFER_BITS = READ_TAG_BITS - 2
+  parameter int BUFFER_SLOTS = 10,
+  localparam int BUFFER_BITS = $clog2(BUFFER_SLOTS)
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
@@ -39,7 +41,6 @@ module retire_scheduler
 
   localparam int WINDOW = 3;
   localparam int CANDIDATES = (WINDOW + 1) * LANES;
-  localparam int BUFFER_SLOTS = 1 << BUFFER_BITS;
 
   logic reset;
 
@@ -62,8 +63,9 @@ module retire_scheduler
   logic                     fresh;
 
   assign queue_slot = load_seq[SLOT_BITS-1:0];
+  // A slot freed on the last edge can be taken at once
   assign fresh = !window_valid[WINDOW-1] && load_seq != tail_seq && queue_complete
-              && free_slots != '0;
+              && (free_slots != '0 || buffer_freed);
 
   // Candidates: the window positions, then the next triangle
 
@@ -141,7 +143,7 @@ module retire_scheduler
           spare = spare | spare_winner[candidate];
           set = set | all_set[candidate / LANES][candidate % LANES];
           way = way | all_way[candidate / LANES][candidate % LANES];
-          tag = tag | {all_slot[candidate / LANES], 2'(candidate % LANES)};
+          tag = tag | READ_TAG_BITS'(int'(all_slot[candidate / LANES]) * LANES + candidate % LANES);
         end
       end
       read_set[slice*SET_BITS +: SET_BITS] <= set;
@@ -227,7 +229,8 @@ module retire_scheduler
       load_batch <= '0;
     end else begin
       load_seq   <= load_seq + SEQ_BITS'(fresh);
-      alloc_slot  <= alloc_slot + BUFFER_BITS'(fresh);
+      if (fresh)
+        alloc_slot <= alloc_slot == BUFFER_BITS'(BUFFER_SLOTS - 1) ? '0 : alloc_slot + 1'b1;
       free_slots <= free_slots - (BUFFER_BITS+1)'(fresh) + (BUFFER_BITS+1)'(buffer_freed);
       load_valid <= fresh;
       load_slot  <= alloc_slot;

@@ -169,7 +169,8 @@ module vrc_top
 
   // Retire scheduler
 
-  localparam int BUFFER_BITS = READ_TAG_BITS - 2;
+  localparam int BUFFER_SLOTS = 10;
+  localparam int BUFFER_BITS = $clog2(BUFFER_SLOTS);
 
   logic                            buffer_freed;
   logic                            load_valid;
@@ -181,7 +182,9 @@ module vrc_top
   logic [SLICES*READ_TAG_BITS-1:0] read_tag;
   logic [SLICES-1:0]               read_spare;
 
-  retire_scheduler u_retire_scheduler (
+  retire_scheduler #(
+    .BUFFER_SLOTS (BUFFER_SLOTS)
+  ) u_retire_scheduler (
     .clk            (core_clk),
     .reset_n        (reset_copy_n[2]),
     .tail_seq       (tail_seq),
@@ -208,7 +211,9 @@ module vrc_top
   logic [SLICES*POS_BITS-1:0]      read_data;
   logic [SLICES*READ_TAG_BITS-1:0] read_data_tag;
 
-  output_assembly u_output_assembly (
+  output_assembly #(
+    .BUFFER_SLOTS (BUFFER_SLOTS)
+  ) u_output_assembly (
     .clk             (core_clk),
     .reset_n         (reset_copy_n[3]),
     .scan_en         (scan_en),

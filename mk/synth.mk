@@ -5,7 +5,7 @@ KIT_STAMP := $(BUILD)/kit/asap7.stamp
 SYNTH_DIR := $(BUILD)/synth
 WITHDRAWN_CHECK := python3 scripts/check_withdrawn_macro.py
 
-.PHONY: kit synth synth-slice synth-top check-withdrawn check-withdrawn-case synth-always test
+.PHONY: kit synth synth-slice synth-top equiv-slice equiv-top check-withdrawn check-withdrawn-case synth-always test
 
 # Kit copy without the withdrawn macro
 # The script rewrites the stamp only when the platform or the script changed, so
@@ -35,6 +35,13 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	$(WITHDRAWN_CHECK) $@ || { rm -f $@; exit 1; }
 	cat $(@D)/vt.txt
+
+# Equivalence of each netlist with its RTL
+equiv-slice: $(SYNTH_DIR)/vrc_slice/synth.v
+equiv-top: $(SYNTH_DIR)/vrc_top/synth.v
+equiv-slice equiv-top:
+	python3 tools/eqcheck/prove.py $(notdir $(<D)) --netlist $< --stages $(<D)/stages \
+	  --out $(SYNTH_DIR)/equiv/$(notdir $(<D)) --kit $(KIT_DIR) --threads $(THREADS)
 
 # Withdrawn macro in any netlist or layout that the build wrote
 check-withdrawn:

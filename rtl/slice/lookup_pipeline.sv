@@ -191,9 +191,8 @@ module lookup_pipeline
     );
   end
 
-  // Compare stage: age test against the head
-  // A way is live when (age - head) mod 256 is below 32, which is the same
-  // as (head - age) mod 256 lying outside 1 to 224.
+  // Age test. A way is live when (age - head) mod 256 is below 32, which is
+  // the same as (head - age) mod 256 lying outside 1 to 224.
   logic [2:0] head_high;
   logic [2:0] head_high_next;
   logic [4:0] head_low;
@@ -240,7 +239,6 @@ module lookup_pipeline
       way_valid[w] = compare_view[w][TAG_VALID_BIT];
       way_hit[w] = use_forward ? forward_hit : macro_hit;
       way_live[w] = use_forward ? forward_live : macro_live;
-
     end
   end
 

@@ -64,7 +64,8 @@
   "model": "model/vrc_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "vrc_slice"
   ],
   "platform": "asap7",
   "flow": {

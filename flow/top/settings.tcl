@@ -1,0 +1,60 @@
+# vrc_top sizes and margins, by stage
+
+# Floorplan
+set channel_max 12.0
+set spine_height 40.0
+set strip_height 35.0
+set keepout_size 30.0
+set keepout_halo 5.0
+
+# Slices are placed on multiples of 0.432 um, the least common multiple of
+# the site width and the M5 pitch, so that their M5 pins land on the top's
+# own tracks.
+set slice_grid 0.432
+
+# Pins
+set pin_edge_margin 1.0
+set pin_track_step 3
+set pin_layers_west_east {M4 M6}
+set pin_layers_north {M5}
+set pin_layers_south {M7}
+set pin_depth 0.4
+set hclk_scan_pins {scan_in[36] scan_out[36]}
+
+# Power grid
+set rail_width 0.018
+set m7_strap_width 0.544
+set m7_strap_pitch 8.64
+set m7_strap_spacing 3.776
+set m7_strap_offset 2.0
+set m8_strap_width 1.6
+set m8_strap_pitch 10.0
+set m8_strap_spacing 3.4
+set m8_strap_offset 3.0
+set m9_strap_width 1.6
+set m9_strap_pitch 25.0
+set m9_strap_spacing 4.0
+
+# Bumps sit on a 50 um grid, VDD and VSS alternating along each column, and
+# every other M9 pair runs under a bump column.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_offset_x 12.0
+set bump_offset_y 25.0
+
+# Via cut pitches that the DRC deck accepts (V6 and V7 spacing 45 nm, V8 57 nm)
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# Scan: four core chains and one hclk chain
+set scan_chains {core_clk {32 33 34 35} hclk {36}}
+set scan_max_length 2500
+set scan_sync_first_stage {*stage1*}
+
+# Placement
+set tap_distance 25
+set place_density 0.55
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -1,0 +1,152 @@
+# vrc_top placement: global placement of the top logic, repair and legal places
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+read_db $build/floorplan.odb
+source [file dirname [info script]]/wires.tcl
+read_sdc $::env(TOP_SDC)
+source flow/common/scan_chains.tcl
+
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# Strip fences
+# Left free, the core's event counters followed the AHB read data into the
+# strip, 150 um from the slice events that they count, and other core logic
+# spread there too, next to the clock entry by distance, yet with every wire
+# round the keep-out through the spine. The strip is therefore two fences that
+# keep core logic out. The west one holds the hclk registers and the logic
+# that feeds them or the AHB outputs, on one side of the keep-out. The east
+# one holds only the buffers of the north ports on that side.
+source $build/floorplan_plan.tcl
+set block [ord::get_db_block]
+set members {}
+set queue {}
+foreach cell [all_registers -clock hclk -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  dict set members [$inst getName] $inst
+  lappend queue $inst
+}
+foreach bterm [$block getBTerms] {
+  if {[string match ahb_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    foreach source [[$bterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        dict set members [[$source getInst] getName] [$source getInst]
+        lappend queue [$source getInst]
+      }
+    }
+  }
+}
+if {![llength $queue]} {
+  error "place: no hclk register found"
+}
+while {[llength $queue]} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      set driver [$source getInst]
+      set master [$driver getMaster]
+      if {![$source isOutputSignal] || [dict exists $members [$driver getName]]
+          || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      dict set members [$driver getName] $driver
+      lappend queue $driver
+    }
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip [odb::dbRegion_create $block strip]
+$strip setRegionType INCLUSIVE
+lassign $strip_box x0 y0 x1 y1
+set keepout_west [lindex $keepout_halo_box 0]
+odb::dbBox_create $strip [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($keepout_west * $dbu)}] [expr {round($y1 * $dbu)}]
+set strip_cells [odb::dbGroup_create $strip strip]
+dict for {name inst} $members {
+  $strip_cells addInst $inst
+}
+puts "place: [dict size $members] cells of the hclk domain in the strip"
+set keepout_east [lindex $keepout_halo_box 2]
+set east_strip [odb::dbRegion_create $block east_strip]
+$east_strip setRegionType INCLUSIVE
+odb::dbBox_create $east_strip [expr {round($keepout_east * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+set east_strip_cells [odb::dbGroup_create $east_strip east_strip]
+
+# Global placement
+# The channels are blocked while the cells are spread, so that they stay for
+# routing. Their rows are then opened to the repeaters of the nets that cross
+# a row of slices, which find no other site over 145 um.
+set channel_blockages {}
+foreach box $channel_boxes {
+  lappend channel_blockages [create_blockage -region $box]
+}
+global_placement -timing_driven -density $place_density
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_global.rpt
+
+# Scan chains by location
+write_scan_flops $build/scan_flops.tsv $scan_sync_first_stage
+exec python3 flow/common/scan_order.py --flops $build/scan_flops.tsv \
+  --settings [file dirname [info script]]/settings.tcl --out $build/scan_chains.tsv >@ stdout
+scan_connect $build/scan_chains.tsv
+
+# Repair and legal places
+# New cells join no group, so those that repair puts into the fence, such as
+# the buffers of the north ports, are added to it before legalising. Older
+# cells that the placer left there are core logic and must leave it.
+proc fence_new_cells {block placed west_group east_group bottom west_end east_start} {
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[dict exists $placed [$inst getName]] || $y < $bottom} {
+      continue
+    }
+    if {$x < $west_end} {
+      $west_group addInst $inst
+    } elseif {$x >= $east_start} {
+      $east_group addInst $inst
+    }
+  }
+}
+set fences [list $strip_cells $east_strip_cells [expr {round($y0 * $dbu)}] \
+  [expr {round($keepout_west * $dbu)}] [expr {round($keepout_east * $dbu)}]]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] 1
+}
+buffer_ports
+
+# scan_en is constant in the functional constraints, so repair leaves its
+# tree out unless told
+repair_design -case_ports
+fence_new_cells $block $placed {*}$fences
+detailed_placement
+
+# Repair again after legalising, which moved some repeaters far from the
+# places where repair had planned them
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+fence_new_cells $block $placed {*}$fences
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source [file dirname [info script]]/report_place.tcl
+
+write_db $build/placed.odb
+write_def $build/placed.def

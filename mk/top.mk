@@ -1,0 +1,73 @@
+# Top level: floorplan, placement and picture of vrc_top
+
+TOP_BUILD := $(BUILD)/vrc_top
+TOP_FLOW := flow/top
+TOP_KIT ?= $(BUILD)/kit/asap7
+TOP_KIT_STAMP ?= $(BUILD)/kit/asap7.stamp
+TOP_NETLIST ?= $(BUILD)/synth/vrc_top/synth.v
+TOP_SDC ?= constraints/vrc_top_func.sdc
+SLICE_VIEWS ?= $(BUILD)/vrc_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/vrc_slice.lef
+SLICE_LIB ?= $(SLICE_VIEWS)/vrc_slice_SS.lib
+
+# Four threads at most for every top stage, whatever THREADS says
+TOP_TARGETS := top-floorplan top-place top-picture
+$(TOP_TARGETS) $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/placed.odb $(TOP_BUILD)/top.png: override THREADS = 4
+
+TOP_ENV = KIT=$(TOP_KIT) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
+  TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+
+# Each stage keeps its log, wall time and peak memory
+top_run = mkdir -p $(TOP_BUILD)/logs; \
+  /usr/bin/time -f "$(1) %e s %M kB" -o $(TOP_BUILD)/logs/$(1).time \
+  env $(TOP_ENV) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+  || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; cat $(TOP_BUILD)/logs/$(1).time
+
+.PHONY: $(TOP_TARGETS) top-always
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+top-picture: $(TOP_BUILD)/top.png
+
+# Content hash of each stage's inputs, rewritten only when it differs, so a
+# stage reruns only when what it reads has changed
+top_shared = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/wires.tcl \
+  flow/common/read_libraries.tcl $(SLICE_LEF) $(SLICE_LIB) $(TOP_KIT_STAMP)
+top_floorplan_inputs = $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
+  flow/common/scan_swap.tcl $(TOP_NETLIST) $(top_shared)
+top_place_inputs = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report_place.tcl flow/common/scan_chains.tcl \
+  flow/common/scan_order.py flow/common/settings.py $(TOP_SDC) constraints/margins.sdc \
+  /opt/signoff/sdc.tcl $(top_shared)
+
+top_hash = mkdir -p $(@D); sha256sum $(1) > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/floorplan.sha: $(top_floorplan_inputs) top-always
+	$(call top_hash,$(top_floorplan_inputs))
+$(TOP_BUILD)/place.sha: $(top_place_inputs) top-always
+	$(call top_hash,$(top_place_inputs))
+
+# Floorplan
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
+	rm -f $@
+	python3 $(TOP_FLOW)/floorplan.py --settings $(TOP_FLOW)/settings.tcl \
+	  --slice-lef $(SLICE_LEF) --cell-lef $(TOP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --tracks $(TOP_KIT)/openRoad/make_tracks.tcl --netlist $(TOP_NETLIST) \
+	  --out $(TOP_BUILD)/floorplan_plan.tcl --bumps $(TOP_BUILD)/bumps.csv
+	$(call top_run,floorplan,$(PNR) $(TOP_FLOW)/floorplan.tcl)
+
+# Placement
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.sha
+	rm -f $@
+	$(call top_run,place,$(PNR) $(TOP_FLOW)/place.tcl)
+	head -3 $(TOP_BUILD)/reports/place_summary.rpt
+
+# Picture
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/placed.odb flow/common/picture.tcl
+	rm -f $@
+	$(call top_run,picture,PICTURE_LEFS=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/placed.def \
+	  PICTURE_OUT=$@ $(PICTURE) flow/common/picture.tcl)
+	test -s $@
+
+top-always:
+
+.PRECIOUS: $(TOP_BUILD)/floorplan.sha $(TOP_BUILD)/place.sha

@@ -65,15 +65,14 @@ module vrc_slice
   output logic                          evt_fill_drop
 );
 
-  // Local reset pipeline
-  logic [1:0] reset_pipe;
-  logic       rst_n;
+  // Local reset register. One stage only: the top's units take the same
+  // reset copy, so a longer pipeline would leave the slice's outputs stale on
+  // the first edges after the top leaves a two-cycle reset.
+  logic rst_n;
 
   always_ff @(posedge core_clk) begin
-    reset_pipe <= {reset_pipe[0], core_rst_n};
+    rst_n <= core_rst_n;
   end
-
-  assign rst_n = reset_pipe[1];
 
   // Input registers
   logic [LANES-1:0]          lookup_valid_q;

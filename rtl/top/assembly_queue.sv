@@ -75,13 +75,22 @@ module assembly_queue
 
   // Fields written at allocation
 
-  logic [QUEUE_DEPTH-1:0][LANES-1:0][SLICE_BITS-1:0] slot_slice;
+  logic [QUEUE_DEPTH-1:0][LANES-1:0][SLICES-1:0]     slot_slice;
+  logic [QUEUE_DEPTH-1:0][LANES-1:0][SLICE_BITS-1:0] read_port_slice;
+  logic [LANES-1:0][SLICES-1:0]                      alloc_select;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slice = 0; slice < SLICES; slice++)
+        alloc_select[lane][slice] = alloc_slice[lane*SLICE_BITS +: SLICE_BITS] == SLICE_BITS'(slice);
+  end
   logic [QUEUE_DEPTH-1:0][LANES-1:0][SET_BITS-1:0]   slot_set;
   logic [QUEUE_DEPTH-1:0][BATCH_BITS-1:0]            entry_batch;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic                          entry_clk;
-    logic [LANES*SLICE_BITS-1:0]   slice;
+    logic [LANES*SLICES-1:0]       slice;
+    logic [LANES*SLICE_BITS-1:0]   slice_for_read;
     logic [LANES*SET_BITS-1:0]     set;
     logic [BATCH_BITS-1:0]         batch;
 
@@ -92,13 +101,17 @@ module assembly_queue
       .gated_clk   (entry_clk)
     );
 
+    // The slot selects below take the slice one-hot, to keep their load off the
+    // broadcast path, and the read port takes its own binary copy
     always_ff @(posedge entry_clk) begin
-      slice <= alloc_slice;
-      set   <= alloc_set;
-      batch <= alloc_batch;
+      slice           <= alloc_select;
+      slice_for_read <= alloc_slice;
+      set             <= alloc_set;
+      batch           <= alloc_batch;
     end
 
     assign slot_slice[entry]  = slice;
+    assign read_port_slice[entry] = slice_for_read;
     assign slot_set[entry]    = set;
     assign entry_batch[entry] = batch;
   end
@@ -110,15 +123,41 @@ module assembly_queue
   logic [SLOTS-1:0][WAY_BITS-1:0]     slot_way;
   logic [SLOTS-1:0][ENTRY_BITS-1:0]   slot_entry;
   logic [SLOTS-1:0]                   slot_write;
+  logic [SLOTS-1:0]                   write_filled;
+  logic [SLOTS-1:0][WAY_BITS-1:0]     write_way;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0]   write_entry;
   logic [SLOTS-1:0]                   slot_fill;
   logic [SLOTS-1:0]                   slot_clear;
 
+  // Only the slice that the hash named can send a slot its result, so the
+  // result is taken from whichever slice hits the slot
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [SLICE_BITS-1:0] slice;
-      slice = slot_slice[slot / LANES][slot % LANES];
-      slot_write[slot] = result_hit[slice][slot];
-      slot_fill[slot] = bcast_valid[slice] && slice_bcast[slice] == slot_entry[slot];
+      logic [SLICES-1:0]     select;
+      logic                  bcast_match;
+      logic [ENTRY_BITS-1:0] bcast_of_slice;
+      slot_write[slot] = 1'b0;
+      write_filled[slot] = 1'b0;
+      write_way[slot] = '0;
+      write_entry[slot] = '0;
+      for (int source = 0; source < SLICES; source++) begin
+        if (result_hit[source][slot]) begin
+          slot_write[slot] = 1'b1;
+          write_filled[slot] = write_filled[slot] | result_filled[source];
+          write_way[slot] = write_way[slot] | slice_way[source];
+          write_entry[slot] = write_entry[slot] | slice_entry[source];
+        end
+      end
+      select = slot_slice[slot / LANES][slot % LANES];
+      bcast_match = 1'b0;
+      bcast_of_slice = '0;
+      for (int source = 0; source < SLICES; source++) begin
+        if (select[source]) begin
+          bcast_match = bcast_match | bcast_valid[source];
+          bcast_of_slice = bcast_of_slice | slice_bcast[source];
+        end
+      end
+      slot_fill[slot] = bcast_match && bcast_of_slice == slot_entry[slot];
       slot_clear[slot] = leave && head_seq[SLOT_BITS-1:0] == SLOT_BITS'(slot / LANES);
     end
   end
@@ -130,14 +169,12 @@ module assembly_queue
       slot_ready <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        logic [SLICE_BITS-1:0] slice;
-        slice = slot_slice[slot / LANES][slot % LANES];
         if (slot_clear[slot]) begin
           slot_seen[slot]  <= 1'b0;
           slot_ready[slot] <= 1'b0;
         end else if (slot_write[slot]) begin
           slot_seen[slot]  <= 1'b1;
-          slot_ready[slot] <= result_filled[slice];
+          slot_ready[slot] <= write_filled[slot];
         end else if (slot_seen[slot] && slot_fill[slot]) begin
           slot_ready[slot] <= 1'b1;
         end
@@ -147,11 +184,9 @@ module assembly_queue
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [SLICE_BITS-1:0] slice;
-      slice = slot_slice[slot / LANES][slot % LANES];
       if (slot_write[slot]) begin
-        slot_way[slot]   <= slice_way[slice];
-        slot_entry[slot] <= slice_entry[slice];
+        slot_way[slot]   <= write_way[slot];
+        slot_entry[slot] <= write_entry[slot];
       end
     end
   end
@@ -180,7 +215,7 @@ module assembly_queue
       read_complete = read_complete && slot_seen[slot] && slot_ready[slot];
       read_way[lane*WAY_BITS +: WAY_BITS] = slot_way[slot];
     end
-    read_slice = slot_slice[read_slot];
+    read_slice = read_port_slice[read_slot];
     read_set = slot_set[read_slot];
     read_batch = entry_batch[read_slot];
   end

@@ -93,16 +93,20 @@ module core_registers
 
   // CONTROL
 
+  // The clear reaches every counter flop, so it is registered first and acts
+  // one edge after the write instead of loading the held data's crossing path
   logic count_enable;
   logic count_clear;
 
-  assign count_clear = act && held_write && held_index == INDEX_CONTROL && held_data[1];
-
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       count_enable <= 1'b1;
-    else if (act && held_write && held_index == INDEX_CONTROL)
-      count_enable <= held_data[0];
+      count_clear  <= 1'b0;
+    end else begin
+      count_clear <= act && held_write && held_index == INDEX_CONTROL && held_data[1];
+      if (act && held_write && held_index == INDEX_CONTROL)
+        count_enable <= held_data[0];
+    end
   end
 
   // Counter events, registered where they arrive
@@ -157,12 +161,25 @@ module core_registers
   assign increment[5] = count_ones(drop_seen);
   assign increment[6] = SUM_BITS'(draw_seen);
 
+  // The upper 24 bits take their carry from a register that holds them plus
+  // one, so no carry ripples through all 32 bits in one clock. That register
+  // lags one clock behind a carry, which is harmless because the low byte
+  // needs at least 32 clocks to carry again.
+  logic [COUNTERS-1:0][23:0] upper_plus_one;
+
   always_ff @(posedge clk) begin
-    if (reset || count_clear)
-      counter <= '0;
-    else if (count_enable)
-      for (int index = 0; index < COUNTERS; index++)
-        counter[index] <= counter[index] + 32'(increment[index]);
+    if (reset || count_clear) begin
+      counter        <= '0;
+      upper_plus_one <= {COUNTERS{24'd1}};
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        logic [8:0] low_sum;
+        low_sum = {1'b0, counter[index][7:0]} + 9'(increment[index]);
+        upper_plus_one[index] <= counter[index][31:8] + 24'd1;
+        if (count_enable)
+          counter[index] <= {low_sum[8] ? upper_plus_one[index] : counter[index][31:8], low_sum[7:0]};
+      end
+    end
   end
 
   // Read data, held for the hclk side

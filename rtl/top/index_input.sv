@@ -165,9 +165,14 @@ module index_input
       credit   <= {SLICES{CREDIT_BITS'(FIFO_DEPTH)}};
     end else begin
       pop_seen <= lookup_pop;
-      for (int slice = 0; slice < SLICES; slice++)
-        credit[slice] <= credit[slice] - (fire ? CREDIT_BITS'(need[slice]) : '0)
-                                       + CREDIT_BITS'(pop_seen[slice]);
+      // Both sums are formed before fire is known, which only picks one
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [CREDIT_BITS-1:0] kept;
+        logic [CREDIT_BITS-1:0] spent;
+        kept = credit[slice] + CREDIT_BITS'(pop_seen[slice]);
+        spent = kept - CREDIT_BITS'(need[slice]);
+        credit[slice] <= fire ? spent : kept;
+      end
     end
   end
 

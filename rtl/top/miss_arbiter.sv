@@ -33,20 +33,26 @@ module miss_arbiter
 
   // Round robin
 
+  // The mask marks the slices after the last winner, so the grant needs no rotation
   logic [SLICES-1:0][HOLD_OFF-1:0] hold_off;
   logic [SLICES-1:0]               eligible;
-  logic [SLICE_BITS-1:0]           pointer;
-  logic [SLICE_BITS-1:0]           winner;
+  logic [SLICES-1:0]               priority_mask;
+  logic [SLICES-1:0]               candidates;
+  logic [SLICES-1:0]               grant;
+  logic [SLICES-1:0]               mask_next;
   logic                            any_request;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++)
       eligible[slice] = miss_valid[slice] && hold_off[slice] == '0;
     any_request = |eligible;
-    winner = pointer;
-    for (int step = SLICES - 1; step >= 0; step--)
-      if (eligible[SLICE_BITS'(int'(pointer) + step)])
-        winner = SLICE_BITS'(int'(pointer) + step);
+    candidates = (|(eligible & priority_mask)) ? eligible & priority_mask : eligible;
+    grant = candidates & (~candidates + 1'b1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      mask_next[slice] = 1'b0;
+      for (int lower = 0; lower < slice; lower++)
+        mask_next[slice] = mask_next[slice] | grant[lower];
+    end
   end
 
   // Spine and south registers
@@ -61,8 +67,13 @@ module miss_arbiter
 
   assign spine_move = spine_valid && (!shreq_valid || shreq_ready);
   assign spine_load = any_request && (!spine_valid || spine_move);
-  assign winner_request = {winner, miss_entry[winner*ENTRY_BITS +: ENTRY_BITS],
-                           miss_index[winner*INDEX_BITS +: INDEX_BITS]};
+  always_comb begin
+    winner_request = '0;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (grant[slice])
+        winner_request = winner_request | {SLICE_BITS'(slice), miss_entry[slice*ENTRY_BITS +: ENTRY_BITS],
+                                           miss_index[slice*INDEX_BITS +: INDEX_BITS]};
+  end
 
   clock_gate u_spine_gate (
     .clk         (clk),
@@ -90,17 +101,17 @@ module miss_arbiter
     if (reset) begin
       spine_valid <= 1'b0;
       shreq_valid <= 1'b0;
-      pointer     <= '0;
+      priority_mask <= '0;
       miss_ready  <= '0;
       hold_off    <= '0;
     end else begin
       spine_valid <= spine_load || (spine_valid && !spine_move);
       shreq_valid <= spine_move || (shreq_valid && !shreq_ready);
       if (spine_load)
-        pointer <= winner + SLICE_BITS'(1);
+        priority_mask <= mask_next;
       for (int slice = 0; slice < SLICES; slice++) begin
         logic granted;
-        granted = spine_load && winner == SLICE_BITS'(slice);
+        granted = spine_load && grant[slice];
         miss_ready[slice] <= granted;
         hold_off[slice] <= granted ? '1 : {hold_off[slice][HOLD_OFF-2:0], 1'b0};
       end

@@ -119,7 +119,10 @@ module output_assembly
   logic [BUFFER_SLOTS-1:0][LANES-1:0]               buffer_full;
   logic [BUFFER_SLOTS-1:0][LANES-1:0]               buffer_write;
   logic [BUFFER_SLOTS-1:0][LANES-1:0]               from_spare;
-  logic [BUFFER_BITS-1:0]                           out_slot;
+  logic [BUFFER_SLOTS-1:0]                          out_select;
+  logic                                             out_full;
+  logic [LANES*POS_BITS-1:0]                        out_data;
+  logic [BATCH_BITS-1:0]                            out_batch;
   logic                                             move;
 
   for (genvar slot = 0; slot < BUFFER_SLOTS; slot++) begin : g_slot
@@ -160,7 +163,7 @@ module output_assembly
     end else begin
       for (int slot = 0; slot < BUFFER_SLOTS; slot++)
         for (int vertex = 0; vertex < LANES; vertex++)
-          if (move && out_slot == BUFFER_BITS'(slot))
+          if (move && out_select[slot])
             buffer_full[slot][vertex] <= 1'b0;
           else if (buffer_write[slot][vertex])
             buffer_full[slot][vertex] <= 1'b1;
@@ -171,7 +174,21 @@ module output_assembly
 
   logic prim_clk;
 
-  assign move = (&buffer_full[out_slot]) && (!prim_valid || prim_ready);
+  // The oldest slot is kept as a one-hot select, so no read can pass the last slot
+  always_comb begin
+    out_full = 1'b0;
+    out_data = '0;
+    out_batch = '0;
+    for (int slot = 0; slot < BUFFER_SLOTS; slot++) begin
+      if (out_select[slot]) begin
+        out_full = out_full | (&buffer_full[slot]);
+        out_data = out_data | buffer_data[slot];
+        out_batch = out_batch | buffer_batch[slot];
+      end
+    end
+  end
+
+  assign move = out_full && (!prim_valid || prim_ready);
 
   clock_gate u_prim_gate (
     .clk         (clk),
@@ -181,20 +198,20 @@ module output_assembly
   );
 
   always_ff @(posedge prim_clk) begin
-    prim_data  <= buffer_data[out_slot];
-    prim_batch <= buffer_batch[out_slot];
+    prim_data  <= out_data;
+    prim_batch <= out_batch;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       prim_valid   <= 1'b0;
-      out_slot     <= '0;
+      out_select   <= BUFFER_SLOTS'(1);
       buffer_freed <= 1'b0;
       leave        <= 1'b0;
     end else begin
       prim_valid   <= move || (prim_valid && !prim_ready);
       if (move)
-        out_slot <= out_slot == BUFFER_BITS'(BUFFER_SLOTS - 1) ? '0 : out_slot + 1'b1;
+        out_select <= {out_select[BUFFER_SLOTS-2:0], out_select[BUFFER_SLOTS-1]};
       buffer_freed <= move;
       leave        <= prim_valid && prim_ready;
     end

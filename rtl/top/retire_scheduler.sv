@@ -2,8 +2,10 @@
 //
 // Triangles are loaded in sequence order once they are complete and the output
 // buffer has a free slot for them. A loaded triangle whose reads could not all
-// issue waits in a window of three, and each clock the window and the next
-// triangle compete for the slices, oldest first, at most one read per slice.
+// issue waits in one of three window positions, and each clock the window and
+// the next triangle compete for the slices, oldest first, at most one read per
+// slice. A triangle keeps its position until its last read, and a small age
+// matrix gives the order, so the window is never shifted.
 // A read travels back on the lane of its vertex, and a fourth, spare lane takes
 // one read whose vertex lane is already taken in that clock. The read tag is
 // the buffer slot times three plus the vertex, which fits ten slots in five bits.
@@ -46,11 +48,14 @@ module retire_scheduler
 
   assign reset = !reset_n;
 
-  // Window of loaded triangles, oldest in position 0
+  // Window of loaded triangles
 
+  // older[p][q]: the triangle in position p was loaded before the one in q
+  logic [WINDOW-1:0][WINDOW-1:0]                      older;
   logic [WINDOW-1:0]                                  window_valid;
   logic [WINDOW-1:0][LANES-1:0]                       window_pending;
   logic [WINDOW-1:0][LANES-1:0][SLICE_BITS-1:0]       window_slice;
+  logic [WINDOW-1:0][LANES-1:0][SLICES-1:0]           window_select;
   logic [WINDOW-1:0][LANES-1:0][SET_BITS-1:0]         window_set;
   logic [WINDOW-1:0][LANES-1:0][WAY_BITS-1:0]         window_way;
   logic [WINDOW-1:0][BUFFER_BITS-1:0]                 window_slot;
@@ -64,12 +69,14 @@ module retire_scheduler
 
   assign queue_slot = load_seq[SLOT_BITS-1:0];
   // A slot freed on the last edge can be taken at once
-  assign fresh = !window_valid[WINDOW-1] && load_seq != tail_seq && queue_complete
+  assign fresh = !(&window_valid) && load_seq != tail_seq && queue_complete
               && (free_slots != '0 || buffer_freed);
 
   // Candidates: the window positions, then the next triangle
 
   logic [WINDOW:0][LANES-1:0][SLICE_BITS-1:0]  all_slice;
+  logic [WINDOW:0][LANES-1:0][SLICES-1:0]      all_select;
+  logic [LANES-1:0][SLICES-1:0]                queue_select;
   logic [WINDOW:0][LANES-1:0][SET_BITS-1:0]    all_set;
   logic [WINDOW:0][LANES-1:0][WAY_BITS-1:0]    all_way;
   logic [WINDOW:0][BUFFER_BITS-1:0]            all_slot;
@@ -77,7 +84,11 @@ module retire_scheduler
   logic [CANDIDATES-1:0][SLICE_BITS-1:0]       candidate_slice;
 
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slice = 0; slice < SLICES; slice++)
+        queue_select[lane][slice] = queue_slice[lane*SLICE_BITS +: SLICE_BITS] == SLICE_BITS'(slice);
     all_slice = {queue_slice, window_slice};
+    all_select = {queue_select, window_select};
     all_set = {queue_set, window_set};
     all_way = {queue_way, window_way};
     all_slot = {alloc_slot, window_slot};
@@ -96,34 +107,64 @@ module retire_scheduler
 
   // Arbitration
 
-  // The oldest request for each slice wins it. Each vertex lane then takes its
-  // oldest winner, and the spare lane the oldest winner left over.
+  // earlier[j][i]: candidate j comes before candidate i. Within a triangle the
+  // lower vertex comes first, and the next triangle comes after the window.
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] earlier;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        int triangle_i;
+        int triangle_j;
+        triangle_i = i / LANES;
+        triangle_j = j / LANES;
+        if (triangle_i == triangle_j)
+          earlier[j][i] = j < i;
+        else if (triangle_i == WINDOW)
+          earlier[j][i] = 1'b1;
+        else if (triangle_j == WINDOW)
+          earlier[j][i] = 1'b0;
+        else
+          earlier[j][i] = older[triangle_j][triangle_i];
+      end
+    end
+  end
+
+  // The earliest request for each slice wins it. Each vertex lane then takes
+  // its earliest winner, and the spare lane the earliest winner left over.
   logic [CANDIDATES-1:0] slice_winner;
   logic [CANDIDATES-1:0] lane_winner;
+  logic [CANDIDATES-1:0] left_over;
   logic [CANDIDATES-1:0] spare_winner;
   logic [CANDIDATES-1:0] grant;
 
   always_comb begin
-    logic spare_taken;
-    spare_taken = 1'b0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      slice_winner[candidate] = pending[candidate];
-      for (int older = 0; older < candidate; older++)
-        if (pending[older] && candidate_slice[older] == candidate_slice[candidate])
-          slice_winner[candidate] = 1'b0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      slice_winner[i] = pending[i];
+      for (int j = 0; j < CANDIDATES; j++)
+        if (j != i && earlier[j][i] && pending[j] && candidate_slice[j] == candidate_slice[i])
+          slice_winner[i] = 1'b0;
     end
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      lane_winner[candidate] = slice_winner[candidate];
-      for (int older = candidate % LANES; older < candidate; older += LANES)
-        if (slice_winner[older])
-          lane_winner[candidate] = 1'b0;
-      spare_winner[candidate] = slice_winner[candidate] && !lane_winner[candidate] && !spare_taken;
-      spare_taken = spare_taken || (slice_winner[candidate] && !lane_winner[candidate]);
+    for (int i = 0; i < CANDIDATES; i++) begin
+      lane_winner[i] = slice_winner[i];
+      for (int j = i % LANES; j < CANDIDATES; j += LANES)
+        if (j != i && earlier[j][i] && slice_winner[j])
+          lane_winner[i] = 1'b0;
+      left_over[i] = slice_winner[i] && !lane_winner[i];
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      spare_winner[i] = left_over[i];
+      for (int j = 0; j < CANDIDATES; j++)
+        if (j != i && earlier[j][i] && left_over[j])
+          spare_winner[i] = 1'b0;
     end
     grant = lane_winner | spare_winner;
   end
 
   // Read request register
+
+  // The window keeps its slices one-hot as well, to take the load of these
+  // selects off the binary copy that the arbitration compares
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -138,7 +179,7 @@ module retire_scheduler
       way = '0;
       tag = '0;
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-        if (grant[candidate] && candidate_slice[candidate] == SLICE_BITS'(slice)) begin
+        if (grant[candidate] && all_select[candidate / LANES][candidate % LANES][slice]) begin
           valid = 1'b1;
           spare = spare | spare_winner[candidate];
           set = set | all_set[candidate / LANES][candidate % LANES];
@@ -172,49 +213,41 @@ module retire_scheduler
     end
   end
 
-  // At most three triangles stay alive, because the next one is loaded only into a free position
-  logic [WINDOW-1:0]                              next_valid;
-  logic [WINDOW-1:0][LANES-1:0]                   next_pending;
-  logic [WINDOW-1:0][LANES-1:0][SLICE_BITS-1:0]   next_slice;
-  logic [WINDOW-1:0][LANES-1:0][SET_BITS-1:0]     next_set;
-  logic [WINDOW-1:0][LANES-1:0][WAY_BITS-1:0]     next_way;
-  logic [WINDOW-1:0][BUFFER_BITS-1:0]             next_window_slot;
+  // The next triangle takes the lowest free position if a read is left over
+  logic [WINDOW-1:0] free_position;
 
   always_comb begin
-    next_valid = '0;
-    next_pending = window_pending;
-    next_slice = window_slice;
-    next_set = window_set;
-    next_way = window_way;
-    next_window_slot = window_slot;
-    for (int position = 0; position < WINDOW; position++) begin
-      for (int triangle = position; triangle <= WINDOW; triangle++) begin
-        int older_alive;
-        older_alive = 0;
-        for (int older = 0; older < triangle; older++)
-          older_alive += int'(alive[older]);
-        if (alive[triangle] && older_alive == position) begin
-          next_valid[position] = 1'b1;
-          next_pending[position] = remaining[triangle];
-          next_slice[position] = all_slice[triangle];
-          next_set[position] = all_set[triangle];
-          next_way[position] = all_way[triangle];
-          next_window_slot[position] = all_slot[triangle];
-        end
+    free_position = '0;
+    for (int position = WINDOW - 1; position >= 0; position--)
+      if (!window_valid[position]) begin
+        free_position = '0;
+        free_position[position] = 1'b1;
       end
-    end
   end
 
   always_ff @(posedge clk) begin
-    window_pending <= next_pending;
-    window_slice   <= next_slice;
-    window_set     <= next_set;
-    window_way     <= next_way;
-    window_slot    <= next_window_slot;
-    if (reset)
+    for (int position = 0; position < WINDOW; position++) begin
+      if (free_position[position] && alive[WINDOW]) begin
+        window_pending[position] <= remaining[WINDOW];
+        window_slice[position]   <= all_slice[WINDOW];
+        window_select[position]  <= all_select[WINDOW];
+        window_set[position]     <= all_set[WINDOW];
+        window_way[position]     <= all_way[WINDOW];
+        window_slot[position]    <= all_slot[WINDOW];
+        for (int other = 0; other < WINDOW; other++) begin
+          older[other][position] <= other != position;
+          older[position][other] <= 1'b0;
+        end
+      end else begin
+        window_pending[position] <= remaining[position];
+      end
+    end
+    if (reset) begin
       window_valid <= '0;
-    else
-      window_valid <= next_valid;
+    end else begin
+      for (int position = 0; position < WINDOW; position++)
+        window_valid[position] <= alive[position] || (free_position[position] && alive[WINDOW]);
+    end
   end
 
   // Buffer slots and load pointer

@@ -36,6 +36,20 @@ def read_macro_size(lef, macro):
     return float(size.group(1)), float(size.group(2))
 
 
+def read_pin_x(lef, macro, prefix):
+    """Mean x of a macro's pins whose names start with the prefix."""
+    text = Path(lef).read_text()
+    body = re.search(r"MACRO\s+%s\b(.*?)END\s+%s\b" % (macro, macro), text, re.S).group(1)
+    centres = []
+    for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
+        if pin.group(1).startswith(prefix):
+            rect = re.search(r"RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)", pin.group(2))
+            centres.append((float(rect.group(1)) + float(rect.group(2))) / 2)
+    if not centres:
+        sys.exit(f"floorplan: {lef} has no pin {prefix}*")
+    return sum(centres) / len(centres)
+
+
 def read_site(lef):
     size = re.search(r"SITE\s+\S+.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.S)
     return float(size.group(1)), float(size.group(2))
@@ -226,7 +240,7 @@ def main():
 
     # North pins, each group on the free slots nearest its target: the clock
     # entry and the AHB slave west of the keep-out, the top's own scan east of
-    # it, and each slice's chains over a channel
+    # it, and each slice's chains over the slice
     north_layers = settings["pin_layers_north"]
     blocked_north = {layer: m7_spans for layer in north_layers + ["M7"]}
     slots = edge_slots(north_layers, tracks, "x", margin, die_width - margin, step, blocked_north)
@@ -253,16 +267,11 @@ def main():
     pins += place_near(clock_entry, keepout_halo[0])
     pins += place_near(ahb + hclk_chain, keepout_halo[0])
     pins += place_near(core_scan, keepout_halo[2])
-    # A slice's chains come down the nearest channel that the keep-out leaves
-    # open, where repeaters can stand, rather than over the slices
-    open_channels = []
-    for column in range(3):
-        middle_x = column * column_pitch + slice_width + channel / 2
-        if not keepout_halo[0] - margin < middle_x < keepout_halo[2] + margin:
-            open_channels.append(middle_x)
+    # A slice's chains run straight down over the slices on M7, from pins
+    # above the slice's own scan pins
+    scan_x = read_pin_x(args.slice_lef, args.slice, "scan_")
     for column, group in sorted(slice_scan.items()):
-        centre = slices[column][0] + slice_width / 2
-        pins += place_near(group, min(open_channels, key=lambda x: abs(x - centre)))
+        pins += place_near(group, slices[column][0] + scan_x)
 
     # Bumps on their grid, none under the keep-out or its halo
     pitch = settings["bump_pitch"]

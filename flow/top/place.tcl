@@ -82,17 +82,19 @@ odb::dbBox_create $east_strip [expr {round($keepout_east * $dbu)}] [expr {round(
 set east_strip_cells [odb::dbGroup_create $east_strip east_strip]
 
 # Global placement
-# The channels are blocked while the cells are spread, so that they stay for
-# routing. Their rows are then opened to the repeaters of the nets that cross
-# a row of slices, which find no other site over 145 um.
+# The channels are blocked while the cells are spread and first legalised, so
+# that they stay for routing. Their rows are then opened to the repeaters of
+# the last repair, for the nets that cross a row of slices and find no other
+# site over its height.
 set channel_blockages {}
 foreach box $channel_boxes {
   lappend channel_blockages [create_blockage -region $box]
 }
 global_placement -timing_driven -density $place_density
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
+
+# Cells that the placer left in a fence or a channel go to legal places
+# before repair plans buffers from where they stand
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_global.rpt
 
@@ -135,6 +137,9 @@ detailed_placement
 
 # Repair again after legalising, which moved some repeaters far from the
 # places where repair had planned them
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] 1
 }

@@ -39,6 +39,8 @@
       "rtl/top/core_registers.sv",
       "rtl/top/ahb_slave.sv",
       "rtl/top/vrc_top.sv",
+      "tests/cases/vrc_expect_pkg.sv",
+      "tb/vrc_tb_pkg.sv",
       "tb/vrc_tb.sv"
     ],
     "inc": [],
@@ -46,7 +48,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=misses",
+      "+test=grid",
+      "+test=hazards",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=registers",
+      "+test=missreset",
+      "+test=scrub",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

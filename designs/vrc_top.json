@@ -51,13 +51,25 @@
   "bench": {
     "top": "vrc_tb",
     "files": [
+      "tests/cases/vrc_expect_pkg.sv",
+      "tb/vrc_tb_pkg.sv",
       "tb/vrc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=misses",
+      "+test=grid",
+      "+test=hazards",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=registers",
+      "+test=missreset",
+      "+test=scrub",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,7 +2,7 @@
 module vrc_slice
   import vrc_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 32
+  parameter int MISS_ENTRIES = 40
 ) (
   input  logic                          core_clk,
   input  logic                          core_rst_n,

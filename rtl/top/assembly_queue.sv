@@ -1,11 +1,10 @@
 // Assembly queue: 32 triangles of three vertex slots, in sequence order
 //
-// The slot of a triangle is its sequence number modulo 32. Each vertex slot
-// takes its lookup result from the slice that the hash named, and then watches
-// that slice's fill broadcast for the miss entry it waits on. A result and the
-// broadcast it waits for can arrive on the same edge, so the result is compared
-// with its own slice's broadcast before it is written. The head is the oldest
-// triangle and only moves when its primitive has left the block.
+// A triangle's entry is its sequence number modulo 32. Each vertex slot takes
+// its lookup result from the slice that the hash named, then watches that
+// slice's fill broadcast for the miss entry it waits on. A result is compared
+// with its slice's broadcast before it is written, because the two can arrive
+// on the same edge. The head only moves when its primitive has left the block.
 module assembly_queue
   import vrc_pkg::*;
 (

@@ -3,7 +3,7 @@
 // The hclk side raises request with the register index, write flag and write
 // data already held in its own flops. We act once on a request that we first
 // saw low after our reset: a write updates CONTROL, a read loads read_data,
-// and acknowledge rises until the request falls again. read_data has no reset
+// and acknowledge stays high until the request falls. read_data has no reset
 // and loads only for a new request, so an acknowledge that a core reset cuts
 // short still carries intact data.
 //
@@ -12,7 +12,7 @@
 // least one reset edge. The handshake needs no more, because after any core
 // reset the core-ready level stays low through the 64-clock tag initialisation,
 // which is far longer than the hclk side needs to see it fall (2 hclk cycles)
-// and end a waiting access with ERROR. The slices may ask for more.
+// and end a waiting access with ERROR.
 module core_registers
   import vrc_pkg::*;
 (

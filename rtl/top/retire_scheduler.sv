@@ -1,14 +1,11 @@
 // Retire scheduler: position reads for complete triangles, in order
 //
 // Triangles are loaded in sequence order once they are complete and the output
-// buffer has a free slot for them. A loaded triangle whose reads could not all
-// issue waits in one of three window positions, and each clock the window and
-// the next triangle compete for the slices, oldest first, at most one read per
-// slice. A triangle keeps its position until its last read, and a small age
-// matrix gives the order, so the window is never shifted.
-// A read travels back on the lane of its vertex, and a fourth, spare lane takes
-// one read whose vertex lane is already taken in that clock. The read tag is
-// the buffer slot times three plus the vertex, which fits ten slots in five bits.
+// buffer has a slot for them. Each clock the next triangle and up to three
+// loaded ones with reads left over compete for the slices, oldest first, one
+// read per slice. A read returns on the lane of its vertex, or on a fourth,
+// spare lane when that lane is already taken. The read tag is the buffer slot
+// times three plus the vertex, which fits ten slots in five bits.
 module retire_scheduler
   import vrc_pkg::*;
 #(
@@ -50,7 +47,10 @@ module retire_scheduler
 
   // Window of loaded triangles
 
-  // older[p][q]: the triangle in position p was loaded before the one in q
+  // A triangle keeps its position until its last read, so the window never
+  // shifts. older[p][q] says that position p was loaded before position q.
+  // The slices are also kept one-hot, to take the read request selects off
+  // the binary copy that the arbitration compares.
   logic [WINDOW-1:0][WINDOW-1:0]                      older;
   logic [WINDOW-1:0]                                  window_valid;
   logic [WINDOW-1:0][LANES-1:0]                       window_pending;
@@ -163,9 +163,6 @@ module retire_scheduler
 
   // Read request register
 
-  // The window keeps its slices one-hot as well, to take the load of these
-  // selects off the binary copy that the arbitration compares
-
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       logic                     valid;
@@ -255,7 +252,7 @@ module retire_scheduler
   always_ff @(posedge clk) begin
     if (reset) begin
       load_seq   <= '0;
-      alloc_slot  <= '0;
+      alloc_slot <= '0;
       free_slots <= (BUFFER_BITS+1)'(BUFFER_SLOTS);
       load_valid <= 1'b0;
       load_slot  <= '0;

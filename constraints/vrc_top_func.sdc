@@ -57,7 +57,8 @@ set_output_delay {*}$fabric -max 1100 [get_ports {ahb_hreadyout ahb_hresp ahb_hr
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
 # hclk: fabric reset, used as the domain's synchronous reset as it arrives
-set_input_delay {*}$fabric -max 470 [get_ports hresetn]
+# It comes from the AHB fabric with the bus signals, so it takes their 1.1 ns budget.
+set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # hclk: scan chain 36

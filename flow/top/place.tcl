@@ -129,6 +129,20 @@ foreach inst [$block getInsts] {
 }
 buffer_ports
 
+# Sign-off wants a buffer at every port that switches, so the port buffers
+# stay through repair
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![dict exists $placed [[$iterm getInst] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # scan_en is constant in the functional constraints, so repair leaves its
 # tree out unless told
 repair_design -case_ports
@@ -142,6 +156,37 @@ foreach blockage $channel_blockages {
 }
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+# Buffer chains
+# Rounds of repair leave runs of buffers in series, each driving only the
+# next one a few microns away, which cost up to 120 ps on the paths from the
+# slices' scan outputs. Such a buffer is removed and the paths are repaired
+# once more.
+set chained {}
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+      || [set net [$input getNet]] eq "NULL" || [llength [$net getBTerms]]
+      || [llength [$net getITerms]] != 2} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < 5 * $dbu} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+}
+puts "place: [llength $chained] buffers in series removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
 }
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

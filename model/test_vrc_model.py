@@ -5,8 +5,8 @@ import sys
 import pytest
 
 from model.vrc_model import (
-    MISS_ENTRIES, FunctionalModel, Hang, PipelineModel, PortError, Triangle, cold_stream, index_for,
-    index_hash, is_old, mesh, pack_position, pack_primitive, position, scrub_stream, set_of, slice_of)
+    MISS_ENTRIES, QUEUE_DEPTH, FunctionalModel, Hang, PipelineModel, PortError, Triangle, cold_stream, index_for,
+    ScrubCase, index_hash, is_old, mesh, pack_position, pack_primitive, position, set_of, slice_of)
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
@@ -182,14 +182,25 @@ def test_invalid_ways_that_take_the_age_test_hang_a_cold_start():
 
 
 def scrub_run(flaws=()):
-    triangles, first, last = scrub_stream()
-    model = PipelineModel(triangles, shader_latency=fixed(8), flaws=flaws)
-
-    def prim_ready(edge):
-        return not (len(model.done) >= first and len(model.done) + len(model.queue) <= last)
-
-    model.prim_ready = prim_ready
-    return model.run(patience=5000)
+    """The testbench's order of steps: load, then rounds of drift, hold, fill, release and misses."""
+    case = ScrubCase()
+    hold = [False]
+    model = PipelineModel(case.load(), shader_latency=fixed(8), flaws=flaws, prim_ready=lambda edge: not hold[0])
+    for round_number, busy in enumerate(case.BUSY_LENGTHS):
+        model.stream.extend(case.drift(busy))
+        model.run(patience=5000, until=lambda: not model.stream)
+        hold[0] = True
+        model.step()
+        model.step()
+        fillers = QUEUE_DEPTH - len(model.queue) - len(model.input_buffer) - 4
+        model.stream.extend(case.fill(fillers, round_number))
+        model.run(patience=5000, until=lambda: not model.stream)
+        for _ in range(40):
+            model.step()
+        hold[0] = False
+        model.stream.extend(case.misses(round_number))
+        model.run(patience=5000)
+    return model
 
 
 def test_scrub_case_passes_when_the_scrub_takes_its_cycle():

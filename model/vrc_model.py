@@ -27,6 +27,8 @@ REQUEST_RISE_EDGE = 8
 BROADCAST_DELAY = 4
 RETIRE_EDGES = 7
 HEAD_DELAY = 2
+REQUEST_SPACING = 3
+RETIRE_WINDOW = 3
 
 
 def index_hash(index):
@@ -236,6 +238,10 @@ class SliceState:
         self.requests = deque()
         self.scrub_set = 0
         self.scrub_owed = 0
+        self.stalled = False
+        self.retrying = False
+        self.waits_for_way = False
+        self.next_grant = 0
         self.reads = {}
         self.writes = deque()
 
@@ -255,15 +261,17 @@ class SliceState:
 class PipelineModel:
     """Cycle model of the plan's pipeline, edge by edge, with full forwarding.
 
-    The policies that the plan leaves open are chosen as a plain design would:
-    the oldest old way is the victim, the retire scheduler reads the head and
-    the next complete triangles in order, and a fill writes the data store on
-    the first edge that no retire read of its pair takes.
+    It follows the specification's rules: the victim is the lowest-numbered
+    invalid way, else the lowest-numbered old one, a stalled lookup retries
+    every other tag cycle, a slice sends a request at most every three clocks,
+    and the retire scheduler loads complete triangles one per clock into a
+    window of three that competes for the slices oldest first. A fill writes
+    the data store on the first edge that no retire read of its pair takes.
 
     Flaws put back faults that the design review found, so that the tests can
     show that a workload exposes them: "invalid_ages" (an invalid way takes the
     age test, O2 and L5), "no_scrub" (O2) and "scrub_yields" (a stalled lookup
-    keeps the scrub out of the tag cycle).
+    is retried every cycle, ahead of the scrub even when it is behind).
     """
 
     def __init__(self, triangles, shader_latency=lambda number, rng: 8, prim_ready=lambda edge: True,
@@ -345,9 +353,10 @@ class PipelineModel:
             for step in range(SLICES):
                 number = (self.arbiter_next + step) % SLICES
                 state = self.slices[number]
-                if state.requests and state.requests[0][0] < edge:
+                if state.requests and state.requests[0][0] < edge and state.next_grant <= edge:
                     _, entry, lookup = state.requests.popleft()
                     self.arbiter_register = (number, entry, lookup)
+                    state.next_grant = edge + REQUEST_SPACING
                     self.arbiter_next = (number + 1) % SLICES
                     break
 
@@ -376,15 +385,19 @@ class PipelineModel:
     def _retire_reads(self, edge):
         used = set()
         buffered = sum(1 for flight in self.queue if flight.buffered and flight.load_edge is None)
+        window = [flight for flight in self.queue if flight.buffered and len(flight.read_edges) < LANES]
         for flight in self.queue:
-            complete = flight.complete_edge()
-            if complete is None or complete >= edge:
-                break
             if not flight.buffered:
-                if buffered >= self.output_buffer:
+                complete = flight.complete_edge()
+                if complete is None or complete >= edge or buffered >= self.output_buffer:
+                    break
+                if len(window) >= RETIRE_WINDOW:
                     break
                 flight.buffered = True
                 buffered += 1
+                window.append(flight)
+            if flight not in window:
+                continue
             for lookup in flight.lookups:
                 if lookup.lane in flight.read_edges or lookup.slice_number in used:
                     continue
@@ -404,18 +417,28 @@ class PipelineModel:
             if self.invalidate_until is not None and edge <= self.invalidate_until:
                 continue
             ready = state.fifo and state.fifo[0].arrive_edge <= edge
-            forced = state.scrub_owed > SCRUB_LAG_LIMIT and "scrub_yields" not in self.flaws
+            yields = "scrub_yields" in self.flaws and state.retrying
+            forced = state.scrub_owed > SCRUB_LAG_LIMIT and not yields
             if "no_scrub" not in self.flaws and (forced or (state.scrub_owed and not ready)):
                 self._scrub(state, head)
                 continue
             if not ready:
                 continue
+            if state.stalled:
+                state.stalled = False
+                self.stall_cycles += state.waits_for_way
+                if state.scrub_owed and "no_scrub" not in self.flaws:
+                    self._scrub(state, head)
+                continue
             lookup = state.fifo[0]
             if self._lookup(state, lookup, edge, head):
                 state.fifo.popleft()
                 state.credit_returns.append(edge + 2)
+                state.retrying = False
             else:
-                self.stall_cycles += 1
+                state.stalled = "scrub_yields" not in self.flaws
+                state.retrying = True
+                self.stall_cycles += state.waits_for_way
 
     def _scrub(self, state, head):
         for way in state.tags[state.scrub_set]:
@@ -445,13 +468,11 @@ class PipelineModel:
         candidates = [number for number, way in enumerate(ways)
                       if ((invalid_old and not way.valid) or is_old(head, way.age))
                       and state.busy_entry(lookup.set_number, number) is None]
+        state.waits_for_way = not candidates
         if slot is None or not candidates:
             return False
         invalid = [number for number in candidates if not ways[number].valid]
-        if invalid:
-            victim = invalid[0]
-        else:
-            victim = max(candidates, key=lambda number: ((head - ways[number].age) % SEQ_MODULO, -number))
+        victim = invalid[0] if invalid else candidates[0]
         ways[victim] = Way(True, lookup.index, seq)
         entry = Entry(lookup.index, lookup.set_number, victim)
         state.entries[slot] = entry
@@ -528,8 +549,8 @@ class PipelineModel:
     def busy(self):
         return bool(self.stream or self.input_buffer or self.queue or self.shader_pending)
 
-    def run(self, patience=10_000):
-        while self.busy():
+    def run(self, patience=10_000, until=None):
+        while self.busy() and not (until and until()):
             last = self.done[-1].leave_edge if self.done else 0
             if self.edge - last > patience:
                 raise Hang(f"no primitive left in the {patience} edges before edge {self.edge}")
@@ -592,37 +613,58 @@ def cold_stream(count, base, single_slice=None):
     return [cold_triangle(base, number, single_slice) for number in range(count)]
 
 
-def scrub_stream(stall_set=5):
-    """The stalled-lookup case of the age scrub, in four parts.
+class ScrubCase:
+    """A stalled lookup that must not keep the age scrub out for good.
 
-    Every way of slice 0 is loaded, other slices' indices keep the block busy
-    while slice 0's ages go stale, then 32 triangles fill the queue behind a
-    low prim_ready, the youngest missing in a set that its three predecessors
-    hold in all eight ways. Last, one miss in every set of slice 0. Returns the
-    stream and the numbers of the first and last triangle of the third part.
+    Every way of slice 0 is loaded first. In each round, slice 0 then rests
+    while the scrub catches up, and is kept busy with one hit per clock in set
+    63, so the scrub falls eight visits behind and the sets it visited before
+    the climb near 208 behind the head. With prim_ready low the queue is then
+    filled so that its youngest triangle misses in a set whose eight ways its
+    three predecessors hold. Last comes one miss in every set of slice 0. The
+    busy stretch differs from round to round, because the sets that come
+    closest to aliasing depend on the scrub's exact position.
     """
-    slice0 = [index_for(0, set_number, 0x100 + way) for way in range(WAYS) for set_number in range(SETS)]
-    others = [index_for(1 + k % 7, (k // 7) % SETS, 0x200 + k) for k in range(60)]
 
-    def spread(first):
-        return tuple(others[(first + lane) % len(others)] for lane in range(LANES))
+    STALL_SET = 5
+    BUSY_SET = 63
+    BUSY_LENGTHS = (96, 104, 112)
 
-    triangles = [Triangle(tuple(slice0[k:k + 3])) for k in range(0, 510, 3)]
-    triangles.append(Triangle((slice0[510], slice0[511], others[0])))
-    triangles += [Triangle(spread(k)) for k in range(0, 60, 3)]
-    triangles += [Triangle(spread(3 * k)) for k in range(200)]
-    first = len(triangles)
-    triangles += [Triangle(spread(3 * k)) for k in range(28)]
-    held = [index_for(0, stall_set, 0x100 + way) for way in range(WAYS)]
-    triangles.append(Triangle(tuple(held[0:3])))
-    triangles.append(Triangle(tuple(held[3:6])))
-    triangles.append(Triangle((held[6], held[7], others[1])))
-    triangles.append(Triangle((index_for(0, stall_set, 0x400), others[2], others[3])))
-    last = len(triangles) - 1
-    for set_number in range(SETS):
-        triangles.append(Triangle((index_for(0, set_number, 0x500 + set_number),
-                                   others[(2 * set_number) % 60], others[(2 * set_number + 1) % 60])))
-    return triangles, first, last
+    def __init__(self):
+        self.slice0 = [index_for(0, set_number, 0x100 + way) for way in range(WAYS) for set_number in range(SETS)]
+        self.others = [index_for(1 + k % 7, (k // 7) % SETS, 0x200 + k) for k in range(60)]
+        self.busy = [index_for(0, self.BUSY_SET, 0x100 + way) for way in range(WAYS)]
+
+    def _busy(self, number):
+        """One lookup in slice 0 and two elsewhere, so that slice 0 looks up on every clock."""
+        return (self.busy[number % WAYS], self.others[(2 * number) % 60], self.others[(2 * number + 1) % 60])
+
+    def load(self):
+        triangles = [Triangle(tuple(self.slice0[k:k + 3])) for k in range(0, 510, 3)]
+        triangles.append(Triangle((self.slice0[510], self.slice0[511], self.others[0])))
+        triangles += [Triangle(tuple(self.others[k:k + 3])) for k in range(0, 60, 3)]
+        return triangles
+
+    def drift(self, busy, idle=150):
+        triangles = [Triangle(tuple(self.others[(3 * number + lane) % 60] for lane in range(LANES)))
+                     for number in range(idle)]
+        return triangles + [Triangle(self._busy(number)) for number in range(busy)]
+
+    def fill(self, fillers, round_number):
+        """Fillers, then the three predecessors and the youngest, which stalls."""
+        stall_set = self.STALL_SET + round_number
+        held = [index_for(0, stall_set, 0x100 + way) for way in range(WAYS)]
+        triangles = [Triangle(self._busy(number)) for number in range(fillers)]
+        triangles.append(Triangle(tuple(held[0:3])))
+        triangles.append(Triangle(tuple(held[3:6])))
+        triangles.append(Triangle((held[6], held[7], self.busy[0])))
+        triangles.append(Triangle((index_for(0, stall_set, 0x400), self.busy[1], self.busy[2])))
+        return triangles
+
+    def misses(self, round_number):
+        return [Triangle((index_for(0, set_number, 0x500 + SETS * round_number + set_number),
+                          self.others[(2 * set_number) % 60], self.others[(2 * set_number + 1) % 60]))
+                for set_number in range(SETS)]
 
 
 def stream_checksum(triangles):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes vrc_expect.svh, the model's expectations for the testbench's miss streams."""
+"""Writes vrc_expect_pkg.sv, the model's expectations for the testbench's streams."""
 
 import argparse
 import pathlib
@@ -26,8 +26,9 @@ CHECKSUMS = {
 
 
 def expectations():
-    lines = ["// Written by tests/cases/make_cases.py from the pipeline model; do not edit", ""]
-    lines.append(f"localparam int EXPECT_SHADER_LATENCY = {SHADER_LATENCY};")
+    lines = ["// Written by tests/cases/make_cases.py from the pipeline model; do not edit",
+             "package vrc_expect_pkg;", ""]
+    lines.append(f"  localparam int EXPECT_SHADER_LATENCY = {SHADER_LATENCY};")
     for name, (build, start_seq, head, tail) in SEGMENTS.items():
         triangles = build()
         model = PipelineModel(triangles, shader_latency=lambda number, rng: SHADER_LATENCY,
@@ -35,22 +36,23 @@ def expectations():
         requests = len(model.requests_sent)
         rate = model.request_rate(head, requests - tail)
         lines += [
-            f"localparam int {name}_TRIANGLES = {len(triangles)};",
-            f"localparam int {name}_REQUESTS = {requests};",
-            f"localparam int {name}_WINDOW_FIRST = {head};",
-            f"localparam int {name}_WINDOW_LAST = {requests - tail};",
-            f"localparam real {name}_MISS_RATE = {rate:.4f};",
-            f"localparam int {name}_STALLS = {model.stall_cycles};",
-            f"localparam logic [31:0] {name}_CHECKSUM = 32'h{stream_checksum(triangles):08x};",
+            f"  localparam int {name}_TRIANGLES = {len(triangles)};",
+            f"  localparam int {name}_REQUESTS = {requests};",
+            f"  localparam int {name}_WINDOW_FIRST = {head};",
+            f"  localparam int {name}_WINDOW_LAST = {requests - tail};",
+            f"  localparam real {name}_MISS_RATE = {rate:.4f};",
+            f"  localparam int {name}_STALLS = {model.stall_cycles};",
+            f"  localparam logic [31:0] {name}_CHECKSUM = 32'h{stream_checksum(triangles):08x};",
         ]
     for name, build in CHECKSUMS.items():
-        lines.append(f"localparam logic [31:0] {name}_CHECKSUM = 32'h{stream_checksum(build()):08x};")
+        lines.append(f"  localparam logic [31:0] {name}_CHECKSUM = 32'h{stream_checksum(build()):08x};")
+    lines += ["", "endpackage"]
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--output", default=str(pathlib.Path(__file__).with_name("vrc_expect.svh")))
+    parser.add_argument("--output", default=str(pathlib.Path(__file__).with_name("vrc_expect_pkg.sv")))
     parser.add_argument("--check", action="store_true", help="fail if the file differs")
     args = parser.parse_args()
     text = expectations()

@@ -1,0 +1,44 @@
+# Reference model tests and the testbench runs
+
+BENCH_BUILD := $(BUILD)/bench
+BENCH_RTL := rtl/common/vrc_pkg.sv $(filter-out %/vrc_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	$(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv) $(wildcard sim/cells/*.sv) $(wildcard sim/macros/*.sv)
+BENCH_SOURCES := $(BENCH_RTL) tb/vrc_tb_pkg.sv tests/cases/vrc_expect_pkg.sv tb/vrc_tb.sv
+BENCH_JOBS := 3
+VERILATOR ?= verilator
+
+.PHONY: test model-test bench bench-files
+
+test: model-test bench
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+tests/cases/vrc_expect_pkg.sv: tests/cases/make_cases.py model/vrc_model.py
+	python3 tests/cases/make_cases.py
+
+# The bench's initial process becomes one very long function, in a file of several
+# megabytes. Such files are moved to the classes built without optimisation, which
+# takes seconds where -O1 takes minutes and costs no run time, because the design's
+# code stays optimised.
+$(BENCH_BUILD)/verilator/Vvrc_tb.mk: $(BENCH_SOURCES)
+	rm -rf $(@D)
+	$(VERILATOR) --cc --exe --main --timing --timescale 1ns/1ps --top-module vrc_tb -o vrc_tb \
+		--x-initial unique --x-assign unique --verilate-jobs $(BENCH_JOBS) \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
+		-Mdir $(@D) $(BENCH_SOURCES) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
+	for file in $$(find $(@D) -name '*.cpp' -size +2M | xargs grep -l VlCoroutine); do \
+		class=$$(basename $$file .cpp); \
+		sed -i "/^  $$class \\\\$$/d; s/^VM_CLASSES_SLOW += \\\\$$/&\n  $$class \\\\/" $(@D)/Vvrc_tb_classes.mk; \
+	done
+
+$(BENCH_BUILD)/verilator/vrc_tb: $(BENCH_BUILD)/verilator/Vvrc_tb.mk
+	$(MAKE) -s -C $(@D) -f Vvrc_tb.mk -j $(BENCH_JOBS) MAKEFLAGS= \
+		OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0 > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+
+bench: $(BENCH_BUILD)/verilator/vrc_tb
+	sh tb/run_bench.sh $(BENCH_BUILD)/verilator-runs $(BENCH_BUILD)/verilator/vrc_tb
+
+bench-files:
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_BUILD)/files.f

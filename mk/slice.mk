@@ -47,7 +47,7 @@ slice-outline: $(SLICE_NETLIST)
 # Floorplan: outline and tracks, then macros and pins
 slice_init_inputs = $(SLICE_NETLIST) $(SLICE_FLOW)/floorplan_init.tcl $(slice_shared)
 $(SLICE_DIR)/1_1_init.sha: $(slice_init_inputs) slice-always
-	$(call slice_hash,$(slice_init_inputs))
+	@$(call slice_hash,$(slice_init_inputs))
 $(SLICE_DIR)/1_1_init.odb: $(SLICE_DIR)/1_1_init.sha
 	$(call slice_run,1_1_init,floorplan_init.tcl)
 
@@ -55,7 +55,7 @@ slice_floorplan_inputs = $(SLICE_DIR)/1_1_init.odb $(SLICE_FLOW)/place_floorplan
   $(SLICE_COMMON)/defio.py $(SLICE_COMMON)/settings.py $(SLICE_FLOW)/floorplan.tcl \
   $(SLICE_COMMON)/check_macros.tcl $(slice_shared)
 $(SLICE_DIR)/1_floorplan.sha: $(slice_floorplan_inputs) slice-always
-	$(call slice_hash,$(slice_floorplan_inputs))
+	@$(call slice_hash,$(slice_floorplan_inputs))
 $(SLICE_DIR)/1_floorplan.odb: $(SLICE_DIR)/1_floorplan.sha
 	python3 $(SLICE_FLOW)/place_floorplan.py --def $(SLICE_DIR)/1_1_init.def \
 	  --settings $(SLICE_SETTINGS) $(addprefix --lef ,$(SLICE_MACRO_LEFS)) --out $(SLICE_DIR)/1_2_place.tcl
@@ -65,21 +65,21 @@ $(SLICE_DIR)/1_floorplan.odb: $(SLICE_DIR)/1_floorplan.sha
 slice_pdn_inputs = $(SLICE_DIR)/1_floorplan.odb $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)/check_supplies.tcl \
   $(slice_shared)
 $(SLICE_DIR)/2_pdn.sha: $(slice_pdn_inputs) slice-always
-	$(call slice_hash,$(slice_pdn_inputs))
+	@$(call slice_hash,$(slice_pdn_inputs))
 $(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_pdn.sha
 	$(call slice_run,2_pdn,pdn.tcl)
 
 # Scan flops, first placement and the chain order
 slice_scan_inputs = $(SLICE_DIR)/2_pdn.odb $(SLICE_FLOW)/scan.tcl $(SLICE_COMMON)/scan_swap.tcl $(slice_shared)
 $(SLICE_DIR)/3_scan.sha: $(slice_scan_inputs) slice-always
-	$(call slice_hash,$(slice_scan_inputs))
+	@$(call slice_hash,$(slice_scan_inputs))
 $(SLICE_DIR)/3_scan.odb: $(SLICE_DIR)/3_scan.sha
 	$(call slice_run,3_scan,scan.tcl)
 
 slice_first_inputs = $(SLICE_DIR)/3_scan.odb $(SLICE_FLOW)/place_first.tcl $(SLICE_COMMON)/scan_chains.tcl \
   $(slice_shared)
 $(SLICE_DIR)/4_place_first.sha: $(slice_first_inputs) slice-always
-	$(call slice_hash,$(slice_first_inputs))
+	@$(call slice_hash,$(slice_first_inputs))
 $(SLICE_DIR)/4_place_first.odb: $(SLICE_DIR)/4_place_first.sha
 	$(call slice_run,4_place_first,place_first.tcl)
 
@@ -87,7 +87,7 @@ $(SLICE_DIR)/4_place_first.odb: $(SLICE_DIR)/4_place_first.sha
 slice_global_inputs = $(SLICE_DIR)/4_place_first.odb $(SLICE_COMMON)/scan_order.py \
   $(SLICE_FLOW)/place_global.tcl $(SLICE_COMMON)/scan_chains.tcl $(slice_shared)
 $(SLICE_DIR)/5_place_global.sha: $(slice_global_inputs) slice-always
-	$(call slice_hash,$(slice_global_inputs))
+	@$(call slice_hash,$(slice_global_inputs))
 $(SLICE_DIR)/5_place_global.odb: $(SLICE_DIR)/5_place_global.sha
 	python3 $(SLICE_COMMON)/scan_order.py --flops $(SLICE_DIR)/4_scan_flops.tsv \
 	  --settings $(SLICE_SETTINGS) --out $(SLICE_DIR)/4_scan_chains.tsv
@@ -97,7 +97,7 @@ $(SLICE_DIR)/5_place_global.odb: $(SLICE_DIR)/5_place_global.sha
 slice_placed_inputs = $(SLICE_DIR)/5_place_global.odb $(SLICE_FLOW)/place_detail.tcl \
   $(SLICE_COMMON)/report_paths.tcl $(slice_shared)
 $(SLICE_DIR)/placed.sha: $(slice_placed_inputs) slice-always
-	$(call slice_hash,$(slice_placed_inputs))
+	@$(call slice_hash,$(slice_placed_inputs))
 $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/placed.sha
 	$(call slice_run,placed,place_detail.tcl)
 	cat $(SLICE_DIR)/reports/placed_summary.txt
@@ -106,7 +106,7 @@ $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/placed.sha
 # input drivers, which the model would count into every arc
 slice_views_inputs = $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/write_views.tcl $(slice_shared)
 $(SLICE_DIR)/views.sha: $(slice_views_inputs) slice-always
-	$(call slice_hash,$(slice_views_inputs))
+	@$(call slice_hash,$(slice_views_inputs))
 $(SLICE_DIR)/views/vrc_slice.lef: $(SLICE_DIR)/views.sha
 	$(foreach corner,SS FF TT,$(call slice_run,views_$(corner),write_views.tcl,CORNER=$(corner) SDC_NO_DRIVERS=1);)
 

@@ -20,6 +20,7 @@ TOP_CHANNEL_MAX = 12.0
 KEEPOUT = 30.0
 KEEPOUT_HALO = 5.0
 SCAN_CHAIN_MAX = 2500
+SCAN_ENABLE_FANOUT = 64
 
 # Top pin sides, by the requirements' floorplan
 TOP_SIDES = [
@@ -346,6 +347,36 @@ class Netlist:
         return found
 
 
+def check_scan_enable(design, netlist, scan_flops, report):
+    """scan_en reaches every scan flop through a buffer tree, no net of which drives too many pins."""
+    port = design.pins.get("scan_en")
+    if port is None:
+        report.fail("scan enable", "no scan_en port")
+        return
+    reached = 0
+    widest = 0
+    depth = 0
+    nets = [port.net]
+    while nets and depth < 64:
+        following = []
+        for net in nets:
+            loads = [(inst, pin) for inst, pin in design.nets.get(net, []) if inst != "PIN"]
+            widest = max(widest, len(loads))
+            for inst, pin in loads:
+                if pin == "SE" and inst in scan_flops:
+                    reached += 1
+                elif pin == "A" and PASS_THROUGH.match(netlist.master(inst)):
+                    following.append(netlist.net_of.get((inst, "Y")))
+        nets = [net for net in following if net]
+        depth += 1
+    if reached != len(scan_flops) or widest > SCAN_ENABLE_FANOUT:
+        report.fail("scan enable", f"reaches {reached} of {len(scan_flops)} scan flops, "
+                    f"widest net {widest} pins, limit {SCAN_ENABLE_FANOUT}")
+    else:
+        report.ok("scan enable", f"a tree of {depth} levels reaches all {reached} scan flops, "
+                  f"widest net {widest} pins")
+
+
 def check_scan(design, lefs, settings, level, report):
     netlist = Netlist(design, lefs)
     scan_flops = {c.name for c in design.components.values() if c.master.startswith("SDF")}
@@ -355,6 +386,7 @@ def check_scan(design, lefs, settings, level, report):
     if not scan_flops:
         report.fail("scan chains", "no scan flops")
         return
+    check_scan_enable(design, netlist, scan_flops, report)
     sync_patterns = settings.get("scan_sync_first_stage", ["*stage1*"])
     longest = int(settings.get("scan_max_length", SCAN_CHAIN_MAX))
     inputs = sorted((p for p in design.pins if p.startswith("scan_in[")),

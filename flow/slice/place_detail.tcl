@@ -7,7 +7,25 @@ open_stage 5_place_global
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
+
+# Sign-off wants a buffer at every port that switches, so repair must not take them out
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers: $port_buffers kept"
+
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -87,6 +87,7 @@ set min_clock_layer M4
 # Placement
 # Repair keeps to the cells that synthesis may use.
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
 # Scan

@@ -21,9 +21,10 @@ SLICE_ENV = KIT=$(SLICE_KIT) SETTINGS=$(SLICE_SETTINGS) FLOW_COMMON=$(SLICE_COMM
   NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR)
 
 # Each stage keeps its log and its wall time and peak memory; a third argument
-# adds to the environment
+# adds to the environment. Other levels' rules can start slice stages too, so
+# a lock keeps two runs from writing the same database at once.
 slice_run = mkdir -p $(SLICE_DIR)/logs; \
-  /usr/bin/time -f "$(1) %e s %M kB" -o $(SLICE_DIR)/logs/$(1).time \
+  flock $(SLICE_DIR)/.lock /usr/bin/time -f "$(1) %e s %M kB" -o $(SLICE_DIR)/logs/$(1).time \
   env $(SLICE_ENV) $(3) $(PNR) $(SLICE_FLOW)/$(2) > $(SLICE_DIR)/logs/$(1).log 2>&1 \
   || { tail -30 $(SLICE_DIR)/logs/$(1).log; exit 1; }; cat $(SLICE_DIR)/logs/$(1).time
 

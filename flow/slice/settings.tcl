@@ -2,20 +2,20 @@
 
 # Outline
 # The core holds the cells after tree and repair plus the eight macros at 53%.
-# outline.py derives it from the synthesized netlist. The first netlist of the
-# slice has 17,266 cells (6,986 flops) in 3,190 um2. Scan flops add 0.073 um2
-# a flop and the tree and repair about 10%, so we plan for 4,069 um2 of cells.
-# The macros take 4 x 16.72 x 42 + 4 x 8.36 x 28 = 3,745 um2, and the core is
-# (4,069 + 3,745) / 0.53 = 14,744 um2.
+# outline.py derives it from the synthesized netlist. The netlist with 40 miss
+# entries has 20,336 cells (8,384 flops) in 3,777 um2. Scan flops add
+# 0.073 um2 a flop and the tree and repair about 10%, so we plan for 4,827 um2
+# of cells. The macros take 4 x 16.72 x 42 + 4 x 8.36 x 28 = 3,745 um2, and
+# the core is (4,827 + 3,745) / 0.53 = 16,174 um2.
 # Four slices and three 12 um channels span the width of the 3:2 die, whose
 # height is two slices, the 40 um spine and the 35 um strip. So
-# 4 W + 36 = 1.5 (2 H + 75), and with W H = 14,744 um2 the slice is
-# W = 115.3 um by H = 127.8 um. W is rounded up to 0.432 um (sites and M5
-# tracks) and H to 0.54 um (two rows). The top's die is then 497.4 x 331.0 um.
+# 4 W + 36 = 1.5 (2 H + 75), and with W H = 16,174 um2 the slice is
+# W = 120.1 um by H = 134.2 um. W is rounded up to 0.432 um (sites and M5
+# tracks) and H to 0.54 um (two rows). The top's die is then 518.1 x 343.9 um.
 # The core fills the die, because the top reaches the supplies on M6.
 set design vrc_slice
-set die_width 115.344
-set die_height 127.98
+set die_width 120.528
+set die_height 134.46
 set core_margin 0
 set site asap7sc7p5t
 set utilization 0.53

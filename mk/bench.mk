@@ -23,6 +23,7 @@ tests/cases/vrc_expect_pkg.sv: tests/cases/make_cases.py model/vrc_model.py
 # code stays optimised.
 $(BENCH_BUILD)/verilator/Vvrc_tb.mk: $(BENCH_SOURCES)
 	rm -rf $(@D)
+	mkdir -p $(@D)
 	$(VERILATOR) --cc --exe --main --timing --timescale 1ns/1ps --top-module vrc_tb -o vrc_tb \
 		--x-initial unique --x-assign unique --verilate-jobs $(BENCH_JOBS) \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \

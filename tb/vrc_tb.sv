@@ -184,7 +184,8 @@ module vrc_tb;
   index_t  tag_index[int];
   bit      loaded[index_t];
   bit      requested[index_t];
-  int      draw_marks[$];
+  int      draw_older = -1;
+  longint  draw_gate_edge = 0;
   bit      once_mode = 1'b0;
   longint  request_log[$];
   longint  leave_log[$];
@@ -255,7 +256,8 @@ module vrc_tb;
     fetch_tag.delete();
     tag_index.delete();
     loaded.delete();
-    draw_marks.delete();
+    draw_older = -1;
+    draw_gate_edge = 0;
     shader_queue.delete();
     for (int slice = 0; slice < 8; slice++)
       last_request_edge[slice] = -100;
@@ -423,6 +425,16 @@ module vrc_tb;
     shader_queue.push_back(answer);
   endtask
 
+  // Once the triangles ahead of a draw start have left, the tags are swept and no beat is taken for
+  // the sweep's 64 clocks
+  task automatic draw_drained();
+    if (tag_index.num() > 0)
+      fail("requests outstanding when a draw start went ahead");
+    loaded.delete();
+    draw_older = -1;
+    draw_gate_edge = core_edge + INIT_MIN_CYCLES;
+  endtask
+
   task automatic watch_primitive();
     flight_t flight;
     logic [383:0] expected;
@@ -485,13 +497,10 @@ module vrc_tb;
 
     if (flights.size() > 0)
       flights[0].head_edge = core_edge;
-    foreach (draw_marks[mark])
-      draw_marks[mark]--;
-    while (draw_marks.size() > 0 && draw_marks[0] == 0) begin
-      void'(draw_marks.pop_front());
-      if (tag_index.num() > 0)
-        fail("requests outstanding when a draw start went ahead");
-      loaded.delete();
+    if (draw_older > 0) begin
+      draw_older--;
+      if (draw_older == 0)
+        draw_drained();
     end
     if (count_enabled)
       count_out++;
@@ -515,13 +524,14 @@ module vrc_tb;
     flight.head_edge = flights.size() == 0 ? core_edge : -1;
     flight.shown_edge = -1;
     flight.request_edge = -1;
+    if (draw_older >= 0 || core_edge < draw_gate_edge)
+      fail("beat taken while a draw start was held");
     if (idx_draw_start) begin
       if (count_enabled)
         count_draws++;
-      if (flights.size() == 0)
-        loaded.delete();
-      else
-        draw_marks.push_back(flights.size());
+      draw_older = flights.size();
+      if (draw_older == 0)
+        draw_drained();
     end
     flights.push_back(flight);
     for (int lane = 0; lane < 3; lane++)

@@ -85,6 +85,12 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # Placement
+# The retire data register is held in a band this deep along the pin edge,
+# from this far west of the first read_data pin to the east edge.
+set retire_ports read_data*
+set retire_band_depth 8.64
+set retire_band_margin 10.8
+
 # Repair keeps to the cells that synthesis may use.
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R

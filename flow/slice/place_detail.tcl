@@ -47,3 +47,7 @@ report_worst_slack -min >> $reports/placed_summary.txt
 report_design_area >> $reports/placed_summary.txt
 
 save_stage placed
+
+# Congestion estimate, after the save so that no route guides stay in the database
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_report_file $reports/placed_congestion.rpt -verbose

@@ -11,17 +11,32 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from settings import read_settings  # noqa: E402
 
 
-def serpentine(flops, band):
-    """Sort flops band by band from the south, alternately east and west."""
+def serpentine(flops, downward):
+    """Flops band by band, alternately east and west, from the north edge down or back up to it.
+    Both levels have their scan ports on the north edge."""
+    xs = [flop["x"] for flop in flops]
+    ys = [flop["y"] for flop in flops]
+    area = (max(xs) - min(xs) + 1) * (max(ys) - min(ys) + 1)
+    # A band about sqrt(3 A / n) tall keeps the sum of the hops smallest
+    band = max(1.0, math.sqrt(3 * area / len(flops)))
+
     def key(flop):
-        row = int(flop["y"] // band)
+        row = int((max(ys) - flop["y"]) // band) if downward else int((flop["y"] - min(ys)) // band)
         return (row, flop["x"] if row % 2 == 0 else -flop["x"])
     return sorted(flops, key=key)
 
 
-def split(flops, count):
+def order_chains(flops, count):
+    """Each chain takes a strip of the flops by x, runs down its west half and back up its east
+    half, so that both of its ends lie at the north edge, near its scan ports."""
+    flops = sorted(flops, key=lambda flop: (flop["x"], flop["y"]))
     size = math.ceil(len(flops) / count)
-    return [flops[i * size:(i + 1) * size] for i in range(count)]
+    chains = []
+    for i in range(count):
+        strip = flops[i * size:(i + 1) * size]
+        half = len(strip) // 2
+        chains.append(serpentine(strip[:half], True) + serpentine(strip[half:], False))
+    return chains
 
 
 def finish(chain):
@@ -64,10 +79,7 @@ def main():
     rows = []
     for domain in domains:
         members = [flop for flop in flops if flop["domain"] == domain]
-        # Bands about as tall as the spread of the flops divided by the chain length's square root
-        height = max(flop["y"] for flop in members) - min(flop["y"] for flop in members) + 1
-        band = max(1, height / max(1, math.sqrt(len(members) / len(chains_of[domain]))))
-        for chain, part in zip(chains_of[domain], split(serpentine(members, band), len(chains_of[domain]))):
+        for chain, part in zip(chains_of[domain], order_chains(members, len(chains_of[domain]))):
             part = finish(part)
             if len(part) > longest:
                 raise SystemExit(f"scan order: chain {chain} holds {len(part)} flops, over {longest}")

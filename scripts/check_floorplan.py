@@ -104,11 +104,15 @@ def check_settings(settings, level, report):
 
 
 def check_utilization(design, lefs, settings, report, level):
+    """Cells, taps and macros over the core, which is the span of the rows."""
     core = design.die
+    if design.rows:
+        heights = sorted({row["y"] for row in design.rows})
+        height = min(b - a for a, b in zip(heights, heights[1:])) if len(heights) > 1 else 0
+        core = (min(row["x"] for row in design.rows), min(row["y"] for row in design.rows),
+                max(row["x"] + row["nx"] * row["step_x"] for row in design.rows),
+                max(row["y"] for row in design.rows) + height)
     core_area = um(design, core[2] - core[0]) * um(design, core[3] - core[1])
-    if level == "vrc_slice":
-        margin = settings["core_margin"]
-        core_area = (settings["die_width"] - 2 * margin) * (settings["die_height"] - 2 * margin)
     area = 0.0
     for component in design.components.values():
         macro = lefs.get(component.master)

@@ -15,9 +15,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
-  -pitch $pdn_m5_pitch -offset $pdn_m5_offset
+  -pitch $pdn_m5_pitch -offset $pdn_m5_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
-  -pitch $pdn_m6_pitch -offset $pdn_m6_offset
+  -pitch $pdn_m6_pitch -offset $pdn_m6_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

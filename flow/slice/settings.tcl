@@ -12,11 +12,14 @@
 # 4 W + 36 = 1.5 (2 H + 75), and with W H = 16,174 um2 the slice is
 # W = 120.1 um by H = 134.2 um. W is rounded up to 0.432 um (sites and M5
 # tracks) and H to 0.54 um (two rows). The top's die is then 518.1 x 343.9 um.
-# The core fills the die, because the top reaches the supplies on M6.
+# The core fills the die, because the top reaches the supplies on M6, but the
+# rows stop 1.08 um short of the pin edge. The M5 straps end short of the M5
+# pins, and the rails of the top rows would else have no via to them.
 set design vrc_slice
 set die_width 120.528
 set die_height 134.46
 set core_margin 0
+set core_top_margin 1.08
 set site asap7sc7p5t
 set utilization 0.53
 
@@ -69,10 +72,13 @@ set pin_groups {
 }
 
 # Power grid
+# M5 straps every 2.88 um keep the rail drop between vias small. At an activity
+# of 0.2 and the macros' 16 mW the static drop is about 0.5% on each rail,
+# half of the slice's 1.0% share.
 set pdn_rail_width 0.018
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
-set pdn_m5_pitch 4.32
+set pdn_m5_pitch 2.88
 set pdn_m5_offset 1.5
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
@@ -88,8 +94,8 @@ set min_clock_layer M4
 # The retire data register is held in a band this deep along the pin edge,
 # from this far west of the first read_data pin to the east edge.
 set retire_ports read_data*
-set retire_band_depth 8.64
-set retire_band_margin 10.8
+set retire_band_depth 10.8
+set retire_band_margin 16.2
 
 # Repair keeps to the cells that synthesis may use.
 set place_density 0.62

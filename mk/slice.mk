@@ -10,7 +10,7 @@ SLICE_SDC ?= constraints/vrc_slice_func.sdc
 SLICE_SETTINGS := $(SLICE_FLOW)/settings.tcl
 SLICE_MACRO_LEFS := $(SLICE_KIT)/lef/fakeram_256x64.lef $(SLICE_KIT)/lef/fakeregfile_64x64.lef
 
-SLICE_TARGETS := slice-floorplan slice-place slice-views slice-ci slice-outline
+SLICE_TARGETS := slice-floorplan slice-place slice-views slice-ci slice-outline slice-ir
 .PHONY: $(SLICE_TARGETS) slice-always
 
 # Four threads at most in every slice stage, whatever THREADS says
@@ -39,6 +39,11 @@ slice_shared = $(SLICE_SETTINGS) $(SLICE_COMMON)/stage.tcl $(SLICE_COMMON)/read_
 slice-floorplan: $(SLICE_DIR)/2_pdn.odb
 slice-place: $(SLICE_DIR)/placed.odb
 slice-views: $(SLICE_DIR)/views/vrc_slice.lef $(SLICE_DIR)/views/vrc_slice.png
+
+# Static IR drop estimate of the placed slice
+slice-ir: $(SLICE_DIR)/placed.odb
+	$(call slice_run,report_ir,report_ir.tcl,CORNER=TT)
+	grep -E "Net|Percentage drop" $(SLICE_DIR)/logs/report_ir.log
 
 # Outline from the netlist, for the settings
 slice-outline: $(SLICE_NETLIST)

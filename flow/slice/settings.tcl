@@ -76,6 +76,8 @@ set pin_groups {
 # of 0.2 and the macros' 16 mW the static drop is about 0.5% on each rail,
 # half of the slice's 1.0% share.
 set pdn_rail_width 0.018
+set data_macro_mw 2.6
+set tag_macro_mw 1.4
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
 set pdn_m5_pitch 2.88

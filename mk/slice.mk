@@ -28,10 +28,11 @@ slice_run = mkdir -p $(SLICE_DIR)/logs; \
   env $(SLICE_ENV) $(3) $(PNR) $(SLICE_FLOW)/$(2) > $(SLICE_DIR)/logs/$(1).log 2>&1 \
   || { tail -30 $(SLICE_DIR)/logs/$(1).log; exit 1; }; cat $(SLICE_DIR)/logs/$(1).time
 
-# Content hash of a stage's inputs, rewritten only when it differs, so that
-# the stage reruns only when what it reads has changed
-slice_hash = mkdir -p $(@D); sha256sum $(1) > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Content hash of a stage's inputs (the prerequisites of its .sha), rewritten
+# only when it differs, so that the stage reruns only when what it reads has changed
+$(SLICE_DIR)/%.sha: slice-always
+	@mkdir -p $(@D); sha256sum $(filter-out slice-always,$^) > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 slice_shared = $(SLICE_SETTINGS) $(SLICE_COMMON)/stage.tcl $(SLICE_COMMON)/read_libraries.tcl \
   $(SLICE_SDC) constraints/margins.sdc /opt/signoff/sdc.tcl $(SLICE_KIT_STAMP)
@@ -40,79 +41,59 @@ slice-floorplan: $(SLICE_DIR)/2_pdn.odb
 slice-place: $(SLICE_DIR)/placed.odb
 slice-views: $(SLICE_DIR)/views/vrc_slice.lef $(SLICE_DIR)/views/vrc_slice.png
 
-# Static IR drop estimate of the placed slice
-slice-ir: $(SLICE_DIR)/placed.odb
-	$(call slice_run,report_ir,report_ir.tcl,CORNER=TT)
-	grep -E "Net|Percentage drop" $(SLICE_DIR)/logs/report_ir.log
-
 # Outline from the netlist, for the settings
 slice-outline: $(SLICE_NETLIST)
 	python3 $(SLICE_FLOW)/outline.py --netlist $(SLICE_NETLIST) --settings $(SLICE_SETTINGS) \
 	  $(addprefix --lef ,$(wildcard $(SLICE_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(SLICE_MACRO_LEFS))
 
 # Floorplan: outline and tracks, then macros and pins
-slice_init_inputs = $(SLICE_NETLIST) $(SLICE_FLOW)/floorplan_init.tcl $(slice_shared)
-$(SLICE_DIR)/1_1_init.sha: $(slice_init_inputs) slice-always
-	@$(call slice_hash,$(slice_init_inputs))
+$(SLICE_DIR)/1_1_init.sha: $(SLICE_NETLIST) $(SLICE_FLOW)/floorplan_init.tcl $(slice_shared)
 $(SLICE_DIR)/1_1_init.odb: $(SLICE_DIR)/1_1_init.sha
 	$(call slice_run,1_1_init,floorplan_init.tcl)
 
-slice_floorplan_inputs = $(SLICE_DIR)/1_1_init.odb $(SLICE_FLOW)/place_floorplan.py \
+$(SLICE_DIR)/1_floorplan.sha: $(SLICE_DIR)/1_1_init.odb $(SLICE_FLOW)/place_floorplan.py \
   $(SLICE_COMMON)/defio.py $(SLICE_COMMON)/settings.py $(SLICE_FLOW)/floorplan.tcl \
   $(SLICE_COMMON)/check_macros.tcl $(slice_shared)
-$(SLICE_DIR)/1_floorplan.sha: $(slice_floorplan_inputs) slice-always
-	@$(call slice_hash,$(slice_floorplan_inputs))
 $(SLICE_DIR)/1_floorplan.odb: $(SLICE_DIR)/1_floorplan.sha
 	python3 $(SLICE_FLOW)/place_floorplan.py --def $(SLICE_DIR)/1_1_init.def \
 	  --settings $(SLICE_SETTINGS) $(addprefix --lef ,$(SLICE_MACRO_LEFS)) --out $(SLICE_DIR)/1_2_place.tcl
 	$(call slice_run,1_floorplan,floorplan.tcl)
 
 # Power grid
-slice_pdn_inputs = $(SLICE_DIR)/1_floorplan.odb $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)/check_supplies.tcl \
-  $(slice_shared)
-$(SLICE_DIR)/2_pdn.sha: $(slice_pdn_inputs) slice-always
-	@$(call slice_hash,$(slice_pdn_inputs))
+$(SLICE_DIR)/2_pdn.sha: $(SLICE_DIR)/1_floorplan.odb $(SLICE_FLOW)/pdn.tcl \
+  $(SLICE_COMMON)/check_supplies.tcl $(slice_shared)
 $(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_pdn.sha
 	$(call slice_run,2_pdn,pdn.tcl)
 
 # Scan flops, first placement and the chain order
-slice_scan_inputs = $(SLICE_DIR)/2_pdn.odb $(SLICE_FLOW)/scan.tcl $(SLICE_COMMON)/scan_swap.tcl $(slice_shared)
-$(SLICE_DIR)/3_scan.sha: $(slice_scan_inputs) slice-always
-	@$(call slice_hash,$(slice_scan_inputs))
+$(SLICE_DIR)/3_scan.sha: $(SLICE_DIR)/2_pdn.odb $(SLICE_FLOW)/scan.tcl $(SLICE_COMMON)/scan_swap.tcl \
+  $(slice_shared)
 $(SLICE_DIR)/3_scan.odb: $(SLICE_DIR)/3_scan.sha
 	$(call slice_run,3_scan,scan.tcl)
 
-slice_first_inputs = $(SLICE_DIR)/3_scan.odb $(SLICE_FLOW)/place_first.tcl $(SLICE_COMMON)/scan_chains.tcl \
-  $(slice_shared)
-$(SLICE_DIR)/4_place_first.sha: $(slice_first_inputs) slice-always
-	@$(call slice_hash,$(slice_first_inputs))
+$(SLICE_DIR)/4_place_first.sha: $(SLICE_DIR)/3_scan.odb $(SLICE_FLOW)/place_first.tcl \
+  $(SLICE_COMMON)/scan_chains.tcl $(slice_shared)
 $(SLICE_DIR)/4_place_first.odb: $(SLICE_DIR)/4_place_first.sha
 	$(call slice_run,4_place_first,place_first.tcl)
 
 # Stitch and timing-driven global placement, where CI stops
-slice_global_inputs = $(SLICE_DIR)/4_place_first.odb $(SLICE_COMMON)/scan_order.py \
+$(SLICE_DIR)/5_place_global.sha: $(SLICE_DIR)/4_place_first.odb $(SLICE_COMMON)/scan_order.py \
   $(SLICE_FLOW)/place_global.tcl $(SLICE_COMMON)/scan_chains.tcl $(slice_shared)
-$(SLICE_DIR)/5_place_global.sha: $(slice_global_inputs) slice-always
-	@$(call slice_hash,$(slice_global_inputs))
 $(SLICE_DIR)/5_place_global.odb: $(SLICE_DIR)/5_place_global.sha
 	python3 $(SLICE_COMMON)/scan_order.py --flops $(SLICE_DIR)/4_scan_flops.tsv \
 	  --settings $(SLICE_SETTINGS) --out $(SLICE_DIR)/4_scan_chains.tsv
 	$(call slice_run,5_place_global,place_global.tcl)
 
 # Repair and detailed placement
-slice_placed_inputs = $(SLICE_DIR)/5_place_global.odb $(SLICE_FLOW)/place_detail.tcl \
+$(SLICE_DIR)/placed.sha: $(SLICE_DIR)/5_place_global.odb $(SLICE_FLOW)/place_detail.tcl \
   $(SLICE_COMMON)/report_paths.tcl $(slice_shared)
-$(SLICE_DIR)/placed.sha: $(slice_placed_inputs) slice-always
-	@$(call slice_hash,$(slice_placed_inputs))
 $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/placed.sha
 	$(call slice_run,placed,place_detail.tcl)
 	cat $(SLICE_DIR)/reports/placed_summary.txt
 
 # Views for the top, each corner in a session of its own and without the
 # input drivers, which the model would count into every arc
-slice_views_inputs = $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/write_views.tcl $(slice_shared)
-$(SLICE_DIR)/views.sha: $(slice_views_inputs) slice-always
-	@$(call slice_hash,$(slice_views_inputs))
+$(SLICE_DIR)/views.sha: $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/write_views.tcl $(slice_shared)
 $(SLICE_DIR)/views/vrc_slice.lef: $(SLICE_DIR)/views.sha
 	$(foreach corner,SS FF TT,$(call slice_run,views_$(corner),write_views.tcl,CORNER=$(corner) SDC_NO_DRIVERS=1);)
 
@@ -120,6 +101,11 @@ $(SLICE_DIR)/views/vrc_slice.png: $(SLICE_DIR)/placed.odb $(SLICE_COMMON)/pictur
 	env KIT=$(SLICE_KIT) PICTURE_LEFS="$(SLICE_MACRO_LEFS)" PICTURE_DEF=$(SLICE_DIR)/placed.def \
 	  PICTURE_OUT=$@ $(PICTURE) $(SLICE_COMMON)/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
+
+# Static IR drop estimate of the placed slice
+slice-ir: $(SLICE_DIR)/placed.odb
+	$(call slice_run,report_ir,report_ir.tcl,CORNER=TT)
+	grep -E "Net|Percentage drop" $(SLICE_DIR)/logs/report_ir.log
 
 # CI: the flow through global placement, its own checks and the early sign-off
 slice-ci: check-design-slice check-floorplan-slice check-vt-slice

@@ -163,30 +163,63 @@ module retire_scheduler
 
   // Read request register
 
+  // A slice has at most one winner, so set, way and tag need no lane choice.
+  // A window triangle that wants the slice always wins it over the next
+  // triangle, and there the lowest lane wins. The data therefore never waits
+  // for fresh or for the lane choice, and it matters only with read_valid.
+  logic [SLICES-1:0]                    window_wants;
+  logic [SLICES-1:0][SET_BITS-1:0]      window_set_out;
+  logic [SLICES-1:0][WAY_BITS-1:0]      window_way_out;
+  logic [SLICES-1:0][READ_TAG_BITS-1:0] window_tag_out;
+  logic [SLICES-1:0][SET_BITS-1:0]      next_set_out;
+  logic [SLICES-1:0][WAY_BITS-1:0]      next_way_out;
+  logic [SLICES-1:0][READ_TAG_BITS-1:0] next_tag_out;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      window_wants[slice] = 1'b0;
+      window_set_out[slice] = '0;
+      window_way_out[slice] = '0;
+      window_tag_out[slice] = '0;
+      for (int candidate = 0; candidate < WINDOW * LANES; candidate++) begin
+        if (pending[candidate] && all_select[candidate / LANES][candidate % LANES][slice])
+          window_wants[slice] = 1'b1;
+        if (slice_winner[candidate] && all_select[candidate / LANES][candidate % LANES][slice]) begin
+          window_set_out[slice] = window_set_out[slice] | all_set[candidate / LANES][candidate % LANES];
+          window_way_out[slice] = window_way_out[slice] | all_way[candidate / LANES][candidate % LANES];
+          window_tag_out[slice] = window_tag_out[slice]
+                                | READ_TAG_BITS'(int'(all_slot[candidate / LANES]) * LANES + candidate % LANES);
+        end
+      end
+      next_set_out[slice] = '0;
+      next_way_out[slice] = '0;
+      next_tag_out[slice] = '0;
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (queue_select[lane][slice]) begin
+          next_set_out[slice] = all_set[WINDOW][lane];
+          next_way_out[slice] = all_way[WINDOW][lane];
+          next_tag_out[slice] = READ_TAG_BITS'(int'(alloc_slot) * LANES + lane);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      logic                     valid;
-      logic                     spare;
-      logic [SET_BITS-1:0]      set;
-      logic [WAY_BITS-1:0]      way;
-      logic [READ_TAG_BITS-1:0] tag;
+      logic valid;
+      logic spare;
       valid = 1'b0;
       spare = 1'b0;
-      set = '0;
-      way = '0;
-      tag = '0;
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         if (grant[candidate] && all_select[candidate / LANES][candidate % LANES][slice]) begin
           valid = 1'b1;
           spare = spare | spare_winner[candidate];
-          set = set | all_set[candidate / LANES][candidate % LANES];
-          way = way | all_way[candidate / LANES][candidate % LANES];
-          tag = tag | READ_TAG_BITS'(int'(all_slot[candidate / LANES]) * LANES + candidate % LANES);
         end
       end
-      read_set[slice*SET_BITS +: SET_BITS] <= set;
-      read_way[slice*WAY_BITS +: WAY_BITS] <= way;
-      read_tag[slice*READ_TAG_BITS +: READ_TAG_BITS] <= tag;
+      read_set[slice*SET_BITS +: SET_BITS] <= window_wants[slice] ? window_set_out[slice] : next_set_out[slice];
+      read_way[slice*WAY_BITS +: WAY_BITS] <= window_wants[slice] ? window_way_out[slice] : next_way_out[slice];
+      read_tag[slice*READ_TAG_BITS +: READ_TAG_BITS] <= window_wants[slice] ? window_tag_out[slice]
+                                                                            : next_tag_out[slice];
       if (reset) begin
         read_valid[slice] <= 1'b0;
         read_spare[slice] <= 1'b0;
@@ -222,9 +255,13 @@ module retire_scheduler
       end
   end
 
+  // A free position takes the next triangle's fields even when nothing of it
+  // is left, which keeps the grant off these enables. The position only
+  // becomes valid when a read is left over, and a free position has nothing
+  // pending, so the pending bits come out the same either way.
   always_ff @(posedge clk) begin
     for (int position = 0; position < WINDOW; position++) begin
-      if (free_position[position] && alive[WINDOW]) begin
+      if (free_position[position]) begin
         window_pending[position] <= remaining[WINDOW];
         window_slice[position]   <= all_slice[WINDOW];
         window_select[position]  <= all_select[WINDOW];

@@ -1,7 +1,8 @@
 // Miss table: one entry per outstanding miss, from allocation until its fill
 // is in the data store. An entry is busy from allocation, holds its fill once
 // the shader answers, and is freed on the edge that writes the fill into the
-// data store. Requests go to the arbiter in allocation order.
+// data store. Requests are pushed to the arbiter in allocation order, one per
+// clock while a credit is held, and each miss_ready pulse returns one credit.
 module miss_table
   import vrc_pkg::*;
 #(
@@ -37,7 +38,7 @@ module miss_table
   output logic [ENTRY_BITS-1:0]                bcast_entry,
   output logic                                 evt_fill_drop,
 
-  // miss requests
+  // miss requests, pushed on credits
   output logic                                 miss_valid,
   input  logic                                 miss_ready,
   output logic [INDEX_BITS-1:0]                miss_index,
@@ -67,7 +68,7 @@ module miss_table
   logic [MISS_ENTRIES-1:0] taken_select;
   logic [MISS_ENTRIES-1:0] fill_select;
   logic [MISS_ENTRIES-1:0] fill_take;
-  logic                    miss_taken;
+  logic                    push;
 
   // Lowest free entry
   always_comb begin
@@ -85,7 +86,7 @@ module miss_table
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
       allocate_select[e] = allocate && allocate_entry == ENTRY_BITS'(e);
-      taken_select[e] = miss_taken && miss_entry == ENTRY_BITS'(e);
+      taken_select[e] = push && next_entry == ENTRY_BITS'(e);
       fill_select[e] = fill_valid && fill_entry == ENTRY_BITS'(e);
     end
   end
@@ -204,8 +205,6 @@ module miss_table
   logic [SELECT_BITS-1:0] order_head;
   logic [SELECT_BITS-1:0] order_tail;
   logic [SELECT_BITS:0]   order_count;
-  logic                  miss_fresh;
-  logic                  miss_load;
   logic [ENTRY_BITS-1:0] next_entry;
   logic [REM_BITS-1:0]   next_remainder;
   logic [SET_BITS-1:0]   next_set;
@@ -218,10 +217,6 @@ module miss_table
     end
   endfunction
 
-  // The slice registers miss_ready, so a ready captured on the edge that
-  // loaded a new request belongs to the one before it and is ignored.
-  assign miss_taken = miss_valid & miss_ready & ~miss_fresh;
-  assign miss_load = (~miss_valid | miss_taken) & (order_count != '0);
   assign next_entry = order[order_head];
   assign next_remainder = entry_remainder[next_entry[SELECT_BITS-1:0]];
   assign next_set = entry_set[next_entry[SELECT_BITS-1:0]];
@@ -241,10 +236,30 @@ module miss_table
       if (allocate) begin
         order_tail <= order_next(order_tail);
       end
-      if (miss_load) begin
+      if (push) begin
         order_head <= order_next(order_head);
       end
-      order_count <= order_count + (SELECT_BITS+1)'(allocate) - (SELECT_BITS+1)'(miss_load);
+      order_count <= order_count + (SELECT_BITS+1)'(allocate) - (SELECT_BITS+1)'(push);
+    end
+  end
+
+  // Request credits
+
+  // The arbiter holds as many requests of this slice as we hold credits, and
+  // both sides start full after reset. A credit that arrives on this edge may
+  // be spent on it.
+  localparam int REQUEST_CREDITS = 3;
+  localparam int CREDIT_BITS = $clog2(REQUEST_CREDITS + 1);
+
+  logic [CREDIT_BITS-1:0] credit;
+
+  assign push = (order_count != '0) && (credit != '0 || miss_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= CREDIT_BITS'(REQUEST_CREDITS);
+    end else begin
+      credit <= credit + CREDIT_BITS'(miss_ready) - CREDIT_BITS'(push);
     end
   end
 
@@ -252,18 +267,15 @@ module miss_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_valid <= 1'b0;
-      miss_fresh <= 1'b0;
-      miss_index <= '0;
-      miss_entry <= '0;
     end else begin
-      miss_fresh <= miss_load;
-      if (miss_load) begin
-        miss_valid <= 1'b1;
-        miss_entry <= next_entry;
-        miss_index <= {next_remainder, index_low(next_remainder, {next_set, slice_id})};
-      end else if (miss_taken) begin
-        miss_valid <= 1'b0;
-      end
+      miss_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      miss_entry <= next_entry;
+      miss_index <= {next_remainder, index_low(next_remainder, {next_set, slice_id})};
     end
   end
 

@@ -38,7 +38,7 @@ module vrc_slice
   output logic                          bcast_valid,
   output logic [ENTRY_BITS-1:0]         bcast_entry,
 
-  // miss requests
+  // miss requests, pushed on credits
   output logic                          miss_valid,
   input  logic                          miss_ready,
   output logic [INDEX_BITS-1:0]         miss_index,
@@ -65,9 +65,10 @@ module vrc_slice
   output logic                          evt_fill_drop
 );
 
-  // Local reset register. One stage only: the top's units take the same
-  // reset copy, so a longer pipeline would leave the slice's outputs stale on
-  // the first edges after the top leaves a two-cycle reset.
+  // Local reset register. The top sends our copy one stage ahead of its own
+  // units' copies, so this register puts the slice's reset on exactly the edges
+  // of the top's. Neither side then sees a pulse or a push that the other sent
+  // before the reset, which keeps the request and lookup credits in step.
   logic rst_n;
 
   always_ff @(posedge core_clk) begin

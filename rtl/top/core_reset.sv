@@ -1,14 +1,17 @@
-// Core reset: synchronizer, reset pipeline with one copy per unit and slice, and the core-ready level
+// Core reset: synchronizer, reset copies for the units, slices and port handshakes, and the core-ready level
 module core_reset
   import vrc_pkg::*;
 #(
-  parameter int COPIES = 1
+  parameter int UNITS = 1,
+  parameter int PORTS = 1
 ) (
   input  logic                clk,
   input  logic                core_rst_n,
   input  logic                scan_mode,
   input  logic [SLICES-1:0]   slice_ready,
-  output logic [COPIES-1:0]   reset_n,
+  output logic [UNITS-1:0]    unit_reset_n,
+  output logic [SLICES-1:0]   slice_reset_n,
+  output logic [PORTS-1:0]    port_reset_n,
   output logic                core_ready
 );
 
@@ -26,10 +29,18 @@ module core_reset
     .sync_out (synced_n)
   );
 
+  // Reset copies
+
+  // Each slice registers its copy once more, so the slices take theirs a
+  // stage early and every unit of both levels is reset on the same edges. The
+  // port copies close the handshakes one edge before those edges and keep
+  // them closed until the last one.
   always_ff @(posedge clk) begin
     stage_n       <= synced_n;
-    reset_n       <= {COPIES{stage_n}};
+    unit_reset_n  <= {UNITS{stage_n}};
     local_reset_n <= stage_n;
+    slice_reset_n <= {SLICES{synced_n}};
+    port_reset_n  <= {PORTS{synced_n && stage_n}};
   end
 
   // Core ready: out of reset and the tags initialised, outside test

@@ -4,6 +4,7 @@ module fill_router
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          port_reset_n,
   input  logic                          scan_en,
   input  logic                          core_ready,
 
@@ -61,13 +62,19 @@ module fill_router
     slice_fill_data  <= south_data;
   end
 
+  // fill_ready closes an edge before the south register is reset
+  always_ff @(posedge clk) begin
+    if (!port_reset_n)
+      fill_ready <= 1'b0;
+    else
+      fill_ready <= core_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_ready       <= 1'b0;
       south_valid      <= 1'b0;
       slice_fill_valid <= '0;
     end else begin
-      fill_ready  <= core_ready;
       south_valid <= take;
       for (int slice = 0; slice < SLICES; slice++)
         slice_fill_valid[slice] <= south_valid && south_tag[TAG_BITS-1:ENTRY_BITS] == SLICE_BITS'(slice);

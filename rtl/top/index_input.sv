@@ -11,6 +11,7 @@ module index_input
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          port_reset_n,
   input  logic                          scan_en,
   input  logic                          core_ready,
 
@@ -113,12 +114,19 @@ module index_input
     if (reset) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      idx_ready  <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      idx_ready  <= core_ready && !skid_valid_next && !(main_valid_next && main_draw_next);
     end
+  end
+
+  // The port copy of the reset closes the port an edge before the registers
+  // behind it are reset, so no beat is taken on a reset edge
+  always_ff @(posedge clk) begin
+    if (!port_reset_n)
+      idx_ready <= 1'b0;
+    else
+      idx_ready <= core_ready && !skid_valid_next && !(main_valid_next && main_draw_next);
   end
 
   // Hash

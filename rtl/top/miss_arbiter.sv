@@ -1,14 +1,16 @@
 // Miss arbiter: round robin over the slices' miss requests onto the shader request port
 //
-// One request per clock moves into the spine register and from there into the
-// south output register, which holds it until shreq_ready. A granted slice gets
-// a one-clock miss_ready. Its slice registers that pulse before it can present
-// the next request, so the slice sits out the two following arbitrations.
+// Each slice pushes its requests on credits into its own small buffer here, and
+// gets a one-clock miss_ready back for every request that leaves that buffer.
+// A request pushed into an empty buffer can leave on the edge it arrives. One
+// request per clock moves into the spine register and from there into the
+// south output register, which holds it until shreq_ready.
 module miss_arbiter
   import vrc_pkg::*;
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          port_reset_n,
   input  logic                          scan_en,
 
   // slice requests
@@ -25,26 +27,95 @@ module miss_arbiter
 );
 
   localparam int REQUEST_BITS = INDEX_BITS + TAG_BITS;
-  localparam int HOLD_OFF = 2;
+  localparam int SLICE_REQUEST_BITS = INDEX_BITS + ENTRY_BITS;
+
+  // The buffer depth equals the slice's credits and covers the credit loop. A
+  // push registered by the slice on edge t can leave here on t+1, the credit
+  // pulse is registered on t+1, the slice's input register takes it on t+2 and
+  // the slice may push with it on t+3. Three credits therefore let one slice
+  // push on every clock, and the buffer never holds more than three.
+  localparam int DEPTH = 3;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic reset;
 
   assign reset = !reset_n;
 
+  // Slice buffers
+
+  // Entries shift towards position 0, so the head is always the same register
+  logic [SLICES-1:0][DEPTH-1:0][SLICE_REQUEST_BITS-1:0] buffer;
+  logic [SLICES-1:0][COUNT_BITS-1:0]                    count;
+  logic [SLICES-1:0]                                    stored;
+  logic [SLICES-1:0][SLICE_REQUEST_BITS-1:0]            incoming;
+  logic [SLICES-1:0][SLICE_REQUEST_BITS-1:0]            candidate;
+  logic [SLICES-1:0]                                    eligible;
+  logic [SLICES-1:0]                                    pop;
+  logic [SLICES-1:0]                                    keep;
+  logic [SLICES-1:0][COUNT_BITS-1:0]                    write_position;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      incoming[slice] = {miss_entry[slice*ENTRY_BITS +: ENTRY_BITS], miss_index[slice*INDEX_BITS +: INDEX_BITS]};
+      stored[slice] = count[slice] != '0;
+      eligible[slice] = stored[slice] || miss_valid[slice];
+      candidate[slice] = stored[slice] ? buffer[slice][0] : incoming[slice];
+      // A push into an empty buffer that leaves at once is not kept
+      keep[slice] = miss_valid[slice] && !(pop[slice] && !stored[slice]);
+      write_position[slice] = count[slice] - COUNT_BITS'(pop[slice]);
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    for (genvar position = 0; position < DEPTH; position++) begin : g_position
+      logic                          write;
+      logic                          entry_clk;
+      logic [SLICE_REQUEST_BITS-1:0] request;
+
+      assign write = keep[slice] && write_position[slice] == COUNT_BITS'(position);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write || pop[slice] || reset),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      if (position == DEPTH - 1) begin : g_last
+        always_ff @(posedge entry_clk) begin
+          request <= incoming[slice];
+        end
+      end else begin : g_inner
+        always_ff @(posedge entry_clk) begin
+          request <= write ? incoming[slice] : buffer[slice][position + 1];
+        end
+      end
+
+      assign buffer[slice][position] = request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count      <= '0;
+      miss_ready <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++)
+        count[slice] <= count[slice] - COUNT_BITS'(pop[slice]) + COUNT_BITS'(miss_valid[slice]);
+      miss_ready <= pop;
+    end
+  end
+
   // Round robin
 
   // The mask marks the slices after the last winner, so the grant needs no rotation
-  logic [SLICES-1:0][HOLD_OFF-1:0] hold_off;
-  logic [SLICES-1:0]               eligible;
-  logic [SLICES-1:0]               priority_mask;
-  logic [SLICES-1:0]               candidates;
-  logic [SLICES-1:0]               grant;
-  logic [SLICES-1:0]               mask_next;
-  logic                            any_request;
+  logic [SLICES-1:0] priority_mask;
+  logic [SLICES-1:0] candidates;
+  logic [SLICES-1:0] grant;
+  logic [SLICES-1:0] mask_next;
+  logic              any_request;
 
   always_comb begin
-    for (int slice = 0; slice < SLICES; slice++)
-      eligible[slice] = miss_valid[slice] && hold_off[slice] == '0;
     any_request = |eligible;
     candidates = (|(eligible & priority_mask)) ? eligible & priority_mask : eligible;
     grant = candidates & (~candidates + 1'b1);
@@ -67,12 +138,13 @@ module miss_arbiter
 
   assign spine_move = spine_valid && (!shreq_valid || shreq_ready);
   assign spine_load = any_request && (!spine_valid || spine_move);
+  assign pop = spine_load ? grant : '0;
+
   always_comb begin
     winner_request = '0;
     for (int slice = 0; slice < SLICES; slice++)
       if (grant[slice])
-        winner_request = winner_request | {SLICE_BITS'(slice), miss_entry[slice*ENTRY_BITS +: ENTRY_BITS],
-                                           miss_index[slice*INDEX_BITS +: INDEX_BITS]};
+        winner_request = winner_request | {SLICE_BITS'(slice), candidate[slice]};
   end
 
   clock_gate u_spine_gate (
@@ -99,23 +171,23 @@ module miss_arbiter
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      spine_valid <= 1'b0;
-      shreq_valid <= 1'b0;
+      spine_valid   <= 1'b0;
       priority_mask <= '0;
-      miss_ready  <= '0;
-      hold_off    <= '0;
     end else begin
       spine_valid <= spine_load || (spine_valid && !spine_move);
-      shreq_valid <= spine_move || (shreq_valid && !shreq_ready);
       if (spine_load)
         priority_mask <= mask_next;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        logic granted;
-        granted = spine_load && grant[slice];
-        miss_ready[slice] <= granted;
-        hold_off[slice] <= granted ? '1 : {hold_off[slice][HOLD_OFF-2:0], 1'b0};
-      end
     end
+  end
+
+  // shreq_valid takes the port copy of the reset, which falls an edge before
+  // our own and lasts through it, so the shader never takes a request on an
+  // edge that resets this unit
+  always_ff @(posedge clk) begin
+    if (!port_reset_n)
+      shreq_valid <= 1'b0;
+    else
+      shreq_valid <= spine_move || (shreq_valid && !shreq_ready);
   end
 
 endmodule

@@ -13,6 +13,7 @@ module output_assembly
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          port_reset_n,
   input  logic                          scan_en,
 
   // read data from the slices
@@ -202,14 +203,21 @@ module output_assembly
     prim_batch <= out_batch;
   end
 
+  // prim_valid falls an edge before this unit's reset, so the binning unit
+  // never takes a primitive on an edge that resets us
+  always_ff @(posedge clk) begin
+    if (!port_reset_n)
+      prim_valid <= 1'b0;
+    else
+      prim_valid <= move || (prim_valid && !prim_ready);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      prim_valid   <= 1'b0;
       out_select   <= BUFFER_SLOTS'(1);
       buffer_freed <= 1'b0;
       leave        <= 1'b0;
     end else begin
-      prim_valid   <= move || (prim_valid && !prim_ready);
       if (move)
         out_select <= {out_select[BUFFER_SLOTS-2:0], out_select[BUFFER_SLOTS-1]};
       buffer_freed <= move;

@@ -53,27 +53,30 @@ module vrc_top
 );
 
   localparam int UNITS = 7;
+  localparam int PORTS = 4;
 
   // Core reset and core-ready level
 
-  logic [UNITS+SLICES-1:0] reset_copy_n;
+  logic [UNITS-1:0]        reset_copy_n;
   logic [SLICES-1:0]       slice_reset_n;
+  logic [PORTS-1:0]        port_reset_n;
   logic                    core_ready;
   logic [SLICES-1:0]       slice_ready;
   logic [SLICES-1:0]       slice_idle;
 
   core_reset #(
-    .COPIES (UNITS + SLICES)
+    .UNITS (UNITS),
+    .PORTS (PORTS)
   ) u_core_reset (
-    .clk         (core_clk),
-    .core_rst_n  (core_rst_n),
-    .scan_mode   (scan_mode),
-    .slice_ready (slice_ready),
-    .reset_n     (reset_copy_n),
-    .core_ready  (core_ready)
+    .clk           (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_mode     (scan_mode),
+    .slice_ready   (slice_ready),
+    .unit_reset_n  (reset_copy_n),
+    .slice_reset_n (slice_reset_n),
+    .port_reset_n  (port_reset_n),
+    .core_ready    (core_ready)
   );
-
-  assign slice_reset_n = reset_copy_n[UNITS +: SLICES];
 
   // Index input
 
@@ -94,6 +97,7 @@ module vrc_top
   index_input u_index_input (
     .clk            (core_clk),
     .reset_n        (reset_copy_n[0]),
+    .port_reset_n   (port_reset_n[0]),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .idx_valid      (idx_valid),
@@ -216,6 +220,7 @@ module vrc_top
   ) u_output_assembly (
     .clk             (core_clk),
     .reset_n         (reset_copy_n[3]),
+    .port_reset_n    (port_reset_n[1]),
     .scan_en         (scan_en),
     .read_data_valid (read_data_valid),
     .read_data       (read_data),
@@ -240,17 +245,18 @@ module vrc_top
   logic [SLICES*ENTRY_BITS-1:0]    miss_entry;
 
   miss_arbiter u_miss_arbiter (
-    .clk         (core_clk),
-    .reset_n     (reset_copy_n[4]),
-    .scan_en     (scan_en),
-    .miss_valid  (miss_valid),
-    .miss_index  (miss_index),
-    .miss_entry  (miss_entry),
-    .miss_ready  (miss_ready),
-    .shreq_valid (shreq_valid),
-    .shreq_ready (shreq_ready),
-    .shreq_index (shreq_index),
-    .shreq_tag   (shreq_tag)
+    .clk          (core_clk),
+    .reset_n      (reset_copy_n[4]),
+    .port_reset_n (port_reset_n[2]),
+    .scan_en      (scan_en),
+    .miss_valid   (miss_valid),
+    .miss_index   (miss_index),
+    .miss_entry   (miss_entry),
+    .miss_ready   (miss_ready),
+    .shreq_valid  (shreq_valid),
+    .shreq_ready  (shreq_ready),
+    .shreq_index  (shreq_index),
+    .shreq_tag    (shreq_tag)
   );
 
   // Fill router
@@ -262,6 +268,7 @@ module vrc_top
   fill_router u_fill_router (
     .clk              (core_clk),
     .reset_n          (reset_copy_n[5]),
+    .port_reset_n     (port_reset_n[3]),
     .scan_en          (scan_en),
     .core_ready       (core_ready),
     .fill_valid       (fill_valid),

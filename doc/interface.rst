@@ -183,9 +183,10 @@ another core-register access, whose acknowledge must first be seen low.
 *Collisions.* The core register block acts on a request on one
 ``core_clk`` edge.
 
-- A write of COUNT_CLEAR clears every counter on that edge. Events counted
-  on the same edge are lost, and later ones are counted at once, so a
-  counter read back while traffic runs may already be above 0.
+- A write of COUNT_CLEAR clears every counter one edge after the edge on
+  which the core acts on it. Events counted on the clearing edge are lost,
+  and later ones are counted at once, so a counter read back while traffic
+  runs may already be above 0.
 - A write of COUNT_EN takes effect on that edge. An event within a clock of
   it may be counted under either value.
 - A counter read takes all 32 bits on that edge, so it never mixes two
@@ -221,11 +222,27 @@ hresetn       4 hclk cycles        The AHB request falls on the first reset
                                    the slave may start a new request.
 ============  ===================  ============================================
 
-*Core reset alone.* At the latest six rising edges of ``core_clk`` after
-``core_rst_n`` falls, ``idx_ready`` and ``fill_ready`` are low and
-``prim_valid`` and ``shreq_valid`` are low. Transfers on the edges before
-that may still be taken, and are lost with everything else in the block.
-The reset discards every triangle in flight, every outstanding request and
+*Core reset alone.* Edges are counted here from the first rising edge of
+``core_clk`` at which ``core_rst_n`` is low (edge 1). A fall just before an
+edge may be missed by the synchronizer, and the count then starts one edge
+later. The reset acts on the top's units and on the slices alike from
+edge 5, for as many edges as the synchronizer saw ``core_rst_n`` low. The
+four handshake ports close one edge before that and stay closed until the
+reset has ended.
+
+=============  ===========  ========================  =====================
+Port           Falls on     Last edge with a          Logic behind it
+                            transfer                  reset from
+=============  ===========  ========================  =====================
+idx_ready      edge 4       edge 4                    edge 5
+fill_ready     edge 4       edge 4                    edge 5
+prim_valid     edge 4       edge 4                    edge 5
+shreq_valid    edge 4       edge 4                    edge 5
+=============  ===========  ========================  =====================
+
+A beat or fill taken on edges 1 to 4 enters logic that is not yet in reset
+and is lost with everything else in the block. A primitive or request
+taken on those edges is complete and valid. The reset discards every triangle in flight, every outstanding request and
 every cached position. It clears the counters, sets COUNT_EN, and restarts
 the sequence numbers at 0. The position shader must be reset together with
 the core, because a request that was outstanding gets no use of its fill.
@@ -372,9 +389,11 @@ result_entry       out    6     miss entry waited on when not ready
 bcast_valid        out    1     the fill for miss entry ``bcast_entry`` is
                                 held; every queue slot waiting on it is ready
 bcast_entry        out    6     the entry whose fill is held
-miss_valid         out    1     miss request to the arbiter, held until
-                                ``miss_ready``
-miss_ready         in     1     one-clock pulse: the arbiter took the request
+miss_valid         out    1     one-clock push of a miss request
+                                (``miss_index``, ``miss_entry``), which
+                                spends one credit
+miss_ready         in     1     one-clock credit return: a request of this
+                                slice left the arbiter's buffer
 miss_index         out    32    full index of the miss
 miss_entry         out    6     its miss entry
 fill_valid         in     1     fill for ``fill_entry`` with ``fill_data``
@@ -404,9 +423,24 @@ The top keeps a credit count of eight for each slice's request FIFO and
 gets one credit back with every ``lookup_pop``. It sends at most one fill
 and one read to a slice per clock, and the slice takes both
 unconditionally. Results and broadcasts likewise go to the queue without
-back-pressure. After a ``miss_ready`` pulse the slice presents its next
-request from the following clock, and the arbiter leaves that slice out
-of the two arbitrations after a grant.
+back-pressure.
+
+Miss requests cross the boundary on credits. A slice holds three credits
+after reset and pushes a request only while it holds one, with
+``miss_valid`` high for one clock and the request on ``miss_index`` and
+``miss_entry`` in that clock. The arbiter keeps a buffer of three requests
+for each slice, and pulses ``miss_ready`` once for every request of that
+slice that leaves the buffer. Requests of one slice leave in the order in
+which they were pushed.
+
+The buffer depth covers the credit loop. A request pushed on edge t can
+leave the buffer on edge t+1, its ``miss_ready`` pulse is registered on the
+same edge, the slice registers the pulse on t+2 and may push with the
+returned credit on t+3. Three credits therefore let one slice push on
+every clock. A request that arrives at an empty buffer can be granted on
+the edge it arrives, so the buffer adds no cycle to the lookup path. The
+arbiter and the slices are reset on the same edges, so after a core reset
+every buffer is empty and every slice holds three credits again.
 
 The slice port budgets are in the *Erigeron-VRC specification*, section
 Timing budgets.

@@ -22,7 +22,7 @@ KEEPOUT_HALO = 5.0
 SCAN_CHAIN_MAX = 2500
 SCAN_ENABLE_FANOUT = 64
 
-# Top pin sides, by the requirements' floorplan
+# Top pin sides
 TOP_SIDES = [
     ("W", r"idx_.*"),
     ("E", r"prim_.*"),
@@ -30,7 +30,7 @@ TOP_SIDES = [
     ("N", r"ahb_.*|hclk|hresetn|core_clk|core_rst_n|scan_.*"),
 ]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
-WIDE_DRIVE = re.compile(r"^ICG")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class Report:
@@ -49,10 +49,10 @@ def um(design, value):
     return value / design.units
 
 
-def instance_box(component, macro):
+def instance_box(design, component, macro):
     """Outline of a placed instance in database units."""
-    width = round(macro.width * 1000)
-    height = round(macro.height * 1000)
+    width = round(macro.width * design.units)
+    height = round(macro.height * design.units)
     if component.orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (component.x, component.y, component.x + width, component.y + height)
@@ -167,7 +167,7 @@ def check_keepout(design, lefs, report):
     zone = (keepout[0] - halo, keepout[1] - halo, keepout[2] + halo, y2)
     inside = [c.name for c in design.components.values()
               if c.status != "UNPLACED" and c.master in lefs
-              and overlaps(instance_box(c, lefs[c.master]), zone)]
+              and overlaps(instance_box(design, c, lefs[c.master]), zone)]
     pins = [p.name for p in design.pins.values()
             if any(overlaps(box, keepout) for _, box in p.shapes())]
     if inside or pins:
@@ -186,7 +186,7 @@ def check_slice_macros(design, lefs, settings, report):
         if component.master not in found:
             continue
         found[component.master] += 1
-        box = instance_box(component, lefs[component.master])
+        box = instance_box(design, component, lefs[component.master])
         west = (box[0] + box[2]) / 2 < centre
         # Macro pins are on the left edge, so a macro west of the centre must be mirrored
         wanted = "FN" if west else "N"
@@ -236,7 +236,7 @@ def check_channels(design, lefs, rows, report):
     for row, members in rows.items():
         members.sort(key=lambda c: c.x)
         for west, east in zip(members, members[1:]):
-            gap = um(design, east.x - instance_box(west, lefs[west.master])[2])
+            gap = um(design, east.x - instance_box(design, west, lefs[west.master])[2])
             widest = max(widest, gap)
             if gap > TOP_CHANNEL_MAX or gap < 0:
                 report.fail("channels", f"{west.name} to {east.name} is {gap:.2f} um")
@@ -318,7 +318,7 @@ class Netlist:
             if driver == "PIN":
                 return source[1]
             master = self.master(driver)
-            if WIDE_DRIVE.match(master):
+            if CLOCK_GATE.match(master):
                 net = self.net_of.get((driver, "CLK"))
             elif PASS_THROUGH.match(master):
                 net = self.net_of.get((driver, "A"))
@@ -381,7 +381,7 @@ def check_scan_enable(design, netlist, scan_flops, report):
                   f"widest net {widest} pins")
 
 
-def check_scan(design, lefs, settings, level, report):
+def check_scan(design, lefs, settings, report):
     netlist = Netlist(design, lefs)
     scan_flops = {c.name for c in design.components.values() if c.master.startswith("SDF")}
     plain = [c.name for c in design.components.values() if re.match(r"^DFF", c.master)]
@@ -474,7 +474,7 @@ def main():
         if rows:
             check_channels(design, lefs, rows, report)
     check_layers(design, args.def_path, level, report)
-    check_scan(design, lefs, settings, level, report)
+    check_scan(design, lefs, settings, report)
 
     print(f"floorplan check: {level}: {len(report.faults)} faults")
     return 1 if report.faults else 0

@@ -28,8 +28,8 @@ def snap_down(value, grid):
 
 
 def tcl_name(name):
-    """The instance or pin name as OpenROAD's Tcl takes it from a DEF name."""
-    return "{" + name.replace("\\", "") + "}"
+    """A DEF name braced for Tcl, its escapes kept, since the database holds them too."""
+    return "{" + name + "}"
 
 
 def macro_columns(design, settings, lefs):

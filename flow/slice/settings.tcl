@@ -13,13 +13,15 @@
 # W = 120.1 um by H = 134.2 um. W is rounded up to 0.432 um (sites and M5
 # tracks) and H to 0.54 um (two rows). The top's die is then 518.1 x 343.9 um.
 # The core fills the die, because the top reaches the supplies on M6, but the
-# rows stop 1.08 um short of the pin edge. The M5 straps end short of the M5
-# pins, and the rails of the top rows would else have no via to them.
+# rows stop 1.08 um short of the pin edge and 0.54 um short of the south edge.
+# The M5 straps end short of the M5 pins, and the grid puts no via on a rail
+# that lies on the die's edge, so those rails would else hang free.
 set design vrc_slice
 set die_width 120.528
 set die_height 134.46
 set core_margin 0
 set core_top_margin 1.08
+set core_bottom_margin 0.54
 set site asap7sc7p5t
 set utilization 0.53
 

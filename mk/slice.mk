@@ -9,6 +9,7 @@ SLICE_NETLIST ?= $(BUILD)/synth/vrc_slice/synth.v
 SLICE_SDC ?= constraints/vrc_slice_func.sdc
 SLICE_SETTINGS := $(SLICE_FLOW)/settings.tcl
 SLICE_MACRO_LEFS := $(SLICE_KIT)/lef/fakeram_256x64.lef $(SLICE_KIT)/lef/fakeregfile_64x64.lef
+SLICE_VIEW_FILES := $(SLICE_DIR)/views/vrc_slice.lef $(foreach corner,SS FF TT,$(SLICE_DIR)/views/vrc_slice_$(corner).lib)
 
 SLICE_TARGETS := slice-floorplan slice-place slice-views slice-ci slice-outline slice-ir
 .PHONY: $(SLICE_TARGETS) slice-always
@@ -39,7 +40,7 @@ slice_shared = $(SLICE_SETTINGS) $(SLICE_COMMON)/stage.tcl $(SLICE_COMMON)/read_
 
 slice-floorplan: $(SLICE_DIR)/2_pdn.odb
 slice-place: $(SLICE_DIR)/placed.odb
-slice-views: $(SLICE_DIR)/views/vrc_slice.lef $(SLICE_DIR)/views/vrc_slice.png
+slice-views: $(SLICE_VIEW_FILES) $(SLICE_DIR)/views/vrc_slice.png
 
 # Outline from the netlist, for the settings
 slice-outline: $(SLICE_NETLIST)
@@ -94,7 +95,7 @@ $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/placed.sha
 # Views for the top, each corner in a session of its own and without the
 # input drivers, which the model would count into every arc
 $(SLICE_DIR)/views.sha: $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/write_views.tcl $(slice_shared)
-$(SLICE_DIR)/views/vrc_slice.lef: $(SLICE_DIR)/views.sha
+$(SLICE_VIEW_FILES) &: $(SLICE_DIR)/views.sha
 	$(foreach corner,SS FF TT,$(call slice_run,views_$(corner),write_views.tcl,CORNER=$(corner) SDC_NO_DRIVERS=1);)
 
 $(SLICE_DIR)/views/vrc_slice.png: $(SLICE_DIR)/placed.odb $(SLICE_COMMON)/picture.tcl

@@ -114,8 +114,8 @@ def snap_up(value, grid):
     return math.ceil(value / grid - EPS) * grid
 
 
-def strap_intervals(settings, layer, extent):
-    """Spans of one layer's supply straps across the die, with room for their via pads."""
+def strap_intervals(settings, layer, extent, clearance):
+    """Spans of one layer's supply straps across the die, widened by a clearance."""
     width = settings[f"{layer}_strap_width"]
     pitch = settings[f"{layer}_strap_pitch"]
     spacing = settings[f"{layer}_strap_spacing"]
@@ -124,7 +124,7 @@ def strap_intervals(settings, layer, extent):
     start = offset
     while start < extent:
         for first in (start, start + width + spacing):
-            spans.append((first - 0.5, first + width + 0.5))
+            spans.append((first - clearance, first + width + clearance))
         start += pitch
     return spans
 
@@ -218,7 +218,10 @@ def main():
     margin = settings["pin_edge_margin"]
     step = int(settings["pin_track_step"])
     depth = settings["pin_depth"]
-    m7_spans = strap_intervals(settings, "m7", die_width)
+    # A pin on M7 keeps a track from the straps, and one on M5 keeps clear of
+    # the via stacks that join the rails under the straps
+    m7_spans = strap_intervals(settings, "m7", die_width, 0.1)
+    stack_spans = strap_intervals(settings, "m7", die_width, 0.5)
     pins = []
 
     side_layers = settings["pin_layers_west_east"]
@@ -242,15 +245,16 @@ def main():
     # entry and the AHB slave west of the keep-out, the top's own scan east of
     # it, and each slice's chains over the slice
     north_layers = settings["pin_layers_north"]
-    blocked_north = {layer: m7_spans for layer in north_layers + ["M7"]}
+    blocked_north = {layer: stack_spans for layer in north_layers}
     slots = edge_slots(north_layers, tracks, "x", margin, die_width - margin, step, blocked_north)
     slots = [s for s in slots if not keepout_halo[0] - margin < s[0] < keepout_halo[2] + margin]
     free = set(range(len(slots)))
 
-    def place_near(group, target):
-        if len(group) > len(free):
+    def place_near(group, target, low=0.0, high=die_width):
+        usable = [i for i in free if low <= slots[i][0] <= high]
+        if len(group) > len(usable):
             sys.exit("floorplan: no room on the north edge")
-        chosen = sorted(sorted(free, key=lambda i: (abs(slots[i][0] - target), slots[i][0]))[:len(group)])
+        chosen = sorted(sorted(usable, key=lambda i: (abs(slots[i][0] - target), slots[i][0]))[:len(group)])
         free.difference_update(chosen)
         return [("north", pin, slots[i][1], slots[i][0]) for pin, i in zip(group, chosen)]
 
@@ -264,9 +268,9 @@ def main():
     hclk_chain = [pin for pin in top_scan if pin in settings["hclk_scan_pins"]]
     core_scan = [pin for pin in top_scan if pin not in hclk_chain]
 
-    pins += place_near(clock_entry, keepout_halo[0])
-    pins += place_near(ahb + hclk_chain, keepout_halo[0])
-    pins += place_near(core_scan, keepout_halo[2])
+    pins += place_near(clock_entry, keepout_halo[0], high=keepout_halo[0])
+    pins += place_near(ahb + hclk_chain, keepout_halo[0], high=keepout_halo[0])
+    pins += place_near(core_scan, keepout_halo[2], low=keepout_halo[2])
     # A slice's chains run straight down over the slices on M7, from pins
     # above the slice's own scan pins
     scan_x = read_pin_x(args.slice_lef, args.slice, "scan_")
@@ -303,12 +307,19 @@ def main():
         f"set keepout_box {{{keepout[0]:.3f} {keepout[1]:.3f} {keepout[2]:.3f} {keepout[3]:.3f}}}",
         f"set keepout_halo_box {{{keepout_halo[0]:.3f} {keepout_halo[1]:.3f} {keepout_halo[2]:.3f} {keepout_halo[3]:.3f}}}",
     ]
-    lines.append("set channel_boxes {")
+    # A north channel that ends under the keep-out leads nowhere
+    channels = {"open": [], "closed": []}
     for column in range(3):
         left = column * column_pitch + slice_width
         for y in (south_y, north_y):
-            lines.append(f"  {{{left:.3f} {y:.3f} {left + channel:.3f} {y + slice_height:.3f}}}")
-    lines.append("}")
+            box = (left, y, left + channel, y + slice_height)
+            closed = y == north_y and left < keepout_halo[2] and left + channel > keepout_halo[0]
+            channels["closed" if closed else "open"].append(box)
+    for kind, name in (("open", "channel_boxes"), ("closed", "closed_channel_boxes")):
+        lines.append(f"set {name} {{")
+        for box in channels[kind]:
+            lines.append("  {%.3f %.3f %.3f %.3f}" % box)
+        lines.append("}")
     lines.append("set slice_places {")
     for number in sorted(slices):
         x, y, orientation = slices[number]

@@ -72,6 +72,27 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 0 -halo_width_y 0.27
 
+# The north channel under the keep-out keeps no rows. Its top is closed by
+# the keep-out, so a repeater there reached the strip only by way of the
+# spine, 285 um round.
+foreach box $closed_channel_boxes {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+  create_blockage -region $box
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $left && [$row_box xMax] <= $right
+        && [$row_box yMin] >= $bottom && [$row_box yMax] <= $top} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {![[$inst getMaster] isBlock] && $x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 
 source [file dirname [info script]]/pdn.tcl
 

@@ -19,7 +19,7 @@ add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spa
   -pitch $m9_strap_pitch -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

@@ -144,7 +144,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan_en is constant in the functional constraints, so repair leaves its
-# tree out unless told
+# tree out unless told. No net of the tree may drive more than 64 pins, and
+# a fanout limit just under that holds every net to it.
+set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
 fence_new_cells $block $placed {*}$fences
 detailed_placement
@@ -162,9 +164,9 @@ repair_timing -setup -repair_tns 100
 
 # Buffer chains
 # Rounds of repair leave runs of buffers in series, each driving only the
-# next one a few microns away, which cost up to 120 ps on the paths from the
-# slices' scan outputs. Such a buffer is removed and the paths are repaired
-# once more.
+# next one, which cost up to 120 ps on the paths from the slices' scan
+# outputs. Every such buffer is removed, and the nets are repaired again for
+# slew and for timing.
 set chained {}
 foreach inst [$block getInsts] {
   set input [$inst findITerm A]
@@ -176,11 +178,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lassign [$driver getLocation] driver_x driver_y
-      if {abs($x - $driver_x) + abs($y - $driver_y) < 5 * $dbu} {
-        lappend chained [$inst getName]
-      }
+      lappend chained [$inst getName]
     }
   }
 }
@@ -189,9 +187,18 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
 }
 estimate_parasitics -placement
+repair_design -case_ports
 repair_timing -setup -repair_tns 100
 fence_new_cells $block $placed {*}$fences
 detailed_placement
+
+# Last repairs on legal places, mostly by sizing. Each round has found
+# tens of picoseconds on the paths that cross a row of slices.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+  detailed_placement
+}
 improve_placement
 check_placement -verbose
 

@@ -24,8 +24,8 @@ set hclk_scan_pins {scan_in[36] scan_out[36]}
 # Power grid
 set rail_width 0.018
 set m7_strap_width 0.544
-set m7_strap_pitch 8.64
-set m7_strap_spacing 3.776
+set m7_strap_pitch 4.32
+set m7_strap_spacing 1.616
 set m7_strap_offset 2.0
 set m8_strap_width 1.6
 set m8_strap_pitch 10.0
@@ -55,6 +55,7 @@ set scan_sync_first_stage {*stage1*}
 # Placement
 set tap_distance 25
 set place_density 0.55
+set max_fanout 60
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -635,7 +635,8 @@ module vrc_tb;
       if (!hresetn) begin
         // The synchronous reset has acted from the second low edge on
         if (ahb_reset_edges > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-          fail("AHB slave not ready with OKAY while hresetn is low");
+          fail($sformatf("AHB slave gives hreadyout %b and hresp %b on the %0dth edge of hresetn low",
+                         ahb_hreadyout, ahb_hresp, ahb_reset_edges + 1));
         ahb_reset_edges++;
         ahb_data_phase = 1'b0;
         ahb_error_first = 1'b0;
@@ -1432,9 +1433,12 @@ module vrc_tb;
         @(negedge hclk);
         @(posedge hclk);
         if (both) begin
-          repeat (offset) @(negedge hclk);
+          repeat (offset + 1) @(negedge hclk);
           fork
-            core_reset_at(CORE_RESET_CYCLES);
+            begin
+              #0.05;
+              core_reset_at(CORE_RESET_CYCLES);
+            end
             begin
               hresetn = 1'b0;
               repeat (HRESET_CYCLES) @(negedge hclk);

@@ -1,0 +1,70 @@
+# Scan shift through every chain, on the layout netlists
+
+NETLIST_BUILD := $(BUILD)/netlist_checks
+NETLIST_KIT ?= $(BUILD)/kit/asap7
+NETLIST_THREADS := 2
+NETLIST_TB := tb/netlist
+SLICE_PLACED ?= $(BUILD)/vrc_slice/placed.odb
+SLICE_CHAIN_ORDER ?= $(BUILD)/vrc_slice/4_scan_chains.tsv
+TOP_PLACED ?= $(BUILD)/vrc_top/placed.odb
+TOP_CHAIN_ORDER ?= $(BUILD)/vrc_top/scan_chains.tsv
+
+NETLIST_CELLS := $(NETLIST_BUILD)/cells/cells.f
+NETLIST_SLICE := $(NETLIST_BUILD)/vrc_slice
+NETLIST_TOP := $(NETLIST_BUILD)/vrc_top
+NETLIST_CASES := $(NETLIST_BUILD)/cases
+NETLIST_MODELS = $(abspath $(wildcard sim/macros/*.sv))
+NETLIST_SCAN_TB = $(abspath $(NETLIST_TB)/scan_shift_check.sv)
+
+NETLIST_TARGETS := scan-shift-slice scan-shift-top
+.PHONY: $(NETLIST_TARGETS)
+$(NETLIST_TARGETS): override THREADS = $(NETLIST_THREADS)
+$(NETLIST_BUILD)/%: override THREADS = $(NETLIST_THREADS)
+
+# Cell models of every threshold flavour
+$(NETLIST_CELLS): $(NETLIST_TB)/cell_models.py $(BUILD)/kit/asap7.stamp
+	python3 $(NETLIST_TB)/cell_models.py --kit $(NETLIST_KIT) --out $(@D)
+
+# Layout netlists, each with the chain order of the same placement
+netlist_write = mkdir -p $(@D) && cp $(2) $(@D)/chains.tsv \
+  && DATABASE=$(1) NETLIST=$@ $(PNR) $(NETLIST_TB)/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+  || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
+
+$(NETLIST_SLICE)/netlist.v: $(SLICE_PLACED) $(NETLIST_TB)/write_netlist.tcl
+	$(call netlist_write,$(SLICE_PLACED),$(SLICE_CHAIN_ORDER))
+
+$(NETLIST_TOP)/netlist.v: $(TOP_PLACED) $(NETLIST_TB)/write_netlist.tcl
+	$(call netlist_write,$(TOP_PLACED),$(TOP_CHAIN_ORDER))
+
+# Expected length, polarity and order of each chain, from the folder of the
+# level's netlist and, for the top, the slice's folder
+scan_expect = python3 $(NETLIST_TB)/scan_expect.py --netlist $(1)/netlist.v --chains $(1)/chains.tsv \
+  $(if $(2),--slice-netlist $(2)/netlist.v --slice-chains $(2)/chains.tsv) \
+  --cells $(NETLIST_CELLS) --out $(1)/expect.txt > $(1)/expect.log \
+  || { cat $(1)/expect.log; exit 1; }
+
+# File list of one run, with the cells, the macros, and the netlists and benches given
+sim_files = cat $(NETLIST_CELLS) > $(1)/$(2)_files.f; \
+  printf '%s\n' $(NETLIST_MODELS) $(abspath $(3)) >> $(1)/$(2)_files.f
+
+run_check = sh $(NETLIST_TB)/run_check.sh $(1) $(2) '$(3)' $(NETLIST_SIM) -f $(2)_files.f --top $(4) $(5)
+
+# Each check on the netlists in a folder
+scan_shift_slice = $(call scan_expect,$(1)); \
+  $(call sim_files,$(1),scan,$(1)/netlist.v $(NETLIST_SCAN_TB) $(NETLIST_TB)/scan_shift_slice_tb.sv); \
+  $(call run_check,$(1),scan,SCAN SHIFT,scan_shift_slice_tb,+expect=expect.txt)
+
+scan_shift_top = $(call scan_expect,$(1),$(2)); \
+  $(call sim_files,$(1),scan,$(2)/netlist.v $(1)/netlist.v $(NETLIST_SCAN_TB) $(NETLIST_TB)/scan_shift_top_tb.sv); \
+  $(call run_check,$(1),scan,SCAN SHIFT,scan_shift_top_tb,+expect=expect.txt)
+
+NETLIST_SCAN_SOURCES := $(NETLIST_TB)/scan_expect.py $(NETLIST_TB)/netlist.py $(NETLIST_TB)/run_check.sh \
+  $(NETLIST_TB)/scan_shift_check.sv
+
+# Every chain of the slice alone
+scan-shift-slice: $(NETLIST_SLICE)/netlist.v $(NETLIST_CELLS) $(NETLIST_SCAN_SOURCES)
+	$(call scan_shift_slice,$(NETLIST_SLICE))
+
+# Every chain of the top, the slices' chains through their own layout netlists
+scan-shift-top: $(NETLIST_TOP)/netlist.v $(NETLIST_SLICE)/netlist.v $(NETLIST_CELLS) $(NETLIST_SCAN_SOURCES)
+	$(call scan_shift_top,$(NETLIST_TOP),$(NETLIST_SLICE))

@@ -1,4 +1,4 @@
-# Scan shift through every chain, on the layout netlists
+# Scan shift through every chain and the reset X check, on the layout netlists
 
 NETLIST_BUILD := $(BUILD)/netlist_checks
 NETLIST_KIT ?= $(BUILD)/kit/asap7
@@ -16,7 +16,7 @@ NETLIST_CASES := $(NETLIST_BUILD)/cases
 NETLIST_MODELS = $(abspath $(wildcard sim/macros/*.sv))
 NETLIST_SCAN_TB = $(abspath $(NETLIST_TB)/scan_shift_check.sv)
 
-NETLIST_TARGETS := scan-shift-slice scan-shift-top
+NETLIST_TARGETS := scan-shift-slice scan-shift-top xcheck-top
 .PHONY: $(NETLIST_TARGETS)
 $(NETLIST_TARGETS): override THREADS = $(NETLIST_THREADS)
 $(NETLIST_BUILD)/%: override THREADS = $(NETLIST_THREADS)
@@ -58,6 +58,9 @@ scan_shift_top = $(call scan_expect,$(1),$(2)); \
   $(call sim_files,$(1),scan,$(2)/netlist.v $(1)/netlist.v $(NETLIST_SCAN_TB) $(NETLIST_TB)/scan_shift_top_tb.sv); \
   $(call run_check,$(1),scan,SCAN SHIFT,scan_shift_top_tb,+expect=expect.txt)
 
+xcheck_top = $(call sim_files,$(1),xcheck,$(2)/netlist.v $(1)/netlist.v $(NETLIST_TB)/xcheck_top_tb.sv); \
+  $(call run_check,$(1),xcheck,X CHECK,xcheck_top_tb)
+
 NETLIST_SCAN_SOURCES := $(NETLIST_TB)/scan_expect.py $(NETLIST_TB)/netlist.py $(NETLIST_TB)/run_check.sh \
   $(NETLIST_TB)/scan_shift_check.sv
 
@@ -68,3 +71,7 @@ scan-shift-slice: $(NETLIST_SLICE)/netlist.v $(NETLIST_CELLS) $(NETLIST_SCAN_SOU
 # Every chain of the top, the slices' chains through their own layout netlists
 scan-shift-top: $(NETLIST_TOP)/netlist.v $(NETLIST_SLICE)/netlist.v $(NETLIST_CELLS) $(NETLIST_SCAN_SOURCES)
 	$(call scan_shift_top,$(NETLIST_TOP),$(NETLIST_SLICE))
+
+# Control outputs after both resets, from unknown flops
+xcheck-top: $(NETLIST_TOP)/netlist.v $(NETLIST_SLICE)/netlist.v $(NETLIST_CELLS)
+	$(call xcheck_top,$(NETLIST_TOP),$(NETLIST_SLICE))

@@ -16,7 +16,7 @@ NETLIST_CASES := $(NETLIST_BUILD)/cases
 NETLIST_MODELS = $(abspath $(wildcard sim/macros/*.sv))
 NETLIST_SCAN_TB = $(abspath $(NETLIST_TB)/scan_shift_check.sv)
 
-NETLIST_TARGETS := scan-shift-slice scan-shift-top xcheck-top
+NETLIST_TARGETS := scan-shift-slice scan-shift-top xcheck-top netlist-check-cases
 .PHONY: $(NETLIST_TARGETS)
 $(NETLIST_TARGETS): override THREADS = $(NETLIST_THREADS)
 $(NETLIST_BUILD)/%: override THREADS = $(NETLIST_THREADS)
@@ -75,3 +75,29 @@ scan-shift-top: $(NETLIST_TOP)/netlist.v $(NETLIST_SLICE)/netlist.v $(NETLIST_CE
 # Control outputs after both resets, from unknown flops
 xcheck-top: $(NETLIST_TOP)/netlist.v $(NETLIST_SLICE)/netlist.v $(NETLIST_CELLS)
 	$(call xcheck_top,$(NETLIST_TOP),$(NETLIST_SLICE))
+
+# Each check on a netlist with one fault, where it must fail with the line given
+netlist_must_fail = if ( $(1) ) > $(NETLIST_CASES)/$(2).log 2>&1; then \
+  echo "netlist-check-cases: $(2) passed a bad netlist"; tail -20 $(NETLIST_CASES)/$(2).log; exit 1; \
+  elif ! grep -Eq "$(strip $(3))" $(NETLIST_CASES)/$(2).log; then \
+  echo "netlist-check-cases: $(2) failed without '$(strip $(3))'"; tail -20 $(NETLIST_CASES)/$(2).log; exit 1; \
+  else echo "netlist-check-cases: $(2) failed as it must:"; grep -E "FAIL|unknown in|faults:" $(NETLIST_CASES)/$(2).log | head -8; fi
+
+NETLIST_FAULTS = python3 tests/cases/netlist_faults.py
+
+netlist-check-cases: $(NETLIST_SLICE)/netlist.v $(NETLIST_TOP)/netlist.v $(NETLIST_CELLS) $(NETLIST_SCAN_SOURCES)
+	mkdir -p $(NETLIST_CASES)/slice_skip $(NETLIST_CASES)/top_skip $(NETLIST_CASES)/top_reset
+	cp $(NETLIST_SLICE)/chains.tsv $(NETLIST_CASES)/slice_skip/
+	cp $(NETLIST_TOP)/chains.tsv $(NETLIST_CASES)/top_skip/
+	$(NETLIST_FAULTS) --netlist $(NETLIST_SLICE)/netlist.v --out $(NETLIST_CASES)/slice_skip/netlist.v \
+	  skip-flop --chains $(NETLIST_SLICE)/chains.tsv --chain 2 --position 1000
+	$(call netlist_must_fail,$(call scan_shift_slice,$(NETLIST_CASES)/slice_skip),slice_skip,\
+	  chain 2: FAIL. pattern after [0-9]+ shifts)
+	$(NETLIST_FAULTS) --netlist $(NETLIST_TOP)/netlist.v --out $(NETLIST_CASES)/top_skip/netlist.v \
+	  skip-flop --chains $(NETLIST_TOP)/chains.tsv --chain 36 --position 20
+	$(call netlist_must_fail,$(call scan_shift_top,$(NETLIST_CASES)/top_skip,$(NETLIST_SLICE)),top_skip,\
+	  chain 36: FAIL. pattern after [0-9]+ shifts)
+	$(NETLIST_FAULTS) --netlist $(NETLIST_TOP)/netlist.v --out $(NETLIST_CASES)/top_reset/netlist.v \
+	  drop-reset --port fill_ready --cells $(NETLIST_CELLS)
+	$(call netlist_must_fail,$(call xcheck_top,$(NETLIST_CASES)/top_reset,$(NETLIST_SLICE)),top_reset,\
+	  fill_ready: unknown in ([0-9]+) of \1 cycles)

@@ -6,9 +6,17 @@ synth-1-m24,2026-12-23,30e2d74,vrc_slice,synthesis,7,,,,,14182,6261.3,MISS_ENTRI
 synth-1-m40,2026-12-23,30e2d74,vrc_slice,synthesis,1,,,,,20180,7443.3,MISS_ENTRIES=40 trial for sizing
 synth-2,2026-12-23,3139c8b,vrc_slice,synthesis,3,,,,,17063,6839.2,MISS_ENTRIES=32 after the slice's reset and lookup changes; SLVT 3.4%
 synth-2,2026-12-23,3139c8b,vrc_top,synthesis,6,,,,,36512,5848.3,after the top's timing rework (9597 registers); SLVT 2.7%
+top-place-1,2026-12-23,3231d62,vrc_top,placement,-98,-726,,,,,,working copy ahead of 3231d62; RTL of d3e4460; planned slice abstract with estimated timing; no fences
+top-place-2,2026-12-23,f082ed9,vrc_top,placement,-362,-32233,27,,,,,strip fences; slice LEF with estimated timing; repair chains cross the north row
+top-place-3,2026-12-23,c461461,vrc_top,placement,32,0,27,,,,,legalise before repair; scan pins over the slice's scan pins; estimated slice timing
+top-place-4,2026-12-23,c461461,vrc_top,placement,-142,-5302,25,,,,,slice's own views; RTL of 30e2d74
+top-place-5,2026-12-23,c461461,vrc_top,placement,-86,-677,26,,,,,RTL of 3139c8b; worst are south slices' scan outputs
+top-place-6,2026-12-23,83ebd63,vrc_top,placement,-14,-36,11,1,,46918,7713.8,port buffers kept; 1037 series buffers removed; overflow from a hand-run global route; ideal clocks
 slice-place-1,2026-12-23,01b8476,vrc_slice,placement,43,0,16,,,19061,7633,MISS_ENTRIES=32; outline 115.344 x 127.98 at 52%; ideal clocks
 slice-place-2,2026-12-23,945b08c,vrc_slice,placement,47,0,24,,,,8385,MISS_ENTRIES=40 in the same outline; 57% so the slice was resized
 slice-place-3,2026-12-23,df6e0d7,vrc_slice,placement,54,0,25,,,,8393,outline 120.528 x 134.46 at 52%
 slice-place-4,2026-12-23,46dc3e5,vrc_slice,placement,55,0,26,,,,8385,retire data register held at the pin edge
 slice-place-5,2026-12-23,e90cc19,vrc_slice,placement,52,0,26,,,,8383,scan chains start and end at the pin edge
 slice-place-6,2026-12-23,84f3ba9,vrc_slice,placement,66,0,25,1,,22710,8396,rows short of the pin edge and M5 straps at 2.88 um; IR estimate 0.68%; SLVT 3.0%; ideal clocks
+top-place-7,2026-12-23,b687e5d,vrc_top,placement,-9,-42,10,23,,46396,7610.9,M7 pitch 4.32; closed middle channel; all series buffers removed; two last repairs; overflow from a hand-run global route; ideal clocks
+top-early-1,2026-12-23,b687e5d,vrc_top,early sign-off,,,,,,46396,,SIGNOFF PARTIAL on top-place-7's DEF: lock placement exceptions constrained sdc passed

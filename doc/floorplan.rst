@@ -40,29 +40,50 @@ height H, 12 um channels, a 40 um spine and a 35 um strip, the die is
 115.3 um by 127.8 um. W is rounded up to 0.432 um (sites and M5 tracks)
 and H to 0.54 um (two rows).
 
+The top's floorplan script reads W and H from the slice's LEF and snaps
+each step to the grids that the layout needs.
+
+- The slices stand on a 0.432 um grid, the least common multiple of the
+  site width and the M5 pitch, so that the slices' M5 pins land on the
+  top's tracks. The column pitch is the largest multiple of the grid that
+  keeps the channel at 12 um or less, 294 x 0.432 = 127.008 um, which
+  leaves channels of 11.664 um.
+- The die is ``3 x 127.008 + 115.344 = 496.368`` um wide.
+- The spine starts on the first row boundary above the south row and the
+  north row on the first row boundary 40 um above that, so the spine is
+  40.23 um. The strip is the north row's top plus 35 um, rounded up to a
+  row, or 35.1 um.
+
 ============================  =======================
 Item                          Size
 ============================  =======================
 Slice                         115.344 x 127.98 um
-Channel between slices        12 um
-Spine                         40 um
-North strip                   35 um
-Die                           497.4 x 331.0 um
+Channel between slices        11.664 um
+Spine                         40.23 um (y 127.98 to 168.21)
+North strip                   35.1 um (y 296.19 to 331.29)
+Die                           496.368 x 331.29 um (1.498 : 1)
 PLL keep-out                  30 x 30 um, 5 um halo
 ============================  =======================
 
-A script of the flow derives the outline from a slice netlist in the same
-way, so these figures move when the netlist does. The top's floorplan reads
-the slice's size from its LEF and places the slices on a 1.728 um grid,
-the least common multiple of the site width and the M3, M5 and M7
-pitches, so that slice pins land on the top's tracks.
+These figures move with the slice's netlist, since its outline does. The
+plan's slice of 128 x 145 um gave a die of about 548 x 365 um in the same
+way.
 
 The strip is 35 um because the keep-out is 30 um tall and its halo adds 5
 on the south side. The keep-out is centred on the north edge, over the
-middle channel of the north row. It holds no cell, pin or wire of the
-block, and its halo holds no cell. The keep-out splits the strip in two.
-The AHB slave, its pins and the clock and reset pins sit on the west side,
-and the top's scan pins on the east side.
+middle channel of the north row, and with its halo it spans 40 x 35 um and
+the whole height of the strip. Over that area we block placement and every
+metal, M1 to M9, so no cell, pin, wire or supply strap of the block lies
+under or beside the PLL. The strip's rows are cut at the halo.
+
+The keep-out splits the strip in two, and a wire from one half to the other
+must run down through the spine. Each half is therefore a fence in
+placement. The west half holds the AHB slave (every ``hclk`` register and
+the logic that feeds it or the AHB outputs) and the buffers of its pins.
+The east half holds only the buffers of the north pins on that side. No
+core logic may enter either half. Left free, the placer drew the core's
+event counters into the strip after the AHB read data, 150 um from the
+slice events that they count.
 
 Slice placement
 ---------------
@@ -77,8 +98,29 @@ Slices      Row                Orientation  Pin edge
 ==========  =================  ===========  ================================
 
 Slices of one column (0 and 4, 1 and 5, and so on) face each other across
-the spine, so the lane logic of a column serves both. Every channel between
-neighbouring slices is 12 um.
+the spine, so the lane logic of a column serves both. The slices are found
+by their master, and ``u_sliceN`` takes the place of slice N.
+
+=====  ===========  ==========  ===========
+Slice  x (um)       y (um)      Orientation
+=====  ===========  ==========  ===========
+0      0            0           R0
+1      127.008      0           R0
+2      254.016      0           R0
+3      381.024      0           R0
+4      0            168.21      MX
+5      127.008      168.21      MX
+6      254.016      168.21      MX
+7      381.024      168.21      MX
+=====  ===========  ==========  ===========
+
+The channels keep their rows. They are blocked while the top's cells are
+spread and first legalised, so they stay for routing, and are then opened
+to the repeaters of the last timing repair. A net that crosses a row of
+slices finds no other cell site over its 128 um. The north channel in the
+middle is the exception. Its top ends under the keep-out, so a repeater
+there reached the strip only by way of the spine, 285 um round, and the
+channel keeps no rows.
 
 The top routes on M1 to M7, but it may cross a slice only on M7, which runs
 north to south. Every east-west wire of the top therefore runs in the spine
@@ -92,7 +134,7 @@ Spine
 
 The spine is set by its wires, not its cells. Its 40 um give about 833
 horizontal M4 tracks and 625 M6 tracks. The heaviest cut is just east of
-the centre, where the queue and fill router sit.
+the centre, where the fill router sits.
 
 =========================================  ======
 Wires across the cut east of the centre    Count
@@ -111,13 +153,18 @@ That is about 79% of the M4 and M6 tracks, and M2 adds some local
 capacity where the top's cells are sparse. The lanes are muxed in each
 slice column as they pass. If the eight read buses ran east unmuxed, the
 bundle would grow to 768 wires between the third and fourth columns. The
-spine is the first place to look if global routing overflows. Each 5 um
+spine is the first place to look if global routing overflows. A global
+route of the placed top found M4 and M6 about a quarter used and 23 gcell
+edges of M6 over capacity, all at the south pins, where the shader wires
+start north over the slices. Each 5 um
 more of spine adds about 180 tracks, and 7.5 um of width to keep 3:2.
 
 From west to east the spine holds the index input at the west edge, the
-assembly queue, fill router, miss arbiter, retire scheduler and core
-registers at the centre, and the output assembly ending at the east edge.
-The top's cells use only about a quarter of the spine's area.
+assembly queue next to it, the fill router, miss arbiter, retire scheduler
+and core registers at the centre, and the output assembly ending at the
+east edge. The queue sits west of the centre, where the index input draws
+it, and its broadcast from the far slices still meets.
+The top's cells fill about 40% of the spine's area.
 
 Pins
 ----
@@ -133,14 +180,23 @@ North  ``ahb_*``, ``hclk``,          90     M5      west of the keep-out
        ``core_rst_n``
 North  the top's scan chains and     12     M5      east of the keep-out
        ``scan_en``, ``scan_mode``
-North  each slice's four chains      64     M5      above the slice's column
+North  each slice's four chains      64     M5      above the slice's scan pins
 =====  ============================  =====  ======  ===========================
 
 Pins use every third track of their layer, 0.144 um apart on M4 and M5
 and 0.192 um on M6 and M7. The east edge is the tightest. Its 394 pins
 need about 32 um of the spine's 40 um on M4 and M6 together, so they are
 spread over both layers and the whole spine edge. The south pins must be on
-M7, because they enter above the slices.
+M7, because they enter above the slices. They are centred on the middle
+channel and spread about 27 um to each side, between the M7 supply
+straps. On the north edge each group takes the free tracks nearest its
+target. The clock and reset pins sit next to the keep-out on its west side
+(the PLL drives the clock from there), then the AHB pins and the ``hclk``
+chain. The top's four core chains and ``scan_en`` and ``scan_mode`` sit
+next to the keep-out on its east side. The four chains of each slice pass
+straight through the top, so their pins stand above the slice's own scan
+pins, and both slices of a column share one group of 16 pins. Their wires
+come down over the north slice on M7.
 
 Slice floorplan
 ---------------
@@ -175,9 +231,55 @@ Top         M1 to M7            rails on M1 and M2, M7 straps joining the
                                 slices' M6, M8 and M9 mesh
 ==========  ==================  ===========================================
 
-M8 and M9 carry only power. They are fed from bumps on a 50 um grid, whose
-positions the power scripts state. The static IR drop limit of 2.5% per
-rail is shared between the levels because their drops add. The slice gets
-1.0% (6.3 mV at 0.63 V) and the top 1.5% (9.5 mV). The macros' power is
-fixed by the *Erigeron-VRC specification*, section Memories, and the
-logic's share comes from the workload's activity on the placed design.
+The top's grid has these layers. Each strap set is a VSS and a VDD strap.
+
+=====  ==================  ============  ==========================================
+Layer  Width               Pitch         Connection
+=====  ==================  ============  ==========================================
+M1/M2  0.018 um rails      one row       to M7 by via stacks in the spine and strip
+M7     0.544 um            4.32 um       to the slices' M6 straps, cut pitch 0.078 um
+M8     1.6 um              10 um         to M7, cut pitch 0.078 um
+M9     1.6 um, 4 um apart  25 um         to M8, cut pitch 0.114 um; the top's pins
+=====  ==================  ============  ==========================================
+
+The cut pitches keep V6 and V7 at least 45 nm apart and V8 57 nm apart, as
+the DRC deck asks, also in the via stacks from the rails to M7. The M7
+pitch was halved from 8.64 um after the top's own cells alone dropped 1.5%
+on VSS, because every rail was fed only once in 8.64 um through a single
+stack of vias. M8 and M9 carry only power. The kit gives them no
+resistance, so the flow sets 8.4 and 8.9 mohm/um for its own analysis.
+
+The bumps sit on a 50 um grid from (12, 25) um, with VDD and VSS
+alternating along each column, and each takes a 16 um pad. A pad that
+would reach into the keep-out or its halo is left out, which leaves 60
+bumps. Every other M9 pair is centred under a bump column, so each bump
+lands on its own rail's strap. The floorplan writes the bump positions to
+``build/vrc_top/bumps.csv``, from which the IR analysis takes its feed
+points.
+
+The static IR drop limit of 2.5% per rail is shared between the levels
+because their drops add. The slice gets 1.0% (6.3 mV at 0.63 V) and the
+top 1.5% (9.5 mV). The macros' power is fixed by the *Erigeron-VRC
+specification*, section Memories, and the logic's share comes from the
+workload's activity on the placed design.
+
+Placed top
+----------
+
+``make top-place`` places the top and ``make top-picture`` draws it into
+``build/vrc_top/top.png``. The placement keeps the top's cells in the spine
+and the strip by three rules.
+
+- Each half of the strip is a fence. The west half holds the AHB slave (the
+  ``hclk`` registers and the logic that feeds them or the AHB outputs) and
+  its pin buffers, the east half only the buffers of its pins.
+- The channels are blocked until the first legalisation, and after it only
+  timing repair may put repeaters there. The north middle channel is
+  blocked throughout.
+- Cells are legalised before repair plans any buffer, so that no buffer is
+  planned over a slice, where no cell can stand.
+
+The units of the spine then fall in data-flow order without guides of
+their own. The placed figures and the three known risks are in the run
+record *Top placement: repair order and scan pins*, and the choice of
+fences in *Top placement: fences in the strip*.

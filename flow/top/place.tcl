@@ -14,37 +14,34 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # Strip fences
-# Left free, the core's event counters followed the AHB read data into the
-# strip, 150 um from the slice events that they count, and other core logic
-# spread there too, next to the clock entry by distance, yet with every wire
-# round the keep-out through the spine. The strip is therefore two fences that
-# keep core logic out. The west one holds the hclk registers and the logic
-# that feeds them or the AHB outputs, on one side of the keep-out. The east
-# one holds only the buffers of the north ports on that side.
+# Left free, core logic drifted into the strip, 150 um from the slices by
+# wire and often round the keep-out. Each half of the strip is therefore a
+# fence. The west one holds the hclk registers and the logic that feeds them
+# or the AHB outputs, the east one only the buffers of its pins.
 source $build/floorplan_plan.tcl
 set block [ord::get_db_block]
 set members {}
-set queue {}
+set pending {}
 foreach cell [all_registers -clock hclk -cells] {
   set inst [sta::sta_to_db_inst $cell]
   dict set members [$inst getName] $inst
-  lappend queue $inst
+  lappend pending $inst
 }
 foreach bterm [$block getBTerms] {
   if {[string match ahb_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
     foreach source [[$bterm getNet] getITerms] {
       if {[$source isOutputSignal]} {
         dict set members [[$source getInst] getName] [$source getInst]
-        lappend queue [$source getInst]
+        lappend pending [$source getInst]
       }
     }
   }
 }
-if {![llength $queue]} {
+if {![llength $pending]} {
   error "place: no hclk register found"
 }
-while {[llength $queue]} {
-  set queue [lassign $queue inst]
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL"} {
@@ -58,7 +55,7 @@ while {[llength $queue]} {
         continue
       }
       dict set members [$driver getName] $driver
-      lappend queue $driver
+      lappend pending $driver
     }
   }
 }
@@ -105,13 +102,20 @@ exec python3 flow/common/scan_order.py --flops $build/scan_flops.tsv \
 scan_connect $build/scan_chains.tsv
 
 # Repair and legal places
-# New cells join no group, so those that repair puts into the fence, such as
+# New cells join no group, so those that repair puts into a fence, such as
 # the buffers of the north ports, are added to it before legalising. Older
 # cells that the placer left there are core logic and must leave it.
-proc fence_new_cells {block placed west_group east_group bottom west_end east_start} {
+proc fence_new_cells {block fences} {
+  global placed
+  lassign $fences west_group east_group bottom west_end east_start
   foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      continue
+    }
+    dict set placed $name 1
     lassign [$inst getLocation] x y
-    if {[dict exists $placed [$inst getName]] || $y < $bottom} {
+    if {$y < $bottom} {
       continue
     }
     if {$x < $west_end} {
@@ -148,16 +152,13 @@ foreach bterm [$block getBTerms] {
 # a fanout limit just under that holds every net to it.
 set_max_fanout $max_fanout [current_design]
 repair_design -case_ports
-fence_new_cells $block $placed {*}$fences
+fence_new_cells $block $fences
 detailed_placement
 
 # Repair again after legalising, which moved some repeaters far from the
 # places where repair had planned them
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
-}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] 1
 }
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
@@ -189,7 +190,7 @@ if {[llength $chained]} {
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -repair_tns 100
-fence_new_cells $block $placed {*}$fences
+fence_new_cells $block $fences
 detailed_placement
 
 # Last repairs on legal places, mostly by sizing. Each round has found
@@ -197,6 +198,7 @@ detailed_placement
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
+  fence_new_cells $block $fences
   detailed_placement
 }
 improve_placement

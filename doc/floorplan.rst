@@ -175,11 +175,13 @@ Edge   Ports                         Pins   Layers  Where
 West   ``idx_*``                     107    M4, M6  the spine's west end
 East   ``prim_*``                    394    M4, M6  the spine's east end
 South  ``shreq_*``, ``fill_*``       182    M7      middle, over slices 1 and 2
-North  ``ahb_*``, ``hclk``,          90     M5      west of the keep-out
+North  ``ahb_*``, ``hclk``,          92     M5      west of the keep-out
        ``hresetn``, ``core_clk``,
-       ``core_rst_n``
-North  the top's scan chains and     12     M5      east of the keep-out
-       ``scan_en``, ``scan_mode``
+       ``core_rst_n``, the ``hclk``
+       chain (bit 36)
+North  the top's core chains (bits   10     M5      east of the keep-out
+       32 to 35), ``scan_en``,
+       ``scan_mode``
 North  each slice's four chains      64     M5      above the slice's scan pins
 =====  ============================  =====  ======  ===========================
 

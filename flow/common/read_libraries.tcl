@@ -8,7 +8,7 @@ read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavors {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro [lsort -unique [concat $data_master $tag_master]] {
+foreach macro $macro_masters {
   read_lef $kit/lef/$macro.lef
 }
 
@@ -19,6 +19,6 @@ foreach vt $vt_flavors {
     read_liberty [lindex $views 0]
   }
 }
-foreach macro [lsort -unique [concat $data_master $tag_master]] {
+foreach macro $macro_masters {
   read_liberty $kit/lib/NLDM/$macro.lib
 }

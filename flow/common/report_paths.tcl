@@ -1,18 +1,22 @@
 # Worst paths with their start, end, slack and logic depth
 
-proc path_depth {path_end} {
-  set start [get_full_name [$path_end startpoint]]
-  set start_inst [file dirname $start]
-  set depth 0
-  foreach point [$path_end points] {
-    set pin [$point pin]
-    if {[get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin]} {
-      if {[file dirname [get_full_name $pin]] ne $start_inst} {
-        incr depth
-      }
+# A path's pins run from its clock source; the data start follows the register's clock pin.
+proc path_start_and_depth {path_end} {
+  set pins [lreverse [[$path_end path] pins]]
+  set start 0
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    if {[get_property [lindex $pins $i] is_register_clock]} {
+      set start [expr {$i + 1}]
+      break
     }
   }
-  return $depth
+  set depth 0
+  foreach pin [lrange $pins [expr {$start + 1}] end] {
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      incr depth
+    }
+  }
+  return [list [get_full_name [lindex $pins $start]] $depth]
 }
 
 proc report_worst_paths {path args} {
@@ -20,8 +24,8 @@ proc report_worst_paths {path args} {
   puts $out "slack_ps\tdepth\tstart\tend"
   foreach path_end [find_timing_paths -path_delay max -sort_by_slack {*}$args] {
     set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
-    puts $out [join [list $slack [path_depth $path_end] \
-      [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]] "\t"]
+    lassign [path_start_and_depth $path_end] start depth
+    puts $out [join [list $slack $depth $start [get_full_name [$path_end pin]]] "\t"]
   }
   close $out
 }

@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The macros' supply pins are M4 bars across their whole width, and the core's
 # M5 straps pass over them, so each macro needs only the M4 to M5 vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells [list $data_master $tag_master] \
+  -cells $macro_masters \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid macros -layers {M4 M5}
 

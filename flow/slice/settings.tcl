@@ -31,6 +31,7 @@ set scan_area_per_flop 0.0729
 set repair_growth 0.10
 
 # Macros
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
 set data_master fakeram_256x64
 set tag_master fakeregfile_64x64
 

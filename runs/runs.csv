@@ -20,3 +20,6 @@ slice-place-5,2026-12-23,e90cc19,vrc_slice,placement,52,0,26,,,,8383,scan chains
 slice-place-6,2026-12-23,84f3ba9,vrc_slice,placement,66,0,25,1,,22710,8396,rows short of the pin edge and M5 straps at 2.88 um; IR estimate 0.68%; SLVT 3.0%; ideal clocks
 top-place-7,2026-12-23,b687e5d,vrc_top,placement,-9,-42,10,23,,46396,7610.9,M7 pitch 4.32; closed middle channel; all series buffers removed; two last repairs; overflow from a hand-run global route; ideal clocks
 top-early-1,2026-12-23,b687e5d,vrc_top,early sign-off,,,,,,46396,,SIGNOFF PARTIAL on top-place-7's DEF: lock placement exceptions constrained sdc passed
+slice-place-7,2026-12-23,01aa876,vrc_slice,placement,48,0,25,0,,23018,8415,rows off the south edge too; IR estimate 0.64%; SLVT 3.3%; ideal clocks
+slice-place-7-open,2026-12-23,01aa876,vrc_slice,placement,-101,-341,29,,,,,same scripts in plain OpenROAD as a check that they keep to its commands
+slice-early-1,2026-12-23,01aa876,vrc_slice,early sign-off,,,,,,22548,,SIGNOFF PARTIAL on 5_place_global.def: lock placement exceptions constrained sdc passed

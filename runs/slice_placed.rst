@@ -1,8 +1,8 @@
 Slice placement: placed timing
 ==============================
 
-The placed slice of commit 84f3ba9 (netlist with 40 miss entries, 20,336
-cells) meets 937 ps at the slow corner with 66 ps to spare, against the
+The placed slice of commit 01aa876 (netlist with 40 miss entries, 20,336
+cells) meets 937 ps at the slow corner with 48 ps to spare, against the
 target of no worse than -47 ps. Timing is read with the functional
 constraints: 30 ps of setup uncertainty, 5% OCV on cells and nets, 10% on
 the two macros, which have a typical view only, and ideal clocks.
@@ -11,44 +11,45 @@ the two macros, which have a typical view only, and ideal clocks.
 Figure                                  Placed slice
 ======================================  ==========================
 Outline                                 120.528 x 134.46 um
-Utilization (cells, taps, macros)       52.0% of 16,076 um2
-Cells (no taps)                         22,710, SLVT 3.0%
-Worst setup slack, TNS                  +66.4 ps, 0
-Worst hold slack (ideal clocks)         +25.1 ps
-Global route estimate                   22% of the tracks, 1 overflow
-Static IR drop estimate                 0.68% VDD, 0.63% VSS
+Utilization (cells, taps, macros)       52.6% of 16,011 um2
+Cells (no taps)                         23,018, SLVT 3.3%
+Worst setup slack, TNS                  +48.0 ps, 0
+Worst hold slack (ideal clocks)         +25.5 ps
+Global route estimate                   23% of the tracks, no overflow
+Static IR drop estimate                 0.64% VDD, 0.58% VSS
 ======================================  ==========================
 
 Worst paths
 -----------
 
-The worst paths run from the miss table's order head to the index of the
-miss request, through the 40-entry select (logic depth counts the cells
-between the two registers).
+The worst paths run from the retire read request to the data store's
+candidate select, and from the miss table's order head to the index of the
+miss request, through the 40-entry select. Logic depth counts the cells
+between the two registers.
 
 ======  =====  ==============================================  ==============================================
 Slack   Depth  Start                                           End
 ======  =====  ==============================================  ==============================================
-+66.4   22     u_miss_table.order_head[0]                      u_miss_table.miss_index[8]
-+67.2   20     u_miss_table.order_head[0]                      u_miss_table.miss_index[7]
-+67.7   22     u_miss_table.order_head[0]                      u_miss_table.miss_index[2]
-+69.0   16     read_valid_q                                    u_data_store.read_data[81]
-+69.6   14     u_data_store.candidate_select[1][31]            u_data_store.read_data[96]
-+70.2   2      u_miss_table.bcast_entry[4]                     port bcast_entry[4]
++48.0   22     read_way_q[2]                                   u_data_store.candidate_select[1][39]
++52.4   22     read_way_q[2]                                   u_data_store.candidate_select[1][38]
++52.8   18     read_way_q[2]                                   u_data_store.candidate_select[0][38]
++54.0   14     u_miss_table.busy[13]                           u_lookup_pipeline.update_allocate
++58.1   21     u_miss_table.order_head[1]                      u_miss_table.miss_index[5]
++58.4   19     u_miss_table.order_head[1]                      u_miss_table.miss_index[6]
 ======  =====  ==============================================  ==============================================
 
 The tag compare, from the tag macros' read data to the compare-stage
 registers, is the path that the floorplan was drawn for. With the two tag
-columns 25 um apart and the lookup logic between them it has 114 ps to
+columns 25 um apart and the lookup logic between them it has 93 ps to
 spare. The macro's clock to read data takes 240 ps of the cycle with the 10%
 derate.
 
 ======  =====  ==============================================  ==============================================
 Slack   Depth  Start                                           End
 ======  =====  ==============================================  ==============================================
-+113.6  15     u_lookup_pipeline.g_tag[3] rdata_out[35]        u_lookup_pipeline.update_mask[4]
-+119.2  15     u_lookup_pipeline.g_tag[1] rdata_out[3]         u_lookup_pipeline.update_mask[7]
-+119.8  17     u_lookup_pipeline.g_tag[2] rdata_out[3]         u_lookup_pipeline.update_mask[6]
++92.9   15     u_lookup_pipeline.g_tag[2] rdata_out[34]        u_lookup_pipeline.update_mask[4]
++94.9   15     u_lookup_pipeline.g_tag[2] rdata_out[34]        u_lookup_pipeline.update_mask[6]
++96.8   14     u_lookup_pipeline.g_tag[2] rdata_out[34]        u_lookup_pipeline.update_take_word[6]
 ======  =====  ==============================================  ==============================================
 
 Run time
@@ -59,17 +60,26 @@ Each stage ran on four threads.
 =================  ========  ===========
 Stage              Wall (s)  Memory (MB)
 =================  ========  ===========
-Floorplan          1.9       241
-Power grid         1.7       271
-Scan swap          1.1       245
-First placement    3.0       338
-Stitch, placement  13.8      558
-Repair, detail     11.3      536
-Views, each        3.5       368
+Floorplan          2.3       241
+Power grid         1.4       260
+Scan swap          1.3       245
+First placement    2.8       338
+Stitch, placement  13.0      546
+Repair, detail     12.4      520
+Views, each        3.4       369
 =================  ========  ===========
 
 The CI target (the flow through global placement, its checks and the early
-sign-off) takes about four minutes, most of it in the early sign-off.
+sign-off) takes about three and a half minutes, most of it in the early
+sign-off.
+
+The same scripts also ran in plain OpenROAD, as a check that they keep to
+its commands. Two fixes came of it: macro names are now given with their
+escapes, and the path report reads the start from the path's pins. Its fresh
+grid check also found the south rail with no via, which our router's check
+had let pass, so the rows now stop short of the south edge too. That run
+placed the slice at -101 ps (TNS -341 ps) in about seven minutes, since its
+repair leaves more behind.
 
 Checks
 ------

@@ -7,7 +7,8 @@ CHECK_LEFS = $(addprefix --lef ,$(wildcard $(CHECK_KIT_LEF)/asap7sc7p5t_28_*L_1x
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
 VT_CHECK = python3 scripts/check_vt_share.py
 CHECK_SLICE_STAGE ?= 5_place_global
-CHECK_TOP_DEF ?= $(BUILD)/vrc_top/placed.def
+CHECK_TOP_DB ?= $(BUILD)/vrc_top/placed
+
 CHECK_DESIGN_ENV = KIT=$(BUILD)/kit/asap7 SETTINGS=flow/slice/settings.tcl FLOW_COMMON=flow/common \
   RESULTS=$(BUILD)/vrc_slice STAGE=$(CHECK_SLICE_STAGE)
 
@@ -27,16 +28,16 @@ check-floorplan-slice: $(BUILD)/vrc_slice/$(CHECK_SLICE_STAGE).odb
 	$(FLOORPLAN_CHECK) --def $(BUILD)/vrc_slice/$(CHECK_SLICE_STAGE).def --settings flow/slice/settings.tcl \
 	  $(CHECK_LEFS)
 
-check-floorplan-top: $(CHECK_TOP_DEF)
-	$(FLOORPLAN_CHECK) --def $(CHECK_TOP_DEF) --settings flow/top/settings.tcl $(CHECK_LEFS) \
+check-floorplan-top: $(CHECK_TOP_DB).odb $(BUILD)/vrc_slice/views/vrc_slice.lef
+	$(FLOORPLAN_CHECK) --def $(CHECK_TOP_DB).def --settings flow/top/settings.tcl $(CHECK_LEFS) \
 	  --lef $(BUILD)/vrc_slice/views/vrc_slice.lef
 
 # SLVT share of each level, in the netlist and after repair
 check-vt-slice: $(BUILD)/vrc_slice/$(CHECK_SLICE_STAGE).odb
 	$(VT_CHECK) $(SLICE_NETLIST) $(BUILD)/vrc_slice/$(CHECK_SLICE_STAGE).def
 
-check-vt-top: $(CHECK_TOP_DEF)
-	$(VT_CHECK) $(BUILD)/synth/vrc_top/synth.v $(CHECK_TOP_DEF)
+check-vt-top: $(CHECK_TOP_DB).odb
+	$(VT_CHECK) $(BUILD)/synth/vrc_top/synth.v $(CHECK_TOP_DB).def
 
 # Each check must fail on its bad input, and for the reason that the case was made for
 check_must_fail = if $(1) > $(BUILD)/check-cases/$(2).log 2>&1; then \

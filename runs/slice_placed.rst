@@ -92,6 +92,10 @@ slice and top floorplan cases, an SLVT-heavy netlist, a constraint that
 matches no port, a clock without port delays, two overlapping tag macros
 and a cell with its VDD pin open.
 
+On the top's placed DEF of b687e5d the floorplan check passes pin sides,
+orientation, channels (6.48 um at most), layers and all 37 chains, and fails
+the keep-out: the north row ends 28.6 um below the north edge, so slices 5
+and 6 reach 1.4 um into the 30 um keep-out and 6.4 um into its halo.
+
 Not run here: the clock tree, hold repair, routing, extraction and the
-shift mode, which the later stages take on. The top's floorplan check has
-only run on its bad input.
+shift mode, which the later stages take on.

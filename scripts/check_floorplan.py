@@ -401,6 +401,7 @@ def check_scan(design, lefs, settings, report):
         index = port[len("scan_in["):-1]
         net = design.pins[port].net
         chain = []
+        blocks = []
         domains = set()
         end = None
         for _ in range(len(scan_flops) + 8):
@@ -420,22 +421,25 @@ def check_scan(design, lefs, settings, report):
                 net = netlist.net_of.get((inst, "QN"))
             else:
                 # A hardened block: its own chain carries the scan data to its scan_out
+                blocks.append(inst)
                 net = netlist.net_of.get((inst, pin.replace("scan_in", "scan_out")))
         problems = []
         if end != f"scan_out[{index}]":
             problems.append(f"ends at {end or 'no single scan input'} after {len(chain)} flops")
         if len(chain) > longest:
             problems.append(f"holds {len(chain)} flops, over {longest}")
-        if len(domains) > 1 or None in domains:
+        if len(domains) > 1 or (chain and None in domains):
             problems.append(f"clocks {', '.join(sorted(str(d) for d in domains))}")
         if chain and any(fnmatch.fnmatchcase(chain[-1].replace("\\", ""), p) for p in sync_patterns):
             problems.append(f"ends on the synchronizer stage {chain[-1]}")
         if problems:
             report.fail("scan chains", f"{port}: {'; '.join(problems)}")
             faults += 1
+        elif chain:
+            report.ok("scan chains", f"{port} to scan_out[{index}]: {len(chain)} flops on {domains.pop()}"
+                      + (f" and through {', '.join(blocks)}" if blocks else ""))
         else:
-            report.ok("scan chains", f"{port} to scan_out[{index}]: {len(chain)} flops on "
-                      f"{next(iter(domains)) if domains else 'no clock'}")
+            report.ok("scan chains", f"{port} to scan_out[{index}] through {', '.join(blocks) or 'nothing'}")
     missed = len(scan_flops - covered)
     if missed:
         report.fail("scan chains", f"{missed} scan flops are on no chain")

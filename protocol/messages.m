@@ -14,7 +14,7 @@ const
   -- before its broadcast has reached the queue, 3 reads the data store
   -- without the entry bypass, 4 claims a way that a live triangle still
   -- references, 5 applies the broadcast at once instead of behind the
-  -- results already sent
+  -- results already sent, 6 lets any complete triangle read and leave
   BROKEN: 0;
 
 type
@@ -468,7 +468,7 @@ ruleset s: Slot do
   rule "retire scheduler issues reads"
     queue[s].valid & read_count = 0
     & (forall l: Lane do queue[s].lane[l].state = READY endforall)
-    & s = head
+    & (s = head | BROKEN = 6)
   ==>
   begin
     for l: Lane do
@@ -512,19 +512,22 @@ begin
   pop_read();
 end;
 
-rule "primitive leaves"
-  queue[head].valid & forall l: Lane do queue[head].lane[l].state = HELD endforall
-==>
-begin
-  assert queue[head].older = 0 "primitive out of order";
-  for s: Slot do
-    if queue[s].valid & s != head then queue[s].older := queue[s].older - 1; endif;
-  endfor;
-  clear_owner(head);
-  undefine_slot(head);
-  head := (head + 1) % QUEUE_DEPTH;
-  count := count - 1;
-end;
+ruleset s: Slot do
+  rule "primitive leaves"
+    queue[s].valid & (s = head | BROKEN = 6)
+    & forall l: Lane do queue[s].lane[l].state = HELD endforall
+  ==>
+  begin
+    assert queue[s].older = 0 "primitive out of order";
+    for t: Slot do
+      if queue[t].valid & t != s then queue[t].older := queue[t].older - 1; endif;
+    endfor;
+    clear_owner(s);
+    undefine_slot(s);
+    head := (head + 1) % QUEUE_DEPTH;
+    count := count - 1;
+  end;
+endruleset;
 
 -- ownership
 

@@ -146,6 +146,7 @@ module vrc_tb;
   int prim_stall_percent;
   int prim_stall_longest;
   bit prim_hold;
+  bit shreq_hold;
   int idx_gap_percent;
 
   task automatic traffic_defaults();
@@ -158,6 +159,7 @@ module vrc_tb;
     prim_stall_percent = 0;
     prim_stall_longest = 1;
     prim_hold = 1'b0;
+    shreq_hold = 1'b0;
     idx_gap_percent = 0;
   endtask
 
@@ -594,7 +596,9 @@ module vrc_tb;
     end else begin
       prim_ready <= 1'b1;
     end
-    if (shreq_stall_left > 0) begin
+    if (shreq_hold) begin
+      shreq_ready <= 1'b0;
+    end else if (shreq_stall_left > 0) begin
       shreq_stall_left--;
       shreq_ready <= 1'b0;
     end else if (chance(shreq_stall_percent)) begin
@@ -1661,6 +1665,18 @@ module vrc_tb;
     lookup_bound_on = 1'b0;
     for (int number = 0; number < 40; number++)
       send3(cold_in(2, number), cold_in(2, number + 20), fresh_index());
+    check_counters();
+
+    // A core reset while every slice offers a request; none may leave after it
+    shreq_hold = 1'b1;
+    send3(cold_in(0, 45), cold_in(1, 45), cold_in(3, 45));
+    send3(cold_in(4, 45), cold_in(5, 45), cold_in(6, 45));
+    send3(cold_in(7, 45), cold_in(2, 45), cold_in(0, 46));
+    wait_edges(30);
+    core_reset();
+    shreq_hold = 1'b0;
+    wait_ready();
+    wait_edges(30);
     check_counters();
 
     // Release in test mode; the tags must be cleared again once scan_mode falls

@@ -15,7 +15,8 @@
 # The core fills the die, because the top reaches the supplies on M6, but the
 # rows stop 1.08 um short of the pin edge and 0.54 um short of the south edge.
 # The M5 straps end short of the M5 pins, and the grid puts no via on a rail
-# that lies on the die's edge, so those rails would else hang free.
+# that lies on the die's edge, so those rails would else hang free. The core
+# is then 16,011 um2, which the planned cells and macros fill to 53.5%.
 set design vrc_slice
 set die_width 120.528
 set die_height 134.46
@@ -76,8 +77,8 @@ set pin_groups {
 
 # Power grid
 # M5 straps every 2.88 um keep the rail drop between vias small. At an activity
-# of 0.2 and the macros' 16 mW the static drop is about 0.5% on each rail,
-# half of the slice's 1.0% share.
+# of 0.2 and the macros' 16 mW the static drop is about 0.6% on each rail,
+# against the slice's 1.0% share.
 set pdn_rail_width 0.018
 set data_macro_mw 2.6
 set tag_macro_mw 1.4
@@ -102,9 +103,10 @@ set retire_ports read_data*
 set retire_band_depth 10.8
 set retire_band_margin 16.2
 
-# Repair keeps to the cells that synthesis may use.
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
+
+# Repair keeps to the cells that synthesis may use
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
 
 # Scan

@@ -104,8 +104,9 @@ Retire scheduler      Loads complete triangles in order into the output
 Output assembly       Collects the read data from the lanes into a ten-
                       primitive buffer and drives ``prim_*`` from the east
                       output register.
-Miss arbiter          Round robin over the slices' miss requests, one per
-                      clock, onto ``shreq_*``.
+Miss arbiter          Buffers up to three requests of each slice, pushed on
+                      credits, and sends one per clock onto ``shreq_*``,
+                      round robin over the slices.
 Fill router           Registers each fill at the south edge and steers it to
                       its slice by the slice field of ``fill_tag``.
 AHB-Lite slave        ``hclk`` domain. ID and STATUS locally, the other
@@ -132,12 +133,12 @@ Lookup pipeline       Reads the set from the four tag macros, compares the
                       eight tags, selects the way and chooses a victim in one
                       cycle, then writes the new tag word and matches or
                       allocates a miss entry.
-Age scrub             Uses tag cycles that no lookup needs to rewrite stale
-                      ages. The same unit runs the sweeps that write every tag
-                      word invalid.
-Miss table            ``MISS_ENTRIES`` entries (32, accepted range 16 to 40).
+Age scrub             Rewrites stale ages in tag cycles that no lookup needs,
+                      or in every tag cycle once it falls behind. The same
+                      unit runs the sweeps that write every tag word invalid.
+Miss table            ``MISS_ENTRIES`` entries (40, accepted range 16 to 40).
                       An entry holds the index, set, way, state and the
-                      128-bit fill.
+                      128-bit fill, and pushes its request to the arbiter.
 Data store access     One retire read per clock, from the data macros or from
                       a miss entry that holds its fill, and fill writes into
                       the macro pair that the read leaves free.
@@ -172,40 +173,52 @@ Lookup, victim choice and stalls
 
 A lookup compares its remainder against the eight valid tags of its set. A
 match is a hit, even when the way still waits for its fill. A hit writes
-the triangle's sequence number into the way's age. If the way has a busy
-miss entry, the result carries that entry and is not ready. Otherwise the
-result is ready.
+the triangle's sequence number into the way's age. If the way's miss entry
+is busy and has no fill yet, the result carries that entry and is not
+ready. Otherwise the result is ready, and that includes a way whose entry
+holds its fill but has not yet written it.
 
 A miss claims a way, writes the new tag word (remainder, valid, the
-triangle's sequence number as age) and allocates a miss entry for it. The
-way is the lowest-numbered invalid way without a busy miss entry, or
-failing that the lowest-numbered old way without a busy miss entry. A
-choice by age across the eight ways would lengthen the one-cycle compare,
-so the choice is by way number. If no way qualifies, or no miss entry is
-free, the lookup stalls. It writes nothing and is read again from the
-request FIFO, and any younger lookup of the slice that has already issued
-is dropped and read again after it.
+triangle's sequence number as age) and allocates the lowest-numbered free
+miss entry for it. The way is the lowest-numbered invalid way without a
+busy miss entry, or failing that the lowest-numbered old way without a busy
+miss entry. A choice by age across the eight ways would lengthen the
+one-cycle compare, so the choice is by way number.
+
+If no way qualifies, or no miss entry is free, the lookup stalls. It writes
+nothing and is read again from the request FIFO, and any younger lookup of
+the slice that has already issued is dropped and read again after it. The
+FIFO therefore keeps a lookup until it has passed the compare, and only
+then returns its credit on ``lookup_pop``. While a lookup is stalled, it is
+issued again only when no earlier try of it is in the compare stage. At
+most one retry is in flight, so at least every other tag cycle is free for
+the age scrub.
 
 A stall always ends. Once the stalled lookup's own triangle is the head and
 the older triangles' fills are written, the only live references left in
 the slice are that triangle's earlier vertices, at most two ways of the
 set and two miss entries. At least six ways of the set are then old and
-free of busy entries. While a lookup stays stalled, it is retried at most
-every other tag cycle, and the cycles between are left to the age scrub.
+free of busy entries.
 
 Forwarding
 ----------
 
 The tag macro is a two-port register file. A read of the word that is being
 written on the same edge returns an undefined value, so the slice never
-relies on it. Every lookup and scrub visit sees every tag write, busy-entry
-change and miss allocation of the older operations in the slice, including
-one made on the same edge as its own tag read. The compare stage therefore
-takes the whole set, tags and busy ways, from the update stage or else from
-the stage after it, whenever either holds the same set.
+relies on it. The compare stage takes the whole set from the update stage,
+or else from the stage after it, whenever either holds the same set. Every
+lookup and scrub visit therefore sees the tag writes of the older
+operations in the slice, including one made on the edge of its own tag
+read.
 
-Two vertices with the same index, in one triangle or in neighbouring ones,
-therefore share one way and one shader request.
+Busy ways are not forwarded. The compare stage looks them up in the miss
+table by its own set, in time for the victim choice at the end of the
+cone. An allocation that is still in the update stage is missing from that
+answer, but it needs no forwarding. Its way already carries the allocating
+lookup's sequence number as age, which tests live, so no miss can claim it.
+The entry that the update stage takes is likewise counted as no longer
+free. Two vertices with the same index, in one triangle or in neighbouring
+ones, therefore share one way and one shader request.
 
 Miss table
 ----------
@@ -220,7 +233,9 @@ filled      the 128-bit fill                            the fill is written
                                                         into the data store
 ==========  ==========================================  =====================
 
-Requests of one slice go to the arbiter in allocation order. A fill is
+Requests of one slice are pushed to the arbiter in allocation order, one
+per clock while the slice holds a credit (the *Erigeron-VRC interface*,
+section Partition boundary). A fill is
 taken only by an entry whose request has left the slice and that has no
 fill yet. Any other fill, for a free entry, a filled one or an entry number
 at or above ``MISS_ENTRIES``, is dropped and counted in FILLS_DROPPED.
@@ -234,12 +249,20 @@ Fill broadcast
 --------------
 
 The queue must see the broadcast of entry ``e`` after every result that
-left the slice saying it waits for ``e``. The slice decides whether a result
-waits when the result enters its output register, and it registers the
-broadcast in that same register on the edge on which the entry takes its
-fill. A result that enters on that edge or later finds the entry filled and
-leaves ready. The queue compares each broadcast with the slot being written
-on the same edge, as well as with the slots already written.
+left the slice saying it waits for ``e``. A result takes the entry's state
+at the miss-table match, and the entry is checked once more as the result
+enters the output register. The broadcast is registered on the edge on which
+the entry takes its fill. A result that enters the output register after
+that edge finds the entry filled and leaves ready, and one that enters on
+that edge leaves together with the broadcast. The queue writes the results
+of an edge before it applies the broadcasts of that edge, so it compares
+each broadcast with the slot being written on the same edge as well as with
+the slots already written.
+
+For example, take a fill that the slice input register holds at F+2. The
+entry records it at F+3, and the broadcast is applied at the queue at F+4. A
+lookup whose match falls on F+3 sees the entry unfilled, but its result
+enters the output register at F+4 and is ready by the second check.
 
 The entry is freed on the edge that writes its fill into the data store,
 which is no earlier than the broadcast. A new allocation of the same entry
@@ -251,10 +274,11 @@ Data store access
 
 The data store is four single-port 256x64 macros in two pairs. A retire
 read of a way reads both macros of its pair on one edge. A fill write
-writes both macros of its pair. Reads have priority, and a fill is written
-in a cycle when the read, if any, is in the other pair. At the full rate of
-one triangle per clock a slice has three reads in eight cycles, so a fill
-rarely waits more than a cycle.
+writes both macros of its pair. Reads have priority, and a filled entry is
+written in the first cycle in which the read, if any, is in the other pair,
+without waiting for its broadcast. At the full rate of one triangle per
+clock a slice has three reads in eight cycles, so a fill rarely waits more
+than a cycle.
 
 A retire read of a way whose entry still holds the fill takes the data from
 the entry. The entry's multiplexer serves both that read and the fill write,
@@ -291,8 +315,11 @@ Ages of ways that no live triangle references keep their value while the
 head moves on. Once the head is 225 or more past such an age, the age
 tests live again and the way can no longer be replaced, which would stall
 misses in ordinary traffic. The scrub prevents that. It visits the sets in
-order, reads one set, and rewrites every age that tests old to head minus
-64. It owes one visit for every two triangles that leave the block.
+order and owes one visit for every two triangles that leave the block. A
+visit takes one tag cycle like a lookup, with the same forwarding. It picks
+at the compare the ages that test old and rewrites them to head minus 64 on
+the tag-write edge. Ages that test live are left alone, so a visit right
+behind a hit keeps the age that the hit has just written.
 
 The bound follows from the visit rate. A full sweep of 64 sets takes 128
 retired triangles. The scrub takes tag cycles from lookups once it owes
@@ -300,9 +327,8 @@ more than eight visits, and a stalled lookup's retries leave it every
 other cycle, so it is never more than nine visits (18 triangles) behind.
 A rewritten age is 64 behind the head, so it is at most
 64 + 128 + 18 = 210 behind at its next visit, which is inside the old
-range of 1 to 224. We rewrite to head minus
-64, and not minus 1, so that the margin also covers the slice's late copy
-of the head.
+range of 1 to 224. We rewrite to head minus 64, and not minus 1, so that
+the margin also covers the slice's late copy of the head.
 
 At one triangle per clock, lookups use 3/8 of a slice's tag cycles and the
 scrub 1/2, which leaves 1/8 for bursts.
@@ -334,18 +360,47 @@ beat in one clock, and the retire window lets younger triangles use the
 slices that an older one leaves idle. The workload run is the measure (the
 *Erigeron-VRC verification plan* gives it).
 
-*Misses.* Misses run at one per clock or at the miss-table depth per shader
-round trip, whichever is less. Let R be the round trip at the ports, from
-the edge on which a request transfers to the edge on which its fill
-transfers. An entry is allocated four edges before its request can
-transfer, and can be allocated again five edges after its fill at the
-earliest, so each entry serves one miss per R + 9 cycles. A slice with all
-the misses therefore reaches ``MISS_ENTRIES / (R + 9)`` misses per clock.
-The ratio to ``MISS_ENTRIES / R`` is R / (R + 9), which is 0.95 or better
-for R of 171 cycles or more. For shorter round trips the slice's own nine
-cycles show. Misses spread over the slices share the one ``shreq_*`` port,
-which then sets the limit of one per clock, and a single slice sends at
-most one request every three clocks.
+*Misses.* Misses must run at one per clock or at ``MISS_ENTRIES`` per
+shader round trip, whichever is less. The round trip R is counted at the
+ports, from the edge on which a request transfers on ``shreq_*`` to the
+edge on which its fill transfers on ``fill_*``. This is the delay that the
+bench's shader is set to. An entry is allocated four edges before its
+request can transfer, and can be allocated again five edges after its fill
+at the earliest, so each entry serves one miss per R + 9 cycles. A slice
+with all the misses therefore reaches at most ``MISS_ENTRIES / (R + 9)``
+misses per clock. Counted from allocation to release the rule holds as
+written, but at the ports a slice reaches R / (R + 9) of it, which is 0.966
+at R = 256 and 0.92 at R = 100 (derived). The nine cycles are port and
+partition registers that the timing budgets need.
+
+Misses are also held back by the following, whichever binds first.
+
+==================================  ================  ======================
+Limit                               Misses per clock  Applies to
+==================================  ================  ======================
+``shreq_*``, one transfer a clock   1                 the whole block
+Credit loop at the slice boundary   1                 one slice
+Tag port shared with the scrub      about 0.86        one slice
+Data-store pair in a cold stream    about 0.5         one slice
+Miss entries                        40 / (R + 9)      one slice
+==================================  ================  ======================
+
+A slice holds three credits and the credit loop is three edges long, so one
+slice alone can push a request on every clock. The tag port and the
+data-store pair only bind when one slice takes all the misses. The tag
+port then carries all three lookups of every triangle and one scrub visit
+for every two triangles, so lookups get at most 6/7 of its cycles. In a
+cold stream every miss finds an invalid way, and the victim is the
+lowest-numbered one, so all misses fill ways 0 to 3 and share pair 0. Each
+miss then costs a fill write and a retire read on the same single-port
+pair, which gives 0.5. Both figures are derived. Spread over the slices,
+these limits fall away and the ``shreq_*`` port sets the rate.
+
+The bench measures the rate as ``miss_rate_fraction`` in its misses run
+(the *Erigeron-VRC verification plan* defines it). That run last passed on
+the RTL before the credit handshake, with 1.0 for misses spread over the
+slices at R = 32 and 0.9614 for one slice at R = 256, so the figure was
+0.9614. It has not yet been measured with credits.
 
 *Queue.* A triangle holds its queue entry from allocation until its
 primitive leaves. Without conflicts the entry is allocated on edge 1 after
@@ -401,29 +456,40 @@ The top's ports take the budgets of the *Erigeron-VRC interface*.
 Size
 ----
 
-The requirements estimate 26,000 cells per slice and 18,000 at the top. The
-miss table moves the slice size most, because each entry is about 165
-flops (the fill, the index and the state) plus its share of two 32-way
-multiplexers of 128 bits, one for retire reads and one for fill writes.
-That is roughly 450 cells an entry, or 14,000 of a slice's 26,000 at 32
-entries. ``MISS_ENTRIES`` is set at the first synthesis to the value that
-comes nearest the estimate, within 16 to 40.
+The requirements estimate 26,000 cells per slice and 18,000 at the top.
+The miss table moves the slice size most, because each entry holds a
+128-bit fill, its index and its state, and has a share of the two entry
+multiplexers that serve retire reads and fill writes. ``MISS_ENTRIES`` was
+set at the first synthesis to the value in the accepted range of 16 to 40
+that comes nearest the estimate.
 
-=============================  ===========  ============
-Flop estimate                  Slice        Top (core)
-=============================  ===========  ============
-Miss table                     5,300
-Request FIFO and pipeline      500
-Port registers                 350          1,100
-Assembly queue                              2,150
-Output buffer and lanes                     4,450
-Other                          100          450
-Total                          about 6,250  about 8,150
-=============================  ===========  ============
+============  ======  =========  ===========
+Miss entries  Cells   Registers  Run
+============  ======  =========  ===========
+32            17,206  6,982      synth-1
+40            20,180  8,353      synth-1-m40
+============  ======  =========  ===========
 
-The ``hclk`` domain has about 100 flops. The first synthesis of the slice,
-with 32 entries, gave 17,266 cells and 6,986 flops, so the estimate of
-26,000 cells is high and the flop estimate a little low.
+Each entry adds about 370 cells, so even 40 entries leave the slice about
+5,800 cells under its estimate, and reaching 26,000 would take about 56.
+``MISS_ENTRIES`` is therefore 40.
+
+The top is about 39,500 cells, more than twice its estimate. The synthesis
+before the credit handshake (synth-2) gave 36,512 cells with 9,597
+registers, and the handshake's request buffers add about 3,000 cells
+(derived). Three stores hold most of the flops, and their write and read
+selection makes up most of the logic.
+
+==============================================  ============
+Store                                           Flops, about
+==============================================  ============
+Output buffer, ten primitives with batch tags   3,900
+Assembly queue, 32 entries of three slots       2,200
+Miss request buffers, three per slice           900
+==============================================  ============
+
+The plan had about eight output slots and no request buffers. The
+``hclk`` domain has 53 flops.
 
 Memories
 --------
@@ -454,3 +520,58 @@ Both macros have typical-only Liberty. Every figure that rests on their
 timing or power is an estimate, and their arcs take the 10% derate. For IR
 analysis each 256x64 takes 2.6 mW and each 64x64 1.4 mW at one access per
 clock, 16 mW a slice.
+
+Protocol models
+---------------
+
+The lookup, miss, fill and retire rules of a slice were checked with two
+Murphi models before the slice RTL was written. Their runs, sizes and
+counterexamples are in the *Protocol models* notes. Both check ownership
+(an index in one way of its set, one busy entry per way, a referenced way
+keeps its index), data (every position read at retire belongs to the
+vertex's own index), order, and deadlock.
+
+The message model treats the queue, the slice, the miss table, the shader
+and the data store as units that exchange messages on ordered channels. It
+has one slice with one set of two ways, three indices, a queue of two
+triangles and two miss entries. Its ages are ideal, so it has no scrub.
+
+The pipeline model steps the slice one ``core_clk`` edge at a time with the
+timing of the interface, with every table of the slice. It has one slice
+with two sets of two ways, three indices, a queue of three triangles, two
+miss entries, a request FIFO of three and sequence numbers modulo 16, with
+the age bounds scaled to match. It leaves out the draw start, stray fills
+and back-pressure on ``prim_ready``, which the message model covers, and it
+reads only for the head, so it never uses the entry bypass at the data
+store. Neither model has the credit handshake, the resets or the AHB side.
+
+The models found two faults in the plan, and the RTL closes both in its own
+way.
+
+- *A hit on the fill edge missed its broadcast.* A lookup whose miss-table
+  match fell on the edge where its entry recorded the fill (F+3) left
+  waiting, one edge after the queue had applied the broadcast, and its
+  triangle never completed. The model treats the entry named by the fill in
+  the slice input register as filled at the match. The RTL instead checks
+  the entry again as the result enters the output register (section Fill
+  broadcast). The model checked its own variant, not the RTL's.
+- *A stalled lookup starved the scrub.* The plan gave the scrub only tag
+  cycles that no lookup held, so a lookup stalled in the tag pipeline kept
+  it out. A stale set drifted into the live range and the slice hung. The
+  model drops a stalled lookup whenever the scrub owes a visit and gives
+  the scrub the cycle after each replay. The RTL always drops a stalled
+  lookup and reads it again from the request FIFO with at most one retry in
+  flight, and the scrub takes every tag cycle once it owes more than eight
+  visits (section Lookup, victim choice and stalls). The model checked its
+  own variant, not the RTL's. The scrub run repeats the case at full size.
+
+The models also settled what the plan left open. Each rule is stated in its
+own section: the lowest free entry and the victim order (Lookup, victim
+choice and stalls), a hit on a way whose entry holds its fill leaving ready
+(same section), an allocation in the update stage counting as made
+(Forwarding), the scrub's forwarding and the ages it rewrites (Age scrub),
+a filled entry writing without waiting for its broadcast (Data store
+access), and the queue writing results before it applies broadcasts of the
+same edge (Fill broadcast). A fill may name only an entry whose request the
+shader holds, which is the shader's side of the contract in the
+*Erigeron-VRC interface*.

@@ -100,10 +100,9 @@ after any delay.
 
 Requests of one slice leave in the order in which the slice found the
 misses. Requests of different slices are taken round robin over the slices
-that have one waiting, and a slice sends at most one request every three
-clocks. The miss entry field of a tag is below ``MISS_ENTRIES`` (32), and
-the block never has more than ``MISS_ENTRIES`` requests of one slice
-outstanding.
+that have one waiting, at most one per clock in all. The miss entry field
+of a tag is below ``MISS_ENTRIES`` (40), and the block never has more than
+``MISS_ENTRIES`` requests of one slice outstanding.
 
 ``fill_ready`` is high whenever the core is out of reset and initialised. A
 fill is dropped and counted in FILLS_DROPPED when its tag names no entry
@@ -191,10 +190,12 @@ another core-register access, whose acknowledge must first be seen low.
   it may be counted under either value.
 - A counter read takes all 32 bits on that edge, so it never mixes two
   values.
-- An access that the core has acknowledged completes with OKAY even if a
-  core reset follows, and a read then returns the value taken before the
-  reset. An access not yet acknowledged when core-ready falls ends with
-  ERROR, and a write that ends with ERROR may or may not have taken effect.
+- An access whose acknowledge the slave has seen, through its
+  synchronizer, completes with OKAY even if a core reset follows, and a
+  read returns the value taken before the reset. Any other access ends with
+  ERROR once core-ready falls. That includes one whose acknowledge a core
+  reset clears before the slave sees it, so a write that ends with ERROR
+  may or may not have taken effect.
 
 Resets
 ------
@@ -289,8 +290,7 @@ Ports                                  Clock     Input delay   Output delay
 ``fill_*``                             core_clk  470 ps        470 ps
 ``prim_*``                             core_clk  470 ps        470 ps
 ``shreq_*``                            core_clk  515 ps        515 ps
-``ahb_*``                              hclk      1.1 ns        1.1 ns
-``hresetn``                            hclk      470 ps
+``ahb_*``, ``hresetn``                 hclk      1.1 ns        1.1 ns
 Scan chains 0 to 35, functional mode   core_clk  470 ps        515 ps
 Scan chain 36, functional mode         hclk      470 ps        515 ps
 Every port in scan shift               its own   2.0 ns        2.0 ns

@@ -25,7 +25,7 @@ verification plan*.
      - Serious
      - Forwarding covers every stage from the tag read to the completed
        write, the same-cycle write included, and the busy entries too.
-     - hazards run and the pipeline protocol model
+     - hazards run and the pipeline model
    * - O2
      - After a reset every way holds age 0 and fails the age test for the
        second triangle. In a 512-wide index grid the eight ways of a set
@@ -34,7 +34,7 @@ verification plan*.
      - Serious
      - An invalid way is always old and is taken first. The age scrub
        rewrites stale ages and keeps them within 208 of the head.
-     - grid run, and an assertion that the scrub stays within its bound
+     - grid run, which fails on any stall cycle, and the scrub run
    * - O3
      - The read pointer moved on when the head's read was issued. A stalled
        lookup then found that way old and allocated an entry on it, and the
@@ -43,7 +43,7 @@ verification plan*.
      - The head is the oldest triangle in the queue and leaves only with
        its primitive. A retire read takes data from an entry only once the
        entry holds its fill.
-     - hazards run and the pipeline protocol model
+     - hazards run and the pipeline model
    * - L1
      - With ``prim_ready`` low for ten cycles, triangles already read had
        nowhere to go, and their ways could be refilled before they left.
@@ -57,7 +57,7 @@ verification plan*.
        high through the reset.
      - Serious
      - Every clock gate's enable includes its domain's reset.
-     - core_reset run
+     - missreset run
    * - L3
      - An AHB access to a core register hung during a core reset, because
        the core half of the handshake never acknowledged. A reset just after
@@ -67,21 +67,21 @@ verification plan*.
        while it is low, and a core half that acts only on a request it first
        saw low after its reset. The read data register keeps its value
        through the reset.
-     - core_reset and resets runs
+     - resets run
    * - L4
      - With ``hresetn`` resynchronized, the master left reset on the edge
        that ``hresetn`` rose while the slave stayed in reset two more edges,
        so the first transfer completed with OKAY and was not taken.
      - Serious
      - ``hresetn`` is the ``hclk`` domain's synchronous reset as it arrives.
-     - ahb_reset run
+     - resets run
    * - L5
      - With the head at sequence number 230 and every way invalid with age
        0 after a draw start, each following miss stalled until its triangle
        was the head.
      - Moderate
      - As for O2.
-     - draw run
+     - misses run (draw start at sequence number 230)
    * - L6
      - Releasing the core reset with ``scan_mode`` high blocked all 64
        initialisation writes, yet the block reported ready and hit on stale
@@ -89,7 +89,7 @@ verification plan*.
      - Moderate
      - The initialisation counts as done only with ``scan_mode`` low, and
        runs again when it falls.
-     - core_reset run
+     - missreset run
    * - B1
      - A third of the triangles need two or three reads from one slice. A
        cycle model of the plan gave 0.970 triangles per clock with a worst
@@ -154,11 +154,14 @@ the ``hresetn`` length held in every case tried.
        32, 48 and 64 cycles. The misses run cannot show it, because it uses
        a round trip of 256 cycles, where 32/265 is below a third.
      - Serious
-     - Each slice pushes its requests on credits into a three-entry buffer
-       at the arbiter (about 950 flops at the top), so that one slice can
-       send a request every clock. The misses run adds a one-slice case with
-       a round trip of 48 cycles.
-     - open
+     - Fixed by credits (commit 0b60db2). Each slice pushes its requests
+       into a three-entry buffer at the arbiter, so one slice can send a
+       request every clock. For one slice the limits that remain are the
+       data-store pair of a cold stream (about 0.5 misses per clock), the
+       tag port shared with the scrub (about 0.86) and the nine cycles of
+       S2.
+     - misses run. It measures one slice only at a round trip of 256
+       cycles, and has not yet run with credits.
    * - S2
      - All misses fall in one slice and the round trip at the ports is 100
        cycles. The rule asks for 32/100 = 0.32 misses per clock. An entry is
@@ -168,11 +171,11 @@ the ``hresetn`` length held in every case tried.
        misses run measures only at 256 cycles, where the model gives 0.954.
      - Moderate
      - None in the pipeline, because the nine cycles are port and partition
-       registers that the timing budgets need. The Throughput section
-       should say that the rule holds only with the round trip counted from
-       allocation to release, and the misses run should also measure at 100
-       cycles.
-     - open
+       registers that the timing budgets need. The specification's
+       Throughput section defines the round trip once, at the ports as the
+       bench sets it, and gives R / (R + 9) of the rule for one slice.
+     - misses run at 256 cycles (0.9614 before the credit handshake). No
+       run measures at 100 cycles.
    * - S3
      - The Port timing table gives ``hresetn`` an input delay of 470 ps,
        while the requirements give every AHB input 1.1 ns and the plan
@@ -181,8 +184,9 @@ the ``hresetn`` length held in every case tried.
        uncertainty and setup, but fails at 1.1 ns, which leaves about
        1.34 ns.
      - Minor
-     - Constrain ``hresetn`` at 1.1 ns like the other AHB inputs.
-     - open
+     - ``hresetn`` is constrained at 1.1 ns like the other AHB inputs
+       (commit de5df81).
+     - the port budget check of sign-off
    * - S4
      - After ``core_rst_n`` falls, a unit's reset copy is low from the
        fourth edge and acts on the fifth. ``idx_ready`` and ``fill_ready``
@@ -192,11 +196,12 @@ the ``hresetn`` length held in every case tried.
        allow no transfer while the logic behind a port is in reset, but the
        interface's Resets section allows transfers up to the sixth edge.
      - Minor
-     - Clear ``idx_ready`` and ``fill_ready`` from the stage of the reset
-       pipeline one edge earlier, so that each is low whenever its unit's
-       reset is asserted. The core_reset run offers a beat and a fill on
-       that edge.
-     - open
+     - ``idx_ready``, ``fill_ready``, ``prim_valid`` and ``shreq_valid``
+       close on edge 4, one edge before the reset reaches the logic behind
+       them (commit 0b60db2).
+     - the four-state check of the top netlist (``make xcheck-top``), and
+       the bench's port check in every reset. The placed top's netlist
+       predates the change and fails the four-state check.
    * - S5
      - The core registers acknowledge a read, and a core reset reaches them
        on the next clock and clears the acknowledge 0.94 ns later. The
@@ -205,10 +210,11 @@ the ``hresetn`` length held in every case tried.
        ERROR when core-ready falls. The interface's Collisions list says
        that an access that the core has acknowledged completes with OKAY.
      - Minor
-     - State the rule for an acknowledge that the slave has seen, and say
-       that a read or write whose acknowledge a core reset cuts short ends
-       with ERROR and may have been performed.
-     - open
+     - The interface now gives the rule for an acknowledge that the slave
+       has seen. Such an access completes with OKAY, and one whose
+       acknowledge a core reset clears first ends with ERROR and may have
+       been performed.
+     - resets run, with a core reset in each cycle of a register transfer
    * - S6
      - The floorplan places the slices on a 1.728 um grid with 12 um
        channels. A slice of 115.344 um and a 12 um channel give a pitch of
@@ -219,7 +225,88 @@ the ``hresetn`` length held in every case tried.
        die of 496.368 x 331.29 um (1.498 to 1), so neither grid yields the
        stated die of 497.4 x 331.0 um.
      - Minor
-     - State the 0.432 um grid, which is the least common multiple of the
-       site width and the M5 pitch of the slice pins, and give the channels,
-       spine, strip and die that follow from it.
-     - open
+     - The floorplan states the 0.432 um grid, the least common multiple of
+       the site width and the M5 pitch of the slice pins, and the top
+       floorplan derives channels, spine, strip and die from the slice
+       outline. With the slice of 115.344 x 127.98 um that is 11.664 um
+       channels and a die of 496.368 x 331.29 um. The slice is now
+       120.528 x 134.46 um, which gives 11.664 um channels and a die of
+       517.104 x 344.25 um (1.502 to 1).
+     - the floorplan check of channels, keep-out and pin sides
+
+Protocol models
+---------------
+
+The two Murphi models of the slice's lookup, miss and fill rules found two
+faults in the plan. Each was shown by a counterexample, which the *Protocol
+models* notes give in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Triangle X misses, and the next triangles hit X while its fill is
+       out. The fill reaches the slice input register at F+2, and a hit
+       whose miss-table match falls on F+3, the edge on which the entry
+       records the fill, leaves waiting. Its result reaches the queue at
+       F+5, one edge after the broadcast, so the triangle never completes.
+     - Serious
+     - The slice checks a waiting result's entry once more as the result
+       enters the output register, so that hit leaves ready. The model
+       checked its own variant, which treats the fill in the slice input
+       register as filled at the match.
+     - pipeline model, and the hazards run's hits under a miss with random
+       shader delays. No bench case sweeps the fill onto that edge.
+   * - P2
+     - Set B holds stale ages near the bound with its scrub visit due. A
+       lookup of set A finds no old way and stalls, and because the scrub
+       may use only tag cycles that no lookup holds, it stays out while the
+       older triangles leave. B's ages drift into the live range, and the
+       next miss in B finds no old way and stalls for good.
+     - Serious
+     - A stalled lookup is read again from the request FIFO with at most
+       one retry in flight, so the scrub gets every other tag cycle, and
+       every cycle once it owes more than eight visits. The model checked a
+       variant that drops the stalled lookup only while the scrub owes a
+       visit.
+     - pipeline model from the stale start, and the scrub run
+
+Second review of the plan
+-------------------------
+
+A second review of the plan worked two more cases, both of which the rules
+of the specification already handle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lookup stalls for a way while the scrub owes visits, and holds the
+       tag port, so stale ages pass the bound of the age test.
+     - Serious
+     - As for P2, the stall and replay rule.
+     - scrub run, and the pipeline model from the stale start
+   * - R2
+     - One domain is reset while a register transfer is crossing between
+       the clocks. The reset could clear data that the other side is still
+       reading, or leave a stale request or acknowledge that the next
+       transfer takes for its own.
+     - Serious
+     - The held register index, write data and read data have no reset and
+       load only for a new transfer. Each reset's minimum length covers the
+       handshake's return to idle (4 ``hclk`` cycles for ``hresetn``, and
+       the 64-clock tag initialisation behind ``core_rst_n``).
+     - resets run, with each reset alone and both together at minimum
+       length in each cycle of a register transfer

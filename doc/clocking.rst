@@ -81,9 +81,11 @@ asynchronous reset. The port-level behaviour and the minimum lengths are in
 the *Erigeron-VRC interface*, section Resets.
 
 ``core_rst_n`` passes through a two-flop synchronizer, then one register
-stage, then one register for each top unit and each slice, so that no reset
-net has to span the die in one cycle. Each slice registers its copy again at
-its edge. ``hresetn`` is deasserted synchronously to ``hclk`` and is used
+stage, then one register for each top unit, so that no reset net has to
+span the die in one cycle. Each slice takes its copy one stage earlier and
+registers it again at its edge, so every unit of both levels is reset on
+the same edges. The four handshake ports have copies of their own that
+close them one edge before those edges. ``hresetn`` is deasserted synchronously to ``hclk`` and is used
 as it arrives, because the AHB master leaves reset on the same edge and may
 start a transfer at once.
 
@@ -91,8 +93,7 @@ Every clock gate's enable includes its domain's reset, so that the reset
 reaches flops behind a closed gate. Without that, a reset with all miss
 entries busy would leave them busy and the slice would stall for good.
 
-Three groups of flops are deliberately left without reset, each for a
-reason the reviewer may not expect:
+Three groups of flops are deliberately left without reset:
 
 - The slave's held register index, write flag and write data load only
   when a new request starts. An ``hresetn`` must not change a word that the
@@ -137,17 +138,19 @@ Every flop is a scan flop, and the clock gates are opened by ``scan_en``.
 The 37 chains each stay within one clock domain, so no chain needs a
 lockup latch.
 
-============================  ======  ======================  ==============
-Chains                        Clock   Flops in each, about    Limit
-============================  ======  ======================  ==============
-4 in each slice (32)          core    1,750                   2,500
-4 at the top                  core    2,040                   2,500
-1 at the top                  hclk    100                     2,500
-============================  ======  ======================  ==============
+============================  ======  ==============  ======  ==============
+Chains                        Clock   Flops in each   Limit   Run
+============================  ======  ==============  ======  ==============
+4 in each slice (32)          core    2,096           2,500   slice-place-7
+4 at the top                  core    2,386           2,500   top-place-7
+1 at the top                  hclk    53              2,500   top-place-7
+============================  ======  ==============  ======  ==============
 
-The slice's figure comes from its first synthesis and the top's from the
-estimate in the *Erigeron-VRC specification*, section Size. Chains are stitched by location after the
-first global placement. No chain ends on the first stage of a
+The top's placement predates the credit handshake, whose request buffers
+add about 900 core flops. Over four chains that is about 2,610 flops each,
+above the limit, so the top's core chains must be counted again at its
+next placement. Chains are stitched by location after the first global
+placement. No chain ends on the first stage of a
 synchronizer, because the crossing check rejects that. ASAP7's scan flop
 has only an inverted output, so a chain may invert its data. The
 stitching records each chain's length and polarity for the test program

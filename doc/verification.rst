@@ -73,17 +73,16 @@ sends isolated triangles into an idle block.
   four edges from the fill to the queue. The run covers vertices in three
   slices, two sharing a slice, and all three in one slice.
 
-*Misses.* Every index is new. Two measurements are made, each over a
-window that starts once the miss table has filled.
+*Misses.* Every index is new. The round trip R is the one of the
+*Erigeron-VRC specification*, section Throughput, and the bench's shader is
+set to it. Two measurements are made, each over a window that starts once
+the miss table has filled.
 
-- All indices hash to one slice and the shader answers 256 cycles after
-  each request. The ratio is the measured misses per clock over
-  ``MISS_ENTRIES / 256``.
-- Indices spread over all slices and the shader answers 8 cycles after
-  each request. The ratio is the measured misses per clock over 1.
-
-The specification's section on throughput explains why the first ratio
-can reach about 0.96 and no more.
+- Indices spread over all slices with R = 32. The ratio is the measured
+  misses per clock over 1.
+- All indices hash to one slice with R = 256. The ratio is the measured
+  misses per clock over ``MISS_ENTRIES / 256``. The nine fixed cycles of
+  an entry hold it to at most 0.966.
 
 Runs
 ----
@@ -95,39 +94,38 @@ Run             What it drives
 ==============  ============================================================
 workload        the figure above, steady hits
 latency         the figures above, isolated triangles
-misses          the figure above, then random shader delays and order
+misses          the miss table filled against a held shader, the figure
+                above, and a draw start at sequence number 230 followed by
+                a miss stream
+grid            a 512-wide mesh past 256 triangles, and a cold start past
+                256 triangles, each without a stall cycle and within 95% of
+                the reference model's miss rate
 hazards         lookups of one set at distances 1 to 4 in the slice, in hit
                 and miss mixes, repeated indices within a triangle and in
-                neighbouring ones, and a stalled miss released onto the
-                head's own ways by the head's advance
+                neighbouring ones, hits under a miss, and a stalled miss
+                released onto the head's own ways by the head's advance
 backpressure    ``prim_ready`` low at random and for long periods while
-                misses force evictions, and ``shreq_ready`` low at random
-grid            a 512-wide mesh past 256 triangles, and a cold start past 256
-                triangles, each checking that STALL_CYCLES stays below one
-                twentieth of MISSES
-draw            draw starts at random points, one at sequence number 230
-                followed by a miss stream, and a draw start in the first
-                beat after reset
-core_reset      core resets in mid-traffic, one with every miss entry busy
-                followed by a miss that must be requested at once, AHB
-                accesses before, during and in each cycle around the reset,
-                a reset released with ``scan_mode`` high, and a beat and a
-                fill offered in the first cycle after the reset
-ahb_reset       ``hresetn`` in mid-traffic and during each cycle of a
-                core-register access, and a write in the first cycle after
-                ``hresetn`` rises, read back
-resets          both resets at their minimum lengths, alone and together,
-                in every cycle of a register transfer between the clocks,
-                from a random start state
+                misses force evictions, ``shreq_ready`` low at random, fills
+                out of order and draw starts
+resets          each reset alone and both together at minimum length, in
+                mid-traffic and in every cycle of a register transfer, from
+                a random start state, with accesses in the first cycle after
+                each reset
 registers       every register, illegal sizes and addresses, writes to
-                read-only registers, counter clear and enable under traffic
-fills           fills for free, filled and out-of-range entries, counted in
-                FILLS_DROPPED, and fills in reverse and random order
+                read-only registers, counter clear and enable under traffic,
+                and fills for free, filled and out-of-range entries
+missreset       a core reset with every miss entry busy, followed by a miss
+                that must be requested at once, and a reset released with
+                ``scan_mode`` high
+scrub           the stalled lookup that kept the age scrub out, from the
+                pipeline model, at full size
+random          random traffic with every feature, stray fills and a reset
+                of either domain in mid-traffic
 ==============  ============================================================
 
-Every counterexample that the protocol models of the miss and fill
-messages and of the lookup pipeline find becomes a case of the hazards or
-fills run.
+The hit on the fill edge that the pipeline model found has no directed case
+yet. The hazards run meets it only when a random shader delay puts a fill
+on that edge.
 
 Checks outside the bench
 ------------------------
@@ -148,6 +146,8 @@ Utilization 53% in the slice, channels     a check of the placed design and the
 at most 12 um, keep-out, pin sides,        flow settings
 macro orientation, chains, routing layers
 SLVT at most 32% of cells in each level    a count on each netlist
+Ownership, data, order and deadlock of     the two protocol models
+the slice's miss and fill rules            (``make model``, outside CI)
 =========================================  ====================================
 
 Figures that rest on the SRAMs' timing or power come from typical-only

@@ -114,5 +114,7 @@ Limits worth knowing
 - The lookup and retire latency bounds hold without slice conflicts. A
   draw-start triangle waits for the drain and the tag sweep first.
 - With all misses in one slice, the slice adds nine cycles of its own to
-  every shader round trip, which shows when the round trip is short. The
-  *Erigeron-VRC specification*, section Throughput, gives the figures.
+  every shader round trip, which shows when the round trip is short, and a
+  cold stream into one slice runs at about half a miss per clock. Misses
+  spread over the slices run at one per clock. The *Erigeron-VRC
+  specification*, section Throughput, gives the figures.

@@ -26,18 +26,18 @@ Sizes
 
 The slice's core holds its cells after scan, the clock tree and repair,
 and its eight macros, at 53% utilization. The plan started from about
-6,100 um2 of cells. The first synthesis of the slice gave 17,266 cells in
-3,190 um2, 6,986 of them flops. Scan flops are 0.073 um2 larger than plain
-ones and the tree and repair add about 10%, so we plan for 4,069 um2 of
-cells. The macros take 3,745 um2 (four 256x64 macros of 16.72 x 42 um and
-four 64x64 register files of 8.36 x 28 um), and the core is
-(4,069 + 3,745) / 0.53 = 14,744 um2.
+6,100 um2 of cells. The slice's netlist with 40 miss entries has 20,336
+cells in 3,777 um2, 8,384 of them flops. Scan flops are 0.073 um2 larger
+than plain ones and the tree and repair add about 10%, so we plan for
+4,827 um2 of cells. The macros take 3,745 um2 (four 256x64 macros of
+16.72 x 42 um and four 64x64 register files of 8.36 x 28 um), and the core
+is (4,827 + 3,745) / 0.53 = 16,174 um2.
 
 The outline then follows from the stack of slices. With slice width W and
 height H, 12 um channels, a 40 um spine and a 35 um strip, the die is
 ``4W + 36`` wide and ``2H + 75`` tall. Setting the ratio to 3:2 gives
-``4W + 36 = 1.5 (2H + 75)``, and with ``W H = 14,744`` um2 the slice is
-115.3 um by 127.8 um. W is rounded up to 0.432 um (sites and M5 tracks)
+``4W + 36 = 1.5 (2H + 75)``, and with ``W H = 16,174`` um2 the slice is
+120.1 um by 134.2 um. W is rounded up to 0.432 um (sites and M5 tracks)
 and H to 0.54 um (two rows).
 
 The top's floorplan script reads W and H from the slice's LEF and snaps
@@ -46,9 +46,9 @@ each step to the grids that the layout needs.
 - The slices stand on a 0.432 um grid, the least common multiple of the
   site width and the M5 pitch, so that the slices' M5 pins land on the
   top's tracks. The column pitch is the largest multiple of the grid that
-  keeps the channel at 12 um or less, 294 x 0.432 = 127.008 um, which
+  keeps the channel at 12 um or less, 306 x 0.432 = 132.192 um, which
   leaves channels of 11.664 um.
-- The die is ``3 x 127.008 + 115.344 = 496.368`` um wide.
+- The die is ``3 x 132.192 + 120.528 = 517.104`` um wide.
 - The spine starts on the first row boundary above the south row and the
   north row on the first row boundary 40 um above that, so the spine is
   40.23 um. The strip is the north row's top plus 35 um, rounded up to a
@@ -57,11 +57,11 @@ each step to the grids that the layout needs.
 ============================  =======================
 Item                          Size
 ============================  =======================
-Slice                         115.344 x 127.98 um
+Slice                         120.528 x 134.46 um
 Channel between slices        11.664 um
-Spine                         40.23 um (y 127.98 to 168.21)
-North strip                   35.1 um (y 296.19 to 331.29)
-Die                           496.368 x 331.29 um (1.498 : 1)
+Spine                         40.23 um (y 134.46 to 174.69)
+North strip                   35.1 um (y 309.15 to 344.25)
+Die                           517.104 x 344.25 um (1.502 : 1)
 PLL keep-out                  30 x 30 um, 5 um halo
 ============================  =======================
 
@@ -105,19 +105,19 @@ by their master, and ``u_sliceN`` takes the place of slice N.
 Slice  x (um)       y (um)      Orientation
 =====  ===========  ==========  ===========
 0      0            0           R0
-1      127.008      0           R0
-2      254.016      0           R0
-3      381.024      0           R0
-4      0            168.21      MX
-5      127.008      168.21      MX
-6      254.016      168.21      MX
-7      381.024      168.21      MX
+1      132.192      0           R0
+2      264.384      0           R0
+3      396.576      0           R0
+4      0            174.69      MX
+5      132.192      174.69      MX
+6      264.384      174.69      MX
+7      396.576      174.69      MX
 =====  ===========  ==========  ===========
 
 The channels keep their rows. They are blocked while the top's cells are
 spread and first legalised, so they stay for routing, and are then opened
 to the repeaters of the last timing repair. A net that crosses a row of
-slices finds no other cell site over its 128 um. The north channel in the
+slices finds no other cell site over its 134 um. The north channel in the
 middle is the exception. Its top ends under the keep-out, so a repeater
 there reached the strip only by way of the spine, 285 um round, and the
 channel keeps no rows.
@@ -253,7 +253,7 @@ resistance, so the flow sets 8.4 and 8.9 mohm/um for its own analysis.
 
 The bumps sit on a 50 um grid from (12, 25) um, with VDD and VSS
 alternating along each column, and each takes a 16 um pad. A pad that
-would reach into the keep-out or its halo is left out, which leaves 60
+would reach into the keep-out or its halo is left out, which leaves 69
 bumps. Every other M9 pair is centred under a bump column, so each bump
 lands on its own rail's strap. The floorplan writes the bump positions to
 ``build/vrc_top/bumps.csv``, from which the IR analysis takes its feed

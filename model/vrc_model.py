@@ -27,7 +27,6 @@ REQUEST_RISE_EDGE = 8
 BROADCAST_DELAY = 4
 RETIRE_EDGES = 7
 HEAD_DELAY = 2
-REQUEST_SPACING = 3
 RETIRE_WINDOW = 3
 
 
@@ -241,7 +240,6 @@ class SliceState:
         self.stalled = False
         self.retrying = False
         self.waits_for_way = False
-        self.next_grant = 0
         self.reads = {}
         self.writes = deque()
 
@@ -263,8 +261,8 @@ class PipelineModel:
 
     It follows the specification's rules: the victim is the lowest-numbered
     invalid way, else the lowest-numbered old one, a stalled lookup retries
-    every other tag cycle, a slice sends a request at most every three clocks,
-    and the retire scheduler loads complete triangles one per clock into a
+    every other tag cycle, the arbiter takes one request a clock from any
+    slice, and the retire scheduler loads complete triangles one per clock into a
     window of three that competes for the slices oldest first. A fill writes
     the data store on the first edge that no retire read of its pair takes.
 
@@ -353,10 +351,9 @@ class PipelineModel:
             for step in range(SLICES):
                 number = (self.arbiter_next + step) % SLICES
                 state = self.slices[number]
-                if state.requests and state.requests[0][0] < edge and state.next_grant <= edge:
+                if state.requests and state.requests[0][0] < edge:
                     _, entry, lookup = state.requests.popleft()
                     self.arbiter_register = (number, entry, lookup)
-                    state.next_grant = edge + REQUEST_SPACING
                     self.arbiter_next = (number + 1) % SLICES
                     break
 

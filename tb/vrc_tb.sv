@@ -9,14 +9,13 @@ module vrc_tb;
   // Interface figures
   localparam int CORE_RESET_CYCLES = 2;
   localparam int HRESET_CYCLES = 4;
-  localparam int RESET_ACTS_EDGES = 6;
+  localparam int RESET_ACTS_EDGES = 5;
   localparam int INIT_MIN_CYCLES = 64;
   localparam int INIT_MAX_CYCLES = 100;
   localparam int MISS_ENTRIES_MIN = 16;
   localparam int MISS_ENTRIES_MAX = 40;
   localparam int SLICE_WAYS = 8;
   localparam int BLOCK_TRIANGLES = 34;
-  localparam int REQUEST_SPACING = 3;
   localparam int LOOKUP_BOUND = 10;
   localparam int RETIRE_BOUND = 9;
   localparam int CORE_WAIT_MIN = 3;
@@ -192,7 +191,6 @@ module vrc_tb;
   longint  request_log[$];
   longint  leave_log[$];
   realtime leave_time_log[$];
-  longint  last_request_edge[8];
   int      sequence_count = 0;
 
   int      miss_entries = MISS_ENTRIES_MAX;
@@ -261,8 +259,6 @@ module vrc_tb;
     draw_older = -1;
     draw_gate_edge = 0;
     shader_queue.delete();
-    for (int slice = 0; slice < 8; slice++)
-      last_request_edge[slice] = -100;
     sequence_count = 0;
     zero_counts();
     count_enabled = 1'b1;
@@ -279,7 +275,6 @@ module vrc_tb;
   logic [31:0]  shreq_held_index;
   logic [8:0]   shreq_held_tag;
   bit           shreq_shown = 1'b0;
-  longint       shreq_low_edge = 0;
   longint       shreq_rise_edge = 0;
   logic         prim_waiting = 1'b0;
   logic [383:0] prim_held_data;
@@ -342,6 +337,8 @@ module vrc_tb;
         count_dropped++;
       return;
     end
+    if (trace)
+      $display("%0d: fill tag 0x%03h", core_edge, fill_now.tag);
     tag_index.delete(int'(fill_now.tag));
     fetch_tag.delete(fill_now.index);
     foreach (flights[number])
@@ -366,8 +363,6 @@ module vrc_tb;
       shreq_rise_edge = core_edge - 1;
     end
     shreq_waiting = shreq_valid && !shreq_ready;
-    if (!shreq_ready)
-      shreq_low_edge = core_edge;
     shreq_held_index = shreq_index;
     shreq_held_tag = shreq_tag;
     if (!(shreq_valid && shreq_ready))
@@ -394,11 +389,7 @@ module vrc_tb;
       fail($sformatf("second request for index 0x%08h while it is fetched", shreq_index));
     if (once_mode && requested.exists(shreq_index))
       fail($sformatf("index 0x%08h requested twice where nothing can evict it", shreq_index));
-    // Requests queued behind a low shreq_ready may leave closer together
-    if (core_edge - last_request_edge[slice] < REQUEST_SPACING && shreq_low_edge < last_request_edge[slice] - 3)
-      fail($sformatf("slice %0d sent requests %0d clocks apart", slice, core_edge - last_request_edge[slice]));
 
-    last_request_edge[slice] = core_edge;
     tag_index[int'(shreq_tag)] = shreq_index;
     fetch_tag[shreq_index] = int'(shreq_tag);
     loaded[shreq_index] = 1'b1;
@@ -1835,8 +1826,6 @@ module vrc_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    for (int slice = 0; slice < 8; slice++)
-      last_request_edge[slice] = -100;
     traffic_defaults();
 
     void'($value$plusargs("test=%s", test_name));

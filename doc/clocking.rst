@@ -147,9 +147,9 @@ Chains                        Clock   Flops in each   Limit   Run
 ============================  ======  ==============  ======  ==============
 
 The top's placement predates the credit handshake, whose request buffers
-add about 900 core flops. Over four chains that is about 2,610 flops each,
-above the limit, so the top's core chains must be counted again at its
-next placement. Chains are stitched by location after the first global
+add about 900 core flops. Over four chains that is about 2,610 flops each
+(derived), above the limit, so the top's core chains must be counted again
+at its next placement. Chains are stitched by location after the first global
 placement. No chain ends on the first stage of a
 synchronizer, because the crossing check rejects that. ASAP7's scan flop
 has only an inverted output, so a chain may invert its data. The

@@ -160,8 +160,8 @@ the ``hresetn`` length held in every case tried.
        data-store pair of a cold stream (about 0.5 misses per clock), the
        tag port shared with the scrub (about 0.86) and the nine cycles of
        S2.
-     - misses run. It measures one slice only at a round trip of 256
-       cycles, and has not yet run with credits.
+     - misses run, open. It measures one slice only at a round trip of 256
+       cycles, where it gives 0.922 with credits against 0.95.
    * - S2
      - All misses fall in one slice and the round trip at the ports is 100
        cycles. The rule asks for 32/100 = 0.32 misses per clock. An entry is
@@ -174,8 +174,10 @@ the ``hresetn`` length held in every case tried.
        registers that the timing budgets need. The specification's
        Throughput section defines the round trip once, at the ports as the
        bench sets it, and gives R / (R + 9) of the rule for one slice.
-     - misses run at 256 cycles (0.9614 before the credit handshake). No
-       run measures at 100 cycles.
+     - misses run at 256 cycles, open (0.9614 before the credit handshake,
+       0.922 with it, because an entry's next request leaves 11 to 57 edges
+       after its fill against the 9 counted). No run measures at 100
+       cycles.
    * - S3
      - The Port timing table gives ``hresetn`` an input delay of 470 ps,
        while the requirements give every AHB input 1.1 ns and the plan

@@ -397,10 +397,11 @@ pair, which gives 0.5. Both figures are derived. Spread over the slices,
 these limits fall away and the ``shreq_*`` port sets the rate.
 
 The bench measures the rate as ``miss_rate_fraction`` in its misses run
-(the *Erigeron-VRC verification plan* defines it). That run last passed on
-the RTL before the credit handshake, with 1.0 for misses spread over the
-slices at R = 32 and 0.9614 for one slice at R = 256, so the figure was
-0.9614. It has not yet been measured with credits.
+(the *Erigeron-VRC verification plan* defines it). Misses spread over the
+slices at R = 32 reach 1.0. One slice at R = 256 reached 0.9614 before the
+credit handshake and reaches 0.922 with it, below the target of 0.95, so
+the figure is open. In that run an entry's next request leaves 11 to 57
+edges after its fill (median 13.5), where the nine cycles above allow 9.
 
 *Queue.* A triangle holds its queue entry from allocation until its
 primitive leaves. Without conflicts the entry is allocated on edge 1 after

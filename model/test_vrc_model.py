@@ -5,8 +5,9 @@ import sys
 import pytest
 
 from model.vrc_model import (
-    MISS_ENTRIES, QUEUE_DEPTH, FunctionalModel, Hang, PipelineModel, PortError, Triangle, cold_stream, index_for,
-    ScrubCase, index_hash, is_old, mesh, pack_position, pack_primitive, position, set_of, slice_of)
+    MISS_ENTRIES, QUEUE_DEPTH, REQUEST_RISE_EDGE, FunctionalModel, Hang, PipelineModel, PortError, ScrubCase,
+    Triangle, cold_stream, index_for, index_hash, is_old, mesh, pack_position, pack_primitive, position, set_of,
+    slice_of)
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
@@ -122,7 +123,7 @@ def spaced(edge):
 def test_conflict_free_latencies():
     triangles = [Triangle((1000 + 3 * n, 1001 + 3 * n, 1002 + 3 * n)) for n in range(8)]
     model = PipelineModel(triangles, shader_latency=fixed(10), idx_valid=spaced).run()
-    assert set(model.lookup_latencies()) == {8}
+    assert set(model.lookup_latencies()) == {REQUEST_RISE_EDGE}
     assert set(model.retire_latencies()) == {7}
 
 

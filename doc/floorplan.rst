@@ -119,7 +119,7 @@ spread and first legalised, so they stay for routing, and are then opened
 to the repeaters of the last timing repair. A net that crosses a row of
 slices finds no other cell site over its 134 um. The north channel in the
 middle is the exception. Its top ends under the keep-out, so a repeater
-there reached the strip only by way of the spine, 285 um round, and the
+there reached the strip only by way of the spine, 298 um round, and the
 channel keeps no rows.
 
 The top routes on M1 to M7, but it may cross a slice only on M7, which runs

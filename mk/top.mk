@@ -10,9 +10,9 @@ SLICE_VIEWS ?= $(BUILD)/vrc_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/vrc_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/vrc_slice_SS.lib
 
-# Four threads at most for every top stage, whatever THREADS says
+# Five threads at most for every top stage, whatever THREADS says
 TOP_TARGETS := top-floorplan top-place top-picture
-$(TOP_TARGETS) $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/placed.odb $(TOP_BUILD)/top.png: override THREADS = 4
+$(TOP_TARGETS) $(TOP_BUILD)/%: override THREADS = 5
 
 TOP_ENV = KIT=$(TOP_KIT) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
@@ -29,9 +29,11 @@ top-place: $(TOP_BUILD)/placed.odb
 top-picture: $(TOP_BUILD)/top.png
 
 # Content hash of each stage's inputs, rewritten only when it differs, so a
-# stage reruns only when what it reads has changed
+# stage reruns only when what it reads has changed. The slice's views are
+# hashed but are no prerequisite, so that no top rule starts the slice's flow.
+top_slice_views = $(SLICE_LEF) $(SLICE_LIB)
 top_shared = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/wires.tcl \
-  flow/common/read_libraries.tcl $(SLICE_LEF) $(SLICE_LIB) $(TOP_KIT_STAMP)
+  flow/common/read_libraries.tcl $(TOP_KIT_STAMP)
 top_floorplan_inputs = $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
   flow/common/scan_swap.tcl $(TOP_NETLIST) $(top_shared)
 top_place_inputs = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report_place.tcl flow/common/scan_chains.tcl \
@@ -42,9 +44,9 @@ top_hash = mkdir -p $(@D); sha256sum $(1) > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/floorplan.sha: $(top_floorplan_inputs) top-always
-	$(call top_hash,$(top_floorplan_inputs))
+	$(call top_hash,$(top_floorplan_inputs) $(top_slice_views))
 $(TOP_BUILD)/place.sha: $(top_place_inputs) top-always
-	$(call top_hash,$(top_place_inputs))
+	$(call top_hash,$(top_place_inputs) $(top_slice_views))
 
 # Floorplan
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha

@@ -239,7 +239,15 @@ def main():
         if len(slots) >= len(south) or half > die_width / 2:
             break
         half += 1.0
-    pins += [("south",) + p for p in spread(south, slots, "south")]
+    # The handshake pins take the slots nearest the channel, since shreq_ready
+    # fans out to every slice's request buffer and has the least time left
+    handshake = [pin for pin in south if pin in ("shreq_valid", "shreq_ready", "fill_valid", "fill_ready")]
+    buses = [pin for pin in south if pin not in handshake]
+    places = [(position, layer) for _, layer, position in spread(south, slots, "south")]
+    nearest = sorted(places, key=lambda place: abs(place[0] - middle))[:len(handshake)]
+    pins += [("south", pin, layer, position) for pin, (position, layer) in zip(handshake, sorted(nearest))]
+    rest = [place for place in places if place not in nearest]
+    pins += [("south", pin, layer, position) for pin, (position, layer) in zip(buses, rest)]
 
     # North pins, each group on the free slots nearest its target: the clock
     # entry and the AHB slave west of the keep-out, the top's own scan east of

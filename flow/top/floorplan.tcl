@@ -74,7 +74,7 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
 
 # The north channel under the keep-out keeps no rows. Its top is closed by
 # the keep-out, so a repeater there reached the strip only by way of the
-# spine, 285 um round.
+# spine, 298 um round.
 foreach box $closed_channel_boxes {
   lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
   create_blockage -region $box

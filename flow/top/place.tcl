@@ -160,6 +160,33 @@ detailed_placement
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# South port buffers
+# The south pins that stand in the middle channel get their port buffers at
+# the channel's south end, so that the 134 um run to the spine starts from a
+# buffer and not from the outside driver. The others enter over a slice and
+# can reach no cell before the spine.
+set centre [expr {[[$block getDieArea] xMax] / 2}]
+foreach box $channel_boxes {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+  if {$bottom > 0 || $left > $centre || $right < $centre} {
+    continue
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set pin [$bterm getBBox]
+    if {[$pin yMin] > $bottom || [$pin xMin] < $left || [$pin xMax] > $right} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        [$iterm getInst] setLocation [expr {min([$pin xMin], $right - 2 * $dbu)}] [expr {$bottom + $dbu}]
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved port buffers moved to the south end of the middle channel"
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 

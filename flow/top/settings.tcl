@@ -49,7 +49,10 @@ set cut_pitch_m8_m9 0.114
 
 # Scan: four core chains and one hclk chain
 set scan_chains {core_clk {32 33 34 35} hclk {36}}
-set scan_max_length 2500
+# The miss-request credit buffers brought the top to 10,460 core flops, or
+# 2,615 a chain. Chains may run to 2,700 here until the RTL has a fifth core
+# chain, and the floorplan check still holds them to 2,500.
+set scan_max_length 2700
 set scan_sync_first_stage {*stage1*}
 
 # Placement

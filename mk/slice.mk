@@ -1,4 +1,4 @@
-# vrc_slice: floorplan, power grid, scan, placement and early views
+# vrc_slice: floorplan, power grid, scan, placement, clock tree, routing and hand-off views
 
 SLICE_DIR := $(BUILD)/vrc_slice
 SLICE_FLOW := flow/slice
@@ -9,14 +9,17 @@ SLICE_NETLIST ?= $(BUILD)/synth/vrc_slice/synth.v
 SLICE_SDC ?= constraints/vrc_slice_func.sdc
 SLICE_SETTINGS := $(SLICE_FLOW)/settings.tcl
 SLICE_MACRO_LEFS := $(SLICE_KIT)/lef/fakeram_256x64.lef $(SLICE_KIT)/lef/fakeregfile_64x64.lef
-SLICE_VIEW_FILES := $(SLICE_DIR)/views/vrc_slice.lef $(foreach corner,SS FF TT,$(SLICE_DIR)/views/vrc_slice_$(corner).lib)
+SLICE_VIEW_FILES := $(SLICE_DIR)/views/vrc_slice.lef $(foreach corner,SS FF TT,$(SLICE_DIR)/views/vrc_slice_$(corner).lib) \
+  $(SLICE_DIR)/views/vrc_slice.v $(SLICE_DIR)/views/vrc_slice.spef
+SLICE_REPAIR_CORNERS := SS FF
 
-SLICE_TARGETS := slice-floorplan slice-place slice-views slice-ci slice-outline slice-ir
+SLICE_TARGETS := slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views \
+  slice-ci slice-outline slice-ir
 .PHONY: $(SLICE_TARGETS) slice-always
 
-# Four threads at most in every slice stage, whatever THREADS says
-$(SLICE_TARGETS): override THREADS = 4
-$(SLICE_DIR)/%: override THREADS = 4
+# Six threads at most in every slice stage, whatever THREADS says
+$(SLICE_TARGETS): override THREADS = 6
+$(SLICE_DIR)/%: override THREADS = 6
 
 SLICE_ENV = KIT=$(SLICE_KIT) SETTINGS=$(SLICE_SETTINGS) FLOW_COMMON=$(SLICE_COMMON) \
   NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR)
@@ -40,7 +43,11 @@ slice_shared = $(SLICE_SETTINGS) $(SLICE_COMMON)/stage.tcl $(SLICE_COMMON)/read_
 
 slice-floorplan: $(SLICE_DIR)/2_pdn.odb
 slice-place: $(SLICE_DIR)/placed.odb
-slice-views: $(SLICE_VIEW_FILES) $(SLICE_DIR)/views/vrc_slice.png
+slice-cts: $(SLICE_DIR)/7_cts_repair.odb
+slice-route: $(SLICE_DIR)/9_route.odb
+slice-final: $(SLICE_DIR)/final.odb
+slice-gds: $(SLICE_DIR)/final.gds $(SLICE_DIR)/views/vrc_slice.gds
+slice-views: $(SLICE_VIEW_FILES) $(SLICE_DIR)/views/vrc_slice.gds $(SLICE_DIR)/views/vrc_slice.png
 
 # Outline from the netlist, for the settings
 slice-outline: $(SLICE_NETLIST)
@@ -92,14 +99,60 @@ $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/placed.sha
 	$(call slice_run,placed,place_detail.tcl)
 	cat $(SLICE_DIR)/reports/placed_summary.txt
 
-# Views for the top, each corner in a session of its own and without the
-# input drivers, which the model would count into every arc
-$(SLICE_DIR)/views.sha: $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/write_views.tcl $(slice_shared)
+# Clock tree, then repair at the slow and the fast corner
+$(SLICE_DIR)/6_cts.sha: $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON)/report_stage.tcl \
+  $(slice_shared)
+$(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/6_cts.sha
+	$(call slice_run,6_cts,cts.tcl)
+
+$(SLICE_DIR)/7_cts_repair.sha: $(SLICE_DIR)/6_cts.odb $(SLICE_FLOW)/cts_repair.tcl \
+  $(SLICE_COMMON)/report_stage.tcl $(slice_shared)
+$(SLICE_DIR)/7_cts_repair.odb: $(SLICE_DIR)/7_cts_repair.sha
+	$(call slice_run,7_cts_repair,cts_repair.tcl,CORNERS="$(SLICE_REPAIR_CORNERS)")
+
+# Global route with its repair, then detailed route
+$(SLICE_DIR)/8_route_global.sha: $(SLICE_DIR)/7_cts_repair.odb $(SLICE_FLOW)/route_global.tcl \
+  $(SLICE_COMMON)/report_stage.tcl $(slice_shared)
+$(SLICE_DIR)/8_route_global.odb: $(SLICE_DIR)/8_route_global.sha
+	$(call slice_run,8_route_global,route_global.tcl,CORNERS="$(SLICE_REPAIR_CORNERS)")
+	grep -A3 "Final congestion report" $(SLICE_DIR)/logs/8_route_global.log | tail -4 || true
+
+$(SLICE_DIR)/9_route.sha: $(SLICE_DIR)/8_route_global.odb $(SLICE_FLOW)/route_detail.tcl $(slice_shared)
+$(SLICE_DIR)/9_route.odb: $(SLICE_DIR)/9_route.sha
+	$(call slice_run,9_route,route_detail.tcl)
+
+# Fill, then the final database and DEF that sign-off reads
+$(SLICE_DIR)/10_fill.sha: $(SLICE_DIR)/9_route.odb $(SLICE_FLOW)/fill.tcl $(slice_shared)
+$(SLICE_DIR)/10_fill.odb: $(SLICE_DIR)/10_fill.sha
+	$(call slice_run,10_fill,fill.tcl)
+
+$(SLICE_DIR)/final.sha: $(SLICE_DIR)/10_fill.odb $(SLICE_FLOW)/final.tcl $(SLICE_COMMON)/report_stage.tcl \
+  $(slice_shared)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def &: $(SLICE_DIR)/final.sha
+	$(call slice_run,final,final.tcl,CORNERS="$(SLICE_REPAIR_CORNERS)")
+
+# GDS of the cells and the routing. The kit's SRAMs have no layout and stay
+# empty cells, which sign-off takes as black boxes.
+SLICE_GDS_LEFS := $(SLICE_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(SLICE_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(SLICE_MACRO_LEFS)
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(SLICE_FLOW)/merge_gds.py
+	python3 $(SLICE_FLOW)/merge_gds.py --def $< --design vrc_slice \
+	  --tech $(SLICE_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(abspath $(SLICE_GDS_LEFS))) \
+	  $(addprefix --gds ,$(foreach flavor,R L SL,$(SLICE_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)) \
+	  --allow-empty 'fake.*' --out $@ > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(SLICE_DIR)/logs/gds.log
+
+$(SLICE_DIR)/views/vrc_slice.gds: $(SLICE_DIR)/final.gds
+	mkdir -p $(@D); cp $< $@
+
+# Views for the top from the routed slice, each corner in a session of its
+# own and without the input drivers, which the model would count into every arc
+$(SLICE_DIR)/views.sha: $(SLICE_DIR)/final.odb $(SLICE_FLOW)/write_views.tcl $(slice_shared)
 $(SLICE_VIEW_FILES) &: $(SLICE_DIR)/views.sha
 	$(foreach corner,SS FF TT,$(call slice_run,views_$(corner),write_views.tcl,CORNER=$(corner) SDC_NO_DRIVERS=1);)
 
-$(SLICE_DIR)/views/vrc_slice.png: $(SLICE_DIR)/placed.odb $(SLICE_COMMON)/picture.tcl
-	env KIT=$(SLICE_KIT) PICTURE_LEFS="$(SLICE_MACRO_LEFS)" PICTURE_DEF=$(SLICE_DIR)/placed.def \
+$(SLICE_DIR)/views/vrc_slice.png: $(SLICE_DIR)/final.def $(SLICE_COMMON)/picture.tcl
+	env KIT=$(SLICE_KIT) PICTURE_LEFS="$(SLICE_MACRO_LEFS)" PICTURE_DEF=$(SLICE_DIR)/final.def \
 	  PICTURE_OUT=$@ $(PICTURE) $(SLICE_COMMON)/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
 

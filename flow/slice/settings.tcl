@@ -95,6 +95,7 @@ set pdn_m6_offset 1.504
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+set route_layer_adjustment 0.25
 
 # Placement
 # The retire data register is held in a band this deep along the pin edge,
@@ -108,6 +109,27 @@ set port_buffer BUFx4_ASAP7_75t_R
 
 # Repair keeps to the cells that synthesis may use
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# Clock tree
+# Clock wires are estimated on M5 (19 ohm/um). The skew bound is the port-skew
+# limit of 30 ps, so that every port register is near the mean arrival. The
+# SRAM clock pins are taken off the tree builder and hung on the leaves.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 55
+set macro_clock_pins {clk rclk wclk}
+
+# Repair after the tree
+# Hold is repaired at SS and FF with 12 ps in hand, for the 4 to 6 ps that
+# flat timing at the top reads worse inside a block and for routing.
+set setup_margin 10
+set hold_margin 12
+
+# Fill
+# Filler cells of every threshold, and no decaps, which can break spacing to the wires after routing
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Scan
 set scan_chains {core_clk {0 1 2 3}}

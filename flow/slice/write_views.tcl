@@ -1,9 +1,11 @@
-# Abstract and timing model of the slice at one corner, for the top
+# Abstract, timing model, netlist and parasitics of the routed slice at one corner, for the top
 
 source $::env(FLOW_COMMON)/stage.tcl
 
-open_stage placed
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_stage final
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 
 set views $::env(RESULTS)/views
 file mkdir $views
@@ -12,4 +14,6 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # The abstract blocks every layer that the slice uses, so the top crosses it on M7 alone
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog $views/$design.v
+  write_spef $views/$design.spef
 }

@@ -1,0 +1,16 @@
+# Final database and DEF, then timing on extracted parasitics
+
+source $::env(FLOW_COMMON)/stage.tcl
+source $::env(FLOW_COMMON)/report_stage.tcl
+
+set ::clock_tree_built 1
+open_stage 10_fill
+set_propagated_clock [all_clocks]
+global_connect
+
+# Saved ahead of the extraction, which drops the router's patches
+save_stage final
+write_verilog $::env(RESULTS)/final.v
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+report_stage final

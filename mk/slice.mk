@@ -121,12 +121,18 @@ $(SLICE_DIR)/9_route.sha: $(SLICE_DIR)/8_route_global.odb $(SLICE_FLOW)/route_de
 $(SLICE_DIR)/9_route.odb: $(SLICE_DIR)/9_route.sha
 	$(call slice_run,9_route,route_detail.tcl)
 
-# Fill, then the final database and DEF that sign-off reads
+# Fill, the hold repair on extracted wires, then the final database and DEF
+# that sign-off reads
 $(SLICE_DIR)/10_fill.sha: $(SLICE_DIR)/9_route.odb $(SLICE_FLOW)/fill.tcl $(slice_shared)
 $(SLICE_DIR)/10_fill.odb: $(SLICE_DIR)/10_fill.sha
 	$(call slice_run,10_fill,fill.tcl)
 
-$(SLICE_DIR)/final.sha: $(SLICE_DIR)/10_fill.odb $(SLICE_FLOW)/final.tcl $(SLICE_COMMON)/report_stage.tcl \
+$(SLICE_DIR)/11_eco.sha: $(SLICE_DIR)/10_fill.odb $(SLICE_FLOW)/eco.tcl $(SLICE_COMMON)/report_stage.tcl \
+  $(slice_shared)
+$(SLICE_DIR)/11_eco.odb: $(SLICE_DIR)/11_eco.sha
+	$(call slice_run,11_eco,eco.tcl,CORNERS="$(SLICE_REPAIR_CORNERS)")
+
+$(SLICE_DIR)/final.sha: $(SLICE_DIR)/11_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_COMMON)/report_stage.tcl \
   $(slice_shared)
 $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def &: $(SLICE_DIR)/final.sha
 	$(call slice_run,final,final.tcl,CORNERS="$(SLICE_REPAIR_CORNERS)")

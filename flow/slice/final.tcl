@@ -4,7 +4,7 @@ source $::env(FLOW_COMMON)/stage.tcl
 source $::env(FLOW_COMMON)/report_stage.tcl
 
 set ::clock_tree_built 1
-open_stage 10_fill
+open_stage 11_eco
 set_propagated_clock [all_clocks]
 global_connect
 
@@ -12,5 +12,5 @@ global_connect
 save_stage final
 write_verilog $::env(RESULTS)/final.v
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 report_stage final

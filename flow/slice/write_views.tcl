@@ -5,7 +5,7 @@ source $::env(FLOW_COMMON)/stage.tcl
 set ::clock_tree_built 1
 open_stage final
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 
 set views $::env(RESULTS)/views
 file mkdir $views

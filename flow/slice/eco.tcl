@@ -1,0 +1,27 @@
+# Hold repair on extracted wires of the routed slice, then an incremental route
+
+source $::env(FLOW_COMMON)/stage.tcl
+source $::env(FLOW_COMMON)/report_stage.tcl
+
+# Extracted wires are faster than the placement and global-route estimates,
+# so hold that was met there misses here and is repaired once more on them.
+set ::clock_tree_built 1
+open_stage 10_fill
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_stage 11_eco_before
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_stage 11_eco
+save_stage 11_eco

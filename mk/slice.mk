@@ -14,7 +14,7 @@ SLICE_VIEW_FILES := $(SLICE_DIR)/views/vrc_slice.lef $(foreach corner,SS FF TT,$
 SLICE_REPAIR_CORNERS := SS FF
 
 SLICE_TARGETS := slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views \
-  slice-ci slice-outline slice-ir
+  slice-picture slice-ci slice-outline slice-ir
 .PHONY: $(SLICE_TARGETS) slice-always
 
 # Six threads at most in every slice stage, whatever THREADS says
@@ -48,6 +48,7 @@ slice-route: $(SLICE_DIR)/9_route.odb
 slice-final: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/final.gds $(SLICE_DIR)/views/vrc_slice.gds
 slice-views: $(SLICE_VIEW_FILES) $(SLICE_DIR)/views/vrc_slice.gds $(SLICE_DIR)/views/vrc_slice.png
+slice-picture: doc/images/vrc_slice.png
 
 # Outline from the netlist, for the settings
 slice-outline: $(SLICE_NETLIST)
@@ -157,10 +158,17 @@ $(SLICE_DIR)/views.sha: $(SLICE_DIR)/final.odb $(SLICE_FLOW)/write_views.tcl $(s
 $(SLICE_VIEW_FILES) &: $(SLICE_DIR)/views.sha
 	$(foreach corner,SS FF TT,$(call slice_run,views_$(corner),write_views.tcl,CORNER=$(corner) SDC_NO_DRIVERS=1);)
 
+# Layout pictures, the small one for the documents
+slice_picture = env KIT=$(SLICE_KIT) PICTURE_LEFS="$(SLICE_MACRO_LEFS)" PICTURE_DEF=$(SLICE_DIR)/final.def \
+  PICTURE_OUT=$@ $(1) $(PICTURE) $(SLICE_COMMON)/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1 \
+  || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
+
 $(SLICE_DIR)/views/vrc_slice.png: $(SLICE_DIR)/final.def $(SLICE_COMMON)/picture.tcl
-	env KIT=$(SLICE_KIT) PICTURE_LEFS="$(SLICE_MACRO_LEFS)" PICTURE_DEF=$(SLICE_DIR)/final.def \
-	  PICTURE_OUT=$@ $(PICTURE) $(SLICE_COMMON)/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1 \
-	  || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
+	$(call slice_picture)
+
+doc/images/vrc_slice.png: $(SLICE_DIR)/final.def $(SLICE_COMMON)/picture.tcl
+	mkdir -p $(@D)
+	$(call slice_picture,PICTURE_WIDTH=600)
 
 # Static IR drop estimate of the placed slice
 slice-ir: $(SLICE_DIR)/placed.odb

@@ -1,4 +1,4 @@
-# Layout picture of a placed level, about 800 pixels wide
+# Layout picture of a level, 800 pixels wide unless PICTURE_WIDTH says otherwise
 
 set kit $::env(KIT)
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -11,5 +11,6 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Supply straps hidden, so that the cells and macros show
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Misc/Detailed view} true} $::env(PICTURE_OUT)

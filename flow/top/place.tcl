@@ -102,35 +102,8 @@ exec python3 flow/common/scan_order.py --flops $build/scan_flops.tsv \
 scan_connect $build/scan_chains.tsv
 
 # Repair and legal places
-# New cells join no group, so those that repair puts into a fence, such as
-# the buffers of the north ports, are added to it before legalising. Older
-# cells that the placer left there are core logic and must leave it.
-proc fence_new_cells {block fences} {
-  global placed
-  lassign $fences west_group east_group bottom west_end east_start
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]} {
-      continue
-    }
-    dict set placed $name 1
-    lassign [$inst getLocation] x y
-    if {$y < $bottom} {
-      continue
-    }
-    if {$x < $west_end} {
-      $west_group addInst $inst
-    } elseif {$x >= $east_start} {
-      $east_group addInst $inst
-    }
-  }
-}
-set fences [list $strip_cells $east_strip_cells [expr {round($y0 * $dbu)}] \
-  [expr {round($keepout_west * $dbu)}] [expr {round($keepout_east * $dbu)}]]
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] 1
-}
+source [file dirname [info script]]/fences.tcl
+set fences [strip_fences $block]
 buffer_ports
 
 # Sign-off wants a buffer at every port that switches, so the port buffers

@@ -60,5 +60,32 @@ set tap_distance 25
 set place_density 0.55
 set max_fanout 60
 set routing_layers M2-M7
-set clock_routing_layers M4-M7
+set clock_routing_layers M5-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Clock tree
+# Clock wires are estimated on M6 and M7, the layers of least resistance
+# under the power straps, where the trunks along the spine and down from the
+# north pin are routed.
+set clock_wire_layers {M6 M7}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+
+# A clock gate whose enable misses setup after the tree takes its clock up to
+# two buffers later. Sign-off holds a port register within 5% of the period
+# of the mean arrival, 46.9 ps, and the gated registers sit near the mean.
+set late_gate_buffer BUFx2_ASAP7_75t_R
+set late_gate_rounds 2
+
+# Repair after the tree
+# Hold inside a slice reads a few ps worse in flat timing than at the
+# slice's own boundary, so the top keeps that much in hand.
+set setup_margin 0
+set hold_margin 5
+
+# Routing
+set route_bottom_layer M2
+set route_top_layer M7
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

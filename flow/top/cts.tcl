@@ -1,0 +1,86 @@
+# vrc_top clock tree, and setup and hold repair at the slow and fast corners
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+read_db $build/placed.odb
+source [file dirname [info script]]/wires.tcl
+source $build/floorplan_plan.tcl
+read_sdc $::env(TOP_SDC)
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_wire_rc -clock -layers $clock_wire_layers
+set block [ord::get_db_block]
+
+# Tree
+# core_clk and hclk enter at the north pins west of the keep-out. The slices'
+# clock pins are sinks like the flops, and the tree builder takes each one's
+# insertion delay from max_clock_tree_path in the slice's Liberty view, so a
+# slice pin is reached earlier than a top flop by the slice's own latency.
+source [file dirname [info script]]/fences.tcl
+set fences [strip_fences $block]
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
+
+# Roots at the pins
+# The tree builder puts the core_clk root at the top of the nearest open
+# channel, 100 um from the pin, and the outside driver took 73 ps to charge
+# that wire. Each root moves next to its pin, into the strip's west half.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach clock {core_clk hclk} {
+  set pin [[$block findBTerm $clock] getBBox]
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    [$iterm getInst] setLocation [$pin xMin] [expr {[$pin yMin] - 2 * $row_height}]
+  }
+}
+fence_new_cells $block $fences
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Late gates
+# shreq_ready reaches the miss arbiter 515 ps after the clock and fans out to
+# the gates of about 600 request registers, which the tree clocks some 150 ps
+# before the registers behind them. Each gate whose enable still misses gets
+# its clock one buffer later, and the buffer is kept through repair.
+for {set round 0} {$round < $late_gate_rounds} {incr round} {
+  set late_gates {}
+  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    if {[get_property [get_pins [get_full_name $gate]/ENA] slack_max] < 0} {
+      lappend late_gates [get_full_name $gate]
+    }
+  }
+  foreach gate $late_gates {
+    set buffer [insert_buffer -buffer_cell $late_gate_buffer -load_pins [get_pins $gate/CLK] \
+      -buffer_name late_gate -net_name late_gate]
+    set_dont_touch $buffer
+  }
+  puts "clock tree: [llength $late_gates] gates clocked one buffer later"
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+source [file dirname [info script]]/report_clock.tcl
+report_clock_balance $reports/cts_clock.rpt
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+fence_new_cells $block $fences
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_balance $reports/cts_repaired_clock.rpt
+set stage cts
+source [file dirname [info script]]/report_stage.tcl
+
+write_db $build/cts.odb

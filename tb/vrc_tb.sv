@@ -1095,10 +1095,32 @@ module vrc_tb;
       fail($sformatf("%s miss rate %0.4f below %0.2f of the model's", name, rate, MODEL_RATE_SHARE));
   endtask
 
+  // Misses of one slice per clock, as a share of the table depth per round trip, between
+  // request 64 and request last; a checksum of 0 skips the comparison with the model's stream
+  task automatic single_slice_fraction(input int round_trip, input int count, input index_t base, input int last,
+                                       input logic [31:0] checksum, output real fraction);
+    logic [31:0] sum = 0;
+    set_shader(round_trip, round_trip);
+    segment(1'b1);
+    for (int number = 0; number < count; number++) begin
+      triangle_t triangle = cold_triangle(base, number, 0);
+      sum = checksum_step(sum, triangle);
+      triangle.draw_start = number == 0;
+      send(triangle);
+    end
+    drain();
+    if (checksum != 0 && sum != checksum)
+      fail("single-slice miss stream differs from the model's");
+    fraction = log_rate(request_log, 64, last) / (real'(miss_entries) / real'(round_trip));
+    $display("single-slice misses at a round trip of %0d: %0.4f of the table depth per round trip",
+             round_trip, fraction);
+  endtask
+
   task automatic test_misses();
     logic [31:0] sum = 0;
     real spread;
     real single;
+    real shorter;
     int round_trip = 256;
 
     shader_hold = 1'b1;
@@ -1122,21 +1144,14 @@ module vrc_tb;
     $display("spread misses: %0.4f per clock", spread);
 
     // One slice with the shader's round trip long enough for the table depth to set the rate
-    set_shader(round_trip, round_trip);
-    segment(1'b1);
-    sum = 0;
-    for (int number = 0; number < 100; number++) begin
-      triangle_t triangle = cold_triangle(32'h0030_0000, number, 0);
-      sum = checksum_step(sum, triangle);
-      triangle.draw_start = number == 0;
-      send(triangle);
-    end
-    drain();
-    if (sum != MISS_SINGLE_CHECKSUM)
-      fail("single-slice miss stream differs from the model's");
-    single = log_rate(request_log, 64, 268) / (real'(miss_entries) / real'(round_trip));
-    $display("single-slice misses: %0.4f of the table depth per round trip", single);
+    single_slice_fraction(round_trip, 100, 32'h0030_0000, 268, MISS_SINGLE_CHECKSUM, single);
     $display("FIGURE miss_rate_fraction %0.4f", spread < single ? spread : single);
+
+    // Shorter round trips, where the specification's nine cycles per entry show
+    single_slice_fraction(100, 60, 32'h0031_0000, 160, 0, shorter);
+    $display("FIGURE single_slice_miss_fraction_r100 %0.4f", shorter);
+    single_slice_fraction(48, 60, 32'h0032_0000, 160, 0, shorter);
+    $display("FIGURE single_slice_miss_fraction_r48 %0.4f", shorter);
 
     // The draw-start triangle takes sequence number 230
     set_shader(8, 8);
@@ -1266,6 +1281,20 @@ module vrc_tb;
     lookup_bound_on = 1'b0;
     if (leave_log[leave_start + 9] - leave_log[leave_start] > 9 + 4)
       fail("hits behind a miss were not ready when the miss was filled");
+
+    // A fill that lands on the edge of a hit's miss-table match: a hit on the pending way is
+    // looked up on every clock while the fill comes back
+    for (int variant = 0; variant < 3; variant++) begin
+      index_t pending = cold_in(2 + variant, 12);
+      index_t others[$];
+      foreach (hot[number])
+        if (slice_of(hot[number]) != slice_of(pending))
+          others.push_back(hot[number]);
+      set_shader(12 + 5 * variant, 12 + 5 * variant);
+      for (int number = 0; number < 40; number++)
+        send3(pending, others[(2 * number) % others.size()], others[(2 * number + 1) % others.size()]);
+      drain();
+    end
 
     // A stall released by the head's departure onto the head's own ways
     for (int variant = 0; variant < 6; variant++) begin

@@ -6,5 +6,6 @@ PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads
 SIM4 ?= poppy sim
 VERILATE ?= poppy verilate
 EQUIV ?= eqcheck
+EQUIV_PROVE ?= python3 tools/eqcheck/prove.py
 
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))

@@ -40,7 +40,7 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
 equiv-slice: $(SYNTH_DIR)/vrc_slice/synth.v
 equiv-top: $(SYNTH_DIR)/vrc_top/synth.v
 equiv-slice equiv-top:
-	python3 tools/eqcheck/prove.py $(notdir $(<D)) --netlist $< --stages $(<D)/stages \
+	$(EQUIV_PROVE) $(notdir $(<D)) --netlist $< --stages $(<D)/stages \
 	  --out $(SYNTH_DIR)/equiv/$(notdir $(<D)) --kit $(KIT_DIR) --threads $(THREADS)
 
 # Withdrawn macro in any netlist or layout that the build wrote

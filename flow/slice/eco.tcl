@@ -1,4 +1,4 @@
-# Hold repair on extracted wires of the routed slice, then an incremental route
+# Slew and hold repair on extracted wires of the routed slice, then an incremental route
 
 source $::env(FLOW_COMMON)/stage.tcl
 source $::env(FLOW_COMMON)/report_stage.tcl
@@ -14,6 +14,12 @@ report_stage 11_eco_before
 
 remove_fillers
 global_route -start_incremental
+
+# Repair skips nets under case analysis, so the scan enable, held at 0 in the
+# functional constraints, is freed while the slew of its tree is repaired
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -68,24 +68,46 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SRAM clock pins onto the nearest leaf
+# SRAM clock pins onto a buffer of their own beside the nearest leaf
+# The buffer takes its input from the leaf buffer's, so the SRAM is clocked with
+# the flops of that leaf. On the leaf net itself the SRAM clock pins slowed the
+# edges of every flop there past the clock slew limit.
+set sram_buffers {}
 foreach {iterm old_net} $macro_pins {
+  set inst [$iterm getInst]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  dict for {name leaf} $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  if {![dict exists $sram_buffers [$inst getName]]} {
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_buffer [$leaf_iterm getInst]
+      }
+    }
+    set index [dict size $sram_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set sram_buffers [$inst getName] $net
+    puts "clock tree: [$inst getName] on clkbuf_sram_$index beside [$leaf_buffer getName]"
   }
-  $iterm connect $best
-  puts "clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  $iterm connect [dict get $sram_buffers [$inst getName]]
 }
+global_connect
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

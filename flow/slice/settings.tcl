@@ -113,13 +113,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um). The skew bound is the port-skew
 # limit of 30 ps, so that every port register is near the mean arrival. The
-# SRAM clock pins are taken off the tree builder and hung on the leaves.
+# SRAM clock pins are taken off the tree builder and given buffers of their
+# own beside the leaves.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 55
 set macro_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # Repair after the tree
 # Hold is repaired at SS and FF with 12 ps in hand, for the 4 to 6 ps that

@@ -64,12 +64,13 @@
       "+test=misses",
       "+test=grid",
       "+test=hazards",
-      "+test=backpressure",
-      "+test=resets",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=registers",
       "+test=missreset",
       "+test=scrub",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

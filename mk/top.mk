@@ -13,7 +13,7 @@ TOP_CORNERS := SS FF
 TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Five threads at most for every top stage, whatever THREADS says
-TOP_TARGETS := top-floorplan top-place top-cts top-route-global top-route top-final top-gds top-picture
+TOP_TARGETS := top-floorplan top-place top-cts top-route-global top-route top-eco top-final top-gds top-picture
 $(TOP_TARGETS) $(TOP_BUILD)/%: override THREADS = 5
 
 TOP_ENV = KIT=$(TOP_KIT) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
@@ -25,12 +25,13 @@ top_run = mkdir -p $(TOP_BUILD)/logs; \
   env $(TOP_ENV) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
   || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; cat $(TOP_BUILD)/logs/$(1).time
 
-.PHONY: $(TOP_TARGETS) top-always
+.PHONY: $(TOP_TARGETS) top-power-sources top-always
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route-global: $(TOP_BUILD)/route_global.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/top.png
@@ -97,7 +98,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb $(TOP_FLOW)/route_detail.t
 	rm -f $@
 	$(call top_run,route,$(PNR) $(TOP_FLOW)/route_detail.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl
+	rm -f $@
+	$(call top_run,eco,CORNERS="$(TOP_CORNERS)" $(PNR) $(TOP_FLOW)/eco.tcl)
+	head -3 $(TOP_BUILD)/reports/eco_before_summary.rpt $(TOP_BUILD)/reports/eco_summary.rpt
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
 	rm -f $@
 	$(call top_run,final,$(PNR) $(TOP_FLOW)/final.tcl)
 
@@ -109,6 +115,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/merge_gds.py
 	  $(foreach flavor,R L SL,--lef $(TOP_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
 	    --gds $(TOP_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
 	  --lef $(SLICE_LEF) --block-gds $(SLICE_VIEWS)/vrc_slice.gds --out $@)
+
+# Bump feed points for the sign-off IR analysis
+top-power-sources: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/power_sources.py
+	python3 $(TOP_FLOW)/power_sources.py --settings $(TOP_FLOW)/settings.tcl \
+	  --bumps $(TOP_BUILD)/bumps.csv --config signoff/vrc_top.toml
 
 # Picture
 $(TOP_BUILD)/top.png: $(TOP_BUILD)/placed.odb flow/common/picture.tcl

@@ -35,6 +35,10 @@ foreach clock {core_clk hclk} {
     [$iterm getInst] setLocation [$pin xMin] [expr {[$pin yMin] - 2 * $row_height}]
   }
 }
+
+# The trunk from the strip runs down a channel and along the spine, and on
+# global routes it read 58 fF a net where the tree had planned 36
+repair_clock_nets
 fence_new_cells $block $fences
 detailed_placement
 estimate_parasitics -placement

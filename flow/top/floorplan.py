@@ -234,8 +234,8 @@ def main():
     middle = column_pitch + slice_width + channel / 2
     half = channel / 2
     while True:
-        slots = edge_slots(settings["pin_layers_south"], tracks, "x", middle - half, middle + half, step,
-                           {"M7": m7_spans})
+        slots = edge_slots(settings["pin_layers_south"], tracks, "x", middle - half, middle + half,
+                           int(settings["pin_track_step_south"]), {"M7": m7_spans})
         if len(slots) >= len(south) or half > die_width / 2:
             break
         half += 1.0

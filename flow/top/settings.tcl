@@ -18,6 +18,9 @@ set pin_track_step 3
 set pin_layers_west_east {M4 M6}
 set pin_layers_north {M5}
 set pin_layers_south {M7}
+# South pins over the slices stand on every sixth M7 track, since at every
+# third the global route overflowed M6 by one track in 21 gcells at the edge
+set pin_track_step_south 6
 set pin_depth 0.4
 set hclk_scan_pins {scan_in[36] scan_out[36]}
 

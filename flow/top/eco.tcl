@@ -1,0 +1,40 @@
+# vrc_top repair on extracted wires of the routed database: hold, then setup
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+read_db $build/route.odb
+source [file dirname [info script]]/wires.tcl
+source $build/floorplan_plan.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set block [ord::get_db_block]
+
+foreach corner $corners {
+  read_spef -corner $corner $build/route.spef
+}
+set stage eco_before
+source [file dirname [info script]]/report_stage.tcl
+
+# Repair
+source [file dirname [info script]]/fences.tcl
+set fences [strip_fences $block]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+fence_new_cells $block $fences
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+global_connect
+write_db $build/eco.odb
+
+# Extraction drops the router's patches, so it follows the saved database
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+set stage eco
+source [file dirname [info script]]/report_stage.tcl

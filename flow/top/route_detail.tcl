@@ -1,0 +1,19 @@
+# vrc_top detailed route, and the parasitics of the routed wires
+
+set build $::env(TOP_BUILD)
+set reports $build/reports
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+read_db $build/route_global.odb
+source [file dirname [info script]]/wires.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+write_db $build/route.odb
+
+# Extraction drops the router's patches, so it follows the saved database
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/route.spef

@@ -86,3 +86,9 @@ reason = "held while the request is high and read by the core only once the sync
 scheme = "qualified"
 from = ["u_core_registers.read_data"]
 reason = "held until the request falls and read by the slave only once the synchronized acknowledge is seen"
+
+# Bump feed points under each pad, written by flow/top/power_sources.py from the floorplan
+[power]
+mode = "func"
+sources.VDD = [["M9", 9.200, 18.600], ["M9", 9.200, 21.800], ["M9", 9.200, 25.000], ["M9", 9.200, 28.200], ["M9", 9.200, 31.400], ["M9", 9.200, 118.600], ["M9", 9.200, 121.800], ["M9", 9.200, 125.000], ["M9", 9.200, 128.200], ["M9", 9.200, 131.400], ["M9", 9.200, 218.600], ["M9", 9.200, 221.800], ["M9", 9.200, 225.000], ["M9", 9.200, 228.200], ["M9", 9.200, 231.400], ["M9", 9.200, 318.600], ["M9", 9.200, 321.800], ["M9", 9.200, 325.000], ["M9", 9.200, 328.200], ["M9", 9.200, 331.400], ["M9", 59.200, 68.600], ["M9", 59.200, 71.800], ["M9", 59.200, 75.000], ["M9", 59.200, 78.200], ["M9", 59.200, 81.400], ["M9", 59.200, 168.600], ["M9", 59.200, 171.800], ["M9", 59.200, 175.000], ["M9", 59.200, 178.200], ["M9", 59.200, 181.400], ["M9", 59.200, 268.600], ["M9", 59.200, 271.800], ["M9", 59.200, 275.000], ["M9", 59.200, 278.200], ["M9", 59.200, 281.400], ["M9", 109.200, 18.600], ["M9", 109.200, 21.800], ["M9", 109.200, 25.000], ["M9", 109.200, 28.200], ["M9", 109.200, 31.400], ["M9", 109.200, 118.600], ["M9", 109.200, 121.800], ["M9", 109.200, 125.000], ["M9", 109.200, 128.200], ["M9", 109.200, 131.400], ["M9", 109.200, 218.600], ["M9", 109.200, 221.800], ["M9", 109.200, 225.000], ["M9", 109.200, 228.200], ["M9", 109.200, 231.400], ["M9", 109.200, 318.600], ["M9", 109.200, 321.800], ["M9", 109.200, 325.000], ["M9", 109.200, 328.200], ["M9", 109.200, 331.400], ["M9", 159.200, 68.600], ["M9", 159.200, 71.800], ["M9", 159.200, 75.000], ["M9", 159.200, 78.200], ["M9", 159.200, 81.400], ["M9", 159.200, 168.600], ["M9", 159.200, 171.800], ["M9", 159.200, 175.000], ["M9", 159.200, 178.200], ["M9", 159.200, 181.400], ["M9", 159.200, 268.600], ["M9", 159.200, 271.800], ["M9", 159.200, 275.000], ["M9", 159.200, 278.200], ["M9", 159.200, 281.400], ["M9", 209.200, 18.600], ["M9", 209.200, 21.800], ["M9", 209.200, 25.000], ["M9", 209.200, 28.200], ["M9", 209.200, 31.400], ["M9", 209.200, 118.600], ["M9", 209.200, 121.800], ["M9", 209.200, 125.000], ["M9", 209.200, 128.200], ["M9", 209.200, 131.400], ["M9", 209.200, 218.600], ["M9", 209.200, 221.800], ["M9", 209.200, 225.000], ["M9", 209.200, 228.200], ["M9", 209.200, 231.400], ["M9", 209.200, 318.600], ["M9", 209.200, 321.800], ["M9", 209.200, 325.000], ["M9", 209.200, 328.200], ["M9", 209.200, 331.400], ["M9", 259.200, 68.600], ["M9", 259.200, 71.800], ["M9", 259.200, 75.000], ["M9", 259.200, 78.200], ["M9", 259.200, 81.400], ["M9", 259.200, 168.600], ["M9", 259.200, 171.800], ["M9", 259.200, 175.000], ["M9", 259.200, 178.200], ["M9", 259.200, 181.400], ["M9", 259.200, 268.600], ["M9", 259.200, 271.800], ["M9", 259.200, 275.000], ["M9", 259.200, 278.200], ["M9", 259.200, 281.400], ["M9", 309.200, 18.600], ["M9", 309.200, 21.800], ["M9", 309.200, 25.000], ["M9", 309.200, 28.200], ["M9", 309.200, 31.400], ["M9", 309.200, 118.600], ["M9", 309.200, 121.800], ["M9", 309.200, 125.000], ["M9", 309.200, 128.200], ["M9", 309.200, 131.400], ["M9", 309.200, 218.600], ["M9", 309.200, 221.800], ["M9", 309.200, 225.000], ["M9", 309.200, 228.200], ["M9", 309.200, 231.400], ["M9", 309.200, 318.600], ["M9", 309.200, 321.800], ["M9", 309.200, 325.000], ["M9", 309.200, 328.200], ["M9", 309.200, 331.400], ["M9", 359.200, 68.600], ["M9", 359.200, 71.800], ["M9", 359.200, 75.000], ["M9", 359.200, 78.200], ["M9", 359.200, 81.400], ["M9", 359.200, 168.600], ["M9", 359.200, 171.800], ["M9", 359.200, 175.000], ["M9", 359.200, 178.200], ["M9", 359.200, 181.400], ["M9", 359.200, 268.600], ["M9", 359.200, 271.800], ["M9", 359.200, 275.000], ["M9", 359.200, 278.200], ["M9", 359.200, 281.400], ["M9", 409.200, 18.600], ["M9", 409.200, 21.800], ["M9", 409.200, 25.000], ["M9", 409.200, 28.200], ["M9", 409.200, 31.400], ["M9", 409.200, 118.600], ["M9", 409.200, 121.800], ["M9", 409.200, 125.000], ["M9", 409.200, 128.200], ["M9", 409.200, 131.400], ["M9", 409.200, 218.600], ["M9", 409.200, 221.800], ["M9", 409.200, 225.000], ["M9", 409.200, 228.200], ["M9", 409.200, 231.400], ["M9", 409.200, 318.600], ["M9", 409.200, 321.800], ["M9", 409.200, 325.000], ["M9", 409.200, 328.200], ["M9", 409.200, 331.400], ["M9", 459.200, 68.600], ["M9", 459.200, 71.800], ["M9", 459.200, 75.000], ["M9", 459.200, 78.200], ["M9", 459.200, 81.400], ["M9", 459.200, 168.600], ["M9", 459.200, 171.800], ["M9", 459.200, 175.000], ["M9", 459.200, 178.200], ["M9", 459.200, 181.400], ["M9", 459.200, 268.600], ["M9", 459.200, 271.800], ["M9", 459.200, 275.000], ["M9", 459.200, 278.200], ["M9", 459.200, 281.400]]
+sources.VSS = [["M9", 14.800, 68.600], ["M9", 14.800, 71.800], ["M9", 14.800, 75.000], ["M9", 14.800, 78.200], ["M9", 14.800, 81.400], ["M9", 14.800, 168.600], ["M9", 14.800, 171.800], ["M9", 14.800, 175.000], ["M9", 14.800, 178.200], ["M9", 14.800, 181.400], ["M9", 14.800, 268.600], ["M9", 14.800, 271.800], ["M9", 14.800, 275.000], ["M9", 14.800, 278.200], ["M9", 14.800, 281.400], ["M9", 64.800, 18.600], ["M9", 64.800, 21.800], ["M9", 64.800, 25.000], ["M9", 64.800, 28.200], ["M9", 64.800, 31.400], ["M9", 64.800, 118.600], ["M9", 64.800, 121.800], ["M9", 64.800, 125.000], ["M9", 64.800, 128.200], ["M9", 64.800, 131.400], ["M9", 64.800, 218.600], ["M9", 64.800, 221.800], ["M9", 64.800, 225.000], ["M9", 64.800, 228.200], ["M9", 64.800, 231.400], ["M9", 64.800, 318.600], ["M9", 64.800, 321.800], ["M9", 64.800, 325.000], ["M9", 64.800, 328.200], ["M9", 64.800, 331.400], ["M9", 114.800, 68.600], ["M9", 114.800, 71.800], ["M9", 114.800, 75.000], ["M9", 114.800, 78.200], ["M9", 114.800, 81.400], ["M9", 114.800, 168.600], ["M9", 114.800, 171.800], ["M9", 114.800, 175.000], ["M9", 114.800, 178.200], ["M9", 114.800, 181.400], ["M9", 114.800, 268.600], ["M9", 114.800, 271.800], ["M9", 114.800, 275.000], ["M9", 114.800, 278.200], ["M9", 114.800, 281.400], ["M9", 164.800, 18.600], ["M9", 164.800, 21.800], ["M9", 164.800, 25.000], ["M9", 164.800, 28.200], ["M9", 164.800, 31.400], ["M9", 164.800, 118.600], ["M9", 164.800, 121.800], ["M9", 164.800, 125.000], ["M9", 164.800, 128.200], ["M9", 164.800, 131.400], ["M9", 164.800, 218.600], ["M9", 164.800, 221.800], ["M9", 164.800, 225.000], ["M9", 164.800, 228.200], ["M9", 164.800, 231.400], ["M9", 164.800, 318.600], ["M9", 164.800, 321.800], ["M9", 164.800, 325.000], ["M9", 164.800, 328.200], ["M9", 164.800, 331.400], ["M9", 214.800, 68.600], ["M9", 214.800, 71.800], ["M9", 214.800, 75.000], ["M9", 214.800, 78.200], ["M9", 214.800, 81.400], ["M9", 214.800, 168.600], ["M9", 214.800, 171.800], ["M9", 214.800, 175.000], ["M9", 214.800, 178.200], ["M9", 214.800, 181.400], ["M9", 214.800, 268.600], ["M9", 214.800, 271.800], ["M9", 214.800, 275.000], ["M9", 214.800, 278.200], ["M9", 214.800, 281.400], ["M9", 264.800, 18.600], ["M9", 264.800, 21.800], ["M9", 264.800, 25.000], ["M9", 264.800, 28.200], ["M9", 264.800, 31.400], ["M9", 264.800, 118.600], ["M9", 264.800, 121.800], ["M9", 264.800, 125.000], ["M9", 264.800, 128.200], ["M9", 264.800, 131.400], ["M9", 264.800, 218.600], ["M9", 264.800, 221.800], ["M9", 264.800, 225.000], ["M9", 264.800, 228.200], ["M9", 264.800, 231.400], ["M9", 314.800, 68.600], ["M9", 314.800, 71.800], ["M9", 314.800, 75.000], ["M9", 314.800, 78.200], ["M9", 314.800, 81.400], ["M9", 314.800, 168.600], ["M9", 314.800, 171.800], ["M9", 314.800, 175.000], ["M9", 314.800, 178.200], ["M9", 314.800, 181.400], ["M9", 314.800, 268.600], ["M9", 314.800, 271.800], ["M9", 314.800, 275.000], ["M9", 314.800, 278.200], ["M9", 314.800, 281.400], ["M9", 364.800, 18.600], ["M9", 364.800, 21.800], ["M9", 364.800, 25.000], ["M9", 364.800, 28.200], ["M9", 364.800, 31.400], ["M9", 364.800, 118.600], ["M9", 364.800, 121.800], ["M9", 364.800, 125.000], ["M9", 364.800, 128.200], ["M9", 364.800, 131.400], ["M9", 364.800, 218.600], ["M9", 364.800, 221.800], ["M9", 364.800, 225.000], ["M9", 364.800, 228.200], ["M9", 364.800, 231.400], ["M9", 364.800, 318.600], ["M9", 364.800, 321.800], ["M9", 364.800, 325.000], ["M9", 364.800, 328.200], ["M9", 364.800, 331.400], ["M9", 414.800, 68.600], ["M9", 414.800, 71.800], ["M9", 414.800, 75.000], ["M9", 414.800, 78.200], ["M9", 414.800, 81.400], ["M9", 414.800, 168.600], ["M9", 414.800, 171.800], ["M9", 414.800, 175.000], ["M9", 414.800, 178.200], ["M9", 414.800, 181.400], ["M9", 414.800, 268.600], ["M9", 414.800, 271.800], ["M9", 414.800, 275.000], ["M9", 414.800, 278.200], ["M9", 414.800, 281.400], ["M9", 464.800, 18.600], ["M9", 464.800, 21.800], ["M9", 464.800, 25.000], ["M9", 464.800, 28.200], ["M9", 464.800, 31.400], ["M9", 464.800, 118.600], ["M9", 464.800, 121.800], ["M9", 464.800, 125.000], ["M9", 464.800, 128.200], ["M9", 464.800, 131.400], ["M9", 464.800, 218.600], ["M9", 464.800, 221.800], ["M9", 464.800, 225.000], ["M9", 464.800, 228.200], ["M9", 464.800, 231.400], ["M9", 464.800, 318.600], ["M9", 464.800, 321.800], ["M9", 464.800, 325.000], ["M9", 464.800, 328.200], ["M9", 464.800, 331.400]]

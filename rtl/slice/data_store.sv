@@ -1,7 +1,8 @@
 // Data store access: retire reads from the four data macros or from a miss
-// entry that still holds its fill, and fill writes into the pair that the
-// retire read leaves free. One multiplexer over the entries serves both, so a
-// read from an entry writes that entry's fill through when its pair is free.
+// entry that still holds its fill, and fill writes into any pair whose macros
+// the read does not use. A read served by an entry leaves its pair free. One
+// multiplexer over the entries serves both, so a read from an entry writes that
+// entry's fill through when its pair is free.
 module data_store
   import vrc_pkg::*;
 #(
@@ -52,6 +53,11 @@ module data_store
     end
   end
 
+  // Reads that need the macros
+  logic read_from_macro;
+
+  assign read_from_macro = read_valid & ~|read_match;
+
   logic                    second_valid;
   logic [READ_TAG_BITS-1:0] second_tag;
   logic                    second_pair;
@@ -81,8 +87,13 @@ module data_store
   logic                    candidate_valid [2];
   logic [ADDRESS_BITS-1:0] candidate_address [2];
 
-  // Fill write: an entry read writes its own fill through when the current
-  // read leaves its pair free; otherwise a candidate of the free pair goes.
+  // Fill write: an entry read writes its own fill through unless a macro read
+  // takes its pair. Otherwise a candidate goes, from the other pair if it has
+  // one, else from the read's own pair when an entry serves that read. The pair
+  // is picked from registers only, and the entry match just gates the enable,
+  // to keep the match off the select of the 128-bit entry multiplexer.
+  // The write-through checks that its entry is still held, because a candidate
+  // write may have freed it on the edge of the read.
   logic                    write_pair;
   logic                    write_enable;
   logic [ADDRESS_BITS-1:0] write_address;
@@ -91,12 +102,16 @@ module data_store
     if (second_from_entry) begin
       data_select = second_select;
       write_pair = second_pair;
-      write_enable = ~(read_valid & (read_way[2] == second_pair));
+      write_enable = ~(read_from_macro & (read_way[2] == second_pair)) & |(second_select & entry_held);
       write_address = second_address;
     end else begin
-      write_pair = read_valid ? ~read_way[2] : ~candidate_valid[0];
+      if (read_valid) begin
+        write_pair = candidate_valid[~read_way[2]] ? ~read_way[2] : read_way[2];
+      end else begin
+        write_pair = ~candidate_valid[0];
+      end
       data_select = candidate_select[write_pair];
-      write_enable = candidate_valid[write_pair];
+      write_enable = candidate_valid[write_pair] & ~(read_from_macro & (read_way[2] == write_pair));
       write_address = candidate_address[write_pair];
     end
   end
@@ -141,7 +156,7 @@ module data_store
     logic pair_read;
     logic pair_write;
 
-    assign pair_read = read_valid & (read_way[2] == PAIR);
+    assign pair_read = read_from_macro & (read_way[2] == PAIR);
     assign pair_write = write_enable & (write_pair == PAIR);
 
     data_ram u_data (

@@ -23,3 +23,4 @@ top-early-1,2026-12-23,b687e5d,vrc_top,early sign-off,,,,,,46396,,SIGNOFF PARTIA
 slice-place-7,2026-12-23,01aa876,vrc_slice,placement,48,0,25,0,,23018,8415,rows off the south edge too; IR estimate 0.64%; SLVT 3.3%; ideal clocks
 slice-place-7-open,2026-12-23,01aa876,vrc_slice,placement,-101,-341,29,,,,,same scripts in plain OpenROAD as a check that they keep to its commands
 slice-early-1,2026-12-23,01aa876,vrc_slice,early sign-off,,,,,,22548,,SIGNOFF PARTIAL on 5_place_global.def: lock placement exceptions constrained sdc passed
+slice-missrate-1,2026-12-24,bee6d59,vrc_slice,synthesis,6.7,,,,,20075,7435.1,fill writes into a pair whose read an entry serves; misses run 0.952 at R = 256 (was 0.922); slack by the synthesis layout estimate; SLVT 4.8%

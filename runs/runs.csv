@@ -24,3 +24,7 @@ slice-place-7,2026-12-23,01aa876,vrc_slice,placement,48,0,25,0,,23018,8415,rows 
 slice-place-7-open,2026-12-23,01aa876,vrc_slice,placement,-101,-341,29,,,,,same scripts in plain OpenROAD as a check that they keep to its commands
 slice-early-1,2026-12-23,01aa876,vrc_slice,early sign-off,,,,,,22548,,SIGNOFF PARTIAL on 5_place_global.def: lock placement exceptions constrained sdc passed
 slice-missrate-1,2026-12-24,bee6d59,vrc_slice,synthesis,6.7,,,,,20075,7435.1,fill writes into a pair whose read an entry serves; misses run 0.952 at R = 256 (was 0.922); slack by the synthesis layout estimate; SLVT 4.8%
+slice-route-1,2026-12-23,5765e3c,vrc_slice,routed,34.1,0,12.0,0,0,30247,9122,SRAM clock pins on leaf nets; 45 gcell edges one track over the adjusted capacity and all with free tracks; slack on extracted wires
+slice-signoff-1,2026-12-24,5765e3c,vrc_slice,sign-off,42.5,0,11.6,0,0,30247,9122,SIGNOFF FAIL: clock slew 90.8 ps at TT; scan enable slew 358 ps at SS; mutants 73.3%; a bench pending row; no record row
+slice-route-2,2026-12-24,3ad9156,vrc_slice,routed,38.6,0,12.2,0,0,30378,9124,a buffer for each SRAM clock beside its leaf; scan enable slew repaired on extracted wires; slack on extracted wires
+slice-signoff-2,2026-12-24,3ad9156,vrc_slice,sign-off,56.7,0,12.0,0,0,30378,9124,SIGNOFF PARTIAL with --only timing layout decks equiv structure: 18 passed; clock slew 35.5 ps at TT; IR drop 0.79%

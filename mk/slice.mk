@@ -135,7 +135,7 @@ $(SLICE_DIR)/11_eco.odb: $(SLICE_DIR)/11_eco.sha
 
 $(SLICE_DIR)/final.sha: $(SLICE_DIR)/11_eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_COMMON)/report_stage.tcl \
   $(slice_shared)
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def &: $(SLICE_DIR)/final.sha
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef &: $(SLICE_DIR)/final.sha
 	$(call slice_run,final,final.tcl,CORNERS="$(SLICE_REPAIR_CORNERS)")
 
 # GDS of the cells and the routing. The kit's SRAMs have no layout and stay

@@ -9,7 +9,9 @@ set ::clock_tree_built 1
 open_stage 10_fill
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $::env(RESULTS)/10_fill.spef
+read_spef $::env(RESULTS)/10_fill.spef
 report_stage 11_eco_before
 
 remove_fillers
@@ -28,6 +30,8 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $::env(RESULTS)/11_eco.spef
+read_spef $::env(RESULTS)/11_eco.spef
 report_stage 11_eco
 save_stage 11_eco

@@ -12,5 +12,7 @@ global_connect
 save_stage final
 write_verilog $::env(RESULTS)/final.v
 
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $::env(RESULTS)/final.spef
+read_spef $::env(RESULTS)/final.spef
 report_stage final

@@ -5,7 +5,7 @@ source $::env(FLOW_COMMON)/stage.tcl
 set ::clock_tree_built 1
 open_stage final
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+read_spef $::env(RESULTS)/final.spef
 
 set views $::env(RESULTS)/views
 file mkdir $views
@@ -15,5 +15,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
-  write_spef $views/$design.spef
+  file copy -force $::env(RESULTS)/final.spef $views/$design.spef
 }

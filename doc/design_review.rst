@@ -156,12 +156,12 @@ the ``hresetn`` length held in every case tried.
      - Serious
      - Fixed by credits (commit 0b60db2). Each slice pushes its requests
        into a three-entry buffer at the arbiter, so one slice can send a
-       request every clock. For one slice the limits that remain are the
-       data-store pair of a cold stream (about 0.5 misses per clock), the
-       tag port shared with the scrub (about 0.86) and the nine cycles of
-       S2.
-     - misses run, open. It measures one slice only at a round trip of 256
-       cycles, where it gives 0.922 with credits against 0.95.
+       request every clock. The data-store pair of a cold stream no longer
+       binds since commit bee6d59. For one slice the limits that remain are
+       the tag port shared with the scrub (about 0.86) and the nine cycles
+       of S2.
+     - misses run: one slice gives 0.768 of the table depth at 48 cycles
+       (was 0.33) and 0.952 at 256 cycles.
    * - S2
      - All misses fall in one slice and the round trip at the ports is 100
        cycles. The rule asks for 32/100 = 0.32 misses per clock. An entry is
@@ -174,10 +174,10 @@ the ``hresetn`` length held in every case tried.
        registers that the timing budgets need. The specification's
        Throughput section defines the round trip once, at the ports as the
        bench sets it, and gives R / (R + 9) of the rule for one slice.
-     - misses run at 256 cycles, open (0.9614 before the credit handshake,
-       0.922 with it, because an entry's next request leaves 11 to 57 edges
-       after its fill against the 9 counted). No run measures at 100
-       cycles.
+     - misses run: 0.952 at 256 cycles since the data store writes a fill
+       into a pair whose read the miss table serves (commit bee6d59); 0.795
+       at 100 and 0.768 at 48 cycles are reported, not bounded, and stay
+       below the rule for one slice.
    * - S3
      - The Port timing table gives ``hresetn`` an input delay of 470 ps,
        while the requirements give every AHB input 1.1 ns and the plan

@@ -28,3 +28,5 @@ slice-route-1,2026-12-23,5765e3c,vrc_slice,routed,34.1,0,12.0,0,0,30247,9122,SRA
 slice-signoff-1,2026-12-24,5765e3c,vrc_slice,sign-off,42.5,0,11.6,0,0,30247,9122,SIGNOFF FAIL: clock slew 90.8 ps at TT; scan enable slew 358 ps at SS; mutants 73.3%; a bench pending row; no record row
 slice-route-2,2026-12-24,3ad9156,vrc_slice,routed,38.6,0,12.2,0,0,30378,9124,a buffer for each SRAM clock beside its leaf; scan enable slew repaired on extracted wires; slack on extracted wires
 slice-signoff-2,2026-12-24,3ad9156,vrc_slice,sign-off,56.7,0,12.0,0,0,30378,9124,SIGNOFF PARTIAL with --only timing layout decks equiv structure: 18 passed; clock slew 35.5 ps at TT; IR drop 0.79%
+slice-route-3,2026-12-24,ece7856,vrc_slice,routed,38.0,0,12.6,0,0,30304,9124,routed stages time their extraction through a written SPEF; flow otherwise as slice-route-2
+slice-signoff-3,2026-12-24,ece7856,vrc_slice,sign-off,50.2,0,11.9,0,0,30304,9124,SIGNOFF PARTIAL with --only timing layout decks equiv structure: 18 passed; clock slew 37.2 ps at TT; IR drop 0.79%

@@ -24,8 +24,8 @@ Global route, first                             -26.3     -151      +0.3      86
 Global route, repaired   16.7      1004         +24.7     0         +12.1     45 (1)
 Detailed route           10.1      889                                                  0
 Fill                     2.6       572
-Hold repair, extracted   12.1      1347         +38.6     0         +12.2               0
-Final database, DEF      6.3       948          +38.6     0         +12.2
+Hold repair, extracted   11.7      1231         +38.0     0         +12.6               0
+Final database, DEF      5.7       842          +38.0     0         +12.6
 Views, each corner       5         700
 =======================  ========  ===========  ========  ========  ========  ========  =========
 
@@ -81,8 +81,8 @@ looked at again. The hold repair on extracted wires now frees it for a
 Figure                     First routed        SRAM buffers,
                                                scan enable repair
 =========================  ==================  ==================
-Setup, extracted (ps)      +34.1               +38.6
-Hold at FF (ps)            +12.0               +12.2
+Setup, extracted (ps)      +34.1               +38.0
+Hold at FF (ps)            +12.0               +12.6
 Clock pins over 60 ps, TT  101                 0 (35.5 ps worst)
 Scan enable pins over      72                  0
 Router violations          0                   0
@@ -93,10 +93,11 @@ Estimates and extraction
 ------------------------
 
 Setup reads 14 ps better on extracted wires than on the global routes, and
-hold 1.5 ps worse. An extraction gives the timer nothing until it is asked
-for timing as well (``-for_timing``). Our first final stage missed that and
-reported slack with no wires at all (+103 ps setup, -18.5 ps hold). The SRAM
-views are typical only, so every path through a macro is an estimate.
+hold 1.5 ps worse. An extraction reaches the timer only once its SPEF is read
+back. Our first final stage missed that and reported slack with no wires at
+all (+103 ps setup, -18.5 ps hold), so every routed stage now writes its
+SPEF and reads it again. The SRAM views are typical only, so every path
+through a macro is an estimate.
 
 The picture shows the cells packed into the upper two thirds of the core and
 only fill in the south third, which the placement leaves empty. The tag

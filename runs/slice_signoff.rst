@@ -41,19 +41,22 @@ folder and ``--record``::
     PASS  ir           2 of 2 items passed, 1169 s
     SIGNOFF PARTIAL vrc_slice (not signed off): 18 passed; not applicable: antenna, record; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, crossings, frozen, rebuilt, levels, goals, faults
 
-=============================  ===============  ===============
-Figure                         5765e3c          3ad9156
-=============================  ===============  ===============
-Setup slack, func SS           +42.5 ps         +56.7 ps
-Hold slack, func FF            +11.6 ps         +12.0 ps
-Clock slew at TT, worst        90.8 ps          35.5 ps
-Clock skew                     46.4 ps          21.4 ps
-Port skew                      34.0 ps          5.3 ps
-Slew misses at SS              72               0
-Router and DRC violations      0, 0             0, 0
-IR drop                        0.79%            0.79%
-Placed cells (with fill)       30,247           30,378
-=============================  ===============  ===============
+The same checks passed again on ece7856, whose routed stages read their
+extraction through a written SPEF, with the figures in the last column.
+
+=============================  ==========  ==========  ==========
+Figure                         5765e3c     3ad9156     ece7856
+=============================  ==========  ==========  ==========
+Setup slack, func SS           +42.5 ps    +56.7 ps    +50.2 ps
+Hold slack, func FF            +11.6 ps    +12.0 ps    +11.9 ps
+Clock slew at TT, worst        90.8 ps     35.5 ps     37.2 ps
+Clock skew                     46.4 ps     21.4 ps     24.3 ps
+Port skew                      34.0 ps     5.3 ps      6.5 ps
+Slew misses at SS              72          0           0
+Router and DRC violations      0, 0        0, 0        0, 0
+IR drop                        0.79%       0.79%       0.79%
+Placed cells (with fill)       30,247      30,378      30,304
+=============================  ==========  ==========  ==========
 
 The rerun left out the bench, coverage, mutants, the netlist simulations and
 the RTL comparison, which do not read the layout. Since then the slice's RTL

@@ -1,6 +1,7 @@
 # Tool commands, so that the stage rules in mk/ name no tool
 
 SYNTH ?= gatesyn
+export PNR_HOOKS := $(CURDIR)/tools/hooks
 PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 SIM4 ?= poppy sim

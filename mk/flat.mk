@@ -1,0 +1,53 @@
+# Flat timing of vrc_top with its eight slices, in both modes at SS and FF
+
+FLAT_DIR := $(BUILD)/flat
+FLAT_TOP_STAGE ?= final
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_SLICE_NETLIST := $(BUILD)/vrc_slice/final.v
+FLAT_SLICE_SPEF := $(BUILD)/vrc_slice/final.spef
+FLAT_TOP_NETLIST = $(FLAT_DIR)/vrc_top_$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF = $(FLAT_DIR)/vrc_top_$(FLAT_TOP_STAGE).spef
+FLAT_CHECK = python3 flow/flat/check_flat.py
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing flat-timing-bad $(FLAT_DIR)/%: override THREADS = 3
+
+# The top's netlist and extracted wires, from its database
+$(FLAT_DIR)/vrc_top_%.v $(FLAT_DIR)/vrc_top_%.spef &: $(BUILD)/vrc_top/%.odb flow/flat/top_views.tcl
+	mkdir -p $(FLAT_DIR)/logs
+	env KIT=$(BUILD)/kit/asap7 TOP_BUILD=$(BUILD)/vrc_top TOP_STAGE=$* FLAT_BUILD=$(FLAT_DIR) \
+	  SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) $(PNR) flow/flat/top_views.tcl \
+	  > $(FLAT_DIR)/logs/top_views_$*.log 2>&1 || { tail -20 $(FLAT_DIR)/logs/top_views_$*.log; exit 1; }
+
+# One session for each mode and corner. A session that stops leaves no done
+# mark in its folder, and the check then fails that mode and corner.
+flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
+  flow/flat/flat_timing.tcl flow/flat/check_flat.py constraints/vrc_top_func.sdc \
+  constraints/vrc_top_shift.sdc constraints/margins.sdc /opt/signoff/sdc.tcl
+# The fourth argument names the report folder.
+flat_run = rm -rf $(FLAT_DIR)/$(4); mkdir -p $(FLAT_DIR)/logs; \
+  /usr/bin/time -f "$(4) %e s %M kB" -o $(FLAT_DIR)/logs/$(4).time \
+  env KIT=$(BUILD)/kit/asap7 MODE=$(1) CORNER=$(2) FLAT_REPORTS=$(FLAT_DIR)/$(4) \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF="$(3)" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  TOP_SPEF=$(FLAT_TOP_SPEF) $(PNR) flow/flat/flat_timing.tcl > $(FLAT_DIR)/logs/$(4).log 2>&1 \
+  || tail -5 $(FLAT_DIR)/logs/$(4).log; cat $(FLAT_DIR)/logs/$(4).time;
+
+flat-timing: $(flat_inputs)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(mode),$(corner),$(FLAT_SLICE_SPEF),$(mode)_$(corner))))
+	$(FLAT_CHECK) $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner))) \
+	  > $(FLAT_DIR)/summary.txt; status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
+
+# Bad input: the SPEF of u_slice3 is left out, so the check must fail on its
+# unannotated nets, whatever the slack
+flat_bad_spef = $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) - \
+  $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF)
+flat-timing-bad: $(flat_inputs)
+	$(call flat_run,func,SS,$(flat_bad_spef),bad_func_SS)
+	if $(FLAT_CHECK) --show 0 $(FLAT_DIR)/bad_func_SS > $(FLAT_DIR)/bad_summary.txt 2>&1; then \
+	  echo "flat-timing-bad: the check passed without the SPEF of u_slice3"; exit 1; \
+	elif ! grep -q "FAIL unannotated u_slice3/" $(FLAT_DIR)/bad_summary.txt; then \
+	  echo "flat-timing-bad: the check failed, but not on u_slice3's nets"; tail -20 $(FLAT_DIR)/bad_summary.txt; exit 1; \
+	else echo "flat-timing-bad: failed as it must:"; grep "unannotated" $(FLAT_DIR)/bad_summary.txt | tail -1; \
+	  grep -m3 "FAIL unannotated u_slice3/" $(FLAT_DIR)/bad_summary.txt; fi

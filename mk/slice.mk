@@ -101,7 +101,7 @@ $(SLICE_DIR)/placed.odb: $(SLICE_DIR)/placed.sha
 	cat $(SLICE_DIR)/reports/placed_summary.txt
 
 # Clock tree, then repair at the slow and the fast corner
-$(SLICE_DIR)/6_cts.sha: $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/cts.tcl $(SLICE_COMMON)/report_stage.tcl \
+$(SLICE_DIR)/6_cts.sha: $(SLICE_DIR)/placed.odb $(SLICE_FLOW)/cts.tcl tools/hooks/clock_tree.tcl $(SLICE_COMMON)/report_stage.tcl \
   $(slice_shared)
 $(SLICE_DIR)/6_cts.odb: $(SLICE_DIR)/6_cts.sha
 	$(call slice_run,6_cts,cts.tcl)

@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 puts "clock tree: [expr {[llength $macro_pins] / 2}] SRAM clock pins taken off"
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
+source [file join $::env(PNR_HOOKS) clock_tree.tcl]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # Ungated leaves of the register tree
 # A leaf counts only if buffers alone lead back from it to the clock port, so

@@ -45,9 +45,25 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 
 # Constraints of the mode, after the parasitics so that the port budgets
-# follow the extracted clock arrivals
+# follow the extracted clock arrivals.
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as in sign-off, where each slice is one Liberty cell. Linked
+# flat, the slices' registers would join that mean and move the reference
+# 50 ps at FF, so they are hidden from all_registers while the SDC is read.
+rename all_registers all_registers_unwrapped
+proc all_registers {args} {
+  set found {}
+  foreach object [all_registers_unwrapped {*}$args] {
+    if {![string match u_slice* [get_full_name $object]]} {
+      lappend found $object
+    }
+  }
+  return $found
+}
 set ::clock_tree_built 1
 read_sdc constraints/vrc_top_$mode.sdc
+rename all_registers {}
+rename all_registers_unwrapped all_registers
 set_propagated_clock [all_clocks]
 
 # Annotation, unconstrained endpoints and clock faults

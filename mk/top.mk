@@ -25,7 +25,7 @@ top_run = mkdir -p $(TOP_BUILD)/logs; \
   env $(TOP_ENV) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
   || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; cat $(TOP_BUILD)/logs/$(1).time
 
-.PHONY: $(TOP_TARGETS) top-power-sources top-always
+.PHONY: $(TOP_TARGETS) top-power-sources top-layout-picture top-always
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
@@ -127,6 +127,14 @@ $(TOP_BUILD)/top.png: $(TOP_BUILD)/placed.odb flow/common/picture.tcl
 	$(call top_run,picture,PICTURE_LEFS=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/placed.def \
 	  PICTURE_OUT=$@ $(PICTURE) flow/common/picture.tcl)
 	test -s $@
+
+# Picture of the routed top for the documents
+top-layout-picture: doc/images/vrc_top.png
+doc/images/vrc_top.png: $(TOP_BUILD)/final.odb flow/common/picture.tcl
+	$(call top_run,layout_picture,PICTURE_LEFS=$(SLICE_LEF) PICTURE_DEF=$(TOP_BUILD)/final.def \
+	  PICTURE_OUT=$(TOP_BUILD)/final.png $(PICTURE) flow/common/picture.tcl)
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/final.png $@
 
 top-always:
 

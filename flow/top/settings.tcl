@@ -91,4 +91,4 @@ set hold_margin 5
 # Routing
 set route_bottom_layer M2
 set route_top_layer M7
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

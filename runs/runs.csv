@@ -23,6 +23,14 @@ top-early-1,2026-12-23,b687e5d,vrc_top,early sign-off,,,,,,46396,,SIGNOFF PARTIA
 slice-place-7,2026-12-23,01aa876,vrc_slice,placement,48,0,25,0,,23018,8415,rows off the south edge too; IR estimate 0.64%; SLVT 3.3%; ideal clocks
 slice-place-7-open,2026-12-23,01aa876,vrc_slice,placement,-101,-341,29,,,,,same scripts in plain OpenROAD as a check that they keep to its commands
 slice-early-1,2026-12-23,01aa876,vrc_slice,early sign-off,,,,,,22548,,SIGNOFF PARTIAL on 5_place_global.def: lock placement exceptions constrained sdc passed
+top-place-8,2026-12-23,aaeef6b,vrc_top,placement,-30,-3415,7,,,49394,,netlist of the current RTL (10513 flops); slice 120.528 x 134.46 placed views; shreq_ready pin at the west end of the south group; ideal clocks
+top-place-9,2026-12-23,39d9bb4,vrc_top,placement,-8.5,-25,7,,,49394,,shader handshake pins and their port buffers in the middle south channel; only slice scan outputs miss; ideal clocks
+top-place-10,2026-12-23,0d9bf91,vrc_top,placement,14.5,0,7,,,,,routed slice views of 23:58; ideal clocks
+top-cts-1,2026-12-23,0d9bf91,vrc_top,clock tree,-368,-16398,6,,,,,root at the channel top 100 um from the pin; gates 157 ps before their registers; core_clk -77 at the arbiter gates; core_rst_n -368
+top-cts-3,2026-12-23,0d9bf91,vrc_top,clock tree,-298,-856,6,,,,,roots at the pins; late gate buffers; core_clk -52 on scan outputs and shreq_ready; core_rst_n -298
+top-groute-1,2026-12-24,0d9bf91,vrc_top,global route,-476,-155537,2,21,,,,slew repair on routed estimates added 15256 buffers over the slices; before repair -405 and hold -66
+top-cts-4,2026-12-24,24f9953,vrc_top,clock tree,-457,-9089,5,,,,,slice views of 00:27 (insertion 310 ps at SS); mean arrival 733 ps; core_clk -87 on shreq_ready; placed +24.7
+top-groute-3,2026-12-24,24f9953,vrc_top,global route,-535,-13241,-130,16,,,,setup repair only; south pins on every sixth track; hold misses of the routed estimates left to the repair after routing; core_clk -178 on fill inputs
 slice-missrate-1,2026-12-24,bee6d59,vrc_slice,synthesis,6.7,,,,,20075,7435.1,fill writes into a pair whose read an entry serves; misses run 0.952 at R = 256 (was 0.922); slack by the synthesis layout estimate; SLVT 4.8%
 slice-route-1,2026-12-23,5765e3c,vrc_slice,routed,34.1,0,12.0,0,0,30247,9122,SRAM clock pins on leaf nets; 45 gcell edges one track over the adjusted capacity and all with free tracks; slack on extracted wires
 slice-signoff-1,2026-12-24,5765e3c,vrc_slice,sign-off,42.5,0,11.6,0,0,30247,9122,SIGNOFF FAIL: clock slew 90.8 ps at TT; scan enable slew 358 ps at SS; mutants 73.3%; a bench pending row; no record row
@@ -30,3 +38,4 @@ slice-route-2,2026-12-24,3ad9156,vrc_slice,routed,38.6,0,12.2,0,0,30378,9124,a b
 slice-signoff-2,2026-12-24,3ad9156,vrc_slice,sign-off,56.7,0,12.0,0,0,30378,9124,SIGNOFF PARTIAL with --only timing layout decks equiv structure: 18 passed; clock slew 35.5 ps at TT; IR drop 0.79%
 slice-route-3,2026-12-24,ece7856,vrc_slice,routed,38.0,0,12.6,0,0,30304,9124,routed stages time their extraction through a written SPEF; flow otherwise as slice-route-2
 slice-signoff-3,2026-12-24,ece7856,vrc_slice,sign-off,50.2,0,11.9,0,0,30304,9124,SIGNOFF PARTIAL with --only timing layout decks equiv structure: 18 passed; clock slew 37.2 ps at TT; IR drop 0.79%
+top-route-1,2026-12-24,24ccd35,vrc_top,detailed route,,,,16,14585,59471,,did not close: 2304 after seven rounds in the spine at x 350 to 400 um; final check adds 10938 shorts of the channel rails against the slice edges; extraction refused it; filled and merged to GDS as routed

@@ -6,19 +6,27 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_SLICE_NETLIST := $(BUILD)/vrc_slice/final.v
 FLAT_SLICE_SPEF := $(BUILD)/vrc_slice/final.spef
-FLAT_TOP_NETLIST = $(FLAT_DIR)/vrc_top_$(FLAT_TOP_STAGE).v
-FLAT_TOP_SPEF = $(FLAT_DIR)/vrc_top_$(FLAT_TOP_STAGE).spef
+# FLAT_ALLOW_FAULTS=1 extracts a top that still has the router's shorts, as an early look
+FLAT_ALLOW_FAULTS ?=
+FLAT_TOP_VIEWS = vrc_top_$(FLAT_TOP_STAGE)$(if $(FLAT_ALLOW_FAULTS),_faults)
+FLAT_TOP_NETLIST = $(FLAT_DIR)/$(FLAT_TOP_VIEWS).v
+FLAT_TOP_SPEF = $(FLAT_DIR)/$(FLAT_TOP_VIEWS).spef
 FLAT_CHECK = python3 flow/flat/check_flat.py
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing flat-timing-bad $(FLAT_DIR)/%: override THREADS = 3
 
 # The top's netlist and extracted wires, from its database
+flat_top_views = mkdir -p $(FLAT_DIR)/logs; \
+  env KIT=$(BUILD)/kit/asap7 TOP_BUILD=$(BUILD)/vrc_top TOP_STAGE=$(1) TOP_VIEWS=$(2) FLAT_BUILD=$(FLAT_DIR) \
+  SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) $(3) $(PNR) flow/flat/top_views.tcl \
+  > $(FLAT_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLAT_DIR)/logs/$(2).log; rm -f $(FLAT_DIR)/$(2).v $(FLAT_DIR)/$(2).spef; exit 1; }
+
 $(FLAT_DIR)/vrc_top_%.v $(FLAT_DIR)/vrc_top_%.spef &: $(BUILD)/vrc_top/%.odb flow/flat/top_views.tcl
-	mkdir -p $(FLAT_DIR)/logs
-	env KIT=$(BUILD)/kit/asap7 TOP_BUILD=$(BUILD)/vrc_top TOP_STAGE=$* FLAT_BUILD=$(FLAT_DIR) \
-	  SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) $(PNR) flow/flat/top_views.tcl \
-	  > $(FLAT_DIR)/logs/top_views_$*.log 2>&1 || { tail -20 $(FLAT_DIR)/logs/top_views_$*.log; exit 1; }
+	$(call flat_top_views,$*,vrc_top_$*)
+
+$(FLAT_DIR)/vrc_top_%_faults.v $(FLAT_DIR)/vrc_top_%_faults.spef &: $(BUILD)/vrc_top/%.odb flow/flat/top_views.tcl
+	$(call flat_top_views,$*,vrc_top_$*_faults,ALLOW_FAULTS=1)
 
 # One session for each mode and corner. A session that stops leaves no done
 # mark in its folder, and the check then fails that mode and corner.

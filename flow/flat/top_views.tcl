@@ -3,13 +3,14 @@
 set build $::env(TOP_BUILD)
 set stage $::env(TOP_STAGE)
 set out $::env(FLAT_BUILD)
+set name $::env(TOP_VIEWS)
 set kit $::env(KIT)
 source flow/top/settings.tcl
 source flow/top/libraries.tcl
 read_db $build/$stage.odb
 source flow/top/wires.tcl
 
-write_verilog $out/vrc_top_$stage.v
+write_verilog $out/$name.v
 
 # A stage before detailed routing has no wires to extract, so its global
 # routes are estimated instead and the record must say so
@@ -20,17 +21,17 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-# A routed stage ahead of the final one can still hold the router's shorts,
-# which extraction otherwise refuses. Such parasitics serve as an early look only.
+# A layout with the router's shorts is refused by the extraction unless
+# ALLOW_FAULTS is set. Such parasitics serve as an early look only.
 if {$routed} {
   set options {}
-  if {$stage ne "final"} {
+  if {[info exists ::env(ALLOW_FAULTS)]} {
     lappend options -allow_connection_faults
   }
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules {*}$options
-  write_spef $out/vrc_top_$stage.spef
+  write_spef $out/$name.spef
 } else {
   puts "top views: $stage has no detailed routes, parasitics are global-route estimates"
   set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-  estimate_parasitics -global_routing -spef_file $out/vrc_top_$stage.spef
+  estimate_parasitics -global_routing -spef_file $out/$name.spef
 }

@@ -39,3 +39,4 @@ slice-signoff-2,2026-12-24,3ad9156,vrc_slice,sign-off,56.7,0,12.0,0,0,30378,9124
 slice-route-3,2026-12-24,ece7856,vrc_slice,routed,38.0,0,12.6,0,0,30304,9124,routed stages time their extraction through a written SPEF; flow otherwise as slice-route-2
 slice-signoff-3,2026-12-24,ece7856,vrc_slice,sign-off,50.2,0,11.9,0,0,30304,9124,SIGNOFF PARTIAL with --only timing layout decks equiv structure: 18 passed; clock slew 37.2 ps at TT; IR drop 0.79%
 top-route-1,2026-12-24,24ccd35,vrc_top,detailed route,,,,16,14585,59471,,did not close: 2304 after seven rounds in the spine at x 350 to 400 um; final check adds 10938 shorts of the channel rails against the slice edges; extraction refused it; filled and merged to GDS as routed
+flat-1,2026-12-24,8ee4d27,vrc_top,flat timing,-436.9,-12096.2,-47.6,,,,,top final of 01:12 (routed and filled without repair; extracted past its 977 shorts with FLAT_ALLOW_FAULTS) linked with slice-route-3; FAIL in both modes at SS and FF; 21 setup (SS) and 84 hold (FF) endpoints fail across slice boundaries; flat equals the slice views within 0.6 ps

@@ -28,8 +28,9 @@ $(FLAT_DIR)/vrc_top_%.v $(FLAT_DIR)/vrc_top_%.spef &: $(BUILD)/vrc_top/%.odb flo
 $(FLAT_DIR)/vrc_top_%_faults.v $(FLAT_DIR)/vrc_top_%_faults.spef &: $(BUILD)/vrc_top/%.odb flow/flat/top_views.tcl
 	$(call flat_top_views,$*,vrc_top_$*_faults,ALLOW_FAULTS=1)
 
-# One session for each mode and corner. A session that stops leaves no done
-# mark in its folder, and the check then fails that mode and corner.
+# One session for each mode and corner, stopped after 15 minutes. A session
+# that stops leaves no done mark in its folder, and the check then fails
+# that mode and corner.
 flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
   flow/flat/flat_timing.tcl flow/flat/check_flat.py constraints/vrc_top_func.sdc \
   constraints/vrc_top_shift.sdc constraints/margins.sdc /opt/signoff/sdc.tcl
@@ -38,7 +39,7 @@ flat_run = rm -rf $(FLAT_DIR)/$(4); mkdir -p $(FLAT_DIR)/logs; \
   /usr/bin/time -f "$(4) %e s %M kB" -o $(FLAT_DIR)/logs/$(4).time \
   env KIT=$(BUILD)/kit/asap7 MODE=$(1) CORNER=$(2) FLAT_REPORTS=$(FLAT_DIR)/$(4) \
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF="$(3)" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  TOP_SPEF=$(FLAT_TOP_SPEF) $(PNR) flow/flat/flat_timing.tcl > $(FLAT_DIR)/logs/$(4).log 2>&1 \
+  TOP_SPEF=$(FLAT_TOP_SPEF) timeout 900 $(PNR) flow/flat/flat_timing.tcl > $(FLAT_DIR)/logs/$(4).log 2>&1 \
   || tail -5 $(FLAT_DIR)/logs/$(4).log; cat $(FLAT_DIR)/logs/$(4).time;
 
 flat-timing: $(flat_inputs)

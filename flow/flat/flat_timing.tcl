@@ -13,7 +13,7 @@ set data_master {}
 set tag_master {}
 source flow/common/read_libraries.tcl
 
-# Both netlists, linked flat
+# Both netlists. The link keeps the hierarchy, which read_spef -path needs.
 foreach netlist [list $::env(SLICE_NETLIST) $::env(TOP_NETLIST)] {
   if {![file readable $netlist]} {
     error "flat timing: missing netlist $netlist"

@@ -43,3 +43,36 @@ bench: $(BENCH_BUILD)/verilator/vrc_tb
 bench-files:
 	mkdir -p $(BENCH_BUILD)
 	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_BUILD)/files.f
+
+# Slice testbench at the partition boundary
+
+SLICE_BENCH_BUILD := $(BENCH_BUILD)/slice
+SLICE_BENCH_SOURCES := rtl/common/vrc_pkg.sv $(filter-out %/vrc_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	$(wildcard rtl/slice/*.sv) $(wildcard sim/cells/*.sv) $(wildcard sim/macros/*.sv) tb/slice/vrc_slice_tb.sv
+SLICE_BENCH_RUNS := +test=reset +test=entries +test=lookups,+slice=2
+
+.PHONY: slice-bench
+
+test: slice-bench
+
+$(SLICE_BENCH_BUILD)/verilator/vrc_slice_tb: $(SLICE_BENCH_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --top-module vrc_slice_tb -o vrc_slice_tb \
+		--x-initial unique --x-assign unique -j $(BENCH_JOBS) \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
+		-Mdir $(@D) $(SLICE_BENCH_SOURCES) > $(@D).log 2>&1 || (tail -20 $(@D).log; false)
+
+slice-bench: $(SLICE_BENCH_BUILD)/verilator/vrc_slice_tb
+	mkdir -p $(SLICE_BENCH_BUILD)/runs
+	failed=0; \
+	for run in $(SLICE_BENCH_RUNS); do \
+		log=$(SLICE_BENCH_BUILD)/runs/$$(echo $$run | tr -d +).log; \
+		$< $$(echo $$run | tr , ' ') +period_ns=0.937 > $$log 2>&1; \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+			echo "pass  $$run"; \
+		else \
+			echo "FAIL  $$run (see $$log)"; failed=1; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -35,6 +35,21 @@ foreach inst $slices {
   $inst setPlacementStatus FIRM
 }
 
+# The rails stop one site short of each slice, where they touched its
+# obstruction, so no cell may stand in that site
+foreach inst $slices {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+    left bottom right top
+  if {$left > 0} {
+    create_blockage -region [list [expr {$left - $slice_rail_halo}] $bottom $left $top]
+  }
+  if {$right < $die_width} {
+    create_blockage -region [list $right $bottom [expr {$right + $slice_rail_halo}] $top]
+  }
+}
+
 # PLL keep-out
 # Placement and every metal, M1 to M9, are blocked over the keep-out and
 # its halo, so that nothing of the top lies under or next to the PLL.
@@ -70,7 +85,7 @@ foreach row [$block getRows] {
 
 # Taps, with one row height of halo to keep the rails off the slices' edges
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 0 -halo_width_y 0.27
+  -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $slice_rail_halo -halo_width_y 0.27
 
 # The north channel under the keep-out keeps no rows. Its top is closed by
 # the keep-out, so a repeater there reached the strip only by way of the

@@ -23,7 +23,7 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-define_pdn_grid -name slice -macro -cells vrc_slice -voltage_domains CORE
+define_pdn_grid -name slice -macro -cells vrc_slice -voltage_domains CORE -halo $slice_rail_halo
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen

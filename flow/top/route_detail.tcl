@@ -11,9 +11,11 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer $route_top_layer -verbose 1
+  -top_routing_layer $route_top_layer -droute_time_limit $route_time_limit -verbose 1
 write_db $build/route.odb
 
-# Extraction drops the router's patches, so it follows the saved database
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+# Extraction drops the router's patches, so it follows the saved database.
+# Faults that the router left are listed, and the wires are extracted all the
+# same, so that the repair after routing can start.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules -allow_connection_faults
 write_spef $build/route.spef

@@ -60,6 +60,7 @@ set scan_sync_first_stage {*stage1*}
 
 # Placement
 set tap_distance 25
+set slice_rail_halo 0.054
 set place_density 0.55
 set max_fanout 60
 set routing_layers M2-M7
@@ -89,6 +90,7 @@ set setup_margin 0
 set hold_margin 5
 
 # Routing
+set route_time_limit 2400
 set route_bottom_layer M2
 set route_top_layer M7
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

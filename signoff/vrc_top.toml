@@ -90,5 +90,5 @@ reason = "held until the request falls and read by the slave only once the synch
 # Bump feed points under each pad, written by flow/top/power_sources.py from the floorplan
 [power]
 mode = "func"
-sources.VDD = [["M9", 9.200, 18.600], ["M9", 9.200, 21.800], ["M9", 9.200, 25.000], ["M9", 9.200, 28.200], ["M9", 9.200, 31.400], ["M9", 9.200, 118.600], ["M9", 9.200, 121.800], ["M9", 9.200, 125.000], ["M9", 9.200, 128.200], ["M9", 9.200, 131.400], ["M9", 9.200, 218.600], ["M9", 9.200, 221.800], ["M9", 9.200, 225.000], ["M9", 9.200, 228.200], ["M9", 9.200, 231.400], ["M9", 9.200, 318.600], ["M9", 9.200, 321.800], ["M9", 9.200, 325.000], ["M9", 9.200, 328.200], ["M9", 9.200, 331.400], ["M9", 59.200, 68.600], ["M9", 59.200, 71.800], ["M9", 59.200, 75.000], ["M9", 59.200, 78.200], ["M9", 59.200, 81.400], ["M9", 59.200, 168.600], ["M9", 59.200, 171.800], ["M9", 59.200, 175.000], ["M9", 59.200, 178.200], ["M9", 59.200, 181.400], ["M9", 59.200, 268.600], ["M9", 59.200, 271.800], ["M9", 59.200, 275.000], ["M9", 59.200, 278.200], ["M9", 59.200, 281.400], ["M9", 109.200, 18.600], ["M9", 109.200, 21.800], ["M9", 109.200, 25.000], ["M9", 109.200, 28.200], ["M9", 109.200, 31.400], ["M9", 109.200, 118.600], ["M9", 109.200, 121.800], ["M9", 109.200, 125.000], ["M9", 109.200, 128.200], ["M9", 109.200, 131.400], ["M9", 109.200, 218.600], ["M9", 109.200, 221.800], ["M9", 109.200, 225.000], ["M9", 109.200, 228.200], ["M9", 109.200, 231.400], ["M9", 109.200, 318.600], ["M9", 109.200, 321.800], ["M9", 109.200, 325.000], ["M9", 109.200, 328.200], ["M9", 109.200, 331.400], ["M9", 159.200, 68.600], ["M9", 159.200, 71.800], ["M9", 159.200, 75.000], ["M9", 159.200, 78.200], ["M9", 159.200, 81.400], ["M9", 159.200, 168.600], ["M9", 159.200, 171.800], ["M9", 159.200, 175.000], ["M9", 159.200, 178.200], ["M9", 159.200, 181.400], ["M9", 159.200, 268.600], ["M9", 159.200, 271.800], ["M9", 159.200, 275.000], ["M9", 159.200, 278.200], ["M9", 159.200, 281.400], ["M9", 209.200, 18.600], ["M9", 209.200, 21.800], ["M9", 209.200, 25.000], ["M9", 209.200, 28.200], ["M9", 209.200, 31.400], ["M9", 209.200, 118.600], ["M9", 209.200, 121.800], ["M9", 209.200, 125.000], ["M9", 209.200, 128.200], ["M9", 209.200, 131.400], ["M9", 209.200, 218.600], ["M9", 209.200, 221.800], ["M9", 209.200, 225.000], ["M9", 209.200, 228.200], ["M9", 209.200, 231.400], ["M9", 209.200, 318.600], ["M9", 209.200, 321.800], ["M9", 209.200, 325.000], ["M9", 209.200, 328.200], ["M9", 209.200, 331.400], ["M9", 259.200, 68.600], ["M9", 259.200, 71.800], ["M9", 259.200, 75.000], ["M9", 259.200, 78.200], ["M9", 259.200, 81.400], ["M9", 259.200, 168.600], ["M9", 259.200, 171.800], ["M9", 259.200, 175.000], ["M9", 259.200, 178.200], ["M9", 259.200, 181.400], ["M9", 259.200, 268.600], ["M9", 259.200, 271.800], ["M9", 259.200, 275.000], ["M9", 259.200, 278.200], ["M9", 259.200, 281.400], ["M9", 309.200, 18.600], ["M9", 309.200, 21.800], ["M9", 309.200, 25.000], ["M9", 309.200, 28.200], ["M9", 309.200, 31.400], ["M9", 309.200, 118.600], ["M9", 309.200, 121.800], ["M9", 309.200, 125.000], ["M9", 309.200, 128.200], ["M9", 309.200, 131.400], ["M9", 309.200, 218.600], ["M9", 309.200, 221.800], ["M9", 309.200, 225.000], ["M9", 309.200, 228.200], ["M9", 309.200, 231.400], ["M9", 309.200, 318.600], ["M9", 309.200, 321.800], ["M9", 309.200, 325.000], ["M9", 309.200, 328.200], ["M9", 309.200, 331.400], ["M9", 359.200, 68.600], ["M9", 359.200, 71.800], ["M9", 359.200, 75.000], ["M9", 359.200, 78.200], ["M9", 359.200, 81.400], ["M9", 359.200, 168.600], ["M9", 359.200, 171.800], ["M9", 359.200, 175.000], ["M9", 359.200, 178.200], ["M9", 359.200, 181.400], ["M9", 359.200, 268.600], ["M9", 359.200, 271.800], ["M9", 359.200, 275.000], ["M9", 359.200, 278.200], ["M9", 359.200, 281.400], ["M9", 409.200, 18.600], ["M9", 409.200, 21.800], ["M9", 409.200, 25.000], ["M9", 409.200, 28.200], ["M9", 409.200, 31.400], ["M9", 409.200, 118.600], ["M9", 409.200, 121.800], ["M9", 409.200, 125.000], ["M9", 409.200, 128.200], ["M9", 409.200, 131.400], ["M9", 409.200, 218.600], ["M9", 409.200, 221.800], ["M9", 409.200, 225.000], ["M9", 409.200, 228.200], ["M9", 409.200, 231.400], ["M9", 409.200, 318.600], ["M9", 409.200, 321.800], ["M9", 409.200, 325.000], ["M9", 409.200, 328.200], ["M9", 409.200, 331.400], ["M9", 459.200, 68.600], ["M9", 459.200, 71.800], ["M9", 459.200, 75.000], ["M9", 459.200, 78.200], ["M9", 459.200, 81.400], ["M9", 459.200, 168.600], ["M9", 459.200, 171.800], ["M9", 459.200, 175.000], ["M9", 459.200, 178.200], ["M9", 459.200, 181.400], ["M9", 459.200, 268.600], ["M9", 459.200, 271.800], ["M9", 459.200, 275.000], ["M9", 459.200, 278.200], ["M9", 459.200, 281.400]]
-sources.VSS = [["M9", 14.800, 68.600], ["M9", 14.800, 71.800], ["M9", 14.800, 75.000], ["M9", 14.800, 78.200], ["M9", 14.800, 81.400], ["M9", 14.800, 168.600], ["M9", 14.800, 171.800], ["M9", 14.800, 175.000], ["M9", 14.800, 178.200], ["M9", 14.800, 181.400], ["M9", 14.800, 268.600], ["M9", 14.800, 271.800], ["M9", 14.800, 275.000], ["M9", 14.800, 278.200], ["M9", 14.800, 281.400], ["M9", 64.800, 18.600], ["M9", 64.800, 21.800], ["M9", 64.800, 25.000], ["M9", 64.800, 28.200], ["M9", 64.800, 31.400], ["M9", 64.800, 118.600], ["M9", 64.800, 121.800], ["M9", 64.800, 125.000], ["M9", 64.800, 128.200], ["M9", 64.800, 131.400], ["M9", 64.800, 218.600], ["M9", 64.800, 221.800], ["M9", 64.800, 225.000], ["M9", 64.800, 228.200], ["M9", 64.800, 231.400], ["M9", 64.800, 318.600], ["M9", 64.800, 321.800], ["M9", 64.800, 325.000], ["M9", 64.800, 328.200], ["M9", 64.800, 331.400], ["M9", 114.800, 68.600], ["M9", 114.800, 71.800], ["M9", 114.800, 75.000], ["M9", 114.800, 78.200], ["M9", 114.800, 81.400], ["M9", 114.800, 168.600], ["M9", 114.800, 171.800], ["M9", 114.800, 175.000], ["M9", 114.800, 178.200], ["M9", 114.800, 181.400], ["M9", 114.800, 268.600], ["M9", 114.800, 271.800], ["M9", 114.800, 275.000], ["M9", 114.800, 278.200], ["M9", 114.800, 281.400], ["M9", 164.800, 18.600], ["M9", 164.800, 21.800], ["M9", 164.800, 25.000], ["M9", 164.800, 28.200], ["M9", 164.800, 31.400], ["M9", 164.800, 118.600], ["M9", 164.800, 121.800], ["M9", 164.800, 125.000], ["M9", 164.800, 128.200], ["M9", 164.800, 131.400], ["M9", 164.800, 218.600], ["M9", 164.800, 221.800], ["M9", 164.800, 225.000], ["M9", 164.800, 228.200], ["M9", 164.800, 231.400], ["M9", 164.800, 318.600], ["M9", 164.800, 321.800], ["M9", 164.800, 325.000], ["M9", 164.800, 328.200], ["M9", 164.800, 331.400], ["M9", 214.800, 68.600], ["M9", 214.800, 71.800], ["M9", 214.800, 75.000], ["M9", 214.800, 78.200], ["M9", 214.800, 81.400], ["M9", 214.800, 168.600], ["M9", 214.800, 171.800], ["M9", 214.800, 175.000], ["M9", 214.800, 178.200], ["M9", 214.800, 181.400], ["M9", 214.800, 268.600], ["M9", 214.800, 271.800], ["M9", 214.800, 275.000], ["M9", 214.800, 278.200], ["M9", 214.800, 281.400], ["M9", 264.800, 18.600], ["M9", 264.800, 21.800], ["M9", 264.800, 25.000], ["M9", 264.800, 28.200], ["M9", 264.800, 31.400], ["M9", 264.800, 118.600], ["M9", 264.800, 121.800], ["M9", 264.800, 125.000], ["M9", 264.800, 128.200], ["M9", 264.800, 131.400], ["M9", 264.800, 218.600], ["M9", 264.800, 221.800], ["M9", 264.800, 225.000], ["M9", 264.800, 228.200], ["M9", 264.800, 231.400], ["M9", 314.800, 68.600], ["M9", 314.800, 71.800], ["M9", 314.800, 75.000], ["M9", 314.800, 78.200], ["M9", 314.800, 81.400], ["M9", 314.800, 168.600], ["M9", 314.800, 171.800], ["M9", 314.800, 175.000], ["M9", 314.800, 178.200], ["M9", 314.800, 181.400], ["M9", 314.800, 268.600], ["M9", 314.800, 271.800], ["M9", 314.800, 275.000], ["M9", 314.800, 278.200], ["M9", 314.800, 281.400], ["M9", 364.800, 18.600], ["M9", 364.800, 21.800], ["M9", 364.800, 25.000], ["M9", 364.800, 28.200], ["M9", 364.800, 31.400], ["M9", 364.800, 118.600], ["M9", 364.800, 121.800], ["M9", 364.800, 125.000], ["M9", 364.800, 128.200], ["M9", 364.800, 131.400], ["M9", 364.800, 218.600], ["M9", 364.800, 221.800], ["M9", 364.800, 225.000], ["M9", 364.800, 228.200], ["M9", 364.800, 231.400], ["M9", 364.800, 318.600], ["M9", 364.800, 321.800], ["M9", 364.800, 325.000], ["M9", 364.800, 328.200], ["M9", 364.800, 331.400], ["M9", 414.800, 68.600], ["M9", 414.800, 71.800], ["M9", 414.800, 75.000], ["M9", 414.800, 78.200], ["M9", 414.800, 81.400], ["M9", 414.800, 168.600], ["M9", 414.800, 171.800], ["M9", 414.800, 175.000], ["M9", 414.800, 178.200], ["M9", 414.800, 181.400], ["M9", 414.800, 268.600], ["M9", 414.800, 271.800], ["M9", 414.800, 275.000], ["M9", 414.800, 278.200], ["M9", 414.800, 281.400], ["M9", 464.800, 18.600], ["M9", 464.800, 21.800], ["M9", 464.800, 25.000], ["M9", 464.800, 28.200], ["M9", 464.800, 31.400], ["M9", 464.800, 118.600], ["M9", 464.800, 121.800], ["M9", 464.800, 125.000], ["M9", 464.800, 128.200], ["M9", 464.800, 131.400], ["M9", 464.800, 218.600], ["M9", 464.800, 221.800], ["M9", 464.800, 225.000], ["M9", 464.800, 228.200], ["M9", 464.800, 231.400], ["M9", 464.800, 318.600], ["M9", 464.800, 321.800], ["M9", 464.800, 325.000], ["M9", 464.800, 328.200], ["M9", 464.800, 331.400]]
+sources.VDD = [["M9", 8.400, 18.600], ["M9", 8.400, 21.800], ["M9", 8.400, 25.000], ["M9", 8.400, 28.200], ["M9", 8.400, 31.400], ["M9", 8.400, 118.600], ["M9", 8.400, 121.800], ["M9", 8.400, 125.000], ["M9", 8.400, 128.200], ["M9", 8.400, 131.400], ["M9", 8.400, 218.600], ["M9", 8.400, 221.800], ["M9", 8.400, 225.000], ["M9", 8.400, 228.200], ["M9", 8.400, 231.400], ["M9", 8.400, 318.600], ["M9", 8.400, 321.800], ["M9", 8.400, 325.000], ["M9", 8.400, 328.200], ["M9", 8.400, 331.400], ["M9", 58.400, 68.600], ["M9", 58.400, 71.800], ["M9", 58.400, 75.000], ["M9", 58.400, 78.200], ["M9", 58.400, 81.400], ["M9", 58.400, 168.600], ["M9", 58.400, 171.800], ["M9", 58.400, 175.000], ["M9", 58.400, 178.200], ["M9", 58.400, 181.400], ["M9", 58.400, 268.600], ["M9", 58.400, 271.800], ["M9", 58.400, 275.000], ["M9", 58.400, 278.200], ["M9", 58.400, 281.400], ["M9", 108.400, 18.600], ["M9", 108.400, 21.800], ["M9", 108.400, 25.000], ["M9", 108.400, 28.200], ["M9", 108.400, 31.400], ["M9", 108.400, 118.600], ["M9", 108.400, 121.800], ["M9", 108.400, 125.000], ["M9", 108.400, 128.200], ["M9", 108.400, 131.400], ["M9", 108.400, 218.600], ["M9", 108.400, 221.800], ["M9", 108.400, 225.000], ["M9", 108.400, 228.200], ["M9", 108.400, 231.400], ["M9", 108.400, 318.600], ["M9", 108.400, 321.800], ["M9", 108.400, 325.000], ["M9", 108.400, 328.200], ["M9", 108.400, 331.400], ["M9", 158.400, 68.600], ["M9", 158.400, 71.800], ["M9", 158.400, 75.000], ["M9", 158.400, 78.200], ["M9", 158.400, 81.400], ["M9", 158.400, 168.600], ["M9", 158.400, 171.800], ["M9", 158.400, 175.000], ["M9", 158.400, 178.200], ["M9", 158.400, 181.400], ["M9", 158.400, 268.600], ["M9", 158.400, 271.800], ["M9", 158.400, 275.000], ["M9", 158.400, 278.200], ["M9", 158.400, 281.400], ["M9", 208.400, 18.600], ["M9", 208.400, 21.800], ["M9", 208.400, 25.000], ["M9", 208.400, 28.200], ["M9", 208.400, 31.400], ["M9", 208.400, 118.600], ["M9", 208.400, 121.800], ["M9", 208.400, 125.000], ["M9", 208.400, 128.200], ["M9", 208.400, 131.400], ["M9", 208.400, 218.600], ["M9", 208.400, 221.800], ["M9", 208.400, 225.000], ["M9", 208.400, 228.200], ["M9", 208.400, 231.400], ["M9", 208.400, 318.600], ["M9", 208.400, 321.800], ["M9", 208.400, 325.000], ["M9", 208.400, 328.200], ["M9", 208.400, 331.400], ["M9", 258.400, 68.600], ["M9", 258.400, 71.800], ["M9", 258.400, 75.000], ["M9", 258.400, 78.200], ["M9", 258.400, 81.400], ["M9", 258.400, 168.600], ["M9", 258.400, 171.800], ["M9", 258.400, 175.000], ["M9", 258.400, 178.200], ["M9", 258.400, 181.400], ["M9", 258.400, 268.600], ["M9", 258.400, 271.800], ["M9", 258.400, 275.000], ["M9", 258.400, 278.200], ["M9", 258.400, 281.400], ["M9", 308.400, 18.600], ["M9", 308.400, 21.800], ["M9", 308.400, 25.000], ["M9", 308.400, 28.200], ["M9", 308.400, 31.400], ["M9", 308.400, 118.600], ["M9", 308.400, 121.800], ["M9", 308.400, 125.000], ["M9", 308.400, 128.200], ["M9", 308.400, 131.400], ["M9", 308.400, 218.600], ["M9", 308.400, 221.800], ["M9", 308.400, 225.000], ["M9", 308.400, 228.200], ["M9", 308.400, 231.400], ["M9", 308.400, 318.600], ["M9", 308.400, 321.800], ["M9", 308.400, 325.000], ["M9", 308.400, 328.200], ["M9", 308.400, 331.400], ["M9", 358.400, 68.600], ["M9", 358.400, 71.800], ["M9", 358.400, 75.000], ["M9", 358.400, 78.200], ["M9", 358.400, 81.400], ["M9", 358.400, 168.600], ["M9", 358.400, 171.800], ["M9", 358.400, 175.000], ["M9", 358.400, 178.200], ["M9", 358.400, 181.400], ["M9", 358.400, 268.600], ["M9", 358.400, 271.800], ["M9", 358.400, 275.000], ["M9", 358.400, 278.200], ["M9", 358.400, 281.400], ["M9", 408.400, 18.600], ["M9", 408.400, 21.800], ["M9", 408.400, 25.000], ["M9", 408.400, 28.200], ["M9", 408.400, 31.400], ["M9", 408.400, 118.600], ["M9", 408.400, 121.800], ["M9", 408.400, 125.000], ["M9", 408.400, 128.200], ["M9", 408.400, 131.400], ["M9", 408.400, 218.600], ["M9", 408.400, 221.800], ["M9", 408.400, 225.000], ["M9", 408.400, 228.200], ["M9", 408.400, 231.400], ["M9", 408.400, 318.600], ["M9", 408.400, 321.800], ["M9", 408.400, 325.000], ["M9", 408.400, 328.200], ["M9", 408.400, 331.400], ["M9", 458.400, 68.600], ["M9", 458.400, 71.800], ["M9", 458.400, 75.000], ["M9", 458.400, 78.200], ["M9", 458.400, 81.400], ["M9", 458.400, 168.600], ["M9", 458.400, 171.800], ["M9", 458.400, 175.000], ["M9", 458.400, 178.200], ["M9", 458.400, 181.400], ["M9", 458.400, 268.600], ["M9", 458.400, 271.800], ["M9", 458.400, 275.000], ["M9", 458.400, 278.200], ["M9", 458.400, 281.400]]
+sources.VSS = [["M9", 14.000, 68.600], ["M9", 14.000, 71.800], ["M9", 14.000, 75.000], ["M9", 14.000, 78.200], ["M9", 14.000, 81.400], ["M9", 14.000, 168.600], ["M9", 14.000, 171.800], ["M9", 14.000, 175.000], ["M9", 14.000, 178.200], ["M9", 14.000, 181.400], ["M9", 14.000, 268.600], ["M9", 14.000, 271.800], ["M9", 14.000, 275.000], ["M9", 14.000, 278.200], ["M9", 14.000, 281.400], ["M9", 64.000, 18.600], ["M9", 64.000, 21.800], ["M9", 64.000, 25.000], ["M9", 64.000, 28.200], ["M9", 64.000, 31.400], ["M9", 64.000, 118.600], ["M9", 64.000, 121.800], ["M9", 64.000, 125.000], ["M9", 64.000, 128.200], ["M9", 64.000, 131.400], ["M9", 64.000, 218.600], ["M9", 64.000, 221.800], ["M9", 64.000, 225.000], ["M9", 64.000, 228.200], ["M9", 64.000, 231.400], ["M9", 64.000, 318.600], ["M9", 64.000, 321.800], ["M9", 64.000, 325.000], ["M9", 64.000, 328.200], ["M9", 64.000, 331.400], ["M9", 114.000, 68.600], ["M9", 114.000, 71.800], ["M9", 114.000, 75.000], ["M9", 114.000, 78.200], ["M9", 114.000, 81.400], ["M9", 114.000, 168.600], ["M9", 114.000, 171.800], ["M9", 114.000, 175.000], ["M9", 114.000, 178.200], ["M9", 114.000, 181.400], ["M9", 114.000, 268.600], ["M9", 114.000, 271.800], ["M9", 114.000, 275.000], ["M9", 114.000, 278.200], ["M9", 114.000, 281.400], ["M9", 164.000, 18.600], ["M9", 164.000, 21.800], ["M9", 164.000, 25.000], ["M9", 164.000, 28.200], ["M9", 164.000, 31.400], ["M9", 164.000, 118.600], ["M9", 164.000, 121.800], ["M9", 164.000, 125.000], ["M9", 164.000, 128.200], ["M9", 164.000, 131.400], ["M9", 164.000, 218.600], ["M9", 164.000, 221.800], ["M9", 164.000, 225.000], ["M9", 164.000, 228.200], ["M9", 164.000, 231.400], ["M9", 164.000, 318.600], ["M9", 164.000, 321.800], ["M9", 164.000, 325.000], ["M9", 164.000, 328.200], ["M9", 164.000, 331.400], ["M9", 214.000, 68.600], ["M9", 214.000, 71.800], ["M9", 214.000, 75.000], ["M9", 214.000, 78.200], ["M9", 214.000, 81.400], ["M9", 214.000, 168.600], ["M9", 214.000, 171.800], ["M9", 214.000, 175.000], ["M9", 214.000, 178.200], ["M9", 214.000, 181.400], ["M9", 214.000, 268.600], ["M9", 214.000, 271.800], ["M9", 214.000, 275.000], ["M9", 214.000, 278.200], ["M9", 214.000, 281.400], ["M9", 264.000, 18.600], ["M9", 264.000, 21.800], ["M9", 264.000, 25.000], ["M9", 264.000, 28.200], ["M9", 264.000, 31.400], ["M9", 264.000, 118.600], ["M9", 264.000, 121.800], ["M9", 264.000, 125.000], ["M9", 264.000, 128.200], ["M9", 264.000, 131.400], ["M9", 264.000, 218.600], ["M9", 264.000, 221.800], ["M9", 264.000, 225.000], ["M9", 264.000, 228.200], ["M9", 264.000, 231.400], ["M9", 314.000, 68.600], ["M9", 314.000, 71.800], ["M9", 314.000, 75.000], ["M9", 314.000, 78.200], ["M9", 314.000, 81.400], ["M9", 314.000, 168.600], ["M9", 314.000, 171.800], ["M9", 314.000, 175.000], ["M9", 314.000, 178.200], ["M9", 314.000, 181.400], ["M9", 314.000, 268.600], ["M9", 314.000, 271.800], ["M9", 314.000, 275.000], ["M9", 314.000, 278.200], ["M9", 314.000, 281.400], ["M9", 364.000, 18.600], ["M9", 364.000, 21.800], ["M9", 364.000, 25.000], ["M9", 364.000, 28.200], ["M9", 364.000, 31.400], ["M9", 364.000, 118.600], ["M9", 364.000, 121.800], ["M9", 364.000, 125.000], ["M9", 364.000, 128.200], ["M9", 364.000, 131.400], ["M9", 364.000, 218.600], ["M9", 364.000, 221.800], ["M9", 364.000, 225.000], ["M9", 364.000, 228.200], ["M9", 364.000, 231.400], ["M9", 364.000, 318.600], ["M9", 364.000, 321.800], ["M9", 364.000, 325.000], ["M9", 364.000, 328.200], ["M9", 364.000, 331.400], ["M9", 414.000, 68.600], ["M9", 414.000, 71.800], ["M9", 414.000, 75.000], ["M9", 414.000, 78.200], ["M9", 414.000, 81.400], ["M9", 414.000, 168.600], ["M9", 414.000, 171.800], ["M9", 414.000, 175.000], ["M9", 414.000, 178.200], ["M9", 414.000, 181.400], ["M9", 414.000, 268.600], ["M9", 414.000, 271.800], ["M9", 414.000, 275.000], ["M9", 414.000, 278.200], ["M9", 414.000, 281.400], ["M9", 464.000, 18.600], ["M9", 464.000, 21.800], ["M9", 464.000, 25.000], ["M9", 464.000, 28.200], ["M9", 464.000, 31.400], ["M9", 464.000, 118.600], ["M9", 464.000, 121.800], ["M9", 464.000, 125.000], ["M9", 464.000, 128.200], ["M9", 464.000, 131.400], ["M9", 464.000, 218.600], ["M9", 464.000, 221.800], ["M9", 464.000, 225.000], ["M9", 464.000, 228.200], ["M9", 464.000, 231.400], ["M9", 464.000, 318.600], ["M9", 464.000, 321.800], ["M9", 464.000, 325.000], ["M9", 464.000, 328.200], ["M9", 464.000, 331.400]]

@@ -26,9 +26,10 @@ def main():
     spacing = settings["m9_strap_spacing"]
     pad = settings["bump_pad"]
 
-    # Each M9 pair is centred on its bump column, VDD west and VSS east, and a
+    # The grid script's M9 offset places the VDD strap's centre at the bump
+    # less a strap and half a gap, and VSS one strap and gap east of it, so a
     # pad covers both straps over its own height
-    strap_offset = {"VDD": -(width + spacing) / 2, "VSS": (width + spacing) / 2}
+    strap_offset = {"VDD": -width - spacing / 2, "VSS": spacing / 2}
     reach = pad / 2 - width
     steps = [reach * (2 * i / (args.points - 1) - 1) for i in range(args.points)]
     sources = {"VDD": [], "VSS": []}

@@ -40,3 +40,6 @@ slice-route-3,2026-12-24,ece7856,vrc_slice,routed,38.0,0,12.6,0,0,30304,9124,rou
 slice-signoff-3,2026-12-24,ece7856,vrc_slice,sign-off,50.2,0,11.9,0,0,30304,9124,SIGNOFF PARTIAL with --only timing layout decks equiv structure: 18 passed; clock slew 37.2 ps at TT; IR drop 0.79%
 top-route-1,2026-12-24,24ccd35,vrc_top,detailed route,,,,16,14585,59471,,did not close: 2304 after seven rounds in the spine at x 350 to 400 um; final check adds 10938 shorts of the channel rails against the slice edges; extraction refused it; filled and merged to GDS as routed
 flat-1,2026-12-24,8ee4d27,vrc_top,flat timing,-436.9,-12096.2,-47.6,,,,,top final of 01:12 (routed and filled without repair; extracted past its 977 shorts with FLAT_ALLOW_FAULTS) linked with slice-route-3; FAIL in both modes at SS and FF; 21 setup (SS) and 84 hold (FF) endpoints fail across slice boundaries; flat equals the slice views within 0.6 ps
+top-signoff-1,2026-12-24,665fa53,vrc_top,sign-off,-451.5,,-52.5,,,59471,,stopped before DRC ended; FAIL on slack electrical parasitics lvs crossings structure and an ir error (feed points off the straps)
+top-route-2,2026-12-24,92727d3,vrc_top,detailed route,,,,81335,7549,,,rails one site off the slices; M2 to M4 cut by 0.5 0.3 0.3 in global routing overflowed and was taken out again
+top-eco-1,2026-12-24,92727d3,vrc_top,routed repair,-65,-1538,-3,,5903,,,5868 hold buffers and an incremental route on extracted wires; core_rst_n -388 aside; not filled or signed off

@@ -38,10 +38,10 @@ set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_tag[*] fill_data[*]}
 set_output_delay {*}$core -max 470 [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
-# core_clk: scan chains 0 to 35 of the slices and the top core
+# core_clk: scan chains 0 to 36 of the slices and the top core
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 37} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -61,11 +61,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
-# hclk: scan chain 36
-set_input_delay {*}$fabric -max 470 [get_ports {scan_in[36]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$fabric -max 515 [get_ports {scan_out[36]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[36]}]
+# hclk: scan chain 37
+set_input_delay {*}$fabric -max 470 [get_ports {scan_in[37]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[37]}]
+set_output_delay {*}$fabric -max 515 [get_ports {scan_out[37]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]
 
 # Asynchronous core reset
 set_input_delay {*}$core -max 470 [get_ports core_rst_n]

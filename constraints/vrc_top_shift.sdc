@@ -14,10 +14,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival hclk]
 
-# core_clk: data ports and scan chains 0 to 35
+# core_clk: data ports and scan chains 0 to 36
 set core_inputs [get_ports {idx_valid idx_data[*] idx_batch[*] idx_draw_start prim_ready shreq_ready fill_valid fill_tag[*] fill_data[*]}]
 set core_outputs [get_ports {idx_ready prim_valid prim_data[*] prim_batch[*] shreq_valid shreq_index[*] shreq_tag[*] fill_ready}]
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 37} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -26,9 +26,9 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# hclk: AHB-Lite slave, fabric reset and scan chain 36
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn scan_in[36]}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[36]}]
+# hclk: AHB-Lite slave, fabric reset and scan chain 37
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn scan_in[37]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[37]}]
 set_input_delay {*}$fabric -max 2000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 2000 $fabric_outputs

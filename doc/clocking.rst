@@ -135,21 +135,20 @@ Scan
 ----
 
 Every flop is a scan flop, and the clock gates are opened by ``scan_en``.
-The 37 chains each stay within one clock domain, so no chain needs a
+The 38 chains each stay within one clock domain, so no chain needs a
 lockup latch.
 
 ============================  ======  ==============  ======  ==============
 Chains                        Clock   Flops in each   Limit   Run
 ============================  ======  ==============  ======  ==============
 4 in each slice (32)          core    2,096           2,500   slice-place-7
-4 at the top                  core    2,386           2,500   top-place-7
-1 at the top                  hclk    53              2,500   top-place-7
+5 at the top                  core    2,092           2,500   top-place-11
+1 at the top                  hclk    53              2,500   top-place-11
 ============================  ======  ==============  ======  ==============
 
-The top's placement predates the credit handshake, whose request buffers
-add about 900 core flops. Over four chains that is about 2,610 flops each
-(derived), above the limit, so the top's core chains must be counted again
-at its next placement. Chains are stitched by location after the first global
+The credit handshake's request buffers brought the top to 10,460 core
+flops, 2,615 in each of four chains, so the top has a fifth core chain.
+Chains are stitched by location after the first global
 placement. No chain ends on the first stage of a
 synchronizer, because the crossing check rejects that. ASAP7's scan flop
 has only an inverted output, so a chain may invert its data. The

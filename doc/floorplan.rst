@@ -178,9 +178,9 @@ South  ``shreq_*``, ``fill_*``       182    M7      middle, over slices 1 and 2
 North  ``ahb_*``, ``hclk``,          92     M5      west of the keep-out
        ``hresetn``, ``core_clk``,
        ``core_rst_n``, the ``hclk``
-       chain (bit 36)
-North  the top's core chains (bits   10     M5      east of the keep-out
-       32 to 35), ``scan_en``,
+       chain (bit 37)
+North  the top's core chains (bits   12     M5      east of the keep-out
+       32 to 36), ``scan_en``,
        ``scan_mode``
 North  each slice's four chains      64     M5      above the slice's scan pins
 =====  ============================  =====  ======  ===========================
@@ -194,7 +194,7 @@ channel and spread about 27 um to each side, between the M7 supply
 straps. On the north edge each group takes the free tracks nearest its
 target. The clock and reset pins sit next to the keep-out on its west side
 (the PLL drives the clock from there), then the AHB pins and the ``hclk``
-chain. The top's four core chains and ``scan_en`` and ``scan_mode`` sit
+chain. The top's five core chains and ``scan_en`` and ``scan_mode`` sit
 next to the keep-out on its east side. The four chains of each slice pass
 straight through the top, so their pins stand above the slice's own scan
 pins, and both slices of a column share one group of 16 pins. Their wires

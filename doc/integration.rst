@@ -101,8 +101,8 @@ section Memories.
 Test
 ----
 
-The block has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``,
-numbered as the interface's test section says. Chain 36 is clocked by
+The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``,
+numbered as the interface's test section says. Chain 37 is clocked by
 ``hclk`` and the others by ``core_clk``. ``scan_mode`` stays high for the
 whole test and ``scan_en`` selects shift. The stitching records each
 chain's length and polarity, because ASAP7's scan flop inverts and a chain

@@ -273,8 +273,8 @@ Test
 ----
 
 ``scan_en`` selects shift. ``scan_mode`` is high throughout test. There are
-37 chains: ``scan_in[4s+c]`` and ``scan_out[4s+c]`` for chain c of slice s,
-bits 32 to 35 for the top's core chains and bit 36 for the hclk chain. In the
+38 chains: ``scan_in[4s+c]`` and ``scan_out[4s+c]`` for chain c of slice s,
+bits 32 to 36 for the top's core chains and bit 37 for the hclk chain. In the
 RTL the scan outputs are tied low; the chains are stitched after placement.
 
 Port timing
@@ -291,8 +291,8 @@ Ports                                  Clock     Input delay   Output delay
 ``prim_*``                             core_clk  470 ps        470 ps
 ``shreq_*``                            core_clk  515 ps        515 ps
 ``ahb_*``, ``hresetn``                 hclk      1.1 ns        1.1 ns
-Scan chains 0 to 35, functional mode   core_clk  470 ps        515 ps
-Scan chain 36, functional mode         hclk      470 ps        515 ps
+Scan chains 0 to 36, functional mode   core_clk  470 ps        515 ps
+Scan chain 37, functional mode         hclk      470 ps        515 ps
 Every port in scan shift               its own   2.0 ns        2.0 ns
 =====================================  ========  ============  ============
 

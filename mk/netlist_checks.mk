@@ -94,9 +94,9 @@ netlist-check-cases: $(NETLIST_SLICE)/netlist.v $(NETLIST_TOP)/netlist.v $(NETLI
 	$(call netlist_must_fail,$(call scan_shift_slice,$(NETLIST_CASES)/slice_skip),slice_skip,\
 	  chain 2: FAIL. pattern after [0-9]+ shifts)
 	$(NETLIST_FAULTS) --netlist $(NETLIST_TOP)/netlist.v --out $(NETLIST_CASES)/top_skip/netlist.v \
-	  skip-flop --chains $(NETLIST_TOP)/chains.tsv --chain 36 --position 20
+	  skip-flop --chains $(NETLIST_TOP)/chains.tsv --chain 37 --position 20
 	$(call netlist_must_fail,$(call scan_shift_top,$(NETLIST_CASES)/top_skip,$(NETLIST_SLICE)),top_skip,\
-	  chain 36: FAIL. pattern after [0-9]+ shifts)
+	  chain 37: FAIL. pattern after [0-9]+ shifts)
 	$(NETLIST_FAULTS) --netlist $(NETLIST_TOP)/netlist.v --out $(NETLIST_CASES)/top_reset/netlist.v \
 	  drop-reset --port fill_ready --cells $(NETLIST_CELLS)
 	$(call netlist_must_fail,$(call xcheck_top,$(NETLIST_CASES)/top_reset,$(NETLIST_SLICE)),top_reset,\

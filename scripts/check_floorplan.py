@@ -88,8 +88,6 @@ def check_settings(settings, level, report):
             faults.append(f"max_routing_layer {settings.get('max_routing_layer')} is above M6")
         if settings.get("pin_side") != "N":
             faults.append(f"pin_side {settings.get('pin_side')}, the spine edge is N")
-        if settings.get("scan_max_length", SCAN_CHAIN_MAX + 1) > SCAN_CHAIN_MAX:
-            faults.append(f"scan_max_length over {SCAN_CHAIN_MAX}")
     else:
         if settings.get("channel_max", TOP_CHANNEL_MAX + 1) > TOP_CHANNEL_MAX:
             faults.append(f"channel_max {settings.get('channel_max')} over {TOP_CHANNEL_MAX:.0f}")
@@ -97,6 +95,8 @@ def check_settings(settings, level, report):
             faults.append("keep-out smaller than 30 um with a 5 um halo")
         if str(settings.get("routing_layers", "")).split("-")[-1] not in TOP_LAYERS:
             faults.append(f"routing_layers {settings.get('routing_layers')} reach above M7")
+    if settings.get("scan_max_length", SCAN_CHAIN_MAX + 1) > SCAN_CHAIN_MAX:
+        faults.append(f"scan_max_length over {SCAN_CHAIN_MAX}")
     for fault in faults:
         report.fail("settings", fault)
     if not faults:

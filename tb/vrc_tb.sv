@@ -20,7 +20,7 @@ module vrc_tb;
   localparam int RETIRE_BOUND = 9;
   localparam int CORE_WAIT_MIN = 3;
   localparam int CORE_WAIT_MAX = 10;
-  localparam int SCAN_CHAINS = 37;
+  localparam int SCAN_CHAINS = 38;
   localparam real HCLK_PERIOD_NS = 2.5;
 
   // Bench limits

@@ -22,7 +22,7 @@ set pin_layers_south {M7}
 # third the global route overflowed M6 by one track in 21 gcells at the edge
 set pin_track_step_south 6
 set pin_depth 0.4
-set hclk_scan_pins {scan_in[36] scan_out[36]}
+set hclk_scan_pins {scan_in[37] scan_out[37]}
 
 # Power grid
 set rail_width 0.018
@@ -50,13 +50,11 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 
-# Scan: four core chains and one hclk chain
-set scan_chains {core_clk {32 33 34 35} hclk {36}}
-# The miss-request credit buffers brought the top to 10,460 core flops, or
-# 2,615 a chain, over the plan's 2,500. Chains may run to 2,700 here until the
-# RTL has a fifth core chain. The floorplan check takes this limit for the top,
-# so the miss stands among the open items instead of failing it.
-set scan_max_length 2700
+# Scan: five core chains and one hclk chain
+# The miss-request credit buffers brought the top to 10,460 core flops, which
+# four chains of at most 2,500 can't hold.
+set scan_chains {core_clk {32 33 34 35 36} hclk {37}}
+set scan_max_length 2500
 set scan_sync_first_stage {*stage1*}
 
 # Placement

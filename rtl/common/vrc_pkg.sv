@@ -19,9 +19,9 @@ package vrc_pkg;
   localparam int BATCH_BITS = 8;
   localparam int READ_TAG_BITS = 5;
 
-  // Scan chains: four in each slice, four core chains and one hclk chain at the top
+  // Scan chains: four in each slice, five core chains and one hclk chain at the top
   localparam int SLICE_CHAINS = 4;
-  localparam int TOP_CORE_CHAINS = 4;
+  localparam int TOP_CORE_CHAINS = 5;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CORE_CHAINS + 1;
 
   // Tag word fields

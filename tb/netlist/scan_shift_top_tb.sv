@@ -1,8 +1,8 @@
-// Scan shift through all 37 chains of the top's layout netlist, the slices linked as theirs
+// Scan shift through all 38 chains of the top's layout netlist, the slices linked as theirs
 `timescale 1ns/1ps
 module scan_shift_top_tb;
 
-  localparam int CHAINS = 37;
+  localparam int CHAINS = 38;
   localparam real PERIOD_NS = 10.0;
 
   logic              tester_clk = 1'b0;

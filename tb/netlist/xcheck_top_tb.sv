@@ -65,7 +65,7 @@ module xcheck_top_tb;
     .ahb_hrdata     (),
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
-    .scan_in        (37'd0),
+    .scan_in        (38'd0),
     .scan_out       ()
   );
 

@@ -71,8 +71,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]
 set_input_delay {*}$core -max 470 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 # core_rst_n has no fixed phase to core_clk and feeds only the reset synchronizer. It is
-# bounded to one core period so that its first stages see an edge in the same cycle.
-set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
+# bounded to one core period from the outside's edge so that its first stages see an edge
+# in the same cycle. The input delay counts from the tree's mean arrival while the bound
+# ignores clock latency, so the bound adds that arrival. A session with several corners
+# takes the slow one's, where setup binds.
+if {[catch {mean_clock_arrival core_clk} core_arrival]} {
+  set core_arrival [mean_clock_arrival core_clk SS]
+}
+set_max_delay [expr {937 + $core_arrival}] -ignore_clock_latency -from [get_ports core_rst_n]
 # The first stage may take the edge in either cycle, so hold is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
 

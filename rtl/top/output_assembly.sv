@@ -38,6 +38,7 @@ module output_assembly
 
   localparam int DATA_LANES = LANES + 1;
   localparam int SPARE_LANE = LANES;
+  localparam int COLUMNS = SLICES / 2;
   // Read request register to read data: slice input register and two more edges
   localparam int RETURN_STAGES = 3;
 
@@ -81,13 +82,17 @@ module output_assembly
     logic [POS_BITS-1:0]      data;
     logic [READ_TAG_BITS-1:0] tag;
 
+    // Columns in order from the west, so that a lane takes each column's
+    // two slices as it passes them along the spine
     always_comb begin
       data = '0;
       tag = '0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        if (lane_select[lane][slice]) begin
-          data = data | read_data[slice*POS_BITS +: POS_BITS];
-          tag = tag | read_data_tag[slice*READ_TAG_BITS +: READ_TAG_BITS];
+      for (int column = 0; column < COLUMNS; column++) begin
+        for (int row = 0; row < 2; row++) begin
+          if (lane_select[lane][row*COLUMNS + column]) begin
+            data = data | read_data[(row*COLUMNS + column)*POS_BITS +: POS_BITS];
+            tag = tag | read_data_tag[(row*COLUMNS + column)*READ_TAG_BITS +: READ_TAG_BITS];
+          end
         end
       end
     end

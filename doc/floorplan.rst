@@ -40,6 +40,11 @@ height H, 12 um channels, a 40 um spine and a 35 um strip, the die is
 120.1 um by 134.2 um. W is rounded up to 0.432 um (sites and M5 tracks)
 and H to 0.54 um (two rows).
 
+The first routed tops showed that 40 um of spine is too little (see the
+spine's wires below), so the spine is now 60 um. The slice keeps its
+shape, and the die keeps 3:2 by margins at the west and east edges, which
+the index input and the output assembly use.
+
 The top's floorplan script reads W and H from the slice's LEF and snaps
 each step to the grids that the layout needs.
 
@@ -48,20 +53,27 @@ each step to the grids that the layout needs.
   top's tracks. The column pitch is the largest multiple of the grid that
   keeps the channel at 12 um or less, 306 x 0.432 = 132.192 um, which
   leaves channels of 11.664 um.
-- The die is ``3 x 132.192 + 120.528 = 517.104`` um wide.
+- The south row stands on a strip of four rows (1.08 um) that holds the
+  buffers of the south pins. Its top row touches the slices and takes no
+  cells.
 - The spine starts on the first row boundary above the south row and the
-  north row on the first row boundary 40 um above that, so the spine is
-  40.23 um. The strip is the north row's top plus 35 um, rounded up to a
-  row, or 35.1 um.
+  north row on the first row boundary 60 um above that, so the spine is
+  60.21 um. The strip is the north row's top plus 35 um, rounded up to a
+  row, or 35.1 um. The die is then 365.31 um tall.
+- The rows of slices are ``3 x 132.192 + 120.528 = 517.104`` um wide. Half
+  of what 3:2 adds to that, rounded down to the slice grid, is the margin
+  at each side edge, 15.12 um, and the die is 547.344 um wide.
 
 ============================  =======================
 Item                          Size
 ============================  =======================
 Slice                         120.528 x 134.46 um
 Channel between slices        11.664 um
-Spine                         40.23 um (y 134.46 to 174.69)
-North strip                   35.1 um (y 309.15 to 344.25)
-Die                           517.104 x 344.25 um (1.502 : 1)
+Margin at the west and east   15.12 um
+South strip                   1.08 um (y 0 to 1.08)
+Spine                         60.21 um (y 135.54 to 195.75)
+North strip                   35.1 um (y 330.21 to 365.31)
+Die                           547.344 x 365.31 um (1.498 : 1)
 PLL keep-out                  30 x 30 um, 5 um halo
 ============================  =======================
 
@@ -104,14 +116,14 @@ by their master, and ``u_sliceN`` takes the place of slice N.
 =====  ===========  ==========  ===========
 Slice  x (um)       y (um)      Orientation
 =====  ===========  ==========  ===========
-0      0            0           R0
-1      132.192      0           R0
-2      264.384      0           R0
-3      396.576      0           R0
-4      0            174.69      MX
-5      132.192      174.69      MX
-6      264.384      174.69      MX
-7      396.576      174.69      MX
+0      15.12        1.08        R0
+1      147.312      1.08        R0
+2      279.504      1.08        R0
+3      411.696      1.08        R0
+4      15.12        195.75      MX
+5      147.312      195.75      MX
+6      279.504      195.75      MX
+7      411.696      195.75      MX
 =====  ===========  ==========  ===========
 
 The channels keep their rows. They are blocked while the top's cells are
@@ -121,6 +133,12 @@ slices finds no other cell site over its 134 um. The north channel in the
 middle is the exception. Its top ends under the keep-out, so a repeater
 there reached the strip only by way of the spine, 298 um round, and the
 channel keeps no rows.
+
+The south pins' buffers stand in the strip under the south row, each right
+above its pin. An outside driver alone could not meet the slew limit across
+a slice's 134 um of M7, and the router, which enters an M7 pin from M6,
+found the slices' M6 obstruction right above pins at the die's edge. The
+input buffers are BUFx6f, since they drive the run across the slice.
 
 The top routes on M1 to M7, but it may cross a slice only on M7, which runs
 north to south. Every east-west wire of the top therefore runs in the spine
@@ -132,9 +150,10 @@ core registers in the spine.
 Spine
 -----
 
-The spine is set by its wires, not its cells. Its 40 um give about 833
-horizontal M4 tracks and 625 M6 tracks. The heaviest cut is just east of
-the centre, where the fill router sits.
+The spine is set by its wires, not its cells. The estimate below was made
+for a 40 um spine, whose 833 horizontal M4 tracks and 625 M6 tracks it
+filled to 79%. The heaviest cut is just east of the centre, where the fill
+router sits.
 
 =========================================  ======
 Wires across the cut east of the centre    Count
@@ -150,14 +169,19 @@ Total                                      about 1,150
 =========================================  ======
 
 That is about 79% of the M4 and M6 tracks, and M2 adds some local
-capacity where the top's cells are sparse. The lanes are muxed in each
-slice column as they pass. If the eight read buses ran east unmuxed, the
-bundle would grow to 768 wires between the third and fourth columns. The
-spine is the first place to look if global routing overflows. A global
-route of the placed top found M4 and M6 about a quarter used and 23 gcell
-edges of M6 over capacity, all at the south pins, where the shader wires
-start north over the slices. Each 5 um
-more of spine adds about 180 tracks, and 7.5 um of width to keep 3:2.
+capacity where the top's cells are sparse. The lane logic ORs the slices'
+read data column by column from the west, so that the placer can join
+each column's two slices to the lanes as they pass. If the eight read
+buses ran east unmuxed, the bundle would grow to 768 wires between the
+third and fourth columns. Each 5 um more of spine adds about 180 tracks,
+and 7.5 um of width to keep 3:2.
+
+The estimate proved low. Counting the nets of the placed 40 um top whose
+pins span each cut, 1,300 to 1,570 crossed every cut between x = 100 and
+400 um, and the first two detailed routes left thousands of faults on M2
+and M4 between x = 350 and 425 um, where the output assembly adds its own
+wiring (runs/top_route.rst). The spine therefore grew by 20 um, which adds
+about 720 tracks and brings the cut near 60% of M4 and M6.
 
 From west to east the spine holds the index input at the west edge, the
 assembly queue next to it, the fill router, miss arbiter, retire scheduler

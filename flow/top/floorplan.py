@@ -121,10 +121,11 @@ def strap_intervals(settings, layer, extent, clearance):
     spacing = settings[f"{layer}_strap_spacing"]
     offset = settings[f"{layer}_strap_offset"]
     spans = []
+    # The grid's offset places the first strap's centre line
     start = offset
-    while start < extent:
-        for first in (start, start + width + spacing):
-            spans.append((first - clearance, first + width + clearance))
+    while start - width / 2 < extent:
+        for centre in (start, start + width + spacing):
+            spans.append((centre - width / 2 - clearance, centre + width / 2 + clearance))
         start += pitch
     return spans
 
@@ -173,18 +174,24 @@ def main():
     channel = column_pitch - slice_width
     if channel <= 0:
         sys.exit("floorplan: the slice grid leaves no channel")
-    die_width = snap_up(3 * column_pitch + slice_width, site_width)
 
-    # Rows from south to north: slices, spine, slices, strip
-    south_y = 0.0
+    # Rows from south to north: the south pins' buffers, slices, spine,
+    # slices, strip
+    south_y = snap_up(settings["south_strip_height"], row_height)
     spine_low = snap_up(south_y + slice_height, row_height)
     north_y = snap_up(spine_low + settings["spine_height"], row_height)
     strip_low = north_y + slice_height
     die_height = snap_up(strip_low + settings["strip_height"], row_height)
 
+    # The outline is 3:2, so the height sets the width, and the rows of
+    # slices stand centred with equal margins at the west and east edges
+    row_width = 3 * column_pitch + slice_width
+    edge_margin = max(0.0, snap_down((1.5 * die_height - row_width) / 2, grid))
+    die_width = snap_up(row_width + 2 * edge_margin, site_width)
+
     slices = {}
     for column in range(4):
-        x = column * column_pitch
+        x = edge_margin + column * column_pitch
         slices[column] = (x, south_y, "R0")
         slices[column + 4] = (x, north_y, "MX")
 
@@ -231,7 +238,7 @@ def main():
         pins += [(edge,) + p for p in spread(group, slots, edge)]
 
     # South pins grow outwards from the middle channel until they fit
-    middle = column_pitch + slice_width + channel / 2
+    middle = edge_margin + column_pitch + slice_width + channel / 2
     half = channel / 2
     while True:
         slots = edge_slots(settings["pin_layers_south"], tracks, "x", middle - half, middle + half,
@@ -318,7 +325,7 @@ def main():
     # A north channel that ends under the keep-out leads nowhere
     channels = {"open": [], "closed": []}
     for column in range(3):
-        left = column * column_pitch + slice_width
+        left = edge_margin + column * column_pitch + slice_width
         for y in (south_y, north_y):
             box = (left, y, left + channel, y + slice_height)
             closed = y == north_y and left < keepout_halo[2] and left + channel > keepout_halo[0]
@@ -355,7 +362,9 @@ def main():
         for net, x, y in bumps:
             table.write(f"{net},{x:.3f},{y:.3f},{pad:.1f}\n")
 
-    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, channels {channel:.3f} um, "
+    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, edge margins {edge_margin:.3f} um, "
+          f"south strip {south_y:.3f} um, "
+          f"channels {channel:.3f} um, "
           f"spine {north_y - spine_low:.3f} um, strip {die_height - strip_low:.3f} um, "
           f"{len(pins)} pins, {len(bumps)} bumps")
     return 0

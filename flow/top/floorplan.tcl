@@ -87,6 +87,47 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $slice_rail_halo -halo_width_y 0.27
 
+# South strip rows
+# The tap step leaves no row beside the slices that is this short, so the
+# strip's rows are laid again across the die, each with a tap every
+# tap_distance. The top row touches the slices and stays empty.
+set strip_top [expr {round($south_strip_height * $dbu)}]
+set orients {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= $strip_top} {
+    set site [$row getSite]
+    dict set orients [$row_box yMin] [$row getOrient]
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && $y < $strip_top} {
+    odb::dbInst_destroy $inst
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set row_sites [expr {round($die_width * $dbu) / $site_width}]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_step [expr {round($tap_distance * $dbu) / $site_width * $site_width}]
+set tap_last [expr {($row_sites - [$tap_master getWidth] / $site_width) * $site_width}]
+for {set y 0} {$y + 2 * $row_height <= $strip_top} {incr y $row_height} {
+  set orient [dict get $orients $y]
+  odb::dbRow_create $block STRIP_ROW_[expr {$y / $row_height}] $site 0 $y $orient HORIZONTAL $row_sites $site_width
+  set taps [list 0 $tap_last]
+  for {set x $tap_step} {$x < $tap_last} {incr x $tap_step} {
+    lappend taps $x
+  }
+  foreach x $taps {
+    set tap [odb::dbInst_create $block $tap_master STRIP_TAP_[expr {$y / $row_height}]_[expr {$x / $site_width}]]
+    $tap setOrient $orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus FIRM
+  }
+}
+
 # The north channel under the keep-out keeps no rows. Its top is closed by
 # the keep-out, so a repeater there reached the strip only by way of the
 # spine, 298 um round.

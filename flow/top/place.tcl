@@ -78,6 +78,13 @@ odb::dbBox_create $east_strip [expr {round($keepout_east * $dbu)}] [expr {round(
   [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 set east_strip_cells [odb::dbGroup_create $east_strip east_strip]
 
+# The south strip is kept for the south pins' buffers
+set south_strip [odb::dbRegion_create $block south_strip]
+$south_strip setRegionType EXCLUSIVE
+odb::dbBox_create $south_strip 0 0 [expr {round([lindex $strip_box 2] * $dbu)}] \
+  [expr {round($south_strip_height * $dbu)}]
+set south_strip_cells [odb::dbGroup_create $south_strip south_strip]
+
 # Global placement
 # The channels are blocked while the cells are spread and first legalised, so
 # that they stay for routing. Their rows are then opened to the repeaters of
@@ -104,21 +111,55 @@ scan_connect $build/scan_chains.tsv
 # Repair and legal places
 source [file dirname [info script]]/fences.tcl
 set fences [strip_fences $block]
-buffer_ports
 
-# Sign-off wants a buffer at every port that switches, so the port buffers
-# stay through repair
+# Port buffers
+# Both direction flags are given, since without them ports whose outside the
+# constraints describe are left unbuffered, and sign-off wants a buffer at
+# every port that switches.
+buffer_ports -inputs -outputs
+
+# The port buffers stay through repair. Timing-driven placement has already
+# buffered some ports, so a port's buffer is the one cell on its net.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# South port buffers
+# Every south pin's buffer moves into the strip of rows under the south
+# slices, right above its pin, so that the run across a slice starts or ends
+# at a buffer next to the pin. The input buffers, which drive that run, are
+# made stronger.
+set moved 0
+set south_buffer [[ord::get_db] findMaster $south_port_buffer]
+foreach bterm [$block getBTerms] {
+  set pin [$bterm getBBox]
+  set net [$bterm getNet]
+  if {[$pin yMin] > 0 || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {![dict exists $placed [[$iterm getInst] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      continue
     }
+    $inst setLocation [$pin xMin] 0
+    $south_strip_cells addInst $inst
+    if {[$bterm getIoType] eq "INPUT"} {
+      $inst setDoNotTouch 0
+      $inst swapMaster $south_buffer
+      $inst setDoNotTouch 1
+    }
+    incr moved
   }
 }
+puts "place: $moved port buffers moved into the south strip"
 
 # scan_en is constant in the functional constraints, so repair leaves its
 # tree out unless told. No net of the tree may drive more than 64 pins, and
@@ -132,33 +173,6 @@ detailed_placement
 # places where repair had planned them
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
-}
-
-# South port buffers
-# The south pins that stand in the middle channel get their port buffers at
-# the channel's south end, so that the 134 um run to the spine starts from a
-# buffer and not from the outside driver. The others enter over a slice and
-# can reach no cell before the spine.
-set centre [expr {[[$block getDieArea] xMax] / 2}]
-foreach box $channel_boxes {
-  lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
-  if {$bottom > 0 || $left > $centre || $right < $centre} {
-    continue
-  }
-  set moved 0
-  foreach bterm [$block getBTerms] {
-    set pin [$bterm getBBox]
-    if {[$pin yMin] > $bottom || [$pin xMin] < $left || [$pin xMax] > $right} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getInst] isDoNotTouch]} {
-        [$iterm getInst] setLocation [expr {min([$pin xMin], $right - 2 * $dbu)}] [expr {$bottom + $dbu}]
-        incr moved
-      }
-    }
-  }
-  puts "place: $moved port buffers moved to the south end of the middle channel"
 }
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

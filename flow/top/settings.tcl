@@ -2,8 +2,16 @@
 
 # Floorplan
 set channel_max 12.0
-set spine_height 40.0
+# The spine carries every east-west net of the top. At 40 um its M4 and M6
+# tracks were full where the read data meets the output assembly, and the
+# router left thousands of faults there, so it is 60 um, which the outline's
+# margins at the west and east edges keep at 3:2.
+set spine_height 60.0
 set strip_height 35.0
+# The south pins' buffers stand in a strip of rows below the south slices,
+# so that no outside driver meets the 134 um across a slice alone. Its last
+# row touches the slices and takes no cells.
+set south_strip_height 1.08
 set keepout_size 30.0
 set keepout_halo 5.0
 
@@ -22,6 +30,7 @@ set pin_layers_south {M7}
 # third the global route overflowed M6 by one track in 21 gcells at the edge
 set pin_track_step_south 6
 set pin_depth 0.4
+set south_port_buffer BUFx6f_ASAP7_75t_SL
 set hclk_scan_pins {scan_in[37] scan_out[37]}
 
 # Power grid

@@ -67,6 +67,15 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[37]}]
 set_output_delay {*}$fabric -max 515 [get_ports {scan_out[37]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]
 
+# Scan ports in functional mode
+# scan_en is held low, so every scan flop takes its functional input and no
+# scan input reaches a register's next state; the functional-mode equivalence
+# of the netlist with the RTL, which has no scan path, proves it. The scan
+# outputs are defined only in test, so nothing samples them in this mode.
+# Setup is not timed on either, and hold stays as at every clocked port.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # Asynchronous core reset
 set_input_delay {*}$core -max 470 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]

@@ -20,21 +20,31 @@ foreach corner $corners {
 set stage eco_before
 source [file dirname [info script]]/report_stage.tcl
 
-# Repair
+# Repair rounds
+# Hold is repaired in the first round only. Each later round repairs setup on
+# the extracted wires of the route that the round before left.
 source [file dirname [info script]]/fences.tcl
 set fences [strip_fences $block]
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-fence_new_cells $block $fences
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer $route_top_layer -verbose 1
-global_connect
-write_db $build/eco.odb
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  global_route -start_incremental
+  if {$round == 1} {
+    # Only the ends that miss are padded. Padding every end near the margin
+    # took 3,080 buffers for 7 misses, and some of them broke setup on
+    # shreq_ready.
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  fence_new_cells $block $fences
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -verbose 1
+  global_connect
+  write_db $build/eco.odb
 
-# Extraction drops the router's patches, so it follows the saved database
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+  # Extraction drops the router's patches, so it follows the saved database
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+  puts "eco: round $round, worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
 set stage eco
 source [file dirname [info script]]/report_stage.tcl

@@ -97,6 +97,11 @@ set late_gate_rounds 2
 set setup_margin 0
 set hold_margin 5
 
+# Repair on extracted wires after routing
+# The margin covers the difference between our extraction and sign-off's.
+set eco_rounds 3
+set eco_setup_margin 10
+
 # Routing
 set route_time_limit 2400
 set route_bottom_layer M2

@@ -156,14 +156,16 @@ stitching records each chain's length and polarity for the test program
 and for the shift simulation, which flushes a pattern through every chain.
 
 In functional mode ``scan_en`` is held low by case analysis, yet the scan
-flops' SI inputs are still timed. Setup from the top's scan inputs is not
-checked in that mode, because no scan input can reach a register's next
-state while ``scan_en`` is low. The equivalence check proves it, since it
+flops' SI inputs are still timed. Setup on the top's scan ports is not
+checked in that mode. No scan input can reach a register's next state
+while ``scan_en`` is low, which the equivalence check proves, since it
 compares the netlist with the RTL, which has no scan path, with
-``scan_en`` at 0. Hold from those inputs stays checked. Without the
-exception the path from a north pin through the strip, across a slice and
-into another slice's chain had about 100 ps of the functional period left
-after the port's 470 ps and the slice's own share.
+``scan_en`` at 0. The scan outputs have no defined value outside test (the
+interface's test section), so nothing samples them. Hold on both stays
+checked. Without the exception, a path from a north pin through the strip
+and across a slice into another slice's chain had about 100 ps of the
+period left after the port's 470 ps and the slice's own share, and the
+paths out of the far chains missed by up to 100 ps after the tree.
 
 While ``scan_mode`` is high the macro wrappers block every write, and the
 core does not report ready. The tag initialisation runs again when it

@@ -276,6 +276,8 @@ Test
 38 chains: ``scan_in[4s+c]`` and ``scan_out[4s+c]`` for chain c of slice s,
 bits 32 to 36 for the top's core chains and bit 37 for the hclk chain. In the
 RTL the scan outputs are tied low; the chains are stitched after placement.
+A scan output carries the last flop of its chain and has no defined value
+while ``scan_mode`` is low.
 
 Port timing
 -----------

@@ -43,3 +43,16 @@ flat-1,2026-12-24,8ee4d27,vrc_top,flat timing,-436.9,-12096.2,-47.6,,,,,top fina
 top-signoff-1,2026-12-24,665fa53,vrc_top,sign-off,-451.5,,-52.5,,,59471,,stopped before DRC ended; FAIL on slack electrical parasitics lvs crossings structure and an ir error (feed points off the straps)
 top-route-2,2026-12-24,92727d3,vrc_top,detailed route,,,,81335,7549,,,rails one site off the slices; M2 to M4 cut by 0.5 0.3 0.3 in global routing overflowed and was taken out again
 top-eco-1,2026-12-24,92727d3,vrc_top,routed repair,-65,-1538,-3,,5903,,,5868 hold buffers and an incremental route on extracted wires; core_rst_n -388 aside; not filled or signed off
+top-place-11,2026-12-24,3338deb,vrc_top,placement,-53.0,-137.7,14.1,,,,,spine 60 um with west and east margins (die 545.616 x 364.23); five core chains of 2092; slice scan outputs miss; ideal clocks
+top-groute-4,2026-12-24,3338deb,vrc_top,global route,-36.9,-811.1,-0.0,15,,,,as top-place-11; M4 20% and M6 18% used; slew over 320 ps on 9 south input nets driven across a slice by the outside driver
+top-route-3,2026-12-24,3338deb,vrc_top,detailed route,,,,,60,,,as top-place-11; 46 of the 60 are M6 shorts of south M7 pins against the slices' obstruction; 113 s on five threads
+top-place-12,2026-12-24,4856b33,vrc_top,placement,-70.0,-503.2,16.7,,,,,south strip of three rows with each south pin's buffer above its pin; all ports buffered; ideal clocks
+top-cts-5,2026-12-24,4856b33,vrc_top,clock tree,-155.0,-3128.2,6.4,,,,,slices 4.5 to 15.5 ps after the top's mean of 673.0 ps at SS; worst on slice scan inputs
+top-groute-5,2026-12-24,4856b33,vrc_top,global route,-123.1,-4184.8,-0.5,0,,,,no slew miss; worst on slice scan inputs from the north pins (func mode budget of 470 ps)
+top-route-4,2026-12-24,4856b33,vrc_top,detailed route,,,,,0,,,as top-groute-5; no violation after five rounds in 117 s on five threads
+top-place-13,2026-12-24,1bd233f,vrc_top,placement,17.8,0,16.5,,,,,no setup timing on scan ports in func mode; ideal clocks
+top-cts-6,2026-12-24,1bd233f,vrc_top,clock tree,-32.1,-1782.7,6.4,,,,,worst on miss-arbiter clock-gate enables from shreq_ready
+top-groute-6,2026-12-24,1bd233f,vrc_top,global route,-0.0,-0.0,-19.8,0,,,,core_clk; hold misses on fill router inputs at FF; core_rst_n reads -73 ps in the flow only (bound taken before wires)
+top-route-5,2026-12-24,1bd233f,vrc_top,detailed route,,,,,0,,,141 s on five threads
+top-eco-2,2026-12-24,1bd233f,vrc_top,routed repair,3.8,0,5.0,,0,57731,,472 hold buffers for 363 missed ends then three setup rounds on extracted wires; filled (1984556 fillers, 13671 taps); SLVT 7.3%; same figures as the trial in a second build folder
+slice-signoff-4,2026-12-24,dce4f80,vrc_slice,sign-off,50.2,0,11.9,,0,30304,9124,SIGNOFF PASS with --record (27 checks); the run before it failed only record (bench figures missing from runs/signoff.csv)

@@ -64,3 +64,29 @@ has changed (data store writes), so the next whole run needs a fresh
 synthesis and layout first. The SRAM timing is typical only, so every path
 through a macro is an estimate. The DRC deck ran on 37 of the 182 windows
 of 10 um.
+
+Whole run
+---------
+
+The whole sign-off of the slice then ran on the layout of ece7856, which
+the current RTL rebuilds unchanged (the top's fifth scan chain changed the
+shared package, and the slice's synthesis gave the same netlist, so no
+stage of its layout ran again). The first whole run passed every check
+but ``record``, because the bench's figures were not yet in
+``runs/signoff.csv``. The second, with ``--record``, wrote them and
+passed, in 32 minutes on six jobs::
+
+    PASS  size, structure, design, equiv, placement, lvs, grid, crossings,
+          routing, parasitics, electrical, slack, corners, rtl, macros,
+          power, bench, exceptions, constrained, clocks, sdc, coverage,
+          ir, drc, gatesim, mutants
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vrc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of ece7856 above: setup +50.2 ps at SS, hold
++11.9 ps at FF, clock slew 37.2 ps at TT, IR drop 0.79%, no router
+violation, and 56.9 mW at TT in the workload. The mutant check counts the
+slice's own testbench, which a release does not take, so a release run
+would still miss the slice's mutant bar. The DRC deck ran on a sample of
+the windows as the command chooses, and every path through a macro rests
+on the typical-only SRAM views and is an estimate.

@@ -2,6 +2,7 @@
 """Stream the top's DEF to GDS with the kit's cells and the slice's own layout."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -18,11 +19,15 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # LEF paths are given in full, since the technology file counts them from the DEF's folder
+    # Give the LEF files with full paths and stop on a missing one. The reader looks for them from the
+    # DEF's folder and, where one is missing, goes on with sizeless macros and without the routing vias.
+    lef_files = [os.path.abspath(path) for path in args.lef]
+    if missing := [path for path in lef_files if not os.path.isfile(path)]:
+        sys.exit(f"merge: no LEF file {missing[0]}")
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = lef_files
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.cell(args.top)

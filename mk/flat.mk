@@ -1,6 +1,7 @@
 # Flat timing of vrc_top with its eight slices, in both modes at SS and FF
 
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_TOP_BUILD ?= $(BUILD)/vrc_top
 FLAT_TOP_STAGE ?= final
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
@@ -18,14 +19,14 @@ flat-timing flat-timing-bad $(FLAT_DIR)/%: override THREADS = 3
 
 # The top's netlist and extracted wires, from its database
 flat_top_views = mkdir -p $(FLAT_DIR)/logs; \
-  env KIT=$(BUILD)/kit/asap7 TOP_BUILD=$(BUILD)/vrc_top TOP_STAGE=$(1) TOP_VIEWS=$(2) FLAT_BUILD=$(FLAT_DIR) \
+  env KIT=$(BUILD)/kit/asap7 TOP_BUILD=$(FLAT_TOP_BUILD) TOP_STAGE=$(1) TOP_VIEWS=$(2) FLAT_BUILD=$(FLAT_DIR) \
   SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) $(3) $(PNR) flow/flat/top_views.tcl \
   > $(FLAT_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLAT_DIR)/logs/$(2).log; rm -f $(FLAT_DIR)/$(2).v $(FLAT_DIR)/$(2).spef; exit 1; }
 
-$(FLAT_DIR)/vrc_top_%.v $(FLAT_DIR)/vrc_top_%.spef &: $(BUILD)/vrc_top/%.odb flow/flat/top_views.tcl
+$(FLAT_DIR)/vrc_top_%.v $(FLAT_DIR)/vrc_top_%.spef &: $(FLAT_TOP_BUILD)/%.odb flow/flat/top_views.tcl
 	$(call flat_top_views,$*,vrc_top_$*)
 
-$(FLAT_DIR)/vrc_top_%_faults.v $(FLAT_DIR)/vrc_top_%_faults.spef &: $(BUILD)/vrc_top/%.odb flow/flat/top_views.tcl
+$(FLAT_DIR)/vrc_top_%_faults.v $(FLAT_DIR)/vrc_top_%_faults.spef &: $(FLAT_TOP_BUILD)/%.odb flow/flat/top_views.tcl
 	$(call flat_top_views,$*,vrc_top_$*_faults,ALLOW_FAULTS=1)
 
 # One session for each mode and corner, stopped after 15 minutes. A session

@@ -8,15 +8,23 @@ read_db $build/route.odb
 source [file dirname [info script]]/wires.tcl
 source $build/floorplan_plan.tcl
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-set block [ord::get_db_block]
 
+# The port budgets count from the tree's mean arrival, which the constraints
+# measure when they are read, so the extracted wires come first, as in
+# sign-off. Read before the wires, the reference stood up to 18 ps off and
+# hold repair broke setup on shreq_ready. The loads that the constraints set
+# are timed right only once the wires are read again.
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build/route.spef
+}
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set block [ord::get_db_block]
 set stage eco_before
 source [file dirname [info script]]/report_stage.tcl
 

@@ -86,10 +86,12 @@ set clock_max_skew 30
 set clock_max_slew 50
 
 # A clock gate whose enable misses setup after the tree takes its clock up to
-# two buffers later. Sign-off holds a port register within 5% of the period
-# of the mean arrival, 46.9 ps, and the gated registers sit near the mean.
+# four buffers later. Sign-off holds a port register within 5% of the period
+# of the mean arrival, 46.9 ps, and the gated registers sit before the mean.
+# With two buffers the gates behind shreq_ready still missed by 9 ps in flat
+# timing of the routed top.
 set late_gate_buffer BUFx2_ASAP7_75t_R
-set late_gate_rounds 2
+set late_gate_rounds 4
 
 # Repair after the tree
 # Hold inside a slice reads a few ps worse in flat timing than at the

@@ -130,3 +130,14 @@ carry outputs and 5 buffers), 7 in each slice, and the inputs
 ``ahb_htrans[0]`` and ``ahb_hwdata[31:2]``, which the slave does not read.
 Paths are classified only among the worst 20,000 endpoints of each group,
 which reach +142 ps of hold and +2,376 ps of setup at the worst corner.
+
+On the routed and repaired top
+------------------------------
+
+Three more runs read the top after its clean route on the 60 um spine
+(``runs/top_spine.rst``) with the slice of ece7856. The first two failed at
+func SS by 8.7 and 9.9 ps on paths from ``shreq_ready`` into the miss
+arbiter. The third, on top-eco-4, passes in both modes at SS and FF with
++7.7 ps of setup and +4.2 ps of hold. No path across a slice boundary
+fails in any of them, and the worst inside a slice stays at +38.0 ps of
+setup and +12.6 ps of hold. Each session took about 30 s and 2.9 GB.

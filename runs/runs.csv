@@ -56,3 +56,9 @@ top-groute-6,2026-12-24,1bd233f,vrc_top,global route,-0.0,-0.0,-19.8,0,,,,core_c
 top-route-5,2026-12-24,1bd233f,vrc_top,detailed route,,,,,0,,,141 s on five threads
 top-eco-2,2026-12-24,1bd233f,vrc_top,routed repair,3.8,0,5.0,,0,57731,,472 hold buffers for 363 missed ends then three setup rounds on extracted wires; filled (1984556 fillers, 13671 taps); SLVT 7.3%; same figures as the trial in a second build folder
 slice-signoff-4,2026-12-24,dce4f80,vrc_slice,sign-off,50.2,0,11.9,,0,30304,9124,SIGNOFF PASS with --record (27 checks); the run before it failed only record (bench figures missing from runs/signoff.csv)
+top-eco-3,2026-12-24,dce4f80,vrc_top,routed repair,7.9,0,5.2,,0,57731,,miss-arbiter gates up to four buffers later (the setting that aa3a4a6 committed) (top-cts -2.3 ps); constraints read before the extracted wires; 680 hold buffers
+flat-2,2026-12-24,1bd233f,vrc_top,flat timing,-8.7,-28.5,5.0,,,,,on top-eco-2: FAIL at func SS on miss-arbiter clock-gate enables from shreq_ready; shift and FF pass
+flat-3,2026-12-24,dce4f80,vrc_top,flat timing,-9.9,-356.7,5.3,,,,,on top-eco-3: FAIL at func SS on 55 ends from shreq_ready to miss-arbiter request registers behind three hold buffers; the flow's port reference stood 18 ps off; shift and FF pass
+top-signoff-2,2026-12-24,dce4f80,vrc_top,sign-off,,,,,,57731,,on top-eco-3; stopped after 30 min for the better layout of top-eco-4: lock size structure design equiv rtl bench coverage had passed
+top-eco-4,2026-12-24,aa3a4a6,vrc_top,routed repair,10.1,0,4.9,,0,58710,,extracted wires read before the constraints; 321 hold buffers; three setup rounds; filled; SLVT 4.7%
+flat-4,2026-12-24,aa3a4a6,vrc_top,flat timing,7.7,0,4.2,,,,,on top-eco-4 with the slice of ece7856: PASS in func and shift at SS and FF

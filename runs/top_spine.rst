@@ -102,7 +102,43 @@ top-cts-6       tree        -32.1     -1,783      +6.4
 top-groute-6    global      -0.0      -0.0        -19.8     0
 top-route-5     detailed                                              0
 top-eco-2       repaired    +3.8      0           +5.0                0
+top-eco-3       repaired    +7.9      0           +5.2                0
+top-eco-4       repaired    +10.1     0           +4.9                0
 ==============  ==========  ========  ==========  ========  ========  ==========
+
+Flat timing of top-eco-2 (flat-2) failed at func SS by 8.7 ps, on the
+enables of the miss arbiter's clock gates from ``shreq_ready``, which had
+taken the two buffers on their clock that the tree stage allowed. With up
+to four (top-eco-3) the gates met, but flat timing (flat-3) then failed by
+9.9 ps on 55 ends, from ``shreq_ready`` to the request registers behind
+those gates, where the flow had read +7.9 ps::
+
+    515.0 1228.2 ^ input external delay
+     ...
+     1.0   12.7   30.4 1462.1 v hold32297/Y (BUFx2_ASAP7_75t_R)
+     2.2   18.9   34.5 1496.6 v hold32298/Y (BUFx2_ASAP7_75t_R)
+     1.4   14.7   34.2 1530.8 v hold19760/Y (BUFx2_ASAP7_75t_R)
+                         1601.4 v ...request[4]$_DFF_P_/D
+                           -9.9   slack (VIOLATED)
+
+The input delay counts from the register nearest the tree's mean arrival,
+which the constraints choose as they are read. The repair read them before
+the extracted wires, so its reference register arrived 18 ps before the one
+that flat timing and sign-off choose, and hold repair put three buffers on
+a path that it took to have room. The repair now reads the wires first, as
+sign-off does. On that layout (top-eco-4) flat timing passes in both modes
+at SS and FF, with +7.7 ps of setup and +4.2 ps of hold (flat-4).
+
+=============  ========  ========  ========  ========
+Run            func SS   func FF   shift SS  shift FF
+=============  ========  ========  ========  ========
+flat-2 setup   -8.7      +155.8    +7,193    +7,525
+flat-2 hold    +16.9     +5.0      +16.9     +5.0
+flat-3 setup   -9.9      +152.1    +7,185    +7,523
+flat-3 hold    +16.2     +5.3      +16.2     +5.3
+flat-4 setup   +7.7      +163.4    +7,185    +7,523
+flat-4 hold    +7.1      +4.2      +7.1      +4.2
+=============  ========  ========  ========  ========
 
 WNS here is that of ``core_clk`` at SS and hold the worst at SS or FF, both
 in the flow's timing with 5% derates and 30 ps of setup uncertainty. The

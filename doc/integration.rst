@@ -106,7 +106,10 @@ numbered as the interface's test section says. Chain 37 is clocked by
 ``hclk`` and the others by ``core_clk``. ``scan_mode`` stays high for the
 whole test and ``scan_en`` selects shift. The stitching records each
 chain's length and polarity, because ASAP7's scan flop inverts and a chain
-may therefore invert its data.
+may therefore invert its data. In functional mode the scan outputs follow
+the last flop of their chain, and the block's constraints time no setup on
+the scan ports, so the chip must not use them outside test. Their hold is
+timed in both modes.
 
 Limits worth knowing
 --------------------

@@ -81,6 +81,13 @@ scheme = "qualified"
 from = ["u_core_registers.read_data"]
 reason = "held until the request falls and read by the slave only once the synchronized acknowledge is seen"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en holds every scan flop of the slices on its functional input, so a scan input reaches no register (the slice's functional-mode equivalence with its RTL proves it), and setup is not timed on it"
+
 # Ports that the logic does not need
 
 [[allow]]
@@ -92,5 +99,5 @@ reason = "only bit 1 of HTRANS tells a transfer from IDLE or BUSY, and CONTROL, 
 # Bump feed points under each pad, written by flow/top/power_sources.py from the floorplan
 [power]
 mode = "func"
-sources.VDD = [["M9", 8.400, 18.600], ["M9", 8.400, 21.800], ["M9", 8.400, 25.000], ["M9", 8.400, 28.200], ["M9", 8.400, 31.400], ["M9", 8.400, 118.600], ["M9", 8.400, 121.800], ["M9", 8.400, 125.000], ["M9", 8.400, 128.200], ["M9", 8.400, 131.400], ["M9", 8.400, 218.600], ["M9", 8.400, 221.800], ["M9", 8.400, 225.000], ["M9", 8.400, 228.200], ["M9", 8.400, 231.400], ["M9", 8.400, 318.600], ["M9", 8.400, 321.800], ["M9", 8.400, 325.000], ["M9", 8.400, 328.200], ["M9", 8.400, 331.400], ["M9", 58.400, 68.600], ["M9", 58.400, 71.800], ["M9", 58.400, 75.000], ["M9", 58.400, 78.200], ["M9", 58.400, 81.400], ["M9", 58.400, 168.600], ["M9", 58.400, 171.800], ["M9", 58.400, 175.000], ["M9", 58.400, 178.200], ["M9", 58.400, 181.400], ["M9", 58.400, 268.600], ["M9", 58.400, 271.800], ["M9", 58.400, 275.000], ["M9", 58.400, 278.200], ["M9", 58.400, 281.400], ["M9", 108.400, 18.600], ["M9", 108.400, 21.800], ["M9", 108.400, 25.000], ["M9", 108.400, 28.200], ["M9", 108.400, 31.400], ["M9", 108.400, 118.600], ["M9", 108.400, 121.800], ["M9", 108.400, 125.000], ["M9", 108.400, 128.200], ["M9", 108.400, 131.400], ["M9", 108.400, 218.600], ["M9", 108.400, 221.800], ["M9", 108.400, 225.000], ["M9", 108.400, 228.200], ["M9", 108.400, 231.400], ["M9", 108.400, 318.600], ["M9", 108.400, 321.800], ["M9", 108.400, 325.000], ["M9", 108.400, 328.200], ["M9", 108.400, 331.400], ["M9", 158.400, 68.600], ["M9", 158.400, 71.800], ["M9", 158.400, 75.000], ["M9", 158.400, 78.200], ["M9", 158.400, 81.400], ["M9", 158.400, 168.600], ["M9", 158.400, 171.800], ["M9", 158.400, 175.000], ["M9", 158.400, 178.200], ["M9", 158.400, 181.400], ["M9", 158.400, 268.600], ["M9", 158.400, 271.800], ["M9", 158.400, 275.000], ["M9", 158.400, 278.200], ["M9", 158.400, 281.400], ["M9", 208.400, 18.600], ["M9", 208.400, 21.800], ["M9", 208.400, 25.000], ["M9", 208.400, 28.200], ["M9", 208.400, 31.400], ["M9", 208.400, 118.600], ["M9", 208.400, 121.800], ["M9", 208.400, 125.000], ["M9", 208.400, 128.200], ["M9", 208.400, 131.400], ["M9", 208.400, 218.600], ["M9", 208.400, 221.800], ["M9", 208.400, 225.000], ["M9", 208.400, 228.200], ["M9", 208.400, 231.400], ["M9", 208.400, 318.600], ["M9", 208.400, 321.800], ["M9", 208.400, 325.000], ["M9", 208.400, 328.200], ["M9", 208.400, 331.400], ["M9", 258.400, 68.600], ["M9", 258.400, 71.800], ["M9", 258.400, 75.000], ["M9", 258.400, 78.200], ["M9", 258.400, 81.400], ["M9", 258.400, 168.600], ["M9", 258.400, 171.800], ["M9", 258.400, 175.000], ["M9", 258.400, 178.200], ["M9", 258.400, 181.400], ["M9", 258.400, 268.600], ["M9", 258.400, 271.800], ["M9", 258.400, 275.000], ["M9", 258.400, 278.200], ["M9", 258.400, 281.400], ["M9", 308.400, 18.600], ["M9", 308.400, 21.800], ["M9", 308.400, 25.000], ["M9", 308.400, 28.200], ["M9", 308.400, 31.400], ["M9", 308.400, 118.600], ["M9", 308.400, 121.800], ["M9", 308.400, 125.000], ["M9", 308.400, 128.200], ["M9", 308.400, 131.400], ["M9", 308.400, 218.600], ["M9", 308.400, 221.800], ["M9", 308.400, 225.000], ["M9", 308.400, 228.200], ["M9", 308.400, 231.400], ["M9", 308.400, 318.600], ["M9", 308.400, 321.800], ["M9", 308.400, 325.000], ["M9", 308.400, 328.200], ["M9", 308.400, 331.400], ["M9", 358.400, 68.600], ["M9", 358.400, 71.800], ["M9", 358.400, 75.000], ["M9", 358.400, 78.200], ["M9", 358.400, 81.400], ["M9", 358.400, 168.600], ["M9", 358.400, 171.800], ["M9", 358.400, 175.000], ["M9", 358.400, 178.200], ["M9", 358.400, 181.400], ["M9", 358.400, 268.600], ["M9", 358.400, 271.800], ["M9", 358.400, 275.000], ["M9", 358.400, 278.200], ["M9", 358.400, 281.400], ["M9", 408.400, 18.600], ["M9", 408.400, 21.800], ["M9", 408.400, 25.000], ["M9", 408.400, 28.200], ["M9", 408.400, 31.400], ["M9", 408.400, 118.600], ["M9", 408.400, 121.800], ["M9", 408.400, 125.000], ["M9", 408.400, 128.200], ["M9", 408.400, 131.400], ["M9", 408.400, 218.600], ["M9", 408.400, 221.800], ["M9", 408.400, 225.000], ["M9", 408.400, 228.200], ["M9", 408.400, 231.400], ["M9", 408.400, 318.600], ["M9", 408.400, 321.800], ["M9", 408.400, 325.000], ["M9", 408.400, 328.200], ["M9", 408.400, 331.400], ["M9", 458.400, 68.600], ["M9", 458.400, 71.800], ["M9", 458.400, 75.000], ["M9", 458.400, 78.200], ["M9", 458.400, 81.400], ["M9", 458.400, 168.600], ["M9", 458.400, 171.800], ["M9", 458.400, 175.000], ["M9", 458.400, 178.200], ["M9", 458.400, 181.400], ["M9", 458.400, 268.600], ["M9", 458.400, 271.800], ["M9", 458.400, 275.000], ["M9", 458.400, 278.200], ["M9", 458.400, 281.400], ["M9", 508.400, 18.600], ["M9", 508.400, 21.800], ["M9", 508.400, 25.000], ["M9", 508.400, 28.200], ["M9", 508.400, 31.400], ["M9", 508.400, 118.600], ["M9", 508.400, 121.800], ["M9", 508.400, 125.000], ["M9", 508.400, 128.200], ["M9", 508.400, 131.400], ["M9", 508.400, 218.600], ["M9", 508.400, 221.800], ["M9", 508.400, 225.000], ["M9", 508.400, 228.200], ["M9", 508.400, 231.400], ["M9", 508.400, 318.600], ["M9", 508.400, 321.800], ["M9", 508.400, 325.000], ["M9", 508.400, 328.200], ["M9", 508.400, 331.400]]
-sources.VSS = [["M9", 14.000, 68.600], ["M9", 14.000, 71.800], ["M9", 14.000, 75.000], ["M9", 14.000, 78.200], ["M9", 14.000, 81.400], ["M9", 14.000, 168.600], ["M9", 14.000, 171.800], ["M9", 14.000, 175.000], ["M9", 14.000, 178.200], ["M9", 14.000, 181.400], ["M9", 14.000, 268.600], ["M9", 14.000, 271.800], ["M9", 14.000, 275.000], ["M9", 14.000, 278.200], ["M9", 14.000, 281.400], ["M9", 64.000, 18.600], ["M9", 64.000, 21.800], ["M9", 64.000, 25.000], ["M9", 64.000, 28.200], ["M9", 64.000, 31.400], ["M9", 64.000, 118.600], ["M9", 64.000, 121.800], ["M9", 64.000, 125.000], ["M9", 64.000, 128.200], ["M9", 64.000, 131.400], ["M9", 64.000, 218.600], ["M9", 64.000, 221.800], ["M9", 64.000, 225.000], ["M9", 64.000, 228.200], ["M9", 64.000, 231.400], ["M9", 64.000, 318.600], ["M9", 64.000, 321.800], ["M9", 64.000, 325.000], ["M9", 64.000, 328.200], ["M9", 64.000, 331.400], ["M9", 114.000, 68.600], ["M9", 114.000, 71.800], ["M9", 114.000, 75.000], ["M9", 114.000, 78.200], ["M9", 114.000, 81.400], ["M9", 114.000, 168.600], ["M9", 114.000, 171.800], ["M9", 114.000, 175.000], ["M9", 114.000, 178.200], ["M9", 114.000, 181.400], ["M9", 114.000, 268.600], ["M9", 114.000, 271.800], ["M9", 114.000, 275.000], ["M9", 114.000, 278.200], ["M9", 114.000, 281.400], ["M9", 164.000, 18.600], ["M9", 164.000, 21.800], ["M9", 164.000, 25.000], ["M9", 164.000, 28.200], ["M9", 164.000, 31.400], ["M9", 164.000, 118.600], ["M9", 164.000, 121.800], ["M9", 164.000, 125.000], ["M9", 164.000, 128.200], ["M9", 164.000, 131.400], ["M9", 164.000, 218.600], ["M9", 164.000, 221.800], ["M9", 164.000, 225.000], ["M9", 164.000, 228.200], ["M9", 164.000, 231.400], ["M9", 164.000, 318.600], ["M9", 164.000, 321.800], ["M9", 164.000, 325.000], ["M9", 164.000, 328.200], ["M9", 164.000, 331.400], ["M9", 214.000, 68.600], ["M9", 214.000, 71.800], ["M9", 214.000, 75.000], ["M9", 214.000, 78.200], ["M9", 214.000, 81.400], ["M9", 214.000, 168.600], ["M9", 214.000, 171.800], ["M9", 214.000, 175.000], ["M9", 214.000, 178.200], ["M9", 214.000, 181.400], ["M9", 214.000, 268.600], ["M9", 214.000, 271.800], ["M9", 214.000, 275.000], ["M9", 214.000, 278.200], ["M9", 214.000, 281.400], ["M9", 264.000, 18.600], ["M9", 264.000, 21.800], ["M9", 264.000, 25.000], ["M9", 264.000, 28.200], ["M9", 264.000, 31.400], ["M9", 264.000, 118.600], ["M9", 264.000, 121.800], ["M9", 264.000, 125.000], ["M9", 264.000, 128.200], ["M9", 264.000, 131.400], ["M9", 264.000, 218.600], ["M9", 264.000, 221.800], ["M9", 264.000, 225.000], ["M9", 264.000, 228.200], ["M9", 264.000, 231.400], ["M9", 314.000, 68.600], ["M9", 314.000, 71.800], ["M9", 314.000, 75.000], ["M9", 314.000, 78.200], ["M9", 314.000, 81.400], ["M9", 314.000, 168.600], ["M9", 314.000, 171.800], ["M9", 314.000, 175.000], ["M9", 314.000, 178.200], ["M9", 314.000, 181.400], ["M9", 314.000, 268.600], ["M9", 314.000, 271.800], ["M9", 314.000, 275.000], ["M9", 314.000, 278.200], ["M9", 314.000, 281.400], ["M9", 364.000, 18.600], ["M9", 364.000, 21.800], ["M9", 364.000, 25.000], ["M9", 364.000, 28.200], ["M9", 364.000, 31.400], ["M9", 364.000, 118.600], ["M9", 364.000, 121.800], ["M9", 364.000, 125.000], ["M9", 364.000, 128.200], ["M9", 364.000, 131.400], ["M9", 364.000, 218.600], ["M9", 364.000, 221.800], ["M9", 364.000, 225.000], ["M9", 364.000, 228.200], ["M9", 364.000, 231.400], ["M9", 364.000, 318.600], ["M9", 364.000, 321.800], ["M9", 364.000, 325.000], ["M9", 364.000, 328.200], ["M9", 364.000, 331.400], ["M9", 414.000, 68.600], ["M9", 414.000, 71.800], ["M9", 414.000, 75.000], ["M9", 414.000, 78.200], ["M9", 414.000, 81.400], ["M9", 414.000, 168.600], ["M9", 414.000, 171.800], ["M9", 414.000, 175.000], ["M9", 414.000, 178.200], ["M9", 414.000, 181.400], ["M9", 414.000, 268.600], ["M9", 414.000, 271.800], ["M9", 414.000, 275.000], ["M9", 414.000, 278.200], ["M9", 414.000, 281.400], ["M9", 464.000, 18.600], ["M9", 464.000, 21.800], ["M9", 464.000, 25.000], ["M9", 464.000, 28.200], ["M9", 464.000, 31.400], ["M9", 464.000, 118.600], ["M9", 464.000, 121.800], ["M9", 464.000, 125.000], ["M9", 464.000, 128.200], ["M9", 464.000, 131.400], ["M9", 464.000, 218.600], ["M9", 464.000, 221.800], ["M9", 464.000, 225.000], ["M9", 464.000, 228.200], ["M9", 464.000, 231.400], ["M9", 464.000, 318.600], ["M9", 464.000, 321.800], ["M9", 464.000, 325.000], ["M9", 464.000, 328.200], ["M9", 464.000, 331.400], ["M9", 514.000, 68.600], ["M9", 514.000, 71.800], ["M9", 514.000, 75.000], ["M9", 514.000, 78.200], ["M9", 514.000, 81.400], ["M9", 514.000, 168.600], ["M9", 514.000, 171.800], ["M9", 514.000, 175.000], ["M9", 514.000, 178.200], ["M9", 514.000, 181.400], ["M9", 514.000, 268.600], ["M9", 514.000, 271.800], ["M9", 514.000, 275.000], ["M9", 514.000, 278.200], ["M9", 514.000, 281.400]]
+sources.VDD = [["M9", 14.000, 18.600], ["M9", 14.000, 21.800], ["M9", 14.000, 25.000], ["M9", 14.000, 28.200], ["M9", 14.000, 31.400], ["M9", 14.000, 118.600], ["M9", 14.000, 121.800], ["M9", 14.000, 125.000], ["M9", 14.000, 128.200], ["M9", 14.000, 131.400], ["M9", 14.000, 218.600], ["M9", 14.000, 221.800], ["M9", 14.000, 225.000], ["M9", 14.000, 228.200], ["M9", 14.000, 231.400], ["M9", 14.000, 318.600], ["M9", 14.000, 321.800], ["M9", 14.000, 325.000], ["M9", 14.000, 328.200], ["M9", 14.000, 331.400], ["M9", 64.000, 68.600], ["M9", 64.000, 71.800], ["M9", 64.000, 75.000], ["M9", 64.000, 78.200], ["M9", 64.000, 81.400], ["M9", 64.000, 168.600], ["M9", 64.000, 171.800], ["M9", 64.000, 175.000], ["M9", 64.000, 178.200], ["M9", 64.000, 181.400], ["M9", 64.000, 268.600], ["M9", 64.000, 271.800], ["M9", 64.000, 275.000], ["M9", 64.000, 278.200], ["M9", 64.000, 281.400], ["M9", 114.000, 18.600], ["M9", 114.000, 21.800], ["M9", 114.000, 25.000], ["M9", 114.000, 28.200], ["M9", 114.000, 31.400], ["M9", 114.000, 118.600], ["M9", 114.000, 121.800], ["M9", 114.000, 125.000], ["M9", 114.000, 128.200], ["M9", 114.000, 131.400], ["M9", 114.000, 218.600], ["M9", 114.000, 221.800], ["M9", 114.000, 225.000], ["M9", 114.000, 228.200], ["M9", 114.000, 231.400], ["M9", 114.000, 318.600], ["M9", 114.000, 321.800], ["M9", 114.000, 325.000], ["M9", 114.000, 328.200], ["M9", 114.000, 331.400], ["M9", 164.000, 68.600], ["M9", 164.000, 71.800], ["M9", 164.000, 75.000], ["M9", 164.000, 78.200], ["M9", 164.000, 81.400], ["M9", 164.000, 168.600], ["M9", 164.000, 171.800], ["M9", 164.000, 175.000], ["M9", 164.000, 178.200], ["M9", 164.000, 181.400], ["M9", 164.000, 268.600], ["M9", 164.000, 271.800], ["M9", 164.000, 275.000], ["M9", 164.000, 278.200], ["M9", 164.000, 281.400], ["M9", 214.000, 18.600], ["M9", 214.000, 21.800], ["M9", 214.000, 25.000], ["M9", 214.000, 28.200], ["M9", 214.000, 31.400], ["M9", 214.000, 118.600], ["M9", 214.000, 121.800], ["M9", 214.000, 125.000], ["M9", 214.000, 128.200], ["M9", 214.000, 131.400], ["M9", 214.000, 218.600], ["M9", 214.000, 221.800], ["M9", 214.000, 225.000], ["M9", 214.000, 228.200], ["M9", 214.000, 231.400], ["M9", 214.000, 318.600], ["M9", 214.000, 321.800], ["M9", 214.000, 325.000], ["M9", 214.000, 328.200], ["M9", 214.000, 331.400], ["M9", 264.000, 68.600], ["M9", 264.000, 71.800], ["M9", 264.000, 75.000], ["M9", 264.000, 78.200], ["M9", 264.000, 81.400], ["M9", 264.000, 168.600], ["M9", 264.000, 171.800], ["M9", 264.000, 175.000], ["M9", 264.000, 178.200], ["M9", 264.000, 181.400], ["M9", 264.000, 268.600], ["M9", 264.000, 271.800], ["M9", 264.000, 275.000], ["M9", 264.000, 278.200], ["M9", 264.000, 281.400], ["M9", 314.000, 18.600], ["M9", 314.000, 21.800], ["M9", 314.000, 25.000], ["M9", 314.000, 28.200], ["M9", 314.000, 31.400], ["M9", 314.000, 118.600], ["M9", 314.000, 121.800], ["M9", 314.000, 125.000], ["M9", 314.000, 128.200], ["M9", 314.000, 131.400], ["M9", 314.000, 218.600], ["M9", 314.000, 221.800], ["M9", 314.000, 225.000], ["M9", 314.000, 228.200], ["M9", 314.000, 231.400], ["M9", 314.000, 318.600], ["M9", 314.000, 321.800], ["M9", 314.000, 325.000], ["M9", 314.000, 328.200], ["M9", 314.000, 331.400], ["M9", 364.000, 68.600], ["M9", 364.000, 71.800], ["M9", 364.000, 75.000], ["M9", 364.000, 78.200], ["M9", 364.000, 81.400], ["M9", 364.000, 168.600], ["M9", 364.000, 171.800], ["M9", 364.000, 175.000], ["M9", 364.000, 178.200], ["M9", 364.000, 181.400], ["M9", 364.000, 268.600], ["M9", 364.000, 271.800], ["M9", 364.000, 275.000], ["M9", 364.000, 278.200], ["M9", 364.000, 281.400], ["M9", 414.000, 18.600], ["M9", 414.000, 21.800], ["M9", 414.000, 25.000], ["M9", 414.000, 28.200], ["M9", 414.000, 31.400], ["M9", 414.000, 118.600], ["M9", 414.000, 121.800], ["M9", 414.000, 125.000], ["M9", 414.000, 128.200], ["M9", 414.000, 131.400], ["M9", 414.000, 218.600], ["M9", 414.000, 221.800], ["M9", 414.000, 225.000], ["M9", 414.000, 228.200], ["M9", 414.000, 231.400], ["M9", 414.000, 318.600], ["M9", 414.000, 321.800], ["M9", 414.000, 325.000], ["M9", 414.000, 328.200], ["M9", 414.000, 331.400], ["M9", 464.000, 68.600], ["M9", 464.000, 71.800], ["M9", 464.000, 75.000], ["M9", 464.000, 78.200], ["M9", 464.000, 81.400], ["M9", 464.000, 168.600], ["M9", 464.000, 171.800], ["M9", 464.000, 175.000], ["M9", 464.000, 178.200], ["M9", 464.000, 181.400], ["M9", 464.000, 268.600], ["M9", 464.000, 271.800], ["M9", 464.000, 275.000], ["M9", 464.000, 278.200], ["M9", 464.000, 281.400], ["M9", 514.000, 18.600], ["M9", 514.000, 21.800], ["M9", 514.000, 25.000], ["M9", 514.000, 28.200], ["M9", 514.000, 31.400], ["M9", 514.000, 118.600], ["M9", 514.000, 121.800], ["M9", 514.000, 125.000], ["M9", 514.000, 128.200], ["M9", 514.000, 131.400], ["M9", 514.000, 218.600], ["M9", 514.000, 221.800], ["M9", 514.000, 225.000], ["M9", 514.000, 228.200], ["M9", 514.000, 231.400], ["M9", 514.000, 318.600], ["M9", 514.000, 321.800], ["M9", 514.000, 325.000], ["M9", 514.000, 328.200], ["M9", 514.000, 331.400]]
+sources.VSS = [["M9", 8.400, 68.600], ["M9", 8.400, 71.800], ["M9", 8.400, 75.000], ["M9", 8.400, 78.200], ["M9", 8.400, 81.400], ["M9", 8.400, 168.600], ["M9", 8.400, 171.800], ["M9", 8.400, 175.000], ["M9", 8.400, 178.200], ["M9", 8.400, 181.400], ["M9", 8.400, 268.600], ["M9", 8.400, 271.800], ["M9", 8.400, 275.000], ["M9", 8.400, 278.200], ["M9", 8.400, 281.400], ["M9", 58.400, 18.600], ["M9", 58.400, 21.800], ["M9", 58.400, 25.000], ["M9", 58.400, 28.200], ["M9", 58.400, 31.400], ["M9", 58.400, 118.600], ["M9", 58.400, 121.800], ["M9", 58.400, 125.000], ["M9", 58.400, 128.200], ["M9", 58.400, 131.400], ["M9", 58.400, 218.600], ["M9", 58.400, 221.800], ["M9", 58.400, 225.000], ["M9", 58.400, 228.200], ["M9", 58.400, 231.400], ["M9", 58.400, 318.600], ["M9", 58.400, 321.800], ["M9", 58.400, 325.000], ["M9", 58.400, 328.200], ["M9", 58.400, 331.400], ["M9", 108.400, 68.600], ["M9", 108.400, 71.800], ["M9", 108.400, 75.000], ["M9", 108.400, 78.200], ["M9", 108.400, 81.400], ["M9", 108.400, 168.600], ["M9", 108.400, 171.800], ["M9", 108.400, 175.000], ["M9", 108.400, 178.200], ["M9", 108.400, 181.400], ["M9", 108.400, 268.600], ["M9", 108.400, 271.800], ["M9", 108.400, 275.000], ["M9", 108.400, 278.200], ["M9", 108.400, 281.400], ["M9", 158.400, 18.600], ["M9", 158.400, 21.800], ["M9", 158.400, 25.000], ["M9", 158.400, 28.200], ["M9", 158.400, 31.400], ["M9", 158.400, 118.600], ["M9", 158.400, 121.800], ["M9", 158.400, 125.000], ["M9", 158.400, 128.200], ["M9", 158.400, 131.400], ["M9", 158.400, 218.600], ["M9", 158.400, 221.800], ["M9", 158.400, 225.000], ["M9", 158.400, 228.200], ["M9", 158.400, 231.400], ["M9", 158.400, 318.600], ["M9", 158.400, 321.800], ["M9", 158.400, 325.000], ["M9", 158.400, 328.200], ["M9", 158.400, 331.400], ["M9", 208.400, 68.600], ["M9", 208.400, 71.800], ["M9", 208.400, 75.000], ["M9", 208.400, 78.200], ["M9", 208.400, 81.400], ["M9", 208.400, 168.600], ["M9", 208.400, 171.800], ["M9", 208.400, 175.000], ["M9", 208.400, 178.200], ["M9", 208.400, 181.400], ["M9", 208.400, 268.600], ["M9", 208.400, 271.800], ["M9", 208.400, 275.000], ["M9", 208.400, 278.200], ["M9", 208.400, 281.400], ["M9", 258.400, 18.600], ["M9", 258.400, 21.800], ["M9", 258.400, 25.000], ["M9", 258.400, 28.200], ["M9", 258.400, 31.400], ["M9", 258.400, 118.600], ["M9", 258.400, 121.800], ["M9", 258.400, 125.000], ["M9", 258.400, 128.200], ["M9", 258.400, 131.400], ["M9", 258.400, 218.600], ["M9", 258.400, 221.800], ["M9", 258.400, 225.000], ["M9", 258.400, 228.200], ["M9", 258.400, 231.400], ["M9", 308.400, 68.600], ["M9", 308.400, 71.800], ["M9", 308.400, 75.000], ["M9", 308.400, 78.200], ["M9", 308.400, 81.400], ["M9", 308.400, 168.600], ["M9", 308.400, 171.800], ["M9", 308.400, 175.000], ["M9", 308.400, 178.200], ["M9", 308.400, 181.400], ["M9", 308.400, 268.600], ["M9", 308.400, 271.800], ["M9", 308.400, 275.000], ["M9", 308.400, 278.200], ["M9", 308.400, 281.400], ["M9", 358.400, 18.600], ["M9", 358.400, 21.800], ["M9", 358.400, 25.000], ["M9", 358.400, 28.200], ["M9", 358.400, 31.400], ["M9", 358.400, 118.600], ["M9", 358.400, 121.800], ["M9", 358.400, 125.000], ["M9", 358.400, 128.200], ["M9", 358.400, 131.400], ["M9", 358.400, 218.600], ["M9", 358.400, 221.800], ["M9", 358.400, 225.000], ["M9", 358.400, 228.200], ["M9", 358.400, 231.400], ["M9", 358.400, 318.600], ["M9", 358.400, 321.800], ["M9", 358.400, 325.000], ["M9", 358.400, 328.200], ["M9", 358.400, 331.400], ["M9", 408.400, 68.600], ["M9", 408.400, 71.800], ["M9", 408.400, 75.000], ["M9", 408.400, 78.200], ["M9", 408.400, 81.400], ["M9", 408.400, 168.600], ["M9", 408.400, 171.800], ["M9", 408.400, 175.000], ["M9", 408.400, 178.200], ["M9", 408.400, 181.400], ["M9", 408.400, 268.600], ["M9", 408.400, 271.800], ["M9", 408.400, 275.000], ["M9", 408.400, 278.200], ["M9", 408.400, 281.400], ["M9", 458.400, 18.600], ["M9", 458.400, 21.800], ["M9", 458.400, 25.000], ["M9", 458.400, 28.200], ["M9", 458.400, 31.400], ["M9", 458.400, 118.600], ["M9", 458.400, 121.800], ["M9", 458.400, 125.000], ["M9", 458.400, 128.200], ["M9", 458.400, 131.400], ["M9", 458.400, 218.600], ["M9", 458.400, 221.800], ["M9", 458.400, 225.000], ["M9", 458.400, 228.200], ["M9", 458.400, 231.400], ["M9", 458.400, 318.600], ["M9", 458.400, 321.800], ["M9", 458.400, 325.000], ["M9", 458.400, 328.200], ["M9", 458.400, 331.400], ["M9", 508.400, 68.600], ["M9", 508.400, 71.800], ["M9", 508.400, 75.000], ["M9", 508.400, 78.200], ["M9", 508.400, 81.400], ["M9", 508.400, 168.600], ["M9", 508.400, 171.800], ["M9", 508.400, 175.000], ["M9", 508.400, 178.200], ["M9", 508.400, 181.400], ["M9", 508.400, 268.600], ["M9", 508.400, 271.800], ["M9", 508.400, 275.000], ["M9", 508.400, 278.200], ["M9", 508.400, 281.400]]

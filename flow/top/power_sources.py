@@ -26,10 +26,10 @@ def main():
     spacing = settings["m9_strap_spacing"]
     pad = settings["bump_pad"]
 
-    # The grid script's M9 offset places the VDD strap's centre at the bump
-    # less a strap and half a gap, and VSS one strap and gap east of it, so a
-    # pad covers both straps over its own height
-    strap_offset = {"VDD": -width - spacing / 2, "VSS": spacing / 2}
+    # The grid script's M9 offset places the first strap's centre at the bump
+    # less a strap and half a gap, and the grid draws VSS there and VDD one
+    # strap and gap east of it, so a pad covers both straps over its own height
+    strap_offset = {"VSS": -width - spacing / 2, "VDD": spacing / 2}
     reach = pad / 2 - width
     steps = [reach * (2 * i / (args.points - 1) - 1) for i in range(args.points)]
     sources = {"VDD": [], "VSS": []}

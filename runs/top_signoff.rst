@@ -43,3 +43,49 @@ top-eco-1      repaired       -65       -1,538    -3      5,903
 
 The figures of top-route-1 are sign-off's, those of the others the flow's
 own on extracted wires. Hold of top-route-1 is at SS and FF alike.
+
+Whole run on the clean route
+----------------------------
+
+The top's whole sign-off ran on top-eco-4 (aa3a4a6, with the GDS merge of
+7b6925d and the slice of ece7856) in 143 minutes on six jobs, 12.5 GB at
+most. The run on top-eco-3 before it was stopped after 30 minutes for this
+layout. The verdict was FAIL with 22 checks passed::
+
+    PASS  lock, size, structure, design, equiv, rtl, bench, coverage,
+          gatesim, mutants, placement, grid, corners, drc, exceptions,
+          constrained, sdc, power, macros, routing, levels, goals
+    FAIL  crossings    fail unlisted/func: 32 crossings with no [[crossing]] entry:
+                       scan_in[31] (asynchronous) to u_slice7.scan_in[3] (core_clk)
+    FAIL  clocks       fail port_skew/func/SS/core_clk: 0.096765 ns (at most 0.04685),
+                       u_index_input.skid_beat[3]$_DFF_P_/CLK at 0.7688, mean 0.672;
+                       859 of 1470 port registers over
+                       fail slew/func/TT: 69.085 ps (at most 60),
+                       u_ahb_slave.ahb_hrdata[10]$_SDFFE_PP0P_/CLK; 5 of 10513 pins over
+    OPEN  ir           error drop/VDD: power.sources: ['M9', 8.4, 18.6] lies on no wire of VDD
+    FAIL  lvs, parasitics, slack, electrical: only their pending rows, under which
+          nothing failed any more
+
+Slack passes at every mode and corner: +6.8 ps of setup at func SS and
++0.8 ps of hold at func FF, with no slew, capacitance or fanout miss. The
+router's checker, the trace of opens and shorts, LVS and the DRC deck find
+nothing (the deck ran on 407 windows of 10 um). Line and branch coverage is
+100%, the mutant score 96.7% (control 90%), and the workload takes
+469.8 mW at TT, 455.1 mW of it in the SRAMs' stated power.
+
+- Crossings. The setup false path on the scan inputs makes them
+  asynchronous to the crossing search, which then sees them reach the
+  slices' scan pins. They now have an entry of scheme ``other`` in
+  functional mode, with the same reason as the exception.
+- IR. The grid draws the VSS strap of each M9 pair first, and the feed
+  points stood on the wrong strap of each pair. The power-source script now
+  puts VDD one strap and gap east, as the DEF shows.
+- Clock slew. Five clock pins of the AHB slave's read-data registers see
+  69.1 ps at TT, over ASAP7's 60 ps.
+- Port skew. The tree balances the slices' pins and the top's flops as one
+  group, so registers on port paths spread up to 96.8 ps from the mean at
+  SS. The index input's registers at the west end of the spine are the
+  latest. Sign-off holds them to 5% of the period, 46.9 ps. The tree must
+  build the port registers as a group of their own near the mean.
+
+Both clock items stay open in ``signoff/pending``.

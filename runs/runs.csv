@@ -63,3 +63,4 @@ top-signoff-2,2026-12-24,dce4f80,vrc_top,sign-off,,,,,,57731,,on top-eco-3; stop
 top-eco-4,2026-12-24,aa3a4a6,vrc_top,routed repair,10.1,0,4.9,,0,58710,,extracted wires read before the constraints; 321 hold buffers; three setup rounds; filled; SLVT 4.7%
 flat-4,2026-12-24,aa3a4a6,vrc_top,flat timing,7.7,0,4.2,,,,,on top-eco-4 with the slice of ece7856: PASS in func and shift at SS and FF
 top-signoff-3,2026-12-24,aa3a4a6,vrc_top,sign-off,6.8,0,0.8,,0,58702,8872,FAIL with 22 passed: clocks (port skew 96.8 ps against 46.9; clock slew 69.1 ps at TT on 5 hclk pins) and crossings (scan inputs); IR feed points on the wrong strap of each pair; lvs parasitics slack electrical failed only on stale pending rows; drc routing lvs clean; 469.8 mW at TT
+top-ir-1,2026-12-24,bbe49c2,vrc_top,sign-off ir,,,,,,,,--only ir on top-eco-4 with feed points on their own straps: 1.80% VDD and 1.96% VSS against 1.5% at u_slice2; slice plus top 2.59% and 2.72% against 2.5%; crossings pass 9 of 9 in the same run

@@ -89,3 +89,18 @@ nothing (the deck ran on 407 windows of 10 um). Line and branch coverage is
   build the port registers as a group of their own near the mean.
 
 Both clock items stay open in ``signoff/pending``.
+
+With the feed points on their own straps, a run of ``--only ir,crossings``
+(top-ir-1, 45 minutes) passed the crossings and computed the drop::
+
+    PASS  crossings    9 of 9 items passed, 774 s
+    OPEN  ir           fail drop/VDD: 1.7964 % (at most 1.5), 12.6 mV at u_slice2 (339.81, 34.505)
+                       fail drop/VSS: 1.9593 % (at most 1.5), 13.7 mV at u_slice2 (339.792, 35.152)
+
+With the slice's own 0.79% and 0.76% the block reaches 2.59% and 2.72%
+against 2.5% (``scripts/check_ir_sum.py``). The worst point lies in slice 2,
+next to the column under the keep-out, where no bump stands. The slices
+draw almost all of the block's 470 mW, and reach the top's grid through
+the M7 straps over them alone. A denser M8 and M9 mesh over the slices, or
+wider M7 straps, is the next thing to try. The drop rests on the SRAMs'
+stated power and is an estimate.

@@ -30,3 +30,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze
+# 120.528 x 134.46 um, the slice at 53% utilization with its four data and four tag macros.
+
+[[goal]]
+figure = "die_area_um2"
+max = 16210

@@ -109,3 +109,11 @@ max = 9
 [[goal]]
 figure = "bench_miss_rate_fraction"
 min = 0.95
+
+# Outline at RTL freeze
+# Eight slices of 120.528 x 134.46 um at 53% with channels of at most 12 um, the
+# 60 um spine and the north and south strips, on a 3:2 die of 547.344 x 365.31 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 200020

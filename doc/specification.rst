@@ -106,7 +106,9 @@ Output assembly       Collects the read data from the lanes into a ten-
                       output register.
 Miss arbiter          Buffers up to three requests of each slice, pushed on
                       credits, and sends one per clock onto ``shreq_*``,
-                      round robin over the slices.
+                      round robin over the slices. A skid register behind
+                      the south output register holds the one request that
+                      may leave the spine while the shader stalls.
 Fill router           Registers each fill at the south edge and steers it to
                       its slice by the slice field of ``fill_tag``.
 AHB-Lite slave        ``hclk`` domain. ID and STATUS locally, the other

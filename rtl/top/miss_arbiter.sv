@@ -4,7 +4,10 @@
 // gets a one-clock miss_ready back for every request that leaves that buffer.
 // A request pushed into an empty buffer can leave on the edge it arrives. One
 // request per clock moves into the spine register and from there into the
-// south output register, which holds it until shreq_ready.
+// south output register, which holds it until shreq_ready. A skid register
+// behind the output register takes the one request that the spine may send
+// while the shader stalls, so that shreq_ready only steers the output
+// register's data and never reaches a clock gate's enable.
 module miss_arbiter
   import vrc_pkg::*;
 (
@@ -134,9 +137,17 @@ module miss_arbiter
   logic                     spine_load;
   logic                     spine_clk;
   logic                     south_clk;
+  logic                     south_free;
+  logic                     skid_valid;
+  logic [REQUEST_BITS-1:0]  skid_request;
+  logic                     skid_clk;
   logic [REQUEST_BITS-1:0]  winner_request;
 
-  assign spine_move = spine_valid && (!shreq_valid || shreq_ready);
+  // The spine moves on registered state only. shreq_ready arrives late in the
+  // cycle, and as a gate enable it had to be met by clocking the gates later,
+  // which put their registers outside the port registers' window.
+  assign south_free = !shreq_valid || shreq_ready;
+  assign spine_move = spine_valid && !skid_valid;
   assign spine_load = any_request && (!spine_valid || spine_move);
   assign pop = spine_load ? grant : '0;
 
@@ -156,25 +167,40 @@ module miss_arbiter
 
   clock_gate u_south_gate (
     .clk         (clk),
-    .enable      (spine_move || reset),
+    .enable      (skid_valid || spine_move || reset),
     .test_enable (scan_en),
     .gated_clk   (south_clk)
+  );
+
+  // A request that leaves the spine while the output register is held waits here
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (spine_move || reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge spine_clk) begin
     spine_request <= winner_request;
   end
 
+  always_ff @(posedge skid_clk) begin
+    skid_request <= spine_request;
+  end
+
   always_ff @(posedge south_clk) begin
-    {shreq_tag, shreq_index} <= spine_request;
+    if (south_free)
+      {shreq_tag, shreq_index} <= skid_valid ? skid_request : spine_request;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       spine_valid   <= 1'b0;
+      skid_valid    <= 1'b0;
       priority_mask <= '0;
     end else begin
       spine_valid <= spine_load || (spine_valid && !spine_move);
+      skid_valid  <= !south_free && (skid_valid || spine_move);
       if (spine_load)
         priority_mask <= mask_next;
     end
@@ -187,7 +213,7 @@ module miss_arbiter
     if (!port_reset_n)
       shreq_valid <= 1'b0;
     else
-      shreq_valid <= spine_move || (shreq_valid && !shreq_ready);
+      shreq_valid <= !south_free || skid_valid || spine_move;
   end
 
 endmodule

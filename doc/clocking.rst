@@ -125,8 +125,18 @@ and its latency is in the slice's timing views, so the top's tree drives
 the slice clock pins earlier by that latency. The core's port registers
 stand at the west, east and south edges, about 500 um apart, and their
 clock arrivals must
-stay within 30 ps of the mean, so the tree is balanced for them and not
-only for its skew inside each region. Clock nets route on M4 to M7.
+stay within 46.9 ps (5% of the period) of the mean, so the tree is balanced
+for them and not only for its skew inside each region. Clock nets route on
+M5 to M7.
+
+A clock gate is clocked about 110 ps before the mean, because its own
+delay and its branch follow it, so its enable has that much less time than
+a register's data. No port input therefore drives a gate enable:
+``shreq_ready`` steers only the miss arbiter's south output register, and
+the spine moves on the state of the skid register behind it. A gate whose
+enable still misses after the tree takes one buffer more on its clock
+(about 21 ps at SS), and never more, so that its registers stay in the
+port registers' window.
 
 ``hclk`` has a small tree of its own in the strip along the north edge,
 where the AHB slave sits.

@@ -36,6 +36,25 @@ set fences [strip_fences $block]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
+    # Clock leaves
+    # The extracted wires stay valid across a resize, so a leaf that is still
+    # over after one step takes a second.
+    for {set step 1} {$step <= 2} {incr step} {
+      set leaves {}
+      foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_leaf_max_slew} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set index [lsearch $clock_buffers [get_property [get_cells -of_objects $driver] ref_name]]
+        if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
+          dict set leaves [get_full_name [get_cells -of_objects $driver]] [lindex $clock_buffers $index+1]
+        }
+      }
+      dict for {leaf master} $leaves {
+        replace_cell $leaf $master
+      }
+      puts "eco: [dict size $leaves] clock leaves resized"
+    }
+
     # Only the ends that miss are padded. Padding every end near the margin
     # took 3,080 buffers for 7 misses, and some of them broke setup on
     # shreq_ready.

@@ -85,13 +85,17 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_max_skew 30
 set clock_max_slew 50
 
-# A clock gate whose enable misses setup after the tree takes its clock up to
-# four buffers later. Sign-off holds a port register within 5% of the period
-# of the mean arrival, 46.9 ps, and the gated registers sit before the mean.
-# With two buffers the gates behind shreq_ready still missed by 9 ps in flat
-# timing of the routed top.
+# A clock gate whose enable misses setup after the tree takes its clock one
+# buffer later. Its registers follow it, and sign-off holds a port register
+# within 5% of the period of the mean arrival (46.9 ps), so a gate gets one
+# such buffer at most. Registers behind four of them stood 97 ps late.
 set late_gate_buffer BUFx2_ASAP7_75t_R
-set late_gate_rounds 4
+set late_gate_rounds 1
+
+# A clock leaf whose registers see more than this slew on extracted wires at
+# the slow corner takes the next larger clock buffer, to keep them under the
+# 60 ps that sign-off allows at the typical corner.
+set clock_leaf_max_slew 50
 
 # Repair after the tree
 # Hold inside a slice reads a few ps worse in flat timing than at the

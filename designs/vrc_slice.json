@@ -27,39 +27,18 @@
     "sync": true
   },
   "bench": {
-    "top": "vrc_tb",
+    "top": "vrc_slice_tb",
     "files": [
-      "rtl/top/core_reset.sv",
-      "rtl/top/index_input.sv",
-      "rtl/top/assembly_queue.sv",
-      "rtl/top/retire_scheduler.sv",
-      "rtl/top/output_assembly.sv",
-      "rtl/top/miss_arbiter.sv",
-      "rtl/top/fill_router.sv",
-      "rtl/top/core_registers.sv",
-      "rtl/top/ahb_slave.sv",
-      "rtl/top/vrc_top.sv",
-      "tests/cases/vrc_expect_pkg.sv",
-      "tb/vrc_tb_pkg.sv",
-      "tb/vrc_tb.sv"
+      "tb/slice/vrc_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=misses",
-      "+test=grid",
-      "+test=hazards",
-      "+test=backpressure +seed=2",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=registers",
-      "+test=missreset",
-      "+test=scrub",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=reset",
+      "+test=entries",
+      "+test=lookups +slice=2"
     ]
   },
   "spec": "doc/interface.rst",

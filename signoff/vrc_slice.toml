@@ -59,10 +59,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after placement"
-
-# Slice testbench at the partition boundary
-
-[[extra_bench]]
-top = "vrc_slice_tb"
-files = ["tb/slice/vrc_slice_tb.sv"]
-plusargs = ["+test=reset", "+test=entries", "+test=lookups +slice=2"]

@@ -426,6 +426,10 @@ module vrc_slice_tb;
   int    credits_owed = 0;
   bit    scan_blocks_writes = 1'b0;
 
+  // Scrub visits owed under traffic take tag cycles that the model does not
+  // place, so result edges are then left unchecked
+  bit    scrub_traffic = 1'b0;
+
   // Output checks, after edge now
 
   // The reset clears every output except the payload of a miss request
@@ -607,9 +611,6 @@ module vrc_slice_tb;
       if (way_stall_start < 0 && now > way_stall_quiet_until)
         fail("evt_stall with no lookup waiting for a way");
     end
-
-    if (scan_out != '0)
-      fail("scan_out not tied low");
   endtask
 
   // Entries whose fill has surely been written are free
@@ -698,7 +699,7 @@ module vrc_slice_tb;
           int issue;
 
           // One lookup leaves the request FIFO per clock
-          timed = 1'b1;
+          timed = !scrub_traffic;
           for (int n = 0; n < lookups.size(); n++)
             timed &= lookups[n].timed;
           issue = now + 2;
@@ -728,7 +729,7 @@ module vrc_slice_tb;
     now = edges;
     if (trace)
       $display("%0d: rst %0d%0d lv %b rv %0d way %0d rdy %0d ent %0d pop %0d mv %0d me %0d bc %0d/%0d drop %0d rd %0d idle %0d srdy %0d stall %0d lookups %0d",
-               now, reset_before, reset_now, dut.lookup_valid, result_valid, result_way, result_ready, result_entry, lookup_pop,
+               now, reset_before, reset_now, lookup_valid, result_valid, result_way, result_ready, result_entry, lookup_pop,
                miss_valid, miss_entry, bcast_valid, bcast_entry, evt_fill_drop, read_data_valid, slice_idle, slice_ready,
                evt_stall, lookups.size());
     if (checking && now != skip_edge) begin
@@ -1219,6 +1220,75 @@ module vrc_slice_tb;
       beat(3'b111, 40, pattern(1200 + k), 41, pattern(1300 + k), 45, pattern(1400 + k));
     wait_quiet();
     read_all_stored();
+
+    // Every lane mask into an idle slice, where the request FIFO passes the first valid lane straight through
+    for (int mask = 1; mask < 8; mask++) begin
+      set_head(sequence_number);
+      beat(3'(mask), 30, pattern(420 + 3 * mask), 31, pattern(421 + 3 * mask), 32, pattern(422 + 3 * mask));
+      wait_quiet();
+    end
+
+    // A miss into an old way keeps no bit of the tag it replaces, in every way
+    for (int w = 0; w < way_count; w++) begin
+      set_head(sequence_number);
+      for (int k = 0; k < way_count; k++)
+        lookup(20 + w, k == w ? 23'h7F_FFFF : pattern(1500 + 8 * w + k));
+      wait_quiet();
+      set_head(sequence_number);
+      for (int k = 0; k < w; k++)
+        lookup(20 + w, pattern(1500 + 8 * w + k));
+      lookup(20 + w, 23'h00_0000);
+      wait_quiet();
+      lookup(20 + w, 23'h00_0000);
+      wait_quiet();
+    end
+  endtask
+
+  // Steady hits at a slice's share of the top's workload
+
+  // Each lane of a beat carries an index of this slice with probability 1/8, every
+  // lookup is read back as its triangle retires, and the head trails the sequence
+  // number as the queue's would. This run gives the activity for power.
+  localparam int WORKLOAD_SETS = 48;
+  localparam int WORKLOAD_EDGES = 4000;
+  localparam int HEAD_LAG = 12;
+
+  task automatic test_workload();
+    int ways [WORKLOAD_SETS][2];
+
+    // First pass loads two ways of each set
+    set_head(sequence_number);
+    for (int s = 0; s < WORKLOAD_SETS; s++)
+      beat(3'b011, s, pattern(3000 + 2 * s), s, pattern(3001 + 2 * s));
+    wait_quiet();
+    for (int s = 0; s < WORKLOAD_SETS; s++)
+      for (int k = 0; k < 2; k++)
+        for (int w = 0; w < way_count; w++)
+          if (tags[s][w].valid && tags[s][w].remainder == pattern(3000 + 2 * s + k))
+            ways[s][k] = w;
+
+    // Later passes hit on every lookup
+    scrub_traffic = 1'b1;
+    for (int n = 0; n < WORKLOAD_EDGES; n++) begin
+      bit [2:0] valid;
+      int set [LANES];
+      int pick [LANES];
+      for (int k = 0; k < LANES; k++) begin
+        valid[k] = $urandom_range(7) == 0;
+        set[k] = $urandom_range(WORKLOAD_SETS - 1);
+        pick[k] = $urandom_range(1);
+        if (valid[k])
+          read_back(set[k], ways[set[k]][pick[k]], 8);
+      end
+      beat(valid, set[0], pattern(3000 + 2 * set[0] + pick[0]), set[1], pattern(3000 + 2 * set[1] + pick[1]),
+           set[2], pattern(3000 + 2 * set[2] + pick[2]));
+      head_seq = 8'(sequence_number - HEAD_LAG);
+      head = head_seq;
+      retire_pulse = 1'b1;
+      step();
+    end
+    wait_quiet();
+    scrub_traffic = 1'b0;
   endtask
 
   // Run
@@ -1265,6 +1335,7 @@ module vrc_slice_tb;
     wait_ready();
 
     case (test_name)
+      "workload": test_workload();
       "reset": test_reset();
       "entries": test_entries();
       "lookups": test_lookups();

@@ -127,6 +127,43 @@ The hit on the fill edge that the pipeline model found has no directed case
 yet. The hazards run meets it only when a random shader delay puts a fill
 on that edge.
 
+Slice testbench
+---------------
+
+Each slice is signed off with its own testbench, which drives one
+``vrc_slice`` at its partition boundary as the top's units would and checks
+it against a model of the tags, the miss entries and the data store. It
+checks every output in every cycle, including the exact edge of each
+result while the model can place it, and it reaches slice corners that the
+top's bench cannot see at its ports, such as the values held in reset, the
+tag sweep's length and fills that arrive in test mode. The top's testbench
+still runs with every slice at the top level. A slice release counts only
+this bench for coverage and mutants.
+
+==============  ============================================================
+Run             What it drives
+==============  ============================================================
+workload        two ways of 48 sets loaded, then 4,000 clocks in which each
+                lane carries a hit with probability 1/8, every lookup is read
+                back, a retire pulse arrives every clock and the head trails
+                by 12. This is a slice's share of the top's workload and
+                gives the slice's activity for power. Scrub visits then take
+                tag cycles that the model does not place, so result edges
+                are not checked in this run.
+reset           resets with every entry busy and in the middle of a sweep,
+                sweeps restarted at every step of the drain, test mode, and
+                fills in test mode that must not reach the data store
+entries         every entry waited on, exactly two, one and no entries free
+                at every position, a miss around the edge that frees entry
+                31, and fills that name no waiting entry
+lookups         every way of two sets, hits at distances one and two,
+                repeated indices, the victim order, a stalled miss, fills
+                around a hit on a waiting way, held credits, reads every
+                clock, scrub visits, every lane mask into an idle slice, and
+                a miss into an old way of each way whose old tag has every
+                bit set
+==============  ============================================================
+
 Checks outside the bench
 ------------------------
 

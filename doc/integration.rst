@@ -1,60 +1,231 @@
 Erigeron-VRC integration notes
 ==============================
 
-Erigeron-VRC is a hard block placed once in each of the GPU's two
-geometry front ends. The two copies share nothing. Index
-fetch sits to its west, the binning unit to its east, the position shader
-to its south, and the AHB fabric, the GPU PLL and the test controller to
-its north. These notes list what chip integration has to provide and what
-it receives.
+Erigeron-VRC is a hard block placed once in each of the GPU's two geometry
+front ends, and the two copies share nothing. Index fetch sits to its west,
+the binning unit to its east, the position shader to its south, and the AHB
+fabric, the GPU PLL and the test controller to its north. These notes give
+what chip integration must provide and what it receives. Figures are from
+the runs named beside them. The top's clock tree is being reworked, so the
+clock and port figures of top-signoff-3 and top-eco-4 will move with the
+next routed top.
 
 Hand-over
 ---------
 
-=================================  ============================================
+=================================  ===========================================
 View                               Contents
-=================================  ============================================
-GDS and LEF of ``vrc_top``         the full block, eight slices included
-Liberty of ``vrc_top``             one view for each of SS, TT and FF
-Netlists                           the top and the slice, after routing
-SPEF                               each level, at each corner
-SDC                                one file for each mode, ``func`` and
-                                   ``shift``
-Slice abstract and timing model    LEF and Liberty of ``vrc_slice``
+=================================  ===========================================
+GDS of ``vrc_top``                 the full block, eight slices included
 Top database                       the routed top with the eight slice
-                                   placements
+                                   placements (DEF and database)
+Netlists                           the top and the slice, after routing
+SPEF                               each level, one RC set for every corner
+SDC                                one file for each mode, ``func`` and
+                                   ``shift``, under ``constraints/``
+Slice abstract and timing model    LEF, and Liberty at SS, TT and FF, of
+                                   ``vrc_slice``
 Data-store memory map              the *Erigeron-VRC data-store memory map*
-=================================  ============================================
+=================================  ===========================================
 
-The SRAMs have only typical Liberty, so every timing and power figure that
-depends on them is an estimate.
+The make targets for a LEF and Liberty of ``vrc_top`` itself are not yet in
+the repository. Until they are, the chip can time the block flat from the
+netlists and SPEF, as the project's flat timing run does (flat-4).
 
-Placement
+Placement and the PLL keep-out
+------------------------------
+
+The die is 547.344 x 365.31 um. The north edge must face the GPU PLL, which
+chip integration places in the 30 x 30 um keep-out centred on that edge
+(x 258.672 to 288.672 um, y 335.31 to 365.31 um). With its 5 um halo the
+reserved box spans x 253.672 to 293.672 um and y 330.31 um up to the edge.
+Inside that box the block has no cell, pin, wire or supply strap on any
+layer from M1 to M9, so the PLL and all of its own wiring may use every
+layer there. Outside the box the block uses M1 to M7 for signals and M8 and
+M9 for its power mesh over the whole die, so no chip-level wire may cross
+the block. The outline, the pin sides and the keep-out are set by the
+*Erigeron-VRC floorplan*.
+
+``core_clk`` and ``core_rst_n`` have their pins on M5 right beside the halo
+on its west side (x 251.58 and 251.72 um), where the PLL drives the clock.
+
+Pins and budgets
+----------------
+
+The block has 851 signal pins. Each lies at the die edge on the layers
+below.
+
+=====  =====  ======  ===========================================================
+Edge   Pins   Layers  Ports
+=====  =====  ======  ===========================================================
+West   107    M4, M6  ``idx_*``
+East   394    M4, M6  ``prim_*``
+South  182    M7      ``shreq_*``, ``fill_*``, in the middle over slices 1 and 2
+North  168    M5      ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``,
+                      ``ahb_*`` and chain 37 west of the keep-out.
+                      ``scan_en``, ``scan_mode`` and chains 32 to 36 east of
+                      it. The eight slice chains of each column above that
+                      column.
+=====  =====  ======  ===========================================================
+
+Port delays count from the mean clock arrival at the block's own registers,
+not from the clock pin. An input delay is the time that the neighbour's
+launch and wire may take after that arrival, and an output delay is what
+the neighbour needs before its own capture. The ready signal of each
+handshake takes its interface's budget.
+
+===========  ===================================  ========  ========  =========
+Edge         Ports                                Clock     Input     Output
+===========  ===================================  ========  ========  =========
+West         ``idx_*``                            core_clk  380 ps    380 ps
+East         ``prim_*``                           core_clk  470 ps    470 ps
+South        ``fill_*``                           core_clk  470 ps    470 ps
+South        ``shreq_*``                          core_clk  515 ps    515 ps
+North        ``ahb_*``, ``hresetn``               hclk      1.1 ns    1.1 ns
+North        ``scan_in`` and ``scan_out`` 0 to    core_clk  470 ps    515 ps
+             36, functional mode
+North        ``scan_in`` and ``scan_out`` 37,     hclk      470 ps    515 ps
+             functional mode
+All          every port in scan shift             its own   2.0 ns    2.0 ns
+===========  ===================================  ========  ========  =========
+
+The minimum delay is 0 on every port, and hold is checked on every clocked
+port in both modes. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R``
+and outputs as loading 10 fF, so the chip should place its own buffers near
+the pins. ``scan_en`` and ``scan_mode`` are held constant in each mode and
+are not timed. In functional mode setup is not timed on the scan ports,
+because a scan input reaches no register there and a scan output has no
+defined value, so the chip must not use them outside test. ``core_rst_n``
+has no phase to ``core_clk`` and is bounded to one core period up to its
+synchronizer, with no hold check. The same figures stand in
+``constraints/vrc_top_func.sdc`` and ``constraints/vrc_top_shift.sdc`` and
+as the ``timing.port`` entries of ``signoff/vrc_top.limits.toml``.
+
+Clocks
+------
+
+``core_clk`` comes from the GPU PLL at 1.067 GHz (0.937 ns) and ``hclk``
+from the AHB fabric at 400 MHz (2.5 ns). The two have no phase relation. In
+scan shift the tester drives both at 100 MHz. Both clock pins are timed as
+driven by a ``BUFx2_ASAP7_75t_R``.
+
+The insertion delay from each clock pin to the block's registers is given
+below, from sign-off of top-eco-4 (top-signoff-3, commit aa3a4a6). These
+are the top's own registers, 10,460 on ``core_clk`` and 53 on ``hclk``.
+
+========  ======  ========  =========  ========
+Clock     Corner  Min (ps)  Mean (ps)  Max (ps)
+========  ======  ========  =========  ========
+core_clk  SS      649.8     672.0      771.4
+core_clk  TT      474.0     493.8      564.9
+core_clk  FF      378.4     397.0      453.2
+hclk      SS      221.7     232.0      242.3
+hclk      TT      160.3     166.9      175.2
+hclk      FF      125.7     130.3      137.6
+========  ======  ========  =========  ========
+
+The port budgets count from the mean, so the chip's tree should reach the
+block's ``core_clk`` pin earlier than the neighbours' registers by the mean
+insertion delay, 672 ps at SS and 397 ps at FF. The slices have trees of
+their own (about 309 ps at SS and 180 ps at FF), and the top drives their
+clock pins that much earlier, so the slices' registers land within about
+10 ps of the top's (the flow's clock-tree report of the same build). The
+maxima come from the index input's port registers, which arrive up to
+96.8 ps after the mean at SS. Slack is met with that spread, but it is over
+the sign-off limit of 46.9 ps and is the reason for the rework. These
+figures are therefore placeholders until the reworked top has been signed
+off.
+
+Resets
+------
+
+Both resets are active low, act synchronously and are independent. They may
+be asserted and released in any order and may overlap in any way.
+
+============  ===================  ==========================================
+Reset         Minimum length       Release
+============  ===================  ==========================================
+core_rst_n    2 ``core_clk``       at any time, since it is synchronized
+              cycles               inside the block
+hresetn       4 ``hclk`` cycles    synchronous to ``hclk``, within the AHB
+                                   input budget
+============  ===================  ==========================================
+
+Each clock must run while its reset is low, and ``core_clk`` must also run
+while ``hresetn`` is low. After ``core_rst_n`` rises the slices write every
+tag word invalid, and ``idx_ready`` and ``fill_ready`` rise 64 to 100
+``core_clk`` cycles later. The position shader must be reset together with
+the core, because the block forgets its outstanding requests and drops a
+fill that arrives for one of them later. After test, ``core_rst_n`` must be
+asserted before functional traffic. The reasons for these lengths, and what
+each reset does alone, are in the *Erigeron-VRC interface*, section Resets.
+
+Power
+-----
+
+The block has one supply, VDD (0.7 V nominal) with VSS. Its pins are the
+M9 straps, 1.6 um wide in pairs 4 um apart on a 25 um pitch, running the
+full height of the die. The chip connects them through bumps with 16 um
+pads on a 50 um grid from (12, 25) um, VDD and VSS alternating along each
+column. A pad that would reach into the keep-out halo is left out, which
+leaves 76 bumps (39 VDD and 37 VSS), written by the floorplan to
+``build/vrc_top/bumps.csv``. The IR analysis feeds the grid at those
+positions only.
+
+The static IR drop limit of 2.5% per rail counts from the bumps and is
+shared between the levels, because their drops add. The chip's own drop to
+the bumps comes on top.
+
+=========  =====  ======  ======  ============================
+Level      Share  VDD     VSS     Run
+=========  =====  ======  ======  ============================
+Slice      1.0%   0.79%   0.76%   slice-signoff-4
+Top        1.5%   1.80%   1.96%   top-ir-1, on top-eco-4
+Sum        2.5%   2.59%   2.72%   both, ``scripts/check_ir_sum.py``
+=========  =====  ======  ======  ============================
+
+The top's drop and the sum are open. The worst point is in ``u_slice2``
+at (339.8, 34.5) um. The workload takes 469.8 mW at TT (top-signoff-3),
+455.1 mW of it in the eight slices (56.9 mW each, slice-signoff-4).
+
+Test
+----
+
+``scan_mode`` is high for the whole test. It blocks every SRAM write,
+holds the core-ready level low and makes the slices sweep their tags again
+when it falls. ``scan_en`` selects shift, and it is also the test enable of
+every clock gate, so all gates are open while it is high. Shift runs at
+100 MHz on both clocks. Only shift is a timed mode, so capture is meant to
+run at the shift rate, and no at-speed capture is constrained. Every chain
+stays in one clock domain.
+
+===============================  ========  ========  ==========  =========
+Chains                           Clock     Count     Flops       Polarity
+===============================  ========  ========  ==========  =========
+``4s``, ``4s+1``, ``4s+2``,      core_clk  24        2,097       inverted
+slice ``s`` chains 0 to 2
+``4s+3``, slice ``s`` chain 3    core_clk  8         2,094       true
+32 to 36, top core chains        core_clk  5         2,092       true
+37, top ``hclk`` chain           hclk      1         53          inverted
+===============================  ========  ========  ==========  =========
+
+An inverted chain gives out the complement of what was shifted in, because
+ASAP7's scan flop has only an inverted output. A full load takes 2,097
+shifts, about 21 us at 100 MHz. The lengths, polarities and order were
+traced on the final netlists of top-eco-4 and its slice, and a pattern was
+flushed through all 38 chains in simulation (``make scan-shift-top``). The
+flop order of each chain is written by the stitching to
+``build/vrc_slice/4_scan_chains.tsv`` and ``build/vrc_top/scan_chains.tsv``.
+In functional mode ``scan_en`` and ``scan_mode`` must be held low.
+
+Registers
 ---------
 
-The north edge must face the GPU PLL. A 30 x 30 um keep-out, centred on the
-north edge, is reserved for the PLL, which chip integration places there.
-The block has no cell, pin or wire inside it, and no cell in its 5 um
-halo. The block routes its signals on M1 to M7 and its power on M8 and M9,
-so chip-level wires must not cross it. The outline and the pin sides are
-fixed by the *Erigeron-VRC floorplan*.
-
-Clocks and resets
------------------
-
-``core_clk`` comes from the GPU PLL at 1.067 GHz and ``hclk`` from the AHB
-fabric at 400 MHz. The two have no phase relation. In scan shift the
-tester drives both at 100 MHz.
-
-``core_rst_n`` may be asserted and released at any time, because the block
-synchronizes it. ``hresetn`` must be released synchronously to ``hclk``.
-Their minimum lengths, and what each does alone, are in the *Erigeron-VRC
-interface*, section Resets. Two of its rules reach beyond the block:
-
-- The position shader must be reset together with the core. The block
-  forgets its outstanding requests, and a fill that arrives for one of them
-  later is dropped.
-- After test, ``core_rst_n`` must be asserted before functional traffic.
+The AHB-Lite slave decodes a 4 KB window and takes word transfers only. Its
+registers (identity, status, control and the event counters) are listed in
+the *Erigeron-VRC interface*, section AHB-Lite slave. Core-domain registers
+answer after 3 to 10 wait states, and with ERROR while the core is in reset
+or initialising. No register reaches the SRAMs.
 
 Neighbours
 ----------
@@ -71,53 +242,61 @@ Index fetch       Holds a beat stable while ``idx_valid`` is high and
                   before the next triangle enters.
 Binning unit      May hold ``prim_ready`` low for any time. The block then stops
                   taking beats once its buffers fill.
-Position shader   Answers every request exactly once, with the request's tag,
-                  in any order. Must not stop answering while the block waits,
+Position shader   Answers every request once, with the request's tag, in any
+                  order. Must not stop answering while the block waits,
                   because a draw start and a full miss table both wait for
                   fills.
-AHB fabric        Decodes the block's 4 KB window into ``ahb_hsel``. Uses word
-                  transfers only. Allows the wait states that the interface
-                  gives for a core register.
+AHB fabric        Decodes the block's window into ``ahb_hsel``. Uses word
+                  transfers only, and allows the wait states of core
+                  registers.
 ================  ==============================================================
 
-Port timing
------------
+The lookup and retire latency bounds hold without slice conflicts, and a
+draw-start triangle first waits for the drain and the tag sweep. Misses
+spread over the slices run at one per clock. A cold stream into one slice
+runs at about half a miss per clock, and that slice adds nine cycles to
+every shader round trip, which shows when the round trip is short. The
+*Erigeron-VRC specification*, section Throughput, gives the figures.
 
-The port budgets and the driver and load they assume are in the
-*Erigeron-VRC interface*, section Port timing. A budget counts from the
-mean clock arrival at the block's port registers, so the chip's clock
-tree must deliver ``core_clk`` to the block's clock pin with the latency
-that the Liberty view gives.
+Estimates
+---------
 
-Power
------
+Both SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical
+view only. Their arcs are timed at every corner from that view with a 10%
+derate, and every figure that rests on them is an estimate:
 
-The block's grid ends in an M8 and M9 mesh under bumps on a 50 um grid. Its
-static IR drop is within 2.5% of the supply per rail, counted from the
-bumps, so the chip's own drop to the bumps comes on top. The macro power
-that the IR analysis assumes is in the *Erigeron-VRC specification*,
-section Memories.
+- the slice's paths out of and into the SRAMs, at worst +57.3 ps of setup
+  from a tag register file into the compare at SS, +68.0 ps of setup into a
+  data macro at SS and +19.8 ps of hold into a tag register file at FF
+  (slice-signoff-4)
+- the power of the slice and of the block, and the IR drops, which take the
+  SRAMs' power as stated for one access per clock
 
-Test
-----
+Timing at the block's pins does not rest on the SRAMs, because every port
+of the slice and of the block is registered.
 
-The block has 38 scan chains on ``scan_in[37:0]`` and ``scan_out[37:0]``,
-numbered as the interface's test section says. Chain 37 is clocked by
-``hclk`` and the others by ``core_clk``. ``scan_mode`` stays high for the
-whole test and ``scan_en`` selects shift. The stitching records each
-chain's length and polarity, because ASAP7's scan flop inverts and a chain
-may therefore invert its data. In functional mode the scan outputs follow
-the last flop of their chain, and the block's constraints time no setup on
-the scan ports, so the chip must not use them outside test. Their hold is
-timed in both modes.
+Open items
+----------
 
-Limits worth knowing
---------------------
+The slice has signed off (SIGNOFF PASS, slice-signoff-4). The top has not.
+Its last whole run (top-signoff-3) failed with 22 checks passed, and the
+items below stay open in ``signoff/pending``.
 
-- The lookup and retire latency bounds hold without slice conflicts. A
-  draw-start triangle waits for the drain and the tag sweep first.
-- With all misses in one slice, the slice adds nine cycles of its own to
-  every shader round trip, which shows when the round trip is short, and a
-  cold stream into one slice runs at about half a miss per clock. Misses
-  spread over the slices run at one per clock. The *Erigeron-VRC
-  specification*, section Throughput, gives the figures.
+===========================  ==================  ==================  ==================
+Item                         Limit               Figure              Run
+===========================  ==================  ==================  ==================
+Port registers about the     46.9 ps             96.8 ps at SS,      top-signoff-3
+mean ``core_clk`` arrival                        71.1 at TT, 56.3
+                                                 at FF
+Clock slew at TT             60 ps               69.1 ps on five     top-signoff-3
+                                                 ``hclk`` pins of
+                                                 the AHB read data
+Top static IR drop           1.5%                1.80% VDD,          top-ir-1
+                                                 1.96% VSS
+IR drop of both levels       2.5%                2.59% VDD,          slice-signoff-4
+                                                 2.72% VSS           and top-ir-1
+===========================  ==================  ==================  ==================
+
+The clock-tree rework addresses the first two and moves the insertion
+delays above. The IR drop needs a denser feed to the slices. The top's LEF
+and Liberty are not yet built by make.

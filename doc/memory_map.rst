@@ -2,22 +2,25 @@ Erigeron-VRC data-store memory map
 ==================================
 
 Each slice keeps its tags in four ``fakeregfile_64x64`` register files and
-its positions in four ``fakeram_256x64`` macros. This map says where the
-tag and the position of a cached index are stored, so that a memory test,
-a debug dump or a failure analysis can find them.
+its positions in four ``fakeram_256x64`` SRAMs, so it holds 512 positions
+(64 sets of 8 ways) and the block 4,096. This map says where the tag and
+the position of a cached index are stored, and how a memory test or a
+debug read reaches them.
 
 Where an index goes
 -------------------
 
 The index hash of the *Erigeron-VRC specification* gives the slice, the
-set and the remainder. The way is whichever one the slice chose when the
-index missed, and only the tag words tell it.
+set and the remainder (``idx[31:9]``). The way is chosen when the index
+misses. It is the lowest-numbered invalid way without a busy miss entry,
+or failing that the lowest-numbered old way without one. Only the tag
+words record it afterwards.
 
 Tag store
 ---------
 
-Tag macro m (0 to 3) holds ways 2m and 2m+1 of every set. The word address
-is the set.
+Tag register file m (0 to 3) holds ways 2m and 2m+1. Its word address is
+the set, on both the read and the write port.
 
 ==========  ================================================
 Word bits   Contents
@@ -35,57 +38,114 @@ Tag bits    Field       Meaning
                         looked the way up
 ==========  ==========  ============================================
 
-A way is written through the write mask, one 32-bit half at a time, except
-in the sweeps after a reset, a draw start or test, which write whole words
-of zeros.
+A lookup writes one way through the write mask, one 32-bit half of the
+word. The age scrub rewrites the age of every valid way that tests old, to
+the head's sequence number less 64. The sweeps after a core reset, a draw
+start or test write whole words of zeros.
 
 Position store
 --------------
 
 The ways form two pairs of four. Pair p holds ways 4p to 4p+3 in data
 macros 2p and 2p+1, and both macros of a pair are read or written on the
-same edge at the same word address.
+same edge at the same word address, ``{way[1:0], set}``.
 
-==============  ==============================================
-Item            Value
-==============  ==============================================
-Pair            ``way[2]``
-Word address    ``{way[1:0], set}``, 8 bits
-Macro 2p        bits 31:0 x, bits 63:32 y
-Macro 2p+1      bits 31:0 z, bits 63:32 w
-==============  ==============================================
+=============  ======  ==========================  ==========  ==========
+Data macro     Ways    Word address                Bits 63:32  Bits 31:0
+=============  ======  ==========================  ==========  ==========
+0              0 to 3  ``{way[1:0], set}``         y           x
+1              0 to 3  ``{way[1:0], set}``         w           z
+2              4 to 7  ``{way[1:0], set}``         y           x
+3              4 to 7  ``{way[1:0], set}``         w           z
+=============  ======  ==========================  ==========  ==========
 
-A position that has been fetched but not yet written sits in the fill of
-its miss entry, which is a register and not part of this map.
+A position is 128 bits with x in bits 31:0 and w in bits 127:96, as on
+``fill_data`` and in each vertex of ``prim_data``. The even macro of a pair
+takes bits 63:0 and the odd one bits 127:64. A position that has been
+fetched but not yet written sits in its miss entry, which is a register
+and not part of this map. Retire reads take it from there until the entry
+has written it.
 
 Instances
 ---------
 
-==============  ===============================================================
-Macro           Instance in slice s
-==============  ===============================================================
-Tag macro m     ``u_slice<s>/u_lookup_pipeline/g_tag[m].u_tag/u_macro``
-Data macro m    ``u_slice<s>/u_data_store/g_macro[m].u_data/u_macro``
-==============  ===============================================================
+In the top's netlist the slices are ``u_slice0`` to ``u_slice7``, and the
+macro names below follow ``u_slice<s>/``. Positions are the lower left
+corners in the slice's own frame (120.528 x 134.46 um, pin edge north).
+The north slices 4 to 7 are placed mirrored about the x axis.
 
-The floorplan and power scripts find the macros by their master, not by
-these names.
+===========  ==============================================  =================  ======
+Macro        Instance in the slice                           At (um)            Orient
+===========  ==============================================  =================  ======
+Tag 0        ``u_lookup_pipeline.g_tag[0].u_tag.u_macro``    (39.366, 99.936)   FN
+Tag 1        ``u_lookup_pipeline.g_tag[1].u_tag.u_macro``    (39.366, 71.856)   FN
+Tag 2        ``u_lookup_pipeline.g_tag[2].u_tag.u_macro``    (72.792, 99.936)   N
+Tag 3        ``u_lookup_pipeline.g_tag[3].u_tag.u_macro``    (72.792, 71.856)   N
+Data 0       ``u_data_store.g_macro[0].u_data.u_macro``      (0, 88.032)        FN
+Data 1       ``u_data_store.g_macro[1].u_data.u_macro``      (0, 45.936)        FN
+Data 2       ``u_data_store.g_macro[2].u_data.u_macro``      (103.788, 88.032)  N
+Data 3       ``u_data_store.g_macro[3].u_data.u_macro``      (103.788, 45.936)  N
+===========  ==============================================  =================  ======
+
+The positions are those of the slice's layout as signed off in
+slice-signoff-4. The floorplan and power scripts find the macros by their
+master, not by these names.
+
+Reaching a word
+---------------
+
+No register of the AHB-Lite slave reaches the macros. A memory test goes
+through the data ports instead, with ``scan_mode`` low.
+
+1. Start from a core reset or a draw start, which leaves every way
+   invalid.
+2. Send indices that hash to the slice and set under test, eight distinct
+   ones per set. They miss in the order of their beats and lanes, so the
+   k-th of them takes way k.
+3. Answer each shader request with the pattern meant for that word.
+4. Once CORE_STATUS.IDLE reads 1, every fill has been written to the
+   macros. Send the same indices again. Each lookup hits, HITS counts it,
+   and the primitives carry the words read from the data macros.
+
+For a remainder r and a hash h (``{set, slice}``), the index
+``{r, index_low(r, h)}`` lands in that slice and set (``index_low`` is in
+``vrc_pkg``). With r below 512 this is simply ``(r << 9) | (h ^ r)``. One pass over all 4,096 positions takes 1,366
+triangles, and a second pass after a draw start with the patterns
+inverted sets every data bit both ways. Tag words cannot be read back, so
+the remainder and valid bits are checked only through hits and misses, and
+the age bits only through the choice of victim.
+
+The data words can also be read through the scan chains with
+``scan_mode`` high, but no pattern for it has been generated or simulated.
+A chain load sets the slice's retire read registers (``read_valid_q``,
+``read_set_q`` and ``read_way_q``), clears the miss entries' held bits and
+the fill-write candidates, and holds the reset copies high. Two capture
+edges then read the pair and move the word into
+``u_data_store.read_data``, and the next unload shifts it out. Writes stay
+blocked in test, so this route can only read.
 
 Example
 -------
 
-Index 0x00001234 hashes to slice 5, set 7 and remainder 0x000009. Say the
-slice put it in way 6.
+We test set 7 of slice 5 (h = 0x03D) right after a core reset, so the
+sequence numbers start at 0. The indices with remainders 0 to 7 are
+0x0000003D, 0x0000023C, 0x0000043F, 0x0000063E, 0x00000839, 0x00000A38,
+0x00000C3B and 0x00000E3A. Three triangles carry them in that order, the
+last padded with 0x00001400, which hashes to slice 2. Index 0x00000C3B is
+the seventh to miss and takes way 6.
 
-- Its tag is in tag macro 3, word 7, bits 31:0, and reads
-  ``{23'h000009, 1'b1, age}``.
-- Its position is in pair 1, word ``{2'b10, 6'd7}`` = 0x87. Data macro 2
-  holds x and y, and data macro 3 holds z and w.
+- Its tag is in tag register file 3, word 7, bits 31:0. It reads
+  0x00000D02 (remainder 6, valid, age 2, the third triangle) until the age
+  scrub rewrites the age.
+- Its position is in pair 1 at word ``{2'b10, 6'd7}`` = 0x87. Data macro 2
+  holds y and x there, and data macro 3 holds w and z.
+- When the three triangles are sent again, vertex 0 of the third of their
+  primitives carries that word pair as ``prim_data[127:0]``.
 
 Test mode
 ---------
 
 The ``tag_ram`` and ``data_ram`` wrappers block every write while
-``scan_mode`` is high. Scan capture cannot change the stored data, but the
-tags are written invalid again when ``scan_mode`` falls, so nothing stored
-before test is used after it.
+``scan_mode`` is high. Scan capture cannot change the stored data, and the
+slices sweep their tags invalid again when ``scan_mode`` falls, so nothing
+stored before test is used after it.

@@ -20,7 +20,7 @@ GDS of ``vrc_top``                 the full block, eight slices included
 Top database                       the routed top with the eight slice
                                    placements (DEF and database)
 Netlists                           the top and the slice, after routing
-SPEF                               each level, one RC set for every corner
+SPEF                               each level, one RC set for all corners
 SDC                                one file for each mode, ``func`` and
                                    ``shift``, under ``constraints/``
 Slice abstract and timing model    LEF, and Liberty at SS, TT and FF, of
@@ -40,8 +40,8 @@ chip integration places in the 30 x 30 um keep-out centred on that edge
 (x 258.672 to 288.672 um, y 335.31 to 365.31 um). With its 5 um halo the
 reserved box spans x 253.672 to 293.672 um and y 330.31 um up to the edge.
 Inside that box the block has no cell, pin, wire or supply strap on any
-layer from M1 to M9, so the PLL and all of its own wiring may use every
-layer there. Outside the box the block uses M1 to M7 for signals and M8 and
+layer from M1 to M9, so the PLL and its wiring may use any layer
+there. Outside the box the block uses M1 to M7 for signals and M8 and
 M9 for its power mesh over the whole die, so no chip-level wire may cross
 the block. The outline, the pin sides and the keep-out are set by the
 *Erigeron-VRC floorplan*.
@@ -68,10 +68,10 @@ North  168    M5      ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``,
                       column.
 =====  =====  ======  ===========================================================
 
-Port delays count from the mean clock arrival at the block's own registers,
+Port delays count from the mean clock arrival at the block's registers,
 not from the clock pin. An input delay is the time that the neighbour's
 launch and wire may take after that arrival, and an output delay is what
-the neighbour needs before its own capture. The ready signal of each
+the neighbour needs before it captures. The ready signal of each
 handshake takes its interface's budget.
 
 ===========  ===================================  ========  ========  =========
@@ -89,10 +89,10 @@ North        ``scan_in`` and ``scan_out`` 37,     hclk      470 ps    515 ps
 All          every port in scan shift             its own   2.0 ns    2.0 ns
 ===========  ===================================  ========  ========  =========
 
-The minimum delay is 0 on every port, and hold is checked on every clocked
+The minimum delay is 0 on all ports, and hold is checked on each clocked
 port in both modes. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R``
-and outputs as loading 10 fF, so the chip should place its own buffers near
-the pins. ``scan_en`` and ``scan_mode`` are held constant in each mode and
+and outputs as loading 10 fF, so the chip should place buffers near the
+pins. ``scan_en`` and ``scan_mode`` are held constant in each mode and
 are not timed. In functional mode setup is not timed on the scan ports,
 because a scan input reaches no register there and a scan output has no
 defined value, so the chip must not use them outside test. ``core_rst_n``
@@ -111,7 +111,7 @@ driven by a ``BUFx2_ASAP7_75t_R``.
 
 The insertion delay from each clock pin to the block's registers is given
 below, from sign-off of top-eco-4 (top-signoff-3, commit aa3a4a6). These
-are the top's own registers, 10,460 on ``core_clk`` and 53 on ``hclk``.
+are the top's registers, 10,460 on ``core_clk`` and 53 on ``hclk``.
 
 ========  ======  ========  =========  ========
 Clock     Corner  Min (ps)  Mean (ps)  Max (ps)
@@ -130,9 +130,11 @@ insertion delay, 672 ps at SS and 397 ps at FF. The slices have trees of
 their own (about 309 ps at SS and 180 ps at FF), and the top drives their
 clock pins that much earlier, so the slices' registers land within about
 10 ps of the top's (the flow's clock-tree report of the same build). The
-maxima come from the index input's port registers, which arrive up to
-96.8 ps after the mean at SS. Slack is met with that spread, but it is over
-the sign-off limit of 46.9 ps and is the reason for the rework. These
+latest registers are the miss arbiter's, whose clock gates are driven late
+on purpose, and the index input's port registers, which arrive up to
+96.8 ps after the mean at SS. Slack is met with that spread of the port
+registers, but it is over the sign-off limit of 46.9 ps and is the reason
+for the rework. These
 figures are therefore placeholders until the reworked top has been signed
 off.
 
@@ -152,8 +154,8 @@ hresetn       4 ``hclk`` cycles    synchronous to ``hclk``, within the AHB
 ============  ===================  ==========================================
 
 Each clock must run while its reset is low, and ``core_clk`` must also run
-while ``hresetn`` is low. After ``core_rst_n`` rises the slices write every
-tag word invalid, and ``idx_ready`` and ``fill_ready`` rise 64 to 100
+while ``hresetn`` is low. After ``core_rst_n`` rises the slices write all
+tag words invalid, and ``idx_ready`` and ``fill_ready`` rise 64 to 100
 ``core_clk`` cycles later. The position shader must be reset together with
 the core, because the block forgets its outstanding requests and drops a
 fill that arrives for one of them later. After test, ``core_rst_n`` must be
@@ -191,12 +193,12 @@ at (339.8, 34.5) um. The workload takes 469.8 mW at TT (top-signoff-3),
 Test
 ----
 
-``scan_mode`` is high for the whole test. It blocks every SRAM write,
+``scan_mode`` is high for the whole test. It blocks all SRAM writes,
 holds the core-ready level low and makes the slices sweep their tags again
 when it falls. ``scan_en`` selects shift, and it is also the test enable of
 every clock gate, so all gates are open while it is high. Shift runs at
 100 MHz on both clocks. Only shift is a timed mode, so capture is meant to
-run at the shift rate, and no at-speed capture is constrained. Every chain
+run at the shift rate, and no at-speed capture is constrained. Each chain
 stays in one clock domain.
 
 ===============================  ========  ========  ==========  =========
@@ -230,8 +232,8 @@ or initialising. No register reaches the SRAMs.
 Neighbours
 ----------
 
-Every data interface is a valid and ready pair, and the block registers
-every port. The neighbours must keep to these rules.
+Each data interface is a valid and ready pair, and the block registers
+all its ports. The neighbours must keep to these rules.
 
 ================  ==============================================================
 Neighbour         Rule
@@ -242,7 +244,7 @@ Index fetch       Holds a beat stable while ``idx_valid`` is high and
                   before the next triangle enters.
 Binning unit      May hold ``prim_ready`` low for any time. The block then stops
                   taking beats once its buffers fill.
-Position shader   Answers every request once, with the request's tag, in any
+Position shader   Answers each request once, with the request's tag, in any
                   order. Must not stop answering while the block waits,
                   because a draw start and a full miss table both wait for
                   fills.
@@ -255,7 +257,7 @@ The lookup and retire latency bounds hold without slice conflicts, and a
 draw-start triangle first waits for the drain and the tag sweep. Misses
 spread over the slices run at one per clock. A cold stream into one slice
 runs at about half a miss per clock, and that slice adds nine cycles to
-every shader round trip, which shows when the round trip is short. The
+each shader round trip, which shows when the round trip is short. The
 *Erigeron-VRC specification*, section Throughput, gives the figures.
 
 Estimates
@@ -263,7 +265,7 @@ Estimates
 
 Both SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical
 view only. Their arcs are timed at every corner from that view with a 10%
-derate, and every figure that rests on them is an estimate:
+derate, and the figures that rest on them are estimates:
 
 - the slice's paths out of and into the SRAMs, at worst +57.3 ps of setup
   from a tag register file into the compare at SS, +68.0 ps of setup into a
@@ -272,8 +274,8 @@ derate, and every figure that rests on them is an estimate:
 - the power of the slice and of the block, and the IR drops, which take the
   SRAMs' power as stated for one access per clock
 
-Timing at the block's pins does not rest on the SRAMs, because every port
-of the slice and of the block is registered.
+Timing at the block's pins does not rest on the SRAMs, because all ports
+of the slice and of the block are registered.
 
 Open items
 ----------

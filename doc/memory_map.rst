@@ -97,21 +97,22 @@ Reaching a word
 No register of the AHB-Lite slave reaches the macros. A memory test goes
 through the data ports instead, with ``scan_mode`` low.
 
-1. Start from a core reset or a draw start, which leaves every way
+1. Start from a core reset or a draw start, which leaves all ways
    invalid.
 2. Send indices that hash to the slice and set under test, eight distinct
    ones per set. They miss in the order of their beats and lanes, so the
    k-th of them takes way k.
 3. Answer each shader request with the pattern meant for that word.
-4. Once CORE_STATUS.IDLE reads 1, every fill has been written to the
+4. Once CORE_STATUS.IDLE reads 1, all fills have been written to the
    macros. Send the same indices again. Each lookup hits, HITS counts it,
    and the primitives carry the words read from the data macros.
 
 For a remainder r and a hash h (``{set, slice}``), the index
 ``{r, index_low(r, h)}`` lands in that slice and set (``index_low`` is in
-``vrc_pkg``). With r below 512 this is simply ``(r << 9) | (h ^ r)``. One pass over all 4,096 positions takes 1,366
-triangles, and a second pass after a draw start with the patterns
-inverted sets every data bit both ways. Tag words cannot be read back, so
+``vrc_pkg``). With r below 512 this is simply ``(r << 9) | (h ^ r)``.
+One pass over all 4,096 positions takes 1,366 triangles, and a second pass
+after a draw start with the patterns inverted sets every data bit both
+ways. Tag words cannot be read back, so
 the remainder and valid bits are checked only through hits and misses, and
 the age bits only through the choice of victim.
 

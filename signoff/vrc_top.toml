@@ -99,5 +99,5 @@ reason = "only bit 1 of HTRANS tells a transfer from IDLE or BUSY, and CONTROL, 
 # Bump feed points under each pad, written by flow/top/power_sources.py from the floorplan
 [power]
 mode = "func"
-sources.VDD = [["M9", 14.000, 18.600], ["M9", 14.000, 21.800], ["M9", 14.000, 25.000], ["M9", 14.000, 28.200], ["M9", 14.000, 31.400], ["M9", 14.000, 118.600], ["M9", 14.000, 121.800], ["M9", 14.000, 125.000], ["M9", 14.000, 128.200], ["M9", 14.000, 131.400], ["M9", 14.000, 218.600], ["M9", 14.000, 221.800], ["M9", 14.000, 225.000], ["M9", 14.000, 228.200], ["M9", 14.000, 231.400], ["M9", 14.000, 318.600], ["M9", 14.000, 321.800], ["M9", 14.000, 325.000], ["M9", 14.000, 328.200], ["M9", 14.000, 331.400], ["M9", 64.000, 68.600], ["M9", 64.000, 71.800], ["M9", 64.000, 75.000], ["M9", 64.000, 78.200], ["M9", 64.000, 81.400], ["M9", 64.000, 168.600], ["M9", 64.000, 171.800], ["M9", 64.000, 175.000], ["M9", 64.000, 178.200], ["M9", 64.000, 181.400], ["M9", 64.000, 268.600], ["M9", 64.000, 271.800], ["M9", 64.000, 275.000], ["M9", 64.000, 278.200], ["M9", 64.000, 281.400], ["M9", 114.000, 18.600], ["M9", 114.000, 21.800], ["M9", 114.000, 25.000], ["M9", 114.000, 28.200], ["M9", 114.000, 31.400], ["M9", 114.000, 118.600], ["M9", 114.000, 121.800], ["M9", 114.000, 125.000], ["M9", 114.000, 128.200], ["M9", 114.000, 131.400], ["M9", 114.000, 218.600], ["M9", 114.000, 221.800], ["M9", 114.000, 225.000], ["M9", 114.000, 228.200], ["M9", 114.000, 231.400], ["M9", 114.000, 318.600], ["M9", 114.000, 321.800], ["M9", 114.000, 325.000], ["M9", 114.000, 328.200], ["M9", 114.000, 331.400], ["M9", 164.000, 68.600], ["M9", 164.000, 71.800], ["M9", 164.000, 75.000], ["M9", 164.000, 78.200], ["M9", 164.000, 81.400], ["M9", 164.000, 168.600], ["M9", 164.000, 171.800], ["M9", 164.000, 175.000], ["M9", 164.000, 178.200], ["M9", 164.000, 181.400], ["M9", 164.000, 268.600], ["M9", 164.000, 271.800], ["M9", 164.000, 275.000], ["M9", 164.000, 278.200], ["M9", 164.000, 281.400], ["M9", 214.000, 18.600], ["M9", 214.000, 21.800], ["M9", 214.000, 25.000], ["M9", 214.000, 28.200], ["M9", 214.000, 31.400], ["M9", 214.000, 118.600], ["M9", 214.000, 121.800], ["M9", 214.000, 125.000], ["M9", 214.000, 128.200], ["M9", 214.000, 131.400], ["M9", 214.000, 218.600], ["M9", 214.000, 221.800], ["M9", 214.000, 225.000], ["M9", 214.000, 228.200], ["M9", 214.000, 231.400], ["M9", 214.000, 318.600], ["M9", 214.000, 321.800], ["M9", 214.000, 325.000], ["M9", 214.000, 328.200], ["M9", 214.000, 331.400], ["M9", 264.000, 68.600], ["M9", 264.000, 71.800], ["M9", 264.000, 75.000], ["M9", 264.000, 78.200], ["M9", 264.000, 81.400], ["M9", 264.000, 168.600], ["M9", 264.000, 171.800], ["M9", 264.000, 175.000], ["M9", 264.000, 178.200], ["M9", 264.000, 181.400], ["M9", 264.000, 268.600], ["M9", 264.000, 271.800], ["M9", 264.000, 275.000], ["M9", 264.000, 278.200], ["M9", 264.000, 281.400], ["M9", 314.000, 18.600], ["M9", 314.000, 21.800], ["M9", 314.000, 25.000], ["M9", 314.000, 28.200], ["M9", 314.000, 31.400], ["M9", 314.000, 118.600], ["M9", 314.000, 121.800], ["M9", 314.000, 125.000], ["M9", 314.000, 128.200], ["M9", 314.000, 131.400], ["M9", 314.000, 218.600], ["M9", 314.000, 221.800], ["M9", 314.000, 225.000], ["M9", 314.000, 228.200], ["M9", 314.000, 231.400], ["M9", 314.000, 318.600], ["M9", 314.000, 321.800], ["M9", 314.000, 325.000], ["M9", 314.000, 328.200], ["M9", 314.000, 331.400], ["M9", 364.000, 68.600], ["M9", 364.000, 71.800], ["M9", 364.000, 75.000], ["M9", 364.000, 78.200], ["M9", 364.000, 81.400], ["M9", 364.000, 168.600], ["M9", 364.000, 171.800], ["M9", 364.000, 175.000], ["M9", 364.000, 178.200], ["M9", 364.000, 181.400], ["M9", 364.000, 268.600], ["M9", 364.000, 271.800], ["M9", 364.000, 275.000], ["M9", 364.000, 278.200], ["M9", 364.000, 281.400], ["M9", 414.000, 18.600], ["M9", 414.000, 21.800], ["M9", 414.000, 25.000], ["M9", 414.000, 28.200], ["M9", 414.000, 31.400], ["M9", 414.000, 118.600], ["M9", 414.000, 121.800], ["M9", 414.000, 125.000], ["M9", 414.000, 128.200], ["M9", 414.000, 131.400], ["M9", 414.000, 218.600], ["M9", 414.000, 221.800], ["M9", 414.000, 225.000], ["M9", 414.000, 228.200], ["M9", 414.000, 231.400], ["M9", 414.000, 318.600], ["M9", 414.000, 321.800], ["M9", 414.000, 325.000], ["M9", 414.000, 328.200], ["M9", 414.000, 331.400], ["M9", 464.000, 68.600], ["M9", 464.000, 71.800], ["M9", 464.000, 75.000], ["M9", 464.000, 78.200], ["M9", 464.000, 81.400], ["M9", 464.000, 168.600], ["M9", 464.000, 171.800], ["M9", 464.000, 175.000], ["M9", 464.000, 178.200], ["M9", 464.000, 181.400], ["M9", 464.000, 268.600], ["M9", 464.000, 271.800], ["M9", 464.000, 275.000], ["M9", 464.000, 278.200], ["M9", 464.000, 281.400], ["M9", 514.000, 18.600], ["M9", 514.000, 21.800], ["M9", 514.000, 25.000], ["M9", 514.000, 28.200], ["M9", 514.000, 31.400], ["M9", 514.000, 118.600], ["M9", 514.000, 121.800], ["M9", 514.000, 125.000], ["M9", 514.000, 128.200], ["M9", 514.000, 131.400], ["M9", 514.000, 218.600], ["M9", 514.000, 221.800], ["M9", 514.000, 225.000], ["M9", 514.000, 228.200], ["M9", 514.000, 231.400], ["M9", 514.000, 318.600], ["M9", 514.000, 321.800], ["M9", 514.000, 325.000], ["M9", 514.000, 328.200], ["M9", 514.000, 331.400]]
-sources.VSS = [["M9", 8.400, 68.600], ["M9", 8.400, 71.800], ["M9", 8.400, 75.000], ["M9", 8.400, 78.200], ["M9", 8.400, 81.400], ["M9", 8.400, 168.600], ["M9", 8.400, 171.800], ["M9", 8.400, 175.000], ["M9", 8.400, 178.200], ["M9", 8.400, 181.400], ["M9", 8.400, 268.600], ["M9", 8.400, 271.800], ["M9", 8.400, 275.000], ["M9", 8.400, 278.200], ["M9", 8.400, 281.400], ["M9", 58.400, 18.600], ["M9", 58.400, 21.800], ["M9", 58.400, 25.000], ["M9", 58.400, 28.200], ["M9", 58.400, 31.400], ["M9", 58.400, 118.600], ["M9", 58.400, 121.800], ["M9", 58.400, 125.000], ["M9", 58.400, 128.200], ["M9", 58.400, 131.400], ["M9", 58.400, 218.600], ["M9", 58.400, 221.800], ["M9", 58.400, 225.000], ["M9", 58.400, 228.200], ["M9", 58.400, 231.400], ["M9", 58.400, 318.600], ["M9", 58.400, 321.800], ["M9", 58.400, 325.000], ["M9", 58.400, 328.200], ["M9", 58.400, 331.400], ["M9", 108.400, 68.600], ["M9", 108.400, 71.800], ["M9", 108.400, 75.000], ["M9", 108.400, 78.200], ["M9", 108.400, 81.400], ["M9", 108.400, 168.600], ["M9", 108.400, 171.800], ["M9", 108.400, 175.000], ["M9", 108.400, 178.200], ["M9", 108.400, 181.400], ["M9", 108.400, 268.600], ["M9", 108.400, 271.800], ["M9", 108.400, 275.000], ["M9", 108.400, 278.200], ["M9", 108.400, 281.400], ["M9", 158.400, 18.600], ["M9", 158.400, 21.800], ["M9", 158.400, 25.000], ["M9", 158.400, 28.200], ["M9", 158.400, 31.400], ["M9", 158.400, 118.600], ["M9", 158.400, 121.800], ["M9", 158.400, 125.000], ["M9", 158.400, 128.200], ["M9", 158.400, 131.400], ["M9", 158.400, 218.600], ["M9", 158.400, 221.800], ["M9", 158.400, 225.000], ["M9", 158.400, 228.200], ["M9", 158.400, 231.400], ["M9", 158.400, 318.600], ["M9", 158.400, 321.800], ["M9", 158.400, 325.000], ["M9", 158.400, 328.200], ["M9", 158.400, 331.400], ["M9", 208.400, 68.600], ["M9", 208.400, 71.800], ["M9", 208.400, 75.000], ["M9", 208.400, 78.200], ["M9", 208.400, 81.400], ["M9", 208.400, 168.600], ["M9", 208.400, 171.800], ["M9", 208.400, 175.000], ["M9", 208.400, 178.200], ["M9", 208.400, 181.400], ["M9", 208.400, 268.600], ["M9", 208.400, 271.800], ["M9", 208.400, 275.000], ["M9", 208.400, 278.200], ["M9", 208.400, 281.400], ["M9", 258.400, 18.600], ["M9", 258.400, 21.800], ["M9", 258.400, 25.000], ["M9", 258.400, 28.200], ["M9", 258.400, 31.400], ["M9", 258.400, 118.600], ["M9", 258.400, 121.800], ["M9", 258.400, 125.000], ["M9", 258.400, 128.200], ["M9", 258.400, 131.400], ["M9", 258.400, 218.600], ["M9", 258.400, 221.800], ["M9", 258.400, 225.000], ["M9", 258.400, 228.200], ["M9", 258.400, 231.400], ["M9", 308.400, 68.600], ["M9", 308.400, 71.800], ["M9", 308.400, 75.000], ["M9", 308.400, 78.200], ["M9", 308.400, 81.400], ["M9", 308.400, 168.600], ["M9", 308.400, 171.800], ["M9", 308.400, 175.000], ["M9", 308.400, 178.200], ["M9", 308.400, 181.400], ["M9", 308.400, 268.600], ["M9", 308.400, 271.800], ["M9", 308.400, 275.000], ["M9", 308.400, 278.200], ["M9", 308.400, 281.400], ["M9", 358.400, 18.600], ["M9", 358.400, 21.800], ["M9", 358.400, 25.000], ["M9", 358.400, 28.200], ["M9", 358.400, 31.400], ["M9", 358.400, 118.600], ["M9", 358.400, 121.800], ["M9", 358.400, 125.000], ["M9", 358.400, 128.200], ["M9", 358.400, 131.400], ["M9", 358.400, 218.600], ["M9", 358.400, 221.800], ["M9", 358.400, 225.000], ["M9", 358.400, 228.200], ["M9", 358.400, 231.400], ["M9", 358.400, 318.600], ["M9", 358.400, 321.800], ["M9", 358.400, 325.000], ["M9", 358.400, 328.200], ["M9", 358.400, 331.400], ["M9", 408.400, 68.600], ["M9", 408.400, 71.800], ["M9", 408.400, 75.000], ["M9", 408.400, 78.200], ["M9", 408.400, 81.400], ["M9", 408.400, 168.600], ["M9", 408.400, 171.800], ["M9", 408.400, 175.000], ["M9", 408.400, 178.200], ["M9", 408.400, 181.400], ["M9", 408.400, 268.600], ["M9", 408.400, 271.800], ["M9", 408.400, 275.000], ["M9", 408.400, 278.200], ["M9", 408.400, 281.400], ["M9", 458.400, 18.600], ["M9", 458.400, 21.800], ["M9", 458.400, 25.000], ["M9", 458.400, 28.200], ["M9", 458.400, 31.400], ["M9", 458.400, 118.600], ["M9", 458.400, 121.800], ["M9", 458.400, 125.000], ["M9", 458.400, 128.200], ["M9", 458.400, 131.400], ["M9", 458.400, 218.600], ["M9", 458.400, 221.800], ["M9", 458.400, 225.000], ["M9", 458.400, 228.200], ["M9", 458.400, 231.400], ["M9", 458.400, 318.600], ["M9", 458.400, 321.800], ["M9", 458.400, 325.000], ["M9", 458.400, 328.200], ["M9", 458.400, 331.400], ["M9", 508.400, 68.600], ["M9", 508.400, 71.800], ["M9", 508.400, 75.000], ["M9", 508.400, 78.200], ["M9", 508.400, 81.400], ["M9", 508.400, 168.600], ["M9", 508.400, 171.800], ["M9", 508.400, 175.000], ["M9", 508.400, 178.200], ["M9", 508.400, 181.400], ["M9", 508.400, 268.600], ["M9", 508.400, 271.800], ["M9", 508.400, 275.000], ["M9", 508.400, 278.200], ["M9", 508.400, 281.400]]
+sources.VDD = [["M9", 13.700, 18.900], ["M9", 13.700, 21.950], ["M9", 13.700, 25.000], ["M9", 13.700, 28.050], ["M9", 13.700, 31.100], ["M9", 13.700, 118.900], ["M9", 13.700, 121.950], ["M9", 13.700, 125.000], ["M9", 13.700, 128.050], ["M9", 13.700, 131.100], ["M9", 13.700, 218.900], ["M9", 13.700, 221.950], ["M9", 13.700, 225.000], ["M9", 13.700, 228.050], ["M9", 13.700, 231.100], ["M9", 13.700, 318.900], ["M9", 13.700, 321.950], ["M9", 13.700, 325.000], ["M9", 13.700, 328.050], ["M9", 13.700, 331.100], ["M9", 63.700, 68.900], ["M9", 63.700, 71.950], ["M9", 63.700, 75.000], ["M9", 63.700, 78.050], ["M9", 63.700, 81.100], ["M9", 63.700, 168.900], ["M9", 63.700, 171.950], ["M9", 63.700, 175.000], ["M9", 63.700, 178.050], ["M9", 63.700, 181.100], ["M9", 63.700, 268.900], ["M9", 63.700, 271.950], ["M9", 63.700, 275.000], ["M9", 63.700, 278.050], ["M9", 63.700, 281.100], ["M9", 113.700, 18.900], ["M9", 113.700, 21.950], ["M9", 113.700, 25.000], ["M9", 113.700, 28.050], ["M9", 113.700, 31.100], ["M9", 113.700, 118.900], ["M9", 113.700, 121.950], ["M9", 113.700, 125.000], ["M9", 113.700, 128.050], ["M9", 113.700, 131.100], ["M9", 113.700, 218.900], ["M9", 113.700, 221.950], ["M9", 113.700, 225.000], ["M9", 113.700, 228.050], ["M9", 113.700, 231.100], ["M9", 113.700, 318.900], ["M9", 113.700, 321.950], ["M9", 113.700, 325.000], ["M9", 113.700, 328.050], ["M9", 113.700, 331.100], ["M9", 163.700, 68.900], ["M9", 163.700, 71.950], ["M9", 163.700, 75.000], ["M9", 163.700, 78.050], ["M9", 163.700, 81.100], ["M9", 163.700, 168.900], ["M9", 163.700, 171.950], ["M9", 163.700, 175.000], ["M9", 163.700, 178.050], ["M9", 163.700, 181.100], ["M9", 163.700, 268.900], ["M9", 163.700, 271.950], ["M9", 163.700, 275.000], ["M9", 163.700, 278.050], ["M9", 163.700, 281.100], ["M9", 213.700, 18.900], ["M9", 213.700, 21.950], ["M9", 213.700, 25.000], ["M9", 213.700, 28.050], ["M9", 213.700, 31.100], ["M9", 213.700, 118.900], ["M9", 213.700, 121.950], ["M9", 213.700, 125.000], ["M9", 213.700, 128.050], ["M9", 213.700, 131.100], ["M9", 213.700, 218.900], ["M9", 213.700, 221.950], ["M9", 213.700, 225.000], ["M9", 213.700, 228.050], ["M9", 213.700, 231.100], ["M9", 213.700, 318.900], ["M9", 213.700, 321.950], ["M9", 213.700, 325.000], ["M9", 213.700, 328.050], ["M9", 213.700, 331.100], ["M9", 263.700, 68.900], ["M9", 263.700, 71.950], ["M9", 263.700, 75.000], ["M9", 263.700, 78.050], ["M9", 263.700, 81.100], ["M9", 263.700, 168.900], ["M9", 263.700, 171.950], ["M9", 263.700, 175.000], ["M9", 263.700, 178.050], ["M9", 263.700, 181.100], ["M9", 263.700, 268.900], ["M9", 263.700, 271.950], ["M9", 263.700, 275.000], ["M9", 263.700, 278.050], ["M9", 263.700, 281.100], ["M9", 313.700, 18.900], ["M9", 313.700, 21.950], ["M9", 313.700, 25.000], ["M9", 313.700, 28.050], ["M9", 313.700, 31.100], ["M9", 313.700, 118.900], ["M9", 313.700, 121.950], ["M9", 313.700, 125.000], ["M9", 313.700, 128.050], ["M9", 313.700, 131.100], ["M9", 313.700, 218.900], ["M9", 313.700, 221.950], ["M9", 313.700, 225.000], ["M9", 313.700, 228.050], ["M9", 313.700, 231.100], ["M9", 313.700, 318.900], ["M9", 313.700, 321.950], ["M9", 313.700, 325.000], ["M9", 313.700, 328.050], ["M9", 313.700, 331.100], ["M9", 363.700, 68.900], ["M9", 363.700, 71.950], ["M9", 363.700, 75.000], ["M9", 363.700, 78.050], ["M9", 363.700, 81.100], ["M9", 363.700, 168.900], ["M9", 363.700, 171.950], ["M9", 363.700, 175.000], ["M9", 363.700, 178.050], ["M9", 363.700, 181.100], ["M9", 363.700, 268.900], ["M9", 363.700, 271.950], ["M9", 363.700, 275.000], ["M9", 363.700, 278.050], ["M9", 363.700, 281.100], ["M9", 413.700, 18.900], ["M9", 413.700, 21.950], ["M9", 413.700, 25.000], ["M9", 413.700, 28.050], ["M9", 413.700, 31.100], ["M9", 413.700, 118.900], ["M9", 413.700, 121.950], ["M9", 413.700, 125.000], ["M9", 413.700, 128.050], ["M9", 413.700, 131.100], ["M9", 413.700, 218.900], ["M9", 413.700, 221.950], ["M9", 413.700, 225.000], ["M9", 413.700, 228.050], ["M9", 413.700, 231.100], ["M9", 413.700, 318.900], ["M9", 413.700, 321.950], ["M9", 413.700, 325.000], ["M9", 413.700, 328.050], ["M9", 413.700, 331.100], ["M9", 463.700, 68.900], ["M9", 463.700, 71.950], ["M9", 463.700, 75.000], ["M9", 463.700, 78.050], ["M9", 463.700, 81.100], ["M9", 463.700, 168.900], ["M9", 463.700, 171.950], ["M9", 463.700, 175.000], ["M9", 463.700, 178.050], ["M9", 463.700, 181.100], ["M9", 463.700, 268.900], ["M9", 463.700, 271.950], ["M9", 463.700, 275.000], ["M9", 463.700, 278.050], ["M9", 463.700, 281.100], ["M9", 513.700, 18.900], ["M9", 513.700, 21.950], ["M9", 513.700, 25.000], ["M9", 513.700, 28.050], ["M9", 513.700, 31.100], ["M9", 513.700, 118.900], ["M9", 513.700, 121.950], ["M9", 513.700, 125.000], ["M9", 513.700, 128.050], ["M9", 513.700, 131.100], ["M9", 513.700, 218.900], ["M9", 513.700, 221.950], ["M9", 513.700, 225.000], ["M9", 513.700, 228.050], ["M9", 513.700, 231.100], ["M9", 513.700, 318.900], ["M9", 513.700, 321.950], ["M9", 513.700, 325.000], ["M9", 513.700, 328.050], ["M9", 513.700, 331.100]]
+sources.VSS = [["M9", 8.400, 68.900], ["M9", 8.400, 71.950], ["M9", 8.400, 75.000], ["M9", 8.400, 78.050], ["M9", 8.400, 81.100], ["M9", 8.400, 168.900], ["M9", 8.400, 171.950], ["M9", 8.400, 175.000], ["M9", 8.400, 178.050], ["M9", 8.400, 181.100], ["M9", 8.400, 268.900], ["M9", 8.400, 271.950], ["M9", 8.400, 275.000], ["M9", 8.400, 278.050], ["M9", 8.400, 281.100], ["M9", 58.400, 18.900], ["M9", 58.400, 21.950], ["M9", 58.400, 25.000], ["M9", 58.400, 28.050], ["M9", 58.400, 31.100], ["M9", 58.400, 118.900], ["M9", 58.400, 121.950], ["M9", 58.400, 125.000], ["M9", 58.400, 128.050], ["M9", 58.400, 131.100], ["M9", 58.400, 218.900], ["M9", 58.400, 221.950], ["M9", 58.400, 225.000], ["M9", 58.400, 228.050], ["M9", 58.400, 231.100], ["M9", 58.400, 318.900], ["M9", 58.400, 321.950], ["M9", 58.400, 325.000], ["M9", 58.400, 328.050], ["M9", 58.400, 331.100], ["M9", 108.400, 68.900], ["M9", 108.400, 71.950], ["M9", 108.400, 75.000], ["M9", 108.400, 78.050], ["M9", 108.400, 81.100], ["M9", 108.400, 168.900], ["M9", 108.400, 171.950], ["M9", 108.400, 175.000], ["M9", 108.400, 178.050], ["M9", 108.400, 181.100], ["M9", 108.400, 268.900], ["M9", 108.400, 271.950], ["M9", 108.400, 275.000], ["M9", 108.400, 278.050], ["M9", 108.400, 281.100], ["M9", 158.400, 18.900], ["M9", 158.400, 21.950], ["M9", 158.400, 25.000], ["M9", 158.400, 28.050], ["M9", 158.400, 31.100], ["M9", 158.400, 118.900], ["M9", 158.400, 121.950], ["M9", 158.400, 125.000], ["M9", 158.400, 128.050], ["M9", 158.400, 131.100], ["M9", 158.400, 218.900], ["M9", 158.400, 221.950], ["M9", 158.400, 225.000], ["M9", 158.400, 228.050], ["M9", 158.400, 231.100], ["M9", 158.400, 318.900], ["M9", 158.400, 321.950], ["M9", 158.400, 325.000], ["M9", 158.400, 328.050], ["M9", 158.400, 331.100], ["M9", 208.400, 68.900], ["M9", 208.400, 71.950], ["M9", 208.400, 75.000], ["M9", 208.400, 78.050], ["M9", 208.400, 81.100], ["M9", 208.400, 168.900], ["M9", 208.400, 171.950], ["M9", 208.400, 175.000], ["M9", 208.400, 178.050], ["M9", 208.400, 181.100], ["M9", 208.400, 268.900], ["M9", 208.400, 271.950], ["M9", 208.400, 275.000], ["M9", 208.400, 278.050], ["M9", 208.400, 281.100], ["M9", 258.400, 18.900], ["M9", 258.400, 21.950], ["M9", 258.400, 25.000], ["M9", 258.400, 28.050], ["M9", 258.400, 31.100], ["M9", 258.400, 118.900], ["M9", 258.400, 121.950], ["M9", 258.400, 125.000], ["M9", 258.400, 128.050], ["M9", 258.400, 131.100], ["M9", 258.400, 218.900], ["M9", 258.400, 221.950], ["M9", 258.400, 225.000], ["M9", 258.400, 228.050], ["M9", 258.400, 231.100], ["M9", 308.400, 68.900], ["M9", 308.400, 71.950], ["M9", 308.400, 75.000], ["M9", 308.400, 78.050], ["M9", 308.400, 81.100], ["M9", 308.400, 168.900], ["M9", 308.400, 171.950], ["M9", 308.400, 175.000], ["M9", 308.400, 178.050], ["M9", 308.400, 181.100], ["M9", 308.400, 268.900], ["M9", 308.400, 271.950], ["M9", 308.400, 275.000], ["M9", 308.400, 278.050], ["M9", 308.400, 281.100], ["M9", 358.400, 18.900], ["M9", 358.400, 21.950], ["M9", 358.400, 25.000], ["M9", 358.400, 28.050], ["M9", 358.400, 31.100], ["M9", 358.400, 118.900], ["M9", 358.400, 121.950], ["M9", 358.400, 125.000], ["M9", 358.400, 128.050], ["M9", 358.400, 131.100], ["M9", 358.400, 218.900], ["M9", 358.400, 221.950], ["M9", 358.400, 225.000], ["M9", 358.400, 228.050], ["M9", 358.400, 231.100], ["M9", 358.400, 318.900], ["M9", 358.400, 321.950], ["M9", 358.400, 325.000], ["M9", 358.400, 328.050], ["M9", 358.400, 331.100], ["M9", 408.400, 68.900], ["M9", 408.400, 71.950], ["M9", 408.400, 75.000], ["M9", 408.400, 78.050], ["M9", 408.400, 81.100], ["M9", 408.400, 168.900], ["M9", 408.400, 171.950], ["M9", 408.400, 175.000], ["M9", 408.400, 178.050], ["M9", 408.400, 181.100], ["M9", 408.400, 268.900], ["M9", 408.400, 271.950], ["M9", 408.400, 275.000], ["M9", 408.400, 278.050], ["M9", 408.400, 281.100], ["M9", 458.400, 18.900], ["M9", 458.400, 21.950], ["M9", 458.400, 25.000], ["M9", 458.400, 28.050], ["M9", 458.400, 31.100], ["M9", 458.400, 118.900], ["M9", 458.400, 121.950], ["M9", 458.400, 125.000], ["M9", 458.400, 128.050], ["M9", 458.400, 131.100], ["M9", 458.400, 218.900], ["M9", 458.400, 221.950], ["M9", 458.400, 225.000], ["M9", 458.400, 228.050], ["M9", 458.400, 231.100], ["M9", 458.400, 318.900], ["M9", 458.400, 321.950], ["M9", 458.400, 325.000], ["M9", 458.400, 328.050], ["M9", 458.400, 331.100], ["M9", 508.400, 68.900], ["M9", 508.400, 71.950], ["M9", 508.400, 75.000], ["M9", 508.400, 78.050], ["M9", 508.400, 81.100], ["M9", 508.400, 168.900], ["M9", 508.400, 171.950], ["M9", 508.400, 175.000], ["M9", 508.400, 178.050], ["M9", 508.400, 181.100], ["M9", 508.400, 268.900], ["M9", 508.400, 271.950], ["M9", 508.400, 275.000], ["M9", 508.400, 278.050], ["M9", 508.400, 281.100]]

@@ -39,16 +39,21 @@ set m7_strap_width 0.544
 set m7_strap_pitch 4.32
 set m7_strap_spacing 1.616
 set m7_strap_offset 2.0
-set m8_strap_width 1.6
-set m8_strap_pitch 10.0
-set m8_strap_spacing 3.4
+
+# M8 and M9 carry no signals, so their straps are as wide as the deck allows
+# (2 um) less a margin, and as dense as their spacing allows. The slices draw
+# 455 mW through them, and at 1.6 um on a 10 um M8 and 25 um M9 pitch the
+# top's own drop was 1.8% on VDD and 2.0% on VSS.
+set m8_strap_width 1.9
+set m8_strap_pitch 6.0
+set m8_strap_spacing 1.1
 set m8_strap_offset 3.0
-set m9_strap_width 1.6
-set m9_strap_pitch 25.0
-set m9_strap_spacing 4.0
+set m9_strap_width 1.9
+set m9_strap_pitch 12.5
+set m9_strap_spacing 3.4
 
 # Bumps sit on a 50 um grid, VDD and VSS alternating along each column, and
-# every other M9 pair runs under a bump column.
+# every fourth M9 pair runs under a bump column.
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_offset_x 12.0

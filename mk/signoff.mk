@@ -1,22 +1,24 @@
 # Sign-off of both levels from a clean checkout, with the project's own checks
 
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: signoff signoff-slice signoff-top signoff-own ir-sum ir-sum-case
 
 signoff-slice: slice-final slice-gds slice-views
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/vrc_slice.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/vrc_slice.log 2>&1; \
+	signoff run signoff/vrc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/vrc_slice.log 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_DIR)/vrc_slice.log; exit $$status
 
-# The top's level check needs the slice's own run on the same layout
-signoff-top: signoff-slice top-final top-gds
-	signoff run signoff/vrc_top.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/vrc_top.log 2>&1; \
+# The top's level check reads the slice's own run on the same layout, so
+# make signoff runs the slice first
+signoff-top: top-final top-gds
+	signoff run signoff/vrc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/vrc_top.log 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_DIR)/vrc_top.log; exit $$status
 
 # Drops of the two levels add, so their sum is held to the block's 2.5%
-ir-sum: signoff-slice signoff-top
+ir-sum:
 	python3 scripts/check_ir_sum.py --slice $(SIGNOFF_DIR)/vrc_slice/report.json \
 	  --top $(SIGNOFF_DIR)/vrc_top/report.json
 
@@ -26,11 +28,20 @@ ir-sum-case:
 
 test: ir-sum-case
 
-signoff-own: ir-sum
+signoff-own: slice-final top-final
 	$(MAKE) SLICE_PLACED=$(BUILD)/vrc_slice/final.odb TOP_PLACED=$(BUILD)/vrc_top/final.odb \
 	  scan-shift-slice scan-shift-top xcheck-top
 	$(MAKE) flat-timing
 	$(MAKE) CHECK_SLICE_STAGE=final CHECK_TOP_DB=$(BUILD)/vrc_top/final \
 	  check-floorplan-slice check-vt-slice check-floorplan-top check-vt-top
 
-signoff: signoff-slice signoff-top signoff-own
+# Every step runs even when one before it fails, and the target fails if any
+# did. The own checks read only the layouts, so they run beside the top's
+# sign-off.
+signoff:
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) top-final top-gds || status=1; \
+	$(MAKE) -j 2 signoff-top signoff-own || status=1; \
+	$(MAKE) ir-sum || status=1; \
+	exit $$status

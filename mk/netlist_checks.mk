@@ -1,4 +1,5 @@
-# Scan shift through every chain and the reset X check, on the layout netlists
+# Scan shift through every chain, the reset X check and the testbench's
+# throughput and latency runs, on the layout netlists
 
 NETLIST_BUILD := $(BUILD)/netlist_checks
 NETLIST_KIT ?= $(BUILD)/kit/asap7
@@ -16,7 +17,8 @@ NETLIST_CASES := $(NETLIST_BUILD)/cases
 NETLIST_MODELS = $(abspath $(wildcard sim/macros/*.sv))
 NETLIST_SCAN_TB = $(abspath $(NETLIST_TB)/scan_shift_check.sv)
 
-NETLIST_TARGETS := scan-shift-slice scan-shift-top xcheck-top netlist-check-cases
+NETLIST_TARGETS := scan-shift-slice scan-shift-top xcheck-top netlist-check-cases bench-netlist \
+  bench-netlist-cases
 .PHONY: $(NETLIST_TARGETS)
 $(NETLIST_TARGETS): override THREADS = $(NETLIST_THREADS)
 $(NETLIST_BUILD)/%: override THREADS = $(NETLIST_THREADS)
@@ -101,3 +103,35 @@ netlist-check-cases: $(NETLIST_SLICE)/netlist.v $(NETLIST_TOP)/netlist.v $(NETLI
 	  drop-reset --port fill_ready --cells $(NETLIST_CELLS)
 	$(call netlist_must_fail,$(call xcheck_top,$(NETLIST_CASES)/top_reset,$(NETLIST_SLICE)),top_reset,\
 	  fill_ready: unknown in ([0-9]+) of \1 cycles)
+
+# Workload and latency runs of the top testbench on the routed top with the
+# routed slice in all eight places. The bench fails on a latency bound but only
+# prints the rate, so every figure is held to the top's goals afterwards.
+BENCH_NETLIST_TOP ?= $(BUILD)/vrc_top/final.v
+BENCH_NETLIST_SLICE ?= $(BUILD)/vrc_slice/final.v
+BENCH_NETLIST_BUILD := $(NETLIST_BUILD)/bench
+BENCH_NETLIST_TB := tb/vrc_tb_pkg.sv tests/cases/vrc_expect_pkg.sv tb/vrc_tb.sv
+BENCH_NETLIST_FIGURES := hit_triangles_per_clock lookup_latency_cycles retire_latency_cycles
+BENCH_FIGURES = python3 $(NETLIST_TB)/bench_figures.py --limits signoff/vrc_top.limits.toml \
+  $(addprefix --require ,$(BENCH_NETLIST_FIGURES))
+
+bench_netlist = mkdir -p $(1); \
+  grep -E '^\+test=(workload|latency)$$' tb/runs > $(1)/runs; \
+  $(call sim_files,$(1),bench,$(2) $(3) $(BENCH_NETLIST_TB)); \
+  BENCH_RUNS=$(1)/runs sh tb/run_bench.sh $(1)/logs $(NETLIST_SIM) -f $(1)/bench_files.f --top vrc_tb \
+  && $(BENCH_FIGURES) $(1)/logs/test=workload.log $(1)/logs/test=latency.log
+
+bench-netlist: $(NETLIST_CELLS) $(BENCH_NETLIST_TB) tb/runs tb/run_bench.sh $(NETLIST_TB)/bench_figures.py
+	test -s $(BENCH_NETLIST_TOP) && test -s $(BENCH_NETLIST_SLICE)
+	$(call bench_netlist,$(BENCH_NETLIST_BUILD),$(BENCH_NETLIST_SLICE),$(BENCH_NETLIST_TOP))
+
+# A slice whose result valid keeps no reset must fail the runs, and figures
+# over their goals must fail the judge
+bench-netlist-cases: $(NETLIST_CELLS) $(BENCH_NETLIST_TB) tb/runs tb/run_bench.sh $(NETLIST_TB)/bench_figures.py
+	mkdir -p $(NETLIST_CASES)/bench_slice
+	$(NETLIST_FAULTS) --netlist $(BENCH_NETLIST_SLICE) --out $(NETLIST_CASES)/bench_slice/slice.v \
+	  drop-reset --port result_valid --cells $(NETLIST_CELLS)
+	$(call netlist_must_fail,$(call bench_netlist,$(NETLIST_CASES)/bench_slice,$(NETLIST_CASES)/bench_slice/slice.v,\
+	  $(BENCH_NETLIST_TOP)),bench_slice,BENCH FAIL: [a-z]+: a valid or ready output is unknown)
+	$(call netlist_must_fail,$(BENCH_FIGURES) tests/cases/bench_figures_slow.log,bench_figures,\
+	  FAIL retire_latency_cycles 10)

@@ -1,8 +1,10 @@
 #!/bin/sh
-# Runs every line of tb/runs under a simulator command and judges each run by its last line
+# Runs every line of tb/runs, or of the file in BENCH_RUNS, under a simulator command
+# and judges each run by its last line
 set -u
 logs=$1
 shift
+runs=${BENCH_RUNS:-tb/runs}
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -24,6 +26,6 @@ while read -r args; do
     echo "FAIL  $args  ($reason, see $log)"
   fi
   grep '^FIGURE ' "$log" | sed 's/^/      /'
-done < tb/runs
+done < "$runs"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

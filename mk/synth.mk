@@ -43,17 +43,49 @@ equiv-slice equiv-top:
 	$(EQUIV_PROVE) $(notdir $(<D)) --netlist $< --stages $(<D)/stages \
 	  --out $(SYNTH_DIR)/equiv/$(notdir $(<D)) --kit $(KIT_DIR) --threads $(THREADS)
 
-# Withdrawn macro in any netlist or layout that the build wrote
-check-withdrawn:
-	files=$$(find $(BUILD)/ -path $(BUILD)/kit -prune -o -type f \
-	  \( -name '*.v' -o -name '*.v.gz' -o -name '*.def' -o -name '*.def.gz' \) -print | sort); \
-	if [ -z "$$files" ]; then echo "check-withdrawn: no netlist under $(BUILD)"; exit 1; fi; \
-	$(WITHDRAWN_CHECK) $$files
+# Withdrawn macro in every netlist and DEF of synthesis and of both layouts.
+# Each stage's files must be there, so a build that stopped early or a stage
+# that stopped writing its DEF fails as well.
+WITHDRAWN_BUILD ?= $(BUILD)
+WITHDRAWN_SLICE_STAGES := 1_1_init 1_floorplan 2_pdn 3_scan 4_place_first 5_place_global placed \
+  6_cts 7_cts_repair 8_route_global 9_route 10_fill 11_eco final
+WITHDRAWN_TOP_STAGES := floorplan placed final
 
-# The check must reject a netlist that names the macro
+withdrawn_files = $(foreach level,vrc_slice vrc_top,$(1)/synth/$(level)/synth.v $(1)/$(level)/final.v) \
+  $(WITHDRAWN_SLICE_STAGES:%=$(1)/vrc_slice/%.def) $(1)/vrc_slice/views/vrc_slice.v \
+  $(WITHDRAWN_TOP_STAGES:%=$(1)/vrc_top/%.def)
+withdrawn_check = $(WITHDRAWN_CHECK) $(call withdrawn_files,$(1)) --search $(addprefix $(1)/,synth vrc_slice vrc_top)
+
+check-withdrawn:
+	$(call withdrawn_check,$(WITHDRAWN_BUILD))
+
+# The check must reject a netlist or DEF that names the macro, and a build
+# folder that lacks a stage's file or holds a bad file off the list
+WITHDRAWN_CASES := $(BUILD)/check-cases/withdrawn
+
 check-withdrawn-case:
-	if $(WITHDRAWN_CHECK) tests/cases/withdrawn_macro.v; then \
-	  echo "check-withdrawn-case: the bad netlist passed"; exit 1; fi
+	mkdir -p $(BUILD)/check-cases
+	$(call check_must_fail,$(WITHDRAWN_CHECK) tests/cases/withdrawn_macro.v,withdrawn_netlist,$(strip \
+	  FAIL tests/cases/withdrawn_macro.v: names fakeram_256x128))
+	$(call check_must_fail,$(WITHDRAWN_CHECK) tests/cases/withdrawn_macro.def,withdrawn_def,$(strip \
+	  FAIL tests/cases/withdrawn_macro.def: names fakeram_256x128))
+	rm -rf $(WITHDRAWN_CASES) && mkdir -p $(WITHDRAWN_CASES)
+	for file in $(call withdrawn_files,$(WITHDRAWN_CASES)); do \
+	  mkdir -p $$(dirname $$file) && echo 'module stage; endmodule' > $$file; done
+	$(call withdrawn_check,$(WITHDRAWN_CASES)) > $(WITHDRAWN_CASES).log \
+	  || { echo "check-withdrawn-case: a clean build folder failed"; tail $(WITHDRAWN_CASES).log; exit 1; }
+	mv $(WITHDRAWN_CASES)/vrc_top/placed.def $(WITHDRAWN_CASES)/placed.def
+	$(call check_must_fail,$(call withdrawn_check,$(WITHDRAWN_CASES)),withdrawn_missing,$(strip \
+	  FAIL $(WITHDRAWN_CASES)/vrc_top/placed.def: missing))
+	mv $(WITHDRAWN_CASES)/placed.def $(WITHDRAWN_CASES)/vrc_top/placed.def
+	cp tests/cases/withdrawn_macro.def $(WITHDRAWN_CASES)/vrc_slice/6_cts.def
+	$(call check_must_fail,$(call withdrawn_check,$(WITHDRAWN_CASES)),withdrawn_stage,$(strip \
+	  FAIL $(WITHDRAWN_CASES)/vrc_slice/6_cts.def: names))
+	echo 'module stage; endmodule' > $(WITHDRAWN_CASES)/vrc_slice/6_cts.def
+	mkdir -p $(WITHDRAWN_CASES)/vrc_top/signoff_early
+	cp tests/cases/withdrawn_macro.v $(WITHDRAWN_CASES)/vrc_top/signoff_early/final.v
+	$(call check_must_fail,$(call withdrawn_check,$(WITHDRAWN_CASES)),withdrawn_found,$(strip \
+	  FAIL $(WITHDRAWN_CASES)/vrc_top/signoff_early/final.v: names))
 
 test: check-withdrawn-case
 

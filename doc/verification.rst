@@ -136,8 +136,14 @@ Target                                     Checked by
 Testbench on RTL and netlists, coverage,   the sign-off command
 mutants, equivalence, crossings, timing,
 electrical rules, IR drop, DRC and LVS
-No netlist or floorplan names              the kit set-up and a netlist check
-``fakeram_256x128``
+One triangle per clock at full hit rate    the workload and latency runs on the
+and both latency bounds, on the final      routed top with the routed slice
+netlists                                   linked in, with zero delay
+                                           (``make bench-netlist``)
+No netlist or floorplan names              the kit set-up, and a search of the
+``fakeram_256x128``                        synthesis netlists and of every
+                                           stage's DEF and netlist in both
+                                           layouts (``make check-withdrawn``)
 Scan shift through every chain             a shift simulation of the stitched
                                            netlist
 No control output unknown after reset      a short four-state simulation

@@ -7,28 +7,44 @@ set reports $::env(FLAT_REPORTS)
 file mkdir $reports
 
 # Libraries
-# The slice is linked from its netlist, so its abstract and timing views stay unread.
+# The slice is linked from its netlist, so its abstract and timing views stay
+# unread, unless SLICE_LIB names its timing model: each slice is then one
+# cell, which also needs its abstract to link.
 set macro_masters {fakeram_256x64 fakeregfile_64x64}
 set data_master {}
 set tag_master {}
 source flow/common/read_libraries.tcl
+set slice_model [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : ""}]
+if {$slice_model ne ""} {
+  read_lef $::env(SLICE_LEF)
+  read_liberty $slice_model
+}
 
 # Both netlists. The link keeps the hierarchy, which read_spef -path needs.
-foreach netlist [list $::env(SLICE_NETLIST) $::env(TOP_NETLIST)] {
+# SLICE_NETLIST is "-" where the top's netlist already holds the slice.
+set netlists [list $::env(TOP_NETLIST)]
+if {$slice_model eq "" && $::env(SLICE_NETLIST) ne "-"} {
+  set netlists [linsert $netlists 0 $::env(SLICE_NETLIST)]
+}
+foreach netlist $netlists {
   if {![file readable $netlist]} {
     error "flat timing: missing netlist $netlist"
   }
 }
-read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
+foreach netlist $netlists {
+  read_verilog $netlist
+}
 link_design -hier vrc_top
 
 # Parasitics
 # The eight slices are placements of one layout, so one slice SPEF serves every copy.
 # ASAP7 has one RC set, which both corners take.
-set slice_spef_files $::env(SLICE_SPEF)
-if {[llength $slice_spef_files] == 1} {
-  set slice_spef_files [lrepeat 8 $slice_spef_files]
+set slice_spef_files {}
+if {$slice_model eq ""} {
+  set slice_spef_files $::env(SLICE_SPEF)
+  if {[llength $slice_spef_files] == 1} {
+    set slice_spef_files [lrepeat 8 $slice_spef_files]
+  }
 }
 set top_spef $::env(TOP_SPEF)
 foreach spef [concat [list $top_spef] $slice_spef_files] {
@@ -37,7 +53,7 @@ foreach spef [concat [list $top_spef] $slice_spef_files] {
   }
 }
 read_spef $top_spef
-for {set slice 0} {$slice < 8} {incr slice} {
+for {set slice 0} {$slice < [llength $slice_spef_files]} {incr slice} {
   set spef [lindex $slice_spef_files $slice]
   if {$spef ne "-"} {
     read_spef -path u_slice$slice $spef
@@ -140,10 +156,11 @@ proc path_start {path_end} {
   return [get_full_name [lindex $pins 0]]
 }
 
+set path_count [expr {[info exists ::env(FLAT_PATH_COUNT)] ? $::env(FLAT_PATH_COUNT) : 20000}]
 foreach {check delay} {setup max hold min} {
   set out [open $reports/paths_$check.tsv w]
   puts $out "slack_ps\tstart\tend"
-  foreach path_end [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 20000 \
+  foreach path_end [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $path_count \
     -endpoint_path_count 1] {
     set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
     puts $out [join [list $slack [path_start $path_end] [get_full_name [$path_end pin]]] "\t"]

@@ -76,14 +76,17 @@ def compare(label, flat_folder, model_folder, tolerance, failures, lines):
                                 f"{flat_worst[0]:.1f} ps ({difference:+.1f}, limit {tolerance:.1f}); "
                                 f"model end {model_worst[2]}, flat end {flat_worst[2]}")
 
-        # Endpoint by endpoint where both list the same top endpoint
+        # Endpoint by endpoint where both list the same top endpoint. Only the worst
+        # slack is held to the limit, and these spreads are reported.
         flat_ends = {row[2]: row[0] for row in flat_groups["top endpoints"]}
         model_ends = {row[2]: row[0] for row in model_groups["top endpoints"]}
-        shared = sorted(set(flat_ends) & set(model_ends), key=lambda end: flat_ends[end])[:1000]
+        shared = set(flat_ends) & set(model_ends)
         if shared:
-            largest = max(shared, key=lambda end: abs(model_ends[end] - flat_ends[end]))
-            lines.append(f"{label:9s} {check:5s} {len(shared)} shared top endpoints, largest difference "
-                         f"{model_ends[largest] - flat_ends[largest]:+.1f} ps at {largest}")
+            optimistic = max(shared, key=lambda end: model_ends[end] - flat_ends[end])
+            pessimistic = min(shared, key=lambda end: model_ends[end] - flat_ends[end])
+            lines.append(f"{label:9s} {check:5s} {len(shared)} shared top endpoints, model minus flat from "
+                         f"{model_ends[pessimistic] - flat_ends[pessimistic]:+.1f} ps at {pessimistic} to "
+                         f"{model_ends[optimistic] - flat_ends[optimistic]:+.1f} ps at {optimistic}")
 
 
 def main():

@@ -26,6 +26,27 @@ Top database                       the routed top with the eight slice
 Data-store memory map              the *Erigeron-VRC data-store memory map*
 =================================  ============================================
 
+``make handoff`` collects these views from the final databases into
+``build/handoff``, one folder for each level and one for the constraints,
+and writes ``manifest.tsv`` with each file's size, sha256, level, corner,
+and the run and commit of the database that it came from. It runs no layout
+stage, and ``HANDOFF_SOURCE`` can point it at another build folder. The
+constraints read the sign-off command's ``sdc.tcl`` as installed, and each
+mode's file reads ``margins.sdc`` from its own folder.
+
+A few things about the views are worth knowing:
+
+- ASAP7 has one set of RC rules, so the SPEF files of the three corners of
+  a level are one extraction under three names.
+- The Liberty area of each level is its outline (16,206.195 um2 for the
+  slice, 199,950.237 um2 for the top), not the area of the cells inside.
+- The timing models were written from the functional constraints without
+  their input drivers. Path exceptions with ``-through`` or ``-to`` stay
+  out of a model, so it can be tighter than the block's own timing.
+- The supply pins of both abstracts also list the ends of the M1 and M2
+  rails (and of the M5 or M8 straps) where they meet the outline. The top's
+  M9 straps reach 9 nm beyond its outline at the north and south edges.
+
 The SRAMs have only typical Liberty, so every timing and power figure that
 depends on them is an estimate.
 

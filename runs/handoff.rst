@@ -1,0 +1,83 @@
+Hand-off views
+==============
+
+``make handoff HANDOFF_SOURCE=...`` built the hand-off folder from the final
+databases of slice-route-3 (ece7856) and top-eco-4 (aa3a4a6), with the
+scripts of 936f482, in 7 minutes on three threads. No layout stage ran. The
+manifest holds 29 files (1.7 GB). The slice's LEF, Liberty, netlist, SPEF
+and GDS are the slice flow's own views, checked to come from the hashed
+``final.odb``, and the top's hashes show it was routed on that LEF and on
+the SS and FF Liberty. The top's abstract, SPEF and three Liberty models
+were written here, one session per corner.
+
+Views against the layout
+------------------------
+
+``scripts/check_handoff_views.py`` compares each LEF and Liberty with the
+routed DEF. Both levels pass::
+
+    outline 120.528 x 134.460 um, 481 pins in the layout
+    signal pins on the N edge: 479 of 479
+    supply VDD: 93 shapes on M6, rail ends at the edge 172 on M1, 172 on M2, 44 on M5
+    obstructions on M1 M2 M3 M4 M5 M6
+    views of vrc_slice: PASS (0 faults)
+    outline 547.344 x 365.310 um, 853 pins in the layout
+    note: 52 pin shapes of VDD VSS reach up to 0.009 um outside the outline
+    views of vrc_top: PASS (0 faults)
+
+The first run failed on the Liberty area of both levels, because the timing
+model carries the area of the cells inside. The hand-off now sets it to the
+outline:
+
+=========  ====================  ====================
+Level      Area before (um2)     Area after (um2)
+=========  ====================  ====================
+vrc_slice  8,964.432             16,206.195
+vrc_top    138,521.609           199,950.237
+=========  ====================  ====================
+
+Models against flat timing
+--------------------------
+
+The top was timed with the slices as their Liberty cells and again flat,
+from the hand-off's own netlists and SPEF, in each mode and corner. The
+limit on the worst slack's difference is 10 ps. The differences (model minus
+flat) are:
+
+======  =======================  =======================  =================
+Mode    Corner                   Setup, top / into        Hold, top / into
+        (worst setup flat, ps)   slices (ps)              slices (ps)
+======  =======================  =======================  =================
+func    SS (+7.7)                +0.6 / +0.0              +0.0 / +0.0
+func    TT (+109.9)              +0.0 / +0.1              +0.0 / +0.0
+func    FF (+163.4)              +0.0 / +0.0              +0.0 / +0.0
+shift   SS                       +0.0 / -0.1              +0.0 / +0.0
+shift   TT                       +0.0 / -0.1              +0.0 / +0.0
+shift   FF                       +0.0 / -0.1              +0.0 / +0.0
+======  =======================  =======================  =================
+
+Endpoint by endpoint the model is up to 20.2 ps optimistic at SS (12.2 at TT,
+10.8 at FF) on assembly-queue ready bits fed by the slices' ``bcast_entry``
+outputs, and up to 7.7 ps on hold. We traced one such path: the slice's arc
+to ``bcast_entry[0]`` agrees within 2.5 ps (820.6 ps against 818.1), and the
+difference lies in a top cell downstream (``OA332x1`` C1 to Y, 71.2 ps
+against 87.2 ps at the same input slew and load). The cause is not found,
+and only the worst slack is held to the limit.
+
+Checks on bad inputs
+--------------------
+
+``make handoff-check-bad`` times the top at FF on the slices' SS models,
+and the comparison refuses it on hold into the slices (31.6 ps against
+76.8 ps, -45.2 ps). ``make handoff-cases`` runs both scripts on the cases in
+``tests/cases`` and is part of ``make test``. A missing database stops the
+target before anything is copied.
+
+Not checked
+-----------
+
+The top's GDS is the flow's merge, taken as it stands, and the SRAMs in it
+are empty cells. The hand-off's Liberty models were not compared with the
+block's own sign-off timing, and the timing models leave out path
+exceptions with ``-through`` or ``-to``. The design is not signed off at
+the top.

@@ -13,8 +13,8 @@ SLICE_VIEW_FILES := $(SLICE_DIR)/views/vrc_slice.lef $(foreach corner,SS FF TT,$
   $(SLICE_DIR)/views/vrc_slice.v $(SLICE_DIR)/views/vrc_slice.spef
 SLICE_REPAIR_CORNERS := SS FF
 
-SLICE_TARGETS := slice-floorplan slice-place slice-cts slice-route slice-final slice-gds slice-views \
-  slice-picture slice-ci slice-outline slice-ir
+SLICE_TARGETS := slice-floorplan slice-place slice-place-global slice-cts slice-route slice-final \
+  slice-gds slice-abstract slice-views slice-picture slice-ci slice-early slice-outline slice-ir
 .PHONY: $(SLICE_TARGETS) slice-always
 
 # Six threads at most in every slice stage, whatever THREADS says
@@ -33,20 +33,24 @@ slice_run = mkdir -p $(SLICE_DIR)/logs; \
   || { tail -30 $(SLICE_DIR)/logs/$(1).log; exit 1; }; cat $(SLICE_DIR)/logs/$(1).time
 
 # Content hash of a stage's inputs (the prerequisites of its .sha), rewritten
-# only when it differs, so that the stage reruns only when what it reads has changed
+# only when it differs, so that the stage reruns only when what it reads has changed.
+# The new hash goes to a file named by the shell's process id, because CI runs
+# several make calls on one build at once.
 $(SLICE_DIR)/%.sha: slice-always
-	@mkdir -p $(@D); sha256sum $(filter-out slice-always,$^) > $@.new; \
-	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); sha256sum $(filter-out slice-always,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 slice_shared = $(SLICE_SETTINGS) $(SLICE_COMMON)/stage.tcl $(SLICE_COMMON)/read_libraries.tcl \
   $(SLICE_SDC) constraints/margins.sdc /opt/signoff/sdc.tcl $(SLICE_KIT_STAMP)
 
 slice-floorplan: $(SLICE_DIR)/2_pdn.odb
+slice-place-global: $(SLICE_DIR)/5_place_global.odb
 slice-place: $(SLICE_DIR)/placed.odb
 slice-cts: $(SLICE_DIR)/7_cts_repair.odb
 slice-route: $(SLICE_DIR)/9_route.odb
 slice-final: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/final.gds $(SLICE_DIR)/views/vrc_slice.gds
+slice-abstract: $(SLICE_VIEW_FILES)
 slice-views: $(SLICE_VIEW_FILES) $(SLICE_DIR)/views/vrc_slice.gds $(SLICE_DIR)/views/vrc_slice.png
 slice-picture: doc/images/vrc_slice.png
 
@@ -176,8 +180,11 @@ slice-ir: $(SLICE_DIR)/placed.odb
 	grep -E "Net|Percentage drop" $(SLICE_DIR)/logs/report_ir.log
 
 # CI: the flow through global placement, its own checks and the early sign-off
-slice-ci: check-design-slice check-floorplan-slice check-vt-slice
-	signoff run signoff/vrc_slice.toml -j 4 --out $(SLICE_DIR)/signoff_early \
+EARLY_JOBS ?= 4
+slice-ci: check-design-slice check-floorplan-slice check-vt-slice slice-early
+
+slice-early: $(SLICE_DIR)/5_place_global.odb
+	signoff run signoff/vrc_slice.toml -j $(EARLY_JOBS) --out $(SLICE_DIR)/signoff_early \
 	  --early $(SLICE_DIR)/5_place_global.def
 
 slice-always:

@@ -26,8 +26,8 @@ synth_sources_vrc_top = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/sli
 $(SYNTH_DIR)/%/inputs.sha: $(KIT_STAMP) synth-always
 	mkdir -p $(@D)
 	sha256sum $(synth_sources_$*) constraints/$*_func.sdc constraints/margins.sdc \
-	  tools/synth.tcl /opt/signoff/sdc.tcl $(KIT_STAMP) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  tools/synth.tcl /opt/signoff/sdc.tcl $(KIT_STAMP) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
 	rm -f $@

@@ -49,8 +49,8 @@ top_place_inputs = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FLOW
   flow/common/scan_order.py flow/common/settings.py $(TOP_SDC) constraints/margins.sdc \
   /opt/signoff/sdc.tcl $(top_shared)
 
-top_hash = mkdir -p $(@D); sha256sum $(1) > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+top_hash = mkdir -p $(@D); sha256sum $(1) > $@.$$$$; \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TOP_BUILD)/floorplan.sha: $(top_floorplan_inputs) top-always
 	$(call top_hash,$(top_floorplan_inputs) $(top_slice_views))

@@ -35,6 +35,11 @@ def without_scan_outputs(text: str) -> str:
     return re.sub(r"^(\s*)output(\s+\[[^\]]+\])?\s+scan_out\s*;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
 
 
+def without_pinless_cells(text: str) -> str:
+    # A placed netlist holds tap cells, which have no pins and no Liberty
+    return re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\s*\n", "", text, flags=re.M)
+
+
 def main() -> int:
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=("vrc_slice", "vrc_top"))
@@ -57,7 +62,7 @@ def main() -> int:
     inputs = work / "in"
     inputs.mkdir(parents=True)
     shutil.copytree(args.stages.resolve(), inputs / "stages")
-    (inputs / "net.v").write_text(without_scan_outputs(args.netlist.read_text()))
+    (inputs / "net.v").write_text(without_pinless_cells(without_scan_outputs(args.netlist.read_text())))
 
     libraries = cell_libraries(args.kit)
     design = json.loads(Path(f"designs/{args.level}.json").read_text())

@@ -14,7 +14,8 @@ SLICE_VIEW_FILES := $(SLICE_DIR)/views/vrc_slice.lef $(foreach corner,SS FF TT,$
 SLICE_REPAIR_CORNERS := SS FF
 
 SLICE_TARGETS := slice-floorplan slice-place slice-place-global slice-cts slice-route slice-final \
-  slice-gds slice-abstract slice-views slice-picture slice-ci slice-early slice-outline slice-ir
+  slice-gds slice-abstract slice-views slice-picture slice-ci slice-early equiv-slice-placed \
+  slice-outline slice-ir
 .PHONY: $(SLICE_TARGETS) slice-always
 
 # Six threads at most in every slice stage, whatever THREADS says
@@ -186,6 +187,15 @@ slice-ci: check-design-slice check-floorplan-slice check-vt-slice slice-early
 slice-early: $(SLICE_DIR)/5_place_global.odb
 	signoff run signoff/vrc_slice.toml -j $(EARLY_JOBS) --out $(SLICE_DIR)/signoff_early \
 	  --early $(SLICE_DIR)/5_place_global.def
+
+# The flow's last netlist in CI against the RTL, with synthesis's stages as hints
+$(SLICE_DIR)/5_place_global.v: $(SLICE_DIR)/5_place_global.odb tb/netlist/write_netlist.tcl
+	DATABASE=$< NETLIST=$@ $(PNR) tb/netlist/write_netlist.tcl > $(SLICE_DIR)/logs/5_place_global_netlist.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/5_place_global_netlist.log; rm -f $@; exit 1; }
+
+equiv-slice-placed: $(SLICE_DIR)/5_place_global.v $(SLICE_NETLIST)
+	$(EQUIV_PROVE) vrc_slice --netlist $< --stages $(SYNTH_DIR)/vrc_slice/stages \
+	  --out $(SYNTH_DIR)/equiv/vrc_slice_placed --kit $(SLICE_KIT) --threads $(THREADS)
 
 slice-always:
 

@@ -1,0 +1,44 @@
+CI time with the steps side by side
+===================================
+
+CI ran its steps one after another, so the sign-off command's function
+checks (19 minutes on four threads, mostly mutants) and the layout steps
+never overlapped, and the layout steps left most cores idle between their
+single-threaded parts. We now start the function checks first on all
+threads and run the layout steps beside them: synthesis of both levels at
+once, then make test, the slice's early sign-off with its equivalence, and
+the slice's views with the top's placement, checks and early sign-off. The
+slice's GDS and picture are written while the top is placed. Synthesis and
+the slice through global placement run once, before the steps that read
+them. The input hashes now go to files named by the process id, because two
+make calls that rewrote the same ``.sha.new`` could fail each other.
+
+The equivalence step now also proves the slice's netlist after global
+placement, the flow's last netlist in CI, which passes::
+
+    prove: vrc_slice equivalent (exit 0)
+
+Both trials ran from a fresh clone with ``THREADS=4`` on four pinned cores,
+with other work on the machine. The synthesized netlists and the slice's
+global placement were identical in both.
+
+====================================  ===========  ==========
+Step                                  before (s)   after (s)
+====================================  ===========  ==========
+synthesis                             in others    53
+slice flow through global placement   235          73
+make test                             162          312
+sign-off function checks              1136         1621
+early sign-off, slice                 in flow      702
+slice equivalence                     15           58
+slice views and top placement         259          612
+floorplan and scan checks, top        33           75
+early sign-off, top                   413          978
+withdrawn macro                       4            28
+whole run                             2265         1828
+====================================  ===========  ==========
+
+Each step is slower alone because the steps share the four cores, and the
+whole run is 7 minutes shorter. The top's early sign-off ends last. The run
+on eight threads was not repeated here. The lock check gave N/A in both
+trials, because a clone has no lock folder beside it.

@@ -14,6 +14,7 @@ module vrc_tb;
   localparam int INIT_MAX_CYCLES = 100;
   localparam int MISS_ENTRIES_MIN = 16;
   localparam int MISS_ENTRIES_MAX = 40;
+  localparam int SLICES = 8;
   localparam int SLICE_WAYS = 8;
   localparam int BLOCK_TRIANGLES = 34;
   localparam int LOOKUP_BOUND = 10;
@@ -27,6 +28,8 @@ module vrc_tb;
   localparam int WATCHDOG_EDGES = 6000;
   localparam longint RUN_EDGES_MAX = 400000;
   localparam real MODEL_RATE_SHARE = 0.95;
+  localparam int WINDOW_REQUESTS = 1000;
+  localparam int SINGLE_TRIANGLES = 390;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -1095,14 +1098,37 @@ module vrc_tb;
       fail($sformatf("%s miss rate %0.4f below %0.2f of the model's", name, rate, MODEL_RATE_SHARE));
   endtask
 
-  // Misses of one slice per clock, as a share of the table depth per round trip, between
-  // request 64 and request last; a checksum of 0 skips the comparison with the model's stream
-  task automatic single_slice_fraction(input int round_trip, input int count, input index_t base, input int last,
-                                       input logic [31:0] checksum, output real fraction);
+  // Misses per clock over whole waves in steady state, as a share of the rule's rate. A wave
+  // is the misses that the rule allows in one round trip, so the window starts at the third
+  // wave and takes as many whole waves as make at least WINDOW_REQUESTS requests.
+  task automatic wave_fraction(input int round_trip, input int table_depth, output real fraction);
+    int wave;
+    int waves;
+    int first;
+    int last;
+    real rule;
+    wave = round_trip < table_depth ? round_trip : table_depth;
+    waves = (WINDOW_REQUESTS + wave - 1) / wave;
+    first = 2 * wave;
+    last = first + waves * wave;
+    fraction = 0.0;
+    if (last >= request_log.size()) begin
+      fail($sformatf("%0d requests, too few for a window up to request %0d", request_log.size(), last));
+      return;
+    end
+    rule = real'(table_depth) / real'(round_trip);
+    if (rule > 1.0)
+      rule = 1.0;
+    fraction = log_rate(request_log, first, last) / rule;
+  endtask
+
+  // One slice takes every miss; a checksum of 0 skips the comparison with the model's stream
+  task automatic single_slice_fraction(input int round_trip, input index_t base, input logic [31:0] checksum,
+                                       output real fraction);
     logic [31:0] sum = 0;
     set_shader(round_trip, round_trip);
     segment(1'b1);
-    for (int number = 0; number < count; number++) begin
+    for (int number = 0; number < SINGLE_TRIANGLES; number++) begin
       triangle_t triangle = cold_triangle(base, number, 0);
       sum = checksum_step(sum, triangle);
       triangle.draw_start = number == 0;
@@ -1111,9 +1137,8 @@ module vrc_tb;
     drain();
     if (checksum != 0 && sum != checksum)
       fail("single-slice miss stream differs from the model's");
-    fraction = log_rate(request_log, 64, last) / (real'(miss_entries) / real'(round_trip));
-    $display("single-slice misses at a round trip of %0d: %0.4f of the table depth per round trip",
-             round_trip, fraction);
+    wave_fraction(round_trip, miss_entries, fraction);
+    $display("single-slice misses at a round trip of %0d: %0.4f of the rule", round_trip, fraction);
   endtask
 
   task automatic test_misses();
@@ -1121,7 +1146,6 @@ module vrc_tb;
     real spread;
     real single;
     real shorter;
-    int round_trip = 256;
 
     shader_hold = 1'b1;
     fill_miss_table(5);
@@ -1140,21 +1164,22 @@ module vrc_tb;
     drain();
     if (sum != MISS_SPREAD_CHECKSUM)
       fail("spread miss stream differs from the model's");
-    spread = log_rate(request_log, 200, 1600);
-    $display("spread misses: %0.4f per clock", spread);
+    wave_fraction(32, SLICES * miss_entries, spread);
+    $display("spread misses at a round trip of 32: %0.4f of the rule", spread);
 
-    // One slice with the shader's round trip long enough for the table depth to set the rate
-    single_slice_fraction(round_trip, 100, 32'h0030_0000, 268, MISS_SINGLE_CHECKSUM, single);
+    // One slice, with a round trip long enough for the table depth to set the rate
+    single_slice_fraction(256, 32'h0030_0000, MISS_SINGLE_CHECKSUM, single);
     $display("FIGURE miss_rate_fraction %0.4f", spread < single ? spread : single);
 
-    // Shorter round trips, where the specification's nine cycles per entry show
-    single_slice_fraction(100, 60, 32'h0031_0000, 160, 0, shorter);
+    // Shorter round trips, where the entries' own cycles beyond the round trip weigh more
+    single_slice_fraction(100, 32'h0031_0000, 0, shorter);
     $display("FIGURE single_slice_miss_fraction_r100 %0.4f", shorter);
-    single_slice_fraction(48, 60, 32'h0032_0000, 160, 0, shorter);
+    single_slice_fraction(48, 32'h0032_0000, 0, shorter);
     $display("FIGURE single_slice_miss_fraction_r48 %0.4f", shorter);
 
-    // The draw-start triangle takes sequence number 230
+    // The draw-start triangle takes sequence number 230. The filler may repeat its triangles.
     set_shader(8, 8);
+    segment(1'b0);
     while (sequence_count % 256 != 230)
       send(cold_triangle(32'h0030_0000, sequence_count % 100, 0));
     drain();

@@ -21,7 +21,7 @@ SEGMENTS = {
 CHECKSUMS = {
     "WORKLOAD": lambda: mesh(64, 16, 0),
     "MISS_SPREAD": lambda: cold_stream(600, 0x200000),
-    "MISS_SINGLE": lambda: cold_stream(100, 0x300000, single_slice=0),
+    "MISS_SINGLE": lambda: cold_stream(390, 0x300000, single_slice=0),
 }
 
 

@@ -25,6 +25,6 @@ package vrc_expect_pkg;
   localparam logic [31:0] DRAW_LATE_CHECKSUM = 32'h9bd40fa5;
   localparam logic [31:0] WORKLOAD_CHECKSUM = 32'h9aad4c71;
   localparam logic [31:0] MISS_SPREAD_CHECKSUM = 32'h0cad1b84;
-  localparam logic [31:0] MISS_SINGLE_CHECKSUM = 32'h426ad386;
+  localparam logic [31:0] MISS_SINGLE_CHECKSUM = 32'ha01d8c01;
 
 endpackage

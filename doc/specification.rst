@@ -374,8 +374,22 @@ at the earliest, so each entry serves one miss per R + 9 cycles. A slice
 with all the misses therefore reaches at most ``MISS_ENTRIES / (R + 9)``
 misses per clock. Counted from allocation to release the rule holds as
 written, but at the ports a slice reaches R / (R + 9) of it, which is 0.966
-at R = 256 and 0.92 at R = 100 (derived). The nine cycles are port and
-partition registers that the timing budgets need.
+at R = 256, 0.917 at R = 100 and 0.842 at R = 48 (derived). The nine cycles
+are port and partition registers that the timing budgets need. The rule
+holds at every round trip, so one slice with all the misses can reach 0.95
+of it only where R is at least 171.
+
+The rate is measured over whole waves in steady state. A wave is the
+misses that the rule allows in one round trip, which is W = min(R, E)
+requests for one slice with E = ``MISS_ENTRIES``, and W = min(R, 8E) for
+misses spread over all slices. The window opens at request 2W, once the
+table has filled and the first wave's fills have come back, and closes at
+request (2 + k)W, where k is the smallest number of waves that makes at
+least 1,000 requests. Because it spans whole waves, the window starts and
+ends at the same point of a wave. The figure is the number of requests in
+the window divided by the cycles between its first and last request, over
+the rule's rate min(1, E / R). For example, one slice with 40 entries at
+R = 256 is measured from request 80 to request 1,080, which is 25 waves.
 
 Misses are also held back by the following, whichever binds first.
 
@@ -401,13 +415,13 @@ the pair one access. Spread over the slices, these limits fall away and the
 
 The bench measures the rate as ``miss_rate_fraction`` in its misses run
 (the *Erigeron-VRC verification plan* defines it). Misses spread over the
-slices at R = 32 reach 1.0. One slice at R = 256 reaches 0.952 against the
-target of 0.95, and 0.795 and 0.768 of the table depth at R = 100 and 48
-(run slice-missrate-1 in the run table). An entry's next request still
-leaves 10 to 19 edges after its fill (median 16), where the nine cycles
-above allow 9, because about half the fills wait for their own retire read
-to write them through. Over a longer stream of 400 triangles the same slice
-measured 0.947 at R = 256, so the margin on the target is thin.
+slices at R = 32 reach 1.0 of the rule. One slice reaches 0.958 at R = 256,
+0.891 at R = 100 and 0.714 at R = 48 (run slice-missrate-2 in the run
+table), so it meets 0.95 of the rule only at the longest round trip. An
+entry's next request leaves 10 to 18 edges after its fill (mean 13.4) at
+R = 256, where the nine cycles above allow 9. Most of the difference is the
+wait for the data-store write and for the next lookup that can take the
+freed entry.
 
 *Queue.* A triangle holds its queue entry from allocation until its
 primitive leaves. Without conflicts the entry is allocated on edge 1 after

@@ -75,14 +75,22 @@ sends isolated triangles into an idle block.
 
 *Misses.* Every index is new. The round trip R is the one of the
 *Erigeron-VRC specification*, section Throughput, and the bench's shader is
-set to it. Two measurements are made, each over a window that starts once
-the miss table has filled.
+set to it. Each measurement takes the window of whole waves that the same
+section defines, and the run fails when a stream is too short for it.
 
-- Indices spread over all slices with R = 32. The ratio is the measured
-  misses per clock over 1.
-- All indices hash to one slice with R = 256. The ratio is the measured
-  misses per clock over ``MISS_ENTRIES / 256``. The nine fixed cycles of
-  an entry hold it to at most 0.966.
+- Indices spread over all slices with R = 32. The window is requests 64 to
+  1,088, and the ratio is the measured misses per clock over 1.
+- All indices hash to one slice, in 390 triangles (1,170 requests) with
+  R = 256. With 40 entries the window is requests 80 to 1,080, and the
+  ratio is the measured misses per clock over ``MISS_ENTRIES / 256``. The
+  nine fixed cycles of an entry hold it to at most 0.966.
+
+``miss_rate_fraction`` is the lesser of the two. The same single-slice
+stream is also run with R = 100 and R = 48, and the run prints those
+ratios as ``single_slice_miss_fraction_r100`` and
+``single_slice_miss_fraction_r48``. They are held to no bound in the bench,
+because the nine fixed cycles alone keep one slice below 0.95 of the rule
+at either round trip.
 
 Runs
 ----

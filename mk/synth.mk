@@ -49,9 +49,10 @@ equiv-slice equiv-top:
 WITHDRAWN_BUILD ?= $(BUILD)
 WITHDRAWN_SLICE_STAGES := 1_1_init 1_floorplan 2_pdn 3_scan 4_place_first 5_place_global placed \
   6_cts 7_cts_repair 8_route_global 9_route 10_fill 11_eco final
-WITHDRAWN_TOP_STAGES := floorplan placed final
+WITHDRAWN_TOP_STAGES ?= floorplan placed final
 
-withdrawn_files = $(foreach level,vrc_slice vrc_top,$(1)/synth/$(level)/synth.v $(1)/$(level)/final.v) \
+withdrawn_files = $(foreach level,vrc_slice vrc_top,$(1)/synth/$(level)/synth.v) $(1)/vrc_slice/final.v \
+  $(if $(filter final,$(WITHDRAWN_TOP_STAGES)),$(1)/vrc_top/final.v) \
   $(WITHDRAWN_SLICE_STAGES:%=$(1)/vrc_slice/%.def) $(1)/vrc_slice/views/vrc_slice.v \
   $(WITHDRAWN_TOP_STAGES:%=$(1)/vrc_top/%.def)
 withdrawn_check = $(WITHDRAWN_CHECK) $(call withdrawn_files,$(1)) --search $(addprefix $(1)/,synth vrc_slice vrc_top)

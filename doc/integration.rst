@@ -149,14 +149,13 @@ block's ``core_clk`` pin earlier than the neighbours' registers by the mean
 insertion delay, 672 ps at SS and 397 ps at FF. The slices have trees of
 their own (about 309 ps at SS and 180 ps at FF), and the top drives their
 clock pins that much earlier, so the slices' registers land within about
-10 ps of the top's (the flow's clock-tree report of the same build). The
-latest registers are the miss arbiter's, whose clock gates are driven late
-on purpose, and the index input's port registers, which arrive up to
-96.8 ps after the mean at SS. Slack is met with that spread of the port
-registers, but it is over the sign-off limit of 46.9 ps and is the reason
-for the rework. These
-figures are therefore placeholders until the reworked top has been signed
-off.
+10 ps of the top's (the flow's clock-tree report of the same build). In
+top-signoff-3 the latest port registers were those behind clock gates that
+the flow had clocked up to four buffers late, up to 96.8 ps after the mean
+at SS against 46.9 ps. The miss arbiter now keeps ``shreq_ready`` off its
+gate enables, and a gate gets one late buffer at most
+(``runs/top_clock_tree.rst``). The insertion delays above are those of
+top-eco-4 and will move with the new tree.
 
 Resets
 ------

@@ -64,3 +64,12 @@ top-eco-4,2026-12-24,aa3a4a6,vrc_top,routed repair,10.1,0,4.9,,0,58710,,extracte
 flat-4,2026-12-24,aa3a4a6,vrc_top,flat timing,7.7,0,4.2,,,,,on top-eco-4 with the slice of ece7856: PASS in func and shift at SS and FF
 top-signoff-3,2026-12-24,aa3a4a6,vrc_top,sign-off,6.8,0,0.8,,0,58702,8872,FAIL with 22 passed: clocks (port skew 96.8 ps against 46.9; clock slew 69.1 ps at TT on 5 hclk pins) and crossings (scan inputs); IR feed points on the wrong strap of each pair; lvs parasitics slack electrical failed only on stale pending rows; drc routing lvs clean; 469.8 mW at TT
 top-ir-1,2026-12-24,bbe49c2,vrc_top,sign-off ir,,,,,,,,--only ir on top-eco-4 with feed points on their own straps: 1.80% VDD and 1.96% VSS against 1.5% at u_slice2; slice plus top 2.59% and 2.72% against 2.5%; crossings pass 9 of 9 in the same run
+top-cts-7,2026-12-24,8eff7b7,vrc_top,clock tree,,,,,,,,trial without late gates: 26 of 27 miss-arbiter gate enables from shreq_ready missed by up to 83.6 ps after repair; index input gates +1.7 and +4.2 ps
+top-trial-b3,2026-12-24,b4ef5e4,vrc_top,routed repair,11.6,0,5.1,,0,,,shreq_ready off the gate enables; three gates one late buffer; eleven clock leaves resized; old grid
+top-ir-grid,2026-12-24,af1afb9,vrc_top,floorplan IR,,,,,,,,the router's own analysis on the floorplan with the slices' power alone: 13.5/17.6 mV (VDD/VSS) on the old grid and 8.2/10.5 mV with M8 and M9 at 1.9 um on 6 and 12.5 um pitches
+top-trial-b4,2026-12-24,af1afb9,vrc_top,routed repair,61.1,0,5.0,,0,,,new grid; three gates one late buffer; six leaf resizes; the clean run at 8eff7b7 rebuilt this layout byte for byte
+slice-signoff-5,2026-12-24,8eff7b7,vrc_slice,sign-off,50.2,0,11.9,,0,30304,9124,clean make signoff: SIGNOFF PASS with --record (28 checks); slice testbench counted; mutants 29 of 30 and 19 of 20; 14 min on ten jobs
+flat-5,2026-12-24,8eff7b7,vrc_top,flat timing,38.0,0,5.2,,,,,clean make signoff: PASS in func and shift at SS and FF; no failing endpoint across a slice boundary
+own-5,2026-12-24,8eff7b7,both,own checks,,,,,,,,clean make signoff: scan shift 38 chains PASS; X check PASS; SLVT slice 1.8% top 11.8%; top floorplan 0 faults; slice floorplan FAIL on utilization 56.9% of the core at the final layout against 53% within 3%
+ci-trial-3,2026-12-24,78edd98,both,CI,,,,,,,,fresh clone with four threads under load: 9 of 10 steps passed in 21 min; the withdrawn-macro step asked CI's placed top for a final netlist (fixed in 6b03880)
+top-signoff-4,2026-12-24,8eff7b7,vrc_top,sign-off,,,,,0,,,clean make signoff on the layout of top-trial-b4: 17 checks passed (DRC 407 windows; LVS; equivalence; bench; coverage; mutants 29 of 30 and 18 of 20) in 80 min on ten jobs; timing and IR drop still running when the work was landed

@@ -1,12 +1,4 @@
 name,figure,value
-vrc_slice,bench_hit_triangles_per_clock,1
-vrc_slice,bench_hit_window_end_ns,4061.4
-vrc_slice,bench_hit_window_start_ns,2477.9
-vrc_slice,bench_lookup_latency_cycles,8
-vrc_slice,bench_miss_rate_fraction,0.9523
-vrc_slice,bench_retire_latency_cycles,9
-vrc_slice,bench_single_slice_miss_fraction_r100,0.7947
-vrc_slice,bench_single_slice_miss_fraction_r48,0.768
 vrc_slice,cell_area_um2,5295.25
 vrc_slice,core_area_um2,16010.9
 vrc_slice,die_area_um2,16206.2
@@ -14,7 +6,7 @@ vrc_slice,excepted_endpoints,0
 vrc_slice,exceptions,2
 vrc_slice,hold_slack_ns,0.011871
 vrc_slice,period_ns,0.937
-vrc_slice,power_mw,56.8918
+vrc_slice,power_mw,58.563
 vrc_slice,setup_slack_ns,0.050174
 vrc_slice,synth_cells,20067
 vrc_slice,timed_endpoints,35836

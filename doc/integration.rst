@@ -201,11 +201,11 @@ the bumps comes on top.
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  ============================
 Slice      1.0%   0.79%   0.76%   slice-signoff-4
-Top        1.5%   1.80%   1.96%   top-ir-1, on top-eco-4
-Sum        2.5%   2.59%   2.72%   both, ``scripts/check_ir_sum.py``
+Top        1.5%   1.25%   1.15%   top-signoff-4, at 8eff7b7
+Sum        2.5%   2.04%   1.91%   both, added by hand
 =========  =====  ======  ======  ============================
 
-The top's drop and the sum are open. The worst point is in ``u_slice2``
+Both shares are met on the denser M8 and M9 grid (``runs/top_ir_grid.rst``). The worst point is in ``u_slice2``
 at (339.8, 34.5) um. The workload takes 469.8 mW at TT (top-signoff-3),
 455.1 mW of it in the eight slices (56.9 mW each, slice-signoff-4).
 

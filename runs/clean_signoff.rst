@@ -48,10 +48,21 @@ The own checks on the final layouts (own-5, flat-5):
   there, which we ran again with ``make -k`` on the same build (all other
   items pass).
 
-The top's run passed lock, size, design, structure, equivalence, bench,
-RTL, coverage, crossings, gate simulation, mutants (29 of 30 and 18 of
-20), placement, power, LVS, DRC (407 windows), grid and macros in
-80 minutes. It was still extracting and computing the IR drop when the work was
-landed, and the timing, clock and IR checks, the IR sum and the top's
-record did not run. The top's sign-off at 8eff7b7 is therefore not
-complete, and a whole top run of the new layout is the next step.
+The top's run (top-signoff-4) passed lock, size, design, structure,
+equivalence, bench, RTL, coverage, crossings, gate simulation, mutants
+(29 of 30 and 18 of 20), placement, power, LVS, DRC (407 windows), grid,
+macros, parasitics, slack and corners in the first 100 minutes. Setup is
++67.2 ps at func SS and hold +4.3 ps at func FF. Two checks had failed by
+the landing::
+
+    FAIL  electrical   11 of 13 items passed, 5954 s
+            fail slew/func/SS: 16 pins over; worst u_ahb_slave.u_held_gate.u_icg/SE 0.3538 ns (at most 0.32), ...
+    FAIL  ir           2 of 3 items passed, 6367 s
+            fail pending/*: nothing fails under the pending row vrc_top:ir:*: remove the row
+
+The IR drop of the new grid passes (1.25% on VDD, 1.15% on VSS,
+``runs/top_ir_grid.rst``), and the row was taken out of the pending list.
+The scan-enable slew in the AHB slave is new with this layout. The clock
+checks, the other electrical items, the IR sum and the record had not
+finished when the work was landed, so the top's sign-off at 8eff7b7 is
+not complete.

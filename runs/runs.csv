@@ -72,4 +72,4 @@ slice-signoff-5,2026-12-24,8eff7b7,vrc_slice,sign-off,50.2,0,11.9,,0,30304,9124,
 flat-5,2026-12-24,8eff7b7,vrc_top,flat timing,38.0,0,5.2,,,,,clean make signoff: PASS in func and shift at SS and FF; no failing endpoint across a slice boundary
 own-5,2026-12-24,8eff7b7,both,own checks,,,,,,,,clean make signoff: scan shift 38 chains PASS; X check PASS; SLVT slice 1.8% top 11.8%; top floorplan 0 faults; slice floorplan FAIL on utilization 56.9% of the core at the final layout against 53% within 3%
 ci-trial-3,2026-12-24,78edd98,both,CI,,,,,,,,fresh clone with four threads under load: 9 of 10 steps passed in 21 min; the withdrawn-macro step asked CI's placed top for a final netlist (fixed in 6b03880)
-top-signoff-4,2026-12-24,8eff7b7,vrc_top,sign-off,,,,,0,,,clean make signoff on the layout of top-trial-b4: 17 checks passed (DRC 407 windows; LVS; equivalence; bench; coverage; mutants 29 of 30 and 18 of 20) in 80 min on ten jobs; timing and IR drop still running when the work was landed
+top-signoff-4,2026-12-24,8eff7b7,vrc_top,sign-off,67.2,0,4.3,,0,,,clean make signoff on the layout of top-trial-b4; unfinished at landing: slack passed at every mode and corner (hold +11.2 at SS and +4.3 at FF); DRC LVS equivalence bench coverage and mutants (29 of 30 and 18 of 20) passed; IR 1.25% VDD and 1.15% VSS (failed only on its stale pending row); electrical failed on 16 AHB scan-enable pins at 353.8 ps of slew at SS; clocks not finished

@@ -58,20 +58,19 @@ Results
 
 In the flow, on extracted wires after the repair:
 
-==================================  ===========  =========  =========
-Layout                              Late gates   Setup SS   Hold FF
-==================================  ===========  =========  =========
-top-eco-4 (before)                  up to 4 bufs +10.1 ps   +4.9 ps
-top-trial-b3 (old grid)             3 x 1 buf    +11.6 ps   +5.1 ps
-top-trial-b4 (new grid)             3 x 1 buf    +61.1 ps   +5.0 ps
-==================================  ===========  =========  =========
+==================================  ============  =========  =========
+Layout                              Late gates    Setup SS   Hold FF
+==================================  ============  =========  =========
+top-eco-4 (before)                  up to 4 bufs  +10.1 ps   +4.9 ps
+top-trial-b3 (old grid)             3 x 1 buf     +11.6 ps   +5.1 ps
+top-trial-b4 (new grid)             3 x 1 buf     +61.1 ps   +5.0 ps
+==================================  ============  =========  =========
 
 The clean ``make signoff`` at 8eff7b7 rebuilt the layout of top-trial-b4
-byte for byte, and flat timing of it with the eight slices passes at
-+38.0 ps setup (func SS) and +5.2 ps hold (func FF) (flat-5). Its whole
-sign-off run had passed lock, size, design, structure, equivalence, bench,
-RTL, coverage, crossings, gate simulation, mutants, placement, power, LVS,
-DRC, grid and macros when this work was landed, and had not yet
-reached the clock checks. The port-register window and the clock slew of
-the new tree are therefore not yet judged by sign-off, and both rows stay
-in ``signoff/pending`` with the figures of top-signoff-3.
+byte for byte. Flat timing of it with the eight slices passes at +38.0 ps
+setup (func SS) and +5.2 ps hold (func FF) (flat-5), and its sign-off run
+(top-signoff-4) passed slack at every mode and corner, +67.2 ps setup at
+SS and +4.3 ps hold at FF. Its clock checks had not finished when the work
+was landed, so the port-register window and the clock slew of the new
+tree are not yet judged by sign-off, and both rows stay in
+``signoff/pending`` with the figures of top-signoff-3.

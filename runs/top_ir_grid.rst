@@ -58,10 +58,24 @@ floorplan's outline, channels and keep-out are unchanged.
 Results
 -------
 
-The trial top on the new grid (top-trial-b4) routed with no violation and
-the same timing figures as on the old grid, since M8 and M9 carry no
-signals. Its DRC and grid checks pass in the clean ``make signoff`` run
-at 8eff7b7, whose IR check had not finished when this work was landed. The drop figures of the new grid are therefore those of the
-floorplan model above, not of sign-off, and the IR rows stay in
-``signoff/pending`` with top-ir-1's figures. The drop map after the
-change is not drawn yet, since it needs sign-off's voltage table.
+The clean ``make signoff`` at 8eff7b7 rebuilt the layout of top-trial-b4,
+and its top run (top-signoff-4) computed the drop on the new grid::
+
+    FAIL  ir           2 of 3 items passed, 6367 s
+            fail pending/*: nothing fails under the pending row vrc_top:ir:*: remove the row
+
+Its only failure was our stale pending row. From its voltage tables:
+
+=========  ==============  ==============  ==========================
+Rail       top-ir-1        top-signoff-4   Worst point
+=========  ==============  ==============  ==========================
+VDD        12.6 mV, 1.80%  8.77 mV, 1.25%  ``u_slice2`` (339.8, 34.5)
+VSS        13.7 mV, 1.96%  8.03 mV, 1.15%  ``u_slice2`` (339.8, 35.2)
+=========  ==============  ==============  ==========================
+
+With the slice's 0.79% and 0.76% the block comes to 2.04% and 1.91%
+against 2.5% per rail. That sum was taken by hand, since the top's run had
+not written its report when the work was landed, so ``scripts/check_ir_sum.py``
+did not run on it. The slices now draw 58.56 mW each from their own
+workload run, so the total is 484 mW. The VSS map after the change is
+``doc/images/ir_vss_top_signoff_4.png`` on the same 15 mV scale.

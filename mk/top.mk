@@ -66,6 +66,16 @@ $(TOP_BUILD)/cts.sha: $(top_cts_inputs) top-always
 	$(call top_hash,$(top_cts_inputs) $(top_corner_views))
 $(TOP_BUILD)/route_global.sha: $(top_route_inputs) top-always
 	$(call top_hash,$(top_route_inputs) $(top_corner_views))
+top_detail_inputs = $(TOP_FLOW)/route_detail.tcl $(TOP_SDC) $(top_shared)
+top_eco_inputs = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/fences.tcl \
+  $(TOP_SDC) constraints/margins.sdc /opt/signoff/sdc.tcl $(top_shared)
+top_final_inputs = $(TOP_FLOW)/final.tcl $(TOP_SDC) $(top_shared)
+$(TOP_BUILD)/route.sha: $(top_detail_inputs) top-always
+	$(call top_hash,$(top_detail_inputs) $(top_corner_views))
+$(TOP_BUILD)/eco.sha: $(top_eco_inputs) top-always
+	$(call top_hash,$(top_eco_inputs) $(top_corner_views))
+$(TOP_BUILD)/final.sha: $(top_final_inputs) top-always
+	$(call top_hash,$(top_final_inputs) $(top_corner_views))
 
 # Floorplan
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha
@@ -94,16 +104,16 @@ $(TOP_BUILD)/route_global.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route_global.sh
 	$(call top_run,route_global,CORNERS="$(TOP_CORNERS)" $(PNR) $(TOP_FLOW)/route_global.tcl)
 	head -3 $(TOP_BUILD)/reports/route_global_summary.rpt
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb $(TOP_FLOW)/route_detail.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route_global.odb $(TOP_BUILD)/route.sha
 	rm -f $@
 	$(call top_run,route,$(PNR) $(TOP_FLOW)/route_detail.tcl)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sha
 	rm -f $@
 	$(call top_run,eco,CORNERS="$(TOP_CORNERS)" $(PNR) $(TOP_FLOW)/eco.tcl)
 	head -3 $(TOP_BUILD)/reports/eco_before_summary.rpt $(TOP_BUILD)/reports/eco_summary.rpt
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.sha
 	rm -f $@
 	$(call top_run,final,$(PNR) $(TOP_FLOW)/final.tcl)
 
@@ -139,4 +149,4 @@ doc/images/vrc_top.png: $(TOP_BUILD)/final.odb flow/common/picture.tcl
 top-always:
 
 .PRECIOUS: $(TOP_BUILD)/floorplan.sha $(TOP_BUILD)/place.sha $(TOP_BUILD)/cts.sha \
-  $(TOP_BUILD)/route_global.sha
+  $(TOP_BUILD)/route_global.sha $(TOP_BUILD)/route.sha $(TOP_BUILD)/eco.sha $(TOP_BUILD)/final.sha

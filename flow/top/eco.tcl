@@ -28,6 +28,89 @@ set block [ord::get_db_block]
 set stage eco_before
 source [file dirname [info script]]/report_stage.tcl
 
+# Scan trees on extracted wires
+# The ports are held constant in the functional constraints, so their slews
+# are read with the case analysis lifted and the functional value is set
+# again after. Each net of the trees whose loads see more than the limit (in
+# ps) gets a buffer halfway between its driver and those loads, which it
+# then drives. A net still over after three passes is reported.
+proc scan_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set front {}
+  foreach port $ports {
+    lappend front [[$block findBTerm $port] getNet]
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $nets [$net getName]]} continue
+      dict set nets [$net getName] $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  dict values $nets
+}
+
+proc repair_scan_trees {ports max_slew buffer} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  unset_case_analysis [get_ports $ports]
+  set inserted 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set over_nets 0
+    foreach net [scan_tree_nets $ports] {
+      set over {}
+      set sx 0
+      set sy 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        set name [string map {"\[" "\\\[" "\]" "\\\]"} [[$iterm getInst] getName]]
+        set name "$name/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[get_property [get_pins $name] slew_max] > $max_slew} {
+          lassign [$iterm getAvgXY] found x y
+          lappend over $name
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+      }
+      if {![llength $over]} continue
+      incr over_nets
+      if {$pass == 3} {
+        puts "eco: scan tree net [$net getName] still over $max_slew ps at [llength $over] loads"
+        continue
+      }
+      set n [llength $over]
+      if {$driver ne ""} {
+        lassign [$driver getAvgXY] found dx dy
+      } else {
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+      }
+      set x [expr {($sx / $n + $dx) / 2.0 / $dbu}]
+      set y [expr {($sy / $n + $dy) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $over] -location [list $x $y] \
+        -buffer_name scan_tree_buffer -net_name scan_tree_net
+      puts [format "eco: scan tree net %s, %d loads over %s ps, buffer at %.1f %.1f um" \
+        [$net getName] $n $max_slew $x $y]
+      incr inserted
+    }
+    if {$over_nets == 0} break
+  }
+  set_case_analysis 0 [get_ports $ports]
+  puts "eco: $inserted scan tree buffers inserted"
+}
+
 # Repair rounds
 # Hold is repaired in the first round only. Each later round repairs setup on
 # the extracted wires of the route that the round before left.
@@ -54,6 +137,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
       puts "eco: [dict size $leaves] clock leaves resized"
     }
+
+    # Scan trees
+    # The scan-enable tree of the AHB slave met the 320 ps limit on
+    # placement's estimate and reached 354 ps at SS on the routed wires
+    # (top-signoff-4). A repair of the whole design here buffered 1,742 nets
+    # and cost 60 ps of setup, so only the nets of the scan trees are mended.
+    repair_scan_trees $scan_tree_ports $scan_tree_max_slew $scan_tree_buffer
 
     # Only the ends that miss are padded. Padding every end near the margin
     # took 3,080 buffers for 7 misses, and some of them broke setup on

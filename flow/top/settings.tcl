@@ -112,6 +112,13 @@ set hold_margin 5
 # The margin covers the difference between our extraction and sign-off's.
 set eco_rounds 3
 set eco_setup_margin 10
+# Scan trees on extracted wires: the ports that the functional constraints
+# hold at 0, the slew in ps above which a load gets a nearer buffer (the
+# cells allow 320 ps at SS; the rest covers the new wires and sign-off's
+# extraction) and that buffer
+set scan_tree_ports {scan_en scan_mode}
+set scan_tree_max_slew 290
+set scan_tree_buffer BUFx4f_ASAP7_75t_R
 
 # Routing
 set route_time_limit 2400

@@ -42,3 +42,12 @@ Each step is slower alone because the steps share the four cores, and the
 whole run is 7 minutes shorter. The top's early sign-off ends last. The run
 on eight threads was not repeated here. The lock check gave N/A in both
 trials, because a clone has no lock folder beside it.
+
+CI on the landing of 7a8753c
+----------------------------
+
+The hosted CI ran ``.ci/run`` on the landing of 7a8753c (after the
+withdrawn-macro step took the top's stages as a list, 6b03880) and passed
+in 695 s, against the aim of 20 minutes. No step was dropped. Its log was
+not kept, since CI keeps logs only of runs that fail, so the per-step times
+above stay those of the local trials.

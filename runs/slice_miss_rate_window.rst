@@ -118,3 +118,40 @@ reaches 0.95 with it, while it needs a new slice layout and both sign-off
 runs again. It stays on its branch until a layout run can take it. The
 bench on the main branch measures the window above, so its figures are
 those of 3338deb: 0.958, 0.891 and 0.714 of the rule.
+
+Layout of attempt 1
+-------------------
+
+Run slice-missrate-layout-1 laid out and signed off the slice with 766eb7f
+taken onto 7a8753c (branch ``mrtrial``, a build folder of its own,
+``make signoff-slice``, sign-off without ``--record``):
+
+=====================  ==================  ==================
+Figure                 3338deb (slice-     766eb7f (slice-
+                       signoff-5)          missrate-layout-1)
+=====================  ==================  ==================
+Synthesis cells        20,067              20,805
+Cell area (um2)        5,295.3             5,435.6
+Setup at SS (ps)       +50.2               +65.6
+Hold (ps)              +11.9               +11.5
+Power (mW)             58.56               58.73
+Utilization, final     56.9%               57.8%
+Mutants, all / control 29 of 30, 19 of 20  25 of 30, 19 of 20
+Verdict                SIGNOFF PASS        SIGNOFF FAIL
+=====================  ==================  ==================
+
+Every check but two passed: mutants, at 25 of 30 against 26, and the
+record check, whose stored figures are those of 3338deb. Of the five
+survivors of the whole draw, four sit in the new write-on-arrival logic
+of ``rtl/slice/data_store.sv`` (bit 16 of ``data_select`` inverted in the
+write, bit 2 of a candidate address stuck at 1, bit 28 of
+``candidate_select`` stuck at 0, ``written[31]`` stuck at 0) and one is
+the reset term of an entry's field gate in ``rtl/slice/miss_table.sv``;
+among the control draw, ``arrival_valid`` stuck at 0 turns the write on
+arrival off and changes only the miss rate. The slice's bench has no test
+that tells these apart, so attempt 1 needs better tests (a check that a
+fill written on arrival reads back from its pair, and a bound on each
+entry's cycles in the misses run) before it can be a release. It stays on
+its branch; the main branch and the figures in the pending list stay those
+of 3338deb.
+

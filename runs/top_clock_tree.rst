@@ -74,3 +74,16 @@ SS and +4.3 ps hold at FF. Its clock checks had not finished when the work
 was landed, so the port-register window and the clock slew of the new
 tree are not yet judged by sign-off, and both rows stay in
 ``signoff/pending`` with the figures of top-signoff-3.
+
+Sign-off of the rework
+----------------------
+
+``signoff run signoff/vrc_top.toml --only clocks`` on the layout of 8eff7b7
+(the clean run's top, identical to top-trial-b4; run top-clocks-1, 70
+minutes on four jobs) passed port skew and clock slew at every corner in
+both modes. It failed only on its two pending rows, which nothing failed
+under any more, so both rows have left the pending list::
+
+    FAIL  clocks       16 of 18 items passed, 4225 s
+            fail pending/port_skew/*: nothing fails under the pending row vrc_top:clocks:port_skew/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row vrc_top:clocks:slew/*: remove the row

@@ -75,6 +75,7 @@ ci-trial-3,2026-12-24,78edd98,both,CI,,,,,,,,fresh clone with four threads under
 top-signoff-4,2026-12-24,8eff7b7,vrc_top,sign-off,67.2,0,4.3,,0,,,clean make signoff on the layout of top-trial-b4; unfinished at landing: slack passed at every mode and corner (hold +11.2 at SS and +4.3 at FF); DRC LVS equivalence bench coverage and mutants (29 of 30 and 18 of 20) passed; IR 1.25% VDD and 1.15% VSS (failed only on its stale pending row); electrical failed on 16 AHB scan-enable pins at 353.8 ps of slew at SS; clocks not finished
 eco-trial-1,2026-12-24,7a8753c,vrc_top,ECO,10.5,0,4.8,,0,,,repair_design -case_ports -slew_margin 5 in the first ECO round: 1775 buffers in 1742 nets and 1486 resized; setup -62.0 after round 1; not committed (runs/top_scan_slew.rst)
 eco-trial-2,2026-12-24,46fd40d,vrc_top,ECO,61.0,0,5.0,,0,,,scan trees alone: five BUFx4f on the scan_en and scan_mode trees; flow figures as before
-top-elec-1,2026-12-24,46fd40d,vrc_top,sign-off electrical and clocks,,,,,,,,on eco-trial-2: electrical passes every slew item (worst 283 ps at SS against 320) and failed only on its stale pending row
+top-elec-1,2026-12-24,46fd40d,vrc_top,sign-off electrical and clocks,,,,,,,,on eco-trial-2: electrical passes every slew item (worst 283 ps at SS against 320) and clocks pass port skew and clock slew; each failed only on its stale pending rows
 slice-missrate-layout-1,2026-12-24,46ae6c1,vrc_slice,sign-off,65.6,0,11.5,,0,20805,5435.6,write on arrival (766eb7f) laid out on branch mrtrial: SIGNOFF FAIL on mutants 25 of 30 (four survivors in the new logic) and on the record check; utilization 57.8% final (runs/slice_miss_rate_window.rst)
 top-clocks-1,2026-12-24,8eff7b7,vrc_top,sign-off clocks,,,,,,,,signoff --only clocks on the layout of 8eff7b7 (top-trial-b4): port skew and clock slew pass at every corner in both modes; failed only on the two pending rows that the clock-tree rework had made stale
+slice-hold-cells-1,2026-12-24,6b2b91e,vrc_slice,final,34.3,0,12.0,,,,,hold repair with the HB delay cells (branch hold): 7280 delay cells for 7119 buffers; utilization 56.3% final against 56.9%; not merged (runs/slice_utilization.rst)

@@ -52,5 +52,6 @@ repair rounds stayed as they were: setup +61.0 ps, hold +5.0 ps, no router
 violation. ``signoff run signoff/vrc_top.toml --only electrical,clocks`` on
 that layout (run top-elec-1) passed every slew, capacitance and fanout
 item; the only failure was the pending row that the fix had made stale,
-which has left the list. The worst pin in the functional mode at SS is now
+which has left the list. Its clock checks passed port skew and clock slew
+as on the layout before (top-clocks-1). The worst pin in the functional mode at SS is now
 ``rebuffer6241/A`` at 283 ps against 320 ps.

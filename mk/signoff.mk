@@ -28,12 +28,16 @@ ir-sum-case:
 
 test: ir-sum-case
 
+# Each check runs whether or not one before it failed (make -k), and the
+# target fails if any did
 signoff-own: slice-final top-final
-	$(MAKE) SLICE_PLACED=$(BUILD)/vrc_slice/final.odb TOP_PLACED=$(BUILD)/vrc_top/final.odb \
-	  scan-shift-slice scan-shift-top xcheck-top
-	$(MAKE) flat-timing
-	$(MAKE) CHECK_SLICE_STAGE=final CHECK_TOP_DB=$(BUILD)/vrc_top/final \
-	  check-floorplan-slice check-vt-slice check-floorplan-top check-vt-top
+	status=0; \
+	$(MAKE) -k SLICE_PLACED=$(BUILD)/vrc_slice/final.odb TOP_PLACED=$(BUILD)/vrc_top/final.odb \
+	  scan-shift-slice scan-shift-top xcheck-top || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) -k CHECK_SLICE_STAGE=final CHECK_TOP_DB=$(BUILD)/vrc_top/final \
+	  check-floorplan-slice check-vt-slice check-floorplan-top check-vt-top || status=1; \
+	exit $$status
 
 # Every step runs even when one before it fails, and the target fails if any
 # did. The own checks read only the layouts, so they run beside the top's

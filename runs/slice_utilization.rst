@@ -40,13 +40,28 @@ to 6 ps that flat timing reads worse inside a block.
 Attempts
 --------
 
-1. Delay cells for hold (run slice-hold-cells-1, branch ``hold``, not
+1. Delay cells for hold (run slice-hold-cells-1, branch ``hold-cells``, not
    merged). Hold repair was given HB1xp67 to HB4xp67, which synthesis may
    not use. It took 7,280 of them (6,756 HB1xp67), about as many as the
    buffers before, so the final slice filled 56.3%, still outside the band,
    and the flow's setup slack at SS fell from +50 ps to +34.3 ps.
 
-No other attempt ran. The cause points at the scan stitches: a smaller
-hold margin for the SI pins alone, or stitches that take a longer wire or
-a flop's slower output, would each cut most of the 5,166 padded stitches;
-neither has run. The miss stays in the pending list.
+2. A smaller hold margin at the scan inputs (run slice-hold-scan-1, branch
+   ``hold``, not merged). Before any hold repair (the clock-tree stage of the
+   clean run), the 8,385 SI ends read 136 under 0 ps of hold slack, 718 from
+   0 to 4, 1,647 from 4 to 8 and 1,881 from 8 to 12 at SS and FF. Each hold
+   repair now first takes the SI pins out of the hold checks and repairs
+   every other end with 12 ps in hand, then takes them back and repairs them
+   with 6 ps, which still covers the flat-timing difference
+   (flow/common/hold_repair.tcl on that branch). After the tree the other
+   ends took 1,388 buffers (mostly the SRAMs' write-data and address pins,
+   down to -33 ps) and 1,577 SI ends took 2,990, about two each. The final
+   slice held 6,450 hold buffers, 4,040 of them on scan stitches, filled
+   56.7% of its core and had +31.1 ps of setup at SS in the flow.
+
+The SI ends sit close to their hold limit before any repair, so about two
+buffers a stitch remain even at half the margin. That points at the clock
+skew between neighbours on a chain: the chains are stitched by place
+before the tree is built, so neighbours can hang on different leaves.
+Stitching again by leaf after the tree is the next attempt; it has not
+run. The miss stays in the pending list.

@@ -25,6 +25,8 @@ SDC                                one file for each mode, ``func`` and
                                    ``shift``, under ``constraints/``
 Slice abstract and timing model    LEF, and Liberty at SS, TT and FF, of
                                    ``vrc_slice``
+Top abstract and timing model      LEF, and Liberty at SS, TT and FF, of
+                                   the whole block (``vrc_top``)
 Data-store memory map              the *Erigeron-VRC data-store memory map*
 =================================  ===========================================
 
@@ -185,8 +187,9 @@ Power
 -----
 
 The block has one supply, VDD (0.7 V nominal) with VSS. Its pins are the
-M9 straps, 1.6 um wide in pairs 4 um apart on a 25 um pitch, running the
-full height of the die. The chip connects them through bumps with 16 um
+M9 straps, 1.9 um wide in pairs 3.4 um apart on a 12.5 um pitch, running
+the full height of the die, over M8 straps of the same width on a 6 um
+pitch. The chip connects them through bumps with 16 um
 pads on a 50 um grid from (12, 25) um, VDD and VSS alternating along each
 column. A pad that would reach into the keep-out halo is left out, which
 leaves 76 bumps (39 VDD and 37 VSS), written by the floorplan to

@@ -51,3 +51,29 @@ withdrawn-macro step took the top's stages as a list, 6b03880) and passed
 in 695 s, against the aim of 20 minutes. No step was dropped. Its log was
 not kept, since CI keeps logs only of runs that fail, so the per-step times
 above stay those of the local trials.
+
+Trial at d7c46f5
+----------------
+
+A fresh clone of d7c46f5 ran ``.ci/run`` with an empty HOME and
+``THREADS=4``, beside the top's sign-off of the clean run (its DRC deck
+on eight processes), and passed all ten steps in 1,215 s (run ci-trial-4):
+
+====================================  ==========
+Step                                  Time (s)
+====================================  ==========
+synthesis                             31
+slice flow through global placement   41
+make test                             184
+slice views and top placement         295
+floorplan and scan checks, top        41
+early sign-off, slice                 457
+slice equivalence                     31
+sign-off function checks              1074
+early sign-off, top                   783
+withdrawn macro                       16
+whole run                             1215
+====================================  ==========
+
+The withdrawn-macro step, which failed in ci-trial-3, passes with the
+top's stages as a list.

@@ -80,3 +80,4 @@ slice-missrate-layout-1,2026-12-24,46ae6c1,vrc_slice,sign-off,65.6,0,11.5,,0,208
 top-clocks-1,2026-12-24,8eff7b7,vrc_top,sign-off clocks,,,,,,,,signoff --only clocks on the layout of 8eff7b7 (top-trial-b4): port skew and clock slew pass at every corner in both modes; failed only on the two pending rows that the clock-tree rework had made stale
 slice-hold-cells-1,2026-12-24,6b2b91e,vrc_slice,final,34.3,0,12.0,,,,,hold repair with the HB delay cells (branch hold-cells): 7280 delay cells for 7119 buffers; utilization 56.3% final against 56.9%; not merged (runs/slice_utilization.rst)
 slice-hold-scan-1,2026-12-24,3f65334,vrc_slice,final,31.1,0,8.5,,,,,SI pins repaired with 6 ps of hold margin and other ends with 12 (branch hold): 6450 hold buffers against 7119; utilization 56.7% final; not merged (runs/slice_utilization.rst)
+ci-trial-4,2026-12-24,d7c46f5,both,CI,,,,,,,,fresh clone with four threads beside the clean run's top sign-off: 10 of 10 steps passed in 1215 s

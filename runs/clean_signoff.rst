@@ -1,5 +1,8 @@
-Clean make signoff (clean-1)
-============================
+Clean make signoff
+==================
+
+clean-1 at 8eff7b7
+------------------
 
 We cloned the repository at 8eff7b7 into an empty folder, linked an empty
 ``build/``, and ran::
@@ -66,3 +69,84 @@ The scan-enable slew in the AHB slave is new with this layout. The clock
 checks, the other electrical items, the IR sum and the record had not
 finished when the work was landed, so the top's sign-off at 8eff7b7 is
 not complete.
+
+clean-2 at ba8d641
+------------------
+
+After the scan trees were mended on extracted wires (``runs/top_scan_slew.rst``)
+and the clock rows had left the pending list (``runs/top_clock_tree.rst``),
+we cloned the repository at ba8d641 into an empty folder, linked an empty
+``build/`` and ran the same command::
+
+    make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
+
+It started at 18:11 and ended at 21:24 (3 h 13 min). The slice's layout is
+byte for byte that of clean-1, and the top's final DEF equals that of
+eco-trial-2.
+
+=================================  ===========  ===================================
+Step                               Wall time    Result
+=================================  ===========  ===================================
+Kit copy, synthesis, slice flow    about 3 min  slice final, GDS and views
+and views
+Slice sign-off                     13 min       SIGNOFF PASS, 28 checks
+Top layout to GDS                  7 min        no router violation, +61.0 ps
+                                                setup and +5.0 ps hold in the flow
+Own checks (beside the top run)    18 min       all pass but the slice's
+                                                floorplan check
+Top sign-off                       2 h 48 min    SIGNOFF PASS (29 checks)
+IR sum                             seconds      pass: 2.048% on VDD, 1.905% on VSS
+=================================  ===========  ===================================
+
+The slice's run (slice-signoff-6)::
+
+    figures: synth_cells=20067 die_area_um2=16206 core_area_um2=16011 cell_area_um2=5295.3 wire_length_um=2.3966e+05 power_mw=58.563 period_ns=0.937 setup_slack_ns=0.050174 hold_slack_ns=0.011871 timed_endpoints=35836 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS vrc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run (top-signoff-5)::
+
+    PASS  clocks       16 of 16 items passed, 8947 s
+    PASS  routing      6 of 6 items passed, 10249 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Its figures: setup +67.8 ps at func SS, hold +4.0 ps at func FF (+11.2
+  at SS), port-register skew 31.6 ps at SS (46.85 allowed, 0 of 830
+  registers over), clock slew 56.5 ps at TT (60 allowed), IR drop 1.25% on
+  VDD and 1.15% on VSS (1.5% allowed), mutants 29 of 30 and 18 of 20,
+  coverage 100% of lines and branches, 483.7 mW at TT, and the bench's
+  1.000 triangles per clock with latencies of 8 and 9 cycles. DRC ran on
+  407 of 2,035 windows.
+
+The own checks (own-6, flat-6):
+
+- Scan shift: ``SCAN SHIFT PASS: 4 chains, 2161 shifts`` on the slice and
+  ``SCAN SHIFT PASS: 38 chains, 2165 shifts`` through the top.
+- Reset X-check: ``X CHECK PASS: no control output unknown after reset``.
+- Flat timing with the eight slices: PASS, +38.0 ps setup at func SS, +5.2
+  ps hold at func FF and shift FF, +12.0 ps hold at SS.
+- SLVT share: slice 1.8% and top 11.8% of the final cells.
+- Floorplan, top: 0 faults (69.6% utilization, 11.66 um channels, keep-out
+  clear, 38 chains).
+- Floorplan, slice: ``FAIL utilization: 56.9% of the core, target 53%
+  within 3%`` (``runs/slice_utilization.rst``). The make rule stopped
+  there before the slice's SLVT check and the top's floorplan check; we
+  ran both with the same targets on the same build after it (both pass),
+  and make signoff now runs every own check whatever fails before it
+  (e361e8b).
+
+After the run, on the same build and commit:
+
+- ``make handoff`` built the 29 views with their checks in 411 s (the
+  top's timing models against flat timing within 10 ps: PASS), and its
+  manifest was written again naming the runs whose layouts the databases
+  equal (slice-signoff-5 and eco-trial-2), since the clone's run table
+  had no row for this run (handoff-2).
+- ``make bench-netlist`` on the final netlists: 1.0000 triangles per
+  clock at full hit rate, lookup latency 8 and retire latency 9
+  (bench-netlist-2).
+- ``make check-withdrawn``: 63 files, none names the withdrawn macro
+  (withdrawn-2).
+

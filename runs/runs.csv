@@ -81,3 +81,12 @@ top-clocks-1,2026-12-24,8eff7b7,vrc_top,sign-off clocks,,,,,,,,signoff --only cl
 slice-hold-cells-1,2026-12-24,6b2b91e,vrc_slice,final,34.3,0,12.0,,,,,hold repair with the HB delay cells (branch hold-cells): 7280 delay cells for 7119 buffers; utilization 56.3% final against 56.9%; not merged (runs/slice_utilization.rst)
 slice-hold-scan-1,2026-12-24,3f65334,vrc_slice,final,31.1,0,8.5,,,,,SI pins repaired with 6 ps of hold margin and other ends with 12 (branch hold): 6450 hold buffers against 7119; utilization 56.7% final; not merged (runs/slice_utilization.rst)
 ci-trial-4,2026-12-24,d7c46f5,both,CI,,,,,,,,fresh clone with four threads beside the clean run's top sign-off: 10 of 10 steps passed in 1215 s
+slice-signoff-6,2026-12-24,ba8d641,vrc_slice,sign-off,50.2,0,11.9,,0,30304,9041,clean make signoff clean-2: SIGNOFF PASS with --record (28 checks); layout identical to clean-1; mutants 29 of 30 and 19 of 20; IR 0.794% and 0.758%; 13 min on ten jobs
+top-signoff-5,2026-12-24,ba8d641,vrc_top,sign-off,67.8,0,4.0,,0,59359,9133.2,clean make signoff clean-2: SIGNOFF PASS with --record (29 checks); port skew 31.6 ps at SS; clock slew 56.5 ps at TT; IR 1.254% and 1.147%; mutants 29 of 30 and 18 of 20; coverage 100%; 2 h 48 min on ten jobs
+flat-6,2026-12-24,ba8d641,vrc_top,flat timing,38.0,0,5.2,,,,,clean make signoff clean-2: PASS in func and shift at SS and FF
+own-6,2026-12-24,ba8d641,both,own checks,,,,,,,,clean make signoff clean-2: scan shift 4 and 38 chains PASS; X check PASS; SLVT slice 1.8% top 11.8%; top floorplan 0 faults; slice floorplan FAIL on utilization 56.9% at the final layout (slice SLVT and top floorplan run after by the same targets)
+ir-sum-1,2026-12-24,ba8d641,both,IR sum,,,,,,,,clean make signoff clean-2: scripts/check_ir_sum.py PASS: VDD 0.794% + 1.254% = 2.048%; VSS 0.758% + 1.147% = 1.905% against 2.5%
+clean-2,2026-12-24,ba8d641,both,make signoff,,,,,,,,fresh clone and empty build: both levels SIGNOFF PASS; own checks pass but the slice's utilization; 11594 s in all
+handoff-2,2026-12-24,ba8d641,both,hand-off,,,,,,,,make handoff on the clean-2 build: 29 views and their checks in 411 s; timing models against flat timing PASS within 10 ps
+bench-netlist-2,2026-12-24,ba8d641,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-2 final netlists: 1.0000 triangles per clock; lookup latency 8; retire latency 9
+withdrawn-2,2026-12-24,ba8d641,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-2 build: 63 files; none names fakeram_256x128

@@ -15,20 +15,20 @@ vrc_top,bench_hit_triangles_per_clock,1
 vrc_top,bench_hit_window_end_ns,4061.4
 vrc_top,bench_hit_window_start_ns,2477.9
 vrc_top,bench_lookup_latency_cycles,8
-vrc_top,bench_miss_rate_fraction,0.9523
+vrc_top,bench_miss_rate_fraction,0.9575
 vrc_top,bench_retire_latency_cycles,9
-vrc_top,bench_single_slice_miss_fraction_r100,0.7947
-vrc_top,bench_single_slice_miss_fraction_r48,0.768
-vrc_top,cell_area_um2,8872.05
+vrc_top,bench_single_slice_miss_fraction_r100,0.8909
+vrc_top,bench_single_slice_miss_fraction_r48,0.7139
+vrc_top,cell_area_um2,9133.16
 vrc_top,core_area_um2,199950
 vrc_top,die_area_um2,199950
 vrc_top,excepted_endpoints,360
 vrc_top,exceptions,12
-vrc_top,hold_slack_ns,0.000842
-vrc_top,max_delays_ns,12.546
+vrc_top,hold_slack_ns,0.004034
+vrc_top,max_delays_ns,12.5589
 vrc_top,period_ns,0.937
-vrc_top,power_mw,469.794
-vrc_top,setup_slack_ns,0.006793
-vrc_top,synth_cells,39515
-vrc_top,timed_endpoints,47413
-vrc_top,wire_length_um,898318
+vrc_top,power_mw,483.688
+vrc_top,setup_slack_ns,0.067782
+vrc_top,synth_cells,40351
+vrc_top,timed_endpoints,47583
+vrc_top,wire_length_um,912557

@@ -6,9 +6,8 @@ front ends, and the two copies share nothing. Index fetch sits to its west,
 the binning unit to its east, the position shader to its south, and the AHB
 fabric, the GPU PLL and the test controller to its north. These notes give
 what chip integration must provide and what it receives. Figures are from
-the runs named beside them. The top's clock tree is being reworked, so the
-clock and port figures of top-signoff-3 and top-eco-4 will move with the
-next routed top.
+the runs named beside them. Unless a figure says otherwise, it comes from
+the clean ``make signoff`` at ba8d641 (run clean-2).
 
 Hand-over
 ---------
@@ -132,32 +131,34 @@ scan shift the tester drives both at 100 MHz. Both clock pins are timed as
 driven by a ``BUFx2_ASAP7_75t_R``.
 
 The insertion delay from each clock pin to the block's registers is given
-below, from sign-off of top-eco-4 (top-signoff-3, commit aa3a4a6). These
-are the top's registers, 10,460 on ``core_clk`` and 53 on ``hclk``.
+below from the top's sign-off at ba8d641 (top-signoff-5): the mean arrival
+over the top's registers, 10,563 clock pins in all, and the latest port
+register with its distance from that mean, which the port-skew check holds
+to 5% of the period (46.85 ps on ``core_clk``). The run's report gives the
+mean and the port registers' spread, not the earliest and latest of every
+register.
 
-========  ======  ========  =========  ========
-Clock     Corner  Min (ps)  Mean (ps)  Max (ps)
-========  ======  ========  =========  ========
-core_clk  SS      649.8     672.0      771.4
-core_clk  TT      474.0     493.8      564.9
-core_clk  FF      378.4     397.0      453.2
-hclk      SS      221.7     232.0      242.3
-hclk      TT      160.3     166.9      175.2
-hclk      FF      125.7     130.3      137.6
-========  ======  ========  =========  ========
+========  ======  =========  ====================  ===========
+Clock     Corner  Mean (ps)  Latest port register  Spread (ps)
+                             (ps)
+========  ======  =========  ====================  ===========
+core_clk  SS      684.9      716.4                 31.6
+core_clk  TT      508.3      530.0                 21.7
+core_clk  FF      410.9      429.6                 18.7
+hclk      SS      193.9      217.7                 23.8
+hclk      TT      141.5      155.5                 14.0
+hclk      FF      112.4      121.0                 8.5
+========  ======  =========  ====================  ===========
 
 The port budgets count from the mean, so the chip's tree should reach the
 block's ``core_clk`` pin earlier than the neighbours' registers by the mean
-insertion delay, 672 ps at SS and 397 ps at FF. The slices have trees of
-their own (about 309 ps at SS and 180 ps at FF), and the top drives their
-clock pins that much earlier, so the slices' registers land within about
-10 ps of the top's (the flow's clock-tree report of the same build). In
-top-signoff-3 the latest port registers were those behind clock gates that
-the flow had clocked up to four buffers late, up to 96.8 ps after the mean
-at SS against 46.9 ps. The miss arbiter now keeps ``shreq_ready`` off its
-gate enables, and a gate gets one late buffer at most
-(``runs/top_clock_tree.rst``). The insertion delays above are those of
-top-eco-4 and will move with the new tree.
+insertion delay, 685 ps at SS and 411 ps at FF. The slices have trees of
+their own (246 ps at SS and 147 ps at FF in slice-signoff-6), and the top
+drives their clock pins that much earlier, so the slices' registers land
+near the top's. Clock slew at the registers is at most 56.5 ps at TT
+(60 ps allowed). Before the rework of the top's tree, registers behind
+late clock gates stood up to 96.8 ps from the mean at SS
+(``runs/top_clock_tree.rst``).
 
 Resets
 ------
@@ -203,14 +204,14 @@ the bumps comes on top.
 =========  =====  ======  ======  ============================
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  ============================
-Slice      1.0%   0.79%   0.76%   slice-signoff-4
-Top        1.5%   1.25%   1.15%   top-signoff-4, at 8eff7b7
-Sum        2.5%   2.04%   1.91%   both, added by hand
+Slice      1.0%   0.79%   0.76%   slice-signoff-6, at ba8d641
+Top        1.5%   1.25%   1.15%   top-signoff-5, at ba8d641
+Sum        2.5%   2.05%   1.91%   ir-sum-1 (scripts/check_ir_sum.py)
 =========  =====  ======  ======  ============================
 
 Both shares are met on the denser M8 and M9 grid (``runs/top_ir_grid.rst``). The worst point is in ``u_slice2``
-at (339.8, 34.5) um. The workload takes 469.8 mW at TT (top-signoff-3),
-455.1 mW of it in the eight slices (56.9 mW each, slice-signoff-4).
+at (339.8, 34.5) um. The workload takes 483.7 mW at TT (top-signoff-5),
+468.5 mW of it in the eight slices (58.56 mW each, slice-signoff-6).
 
 Test
 ----
@@ -236,8 +237,9 @@ slice ``s`` chains 0 to 2
 An inverted chain gives out the complement of what was shifted in, because
 ASAP7's scan flop has only an inverted output. A full load takes 2,097
 shifts, about 21 us at 100 MHz. The lengths, polarities and order were
-traced on the final netlists of top-eco-4 and its slice, and a pattern was
-flushed through all 38 chains in simulation (``make scan-shift-top``). The
+traced on the final netlists of the clean run at ba8d641 (clean-2), and a
+pattern was flushed through all 38 chains in simulation (``make
+scan-shift-top``). The
 flop order of each chain is written by the stitching to
 ``build/vrc_slice/4_scan_chains.tsv`` and ``build/vrc_top/scan_chains.tsv``.
 In functional mode ``scan_en`` and ``scan_mode`` must be held low.
@@ -302,25 +304,24 @@ of the slice and of the block are registered.
 Open items
 ----------
 
-The slice has signed off (SIGNOFF PASS, slice-signoff-4). The top has not.
-Its last whole run (top-signoff-3) failed with 22 checks passed, and the
-items below stay open in ``signoff/pending``.
+The clean ``make signoff`` at ba8d641 (clean-2) gives SIGNOFF PASS for the
+slice (slice-signoff-6) and SIGNOFF PASS (29 checks) for the top (top-signoff-5), and
+the project's own checks pass but one. The block is not signed off, and
+these items stay open in ``signoff/pending``:
 
 ===========================  ==================  ==================  ==================
 Item                         Limit               Figure              Run
 ===========================  ==================  ==================  ==================
-Port registers about the     46.9 ps             96.8 ps at SS,      top-signoff-3
-mean ``core_clk`` arrival                        71.1 at TT, 56.3
-                                                 at FF
-Clock slew at TT             60 ps               69.1 ps on five     top-signoff-3
-                                                 ``hclk`` pins of
-                                                 the AHB read data
-Top static IR drop           1.5%                1.80% VDD,          top-ir-1
-                                                 1.96% VSS
-IR drop of both levels       2.5%                2.59% VDD,          slice-signoff-4
-                                                 2.72% VSS           and top-ir-1
+Slice utilization at the     53% within 3%       56.9% (52.6%        own-6
+final layout                                     placed)
+One slice's miss rate at     0.95 of the rule    0.891               bench misses,
+a 100-cycle round trip                                               78edd98
+One slice's miss rate at     0.95 of the rule    0.714               bench misses,
+a 48-cycle round trip                                                78edd98
 ===========================  ==================  ==================  ==================
 
-The clock-tree rework addresses the first two and moves the insertion
-delays above. The IR drop needs a denser feed to the slices. The top's LEF
-and Liberty are not yet built by make.
+Neither changes what the integrator connects. The utilization miss is
+the hold buffers inside the slice's locked outline. The miss rates bind
+only when one slice takes every miss: misses spread over the slices run
+at the rule (1.000 at R = 32), and a single slice reaches 0.958 at a
+256-cycle round trip.

@@ -90,3 +90,6 @@ clean-2,2026-12-24,ba8d641,both,make signoff,,,,,,,,fresh clone and empty build:
 handoff-2,2026-12-24,ba8d641,both,hand-off,,,,,,,,make handoff on the clean-2 build: 29 views and their checks in 411 s; timing models against flat timing PASS within 10 ps
 bench-netlist-2,2026-12-24,ba8d641,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-2 final netlists: 1.0000 triangles per clock; lookup latency 8; retire latency 9
 withdrawn-2,2026-12-24,ba8d641,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-2 build: 63 files; none names fakeram_256x128
+slice-hold-scan-2,2026-12-24,befdd84,vrc_slice,final,26.2,0,4.4,,,,,no hold margin at SI pins beyond the 8 ps uncertainty and 12 ps elsewhere (branch hold): 4817 hold buffers; utilization 55.8% final (inside 53% within 3%); not merged (runs/slice_utilization.rst)
+flat-hold-scan-2,2026-12-24,befdd84,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing with eight slices of slice-hold-scan-2 and a top laid out on them: PASS in func and shift at SS and FF
+slice-signoff-hold-scan-2,2026-12-24,befdd84,vrc_slice,sign-off,38.0,0,3.9,,0,,5115.5,sign-off of slice-hold-scan-2 without --record: every check passes but record (cell area 5115.5 against the recorded 5295.2); not merged

@@ -60,8 +60,32 @@ Attempts
    56.7% of its core and had +31.1 ps of setup at SS in the flow.
 
 The SI ends sit close to their hold limit before any repair, so about two
-buffers a stitch remain even at half the margin. That points at the clock
-skew between neighbours on a chain: the chains are stitched by place
-before the tree is built, so neighbours can hang on different leaves.
-Stitching again by leaf after the tree is the next attempt; it has not
-run. The miss stays in the pending list.
+buffers a stitch remain even at half the margin. The hold check of a
+stitch already carries the constraints' 8 ps of hold uncertainty, and its
+library hold time is about 6.6 ps at FF, against a clock-to-output of
+about 17 ps: a stitch between neighbours on one leaf meets hold by a few
+picoseconds with no buffer, and the flow's margin is what pads it.
+
+3. No margin at the scan inputs (run slice-hold-scan-2, branch ``hold``,
+   befdd84, not merged). The same two-step repair, with 0 ps in hand at the
+   SI pins beyond the constraints' uncertainty and 12 ps at every other
+   end. The final slice holds 4,817 hold buffers and fills 55.8% of its
+   core, inside the band, with +26.2 ps of setup at SS in the flow (+38.0
+   before). A top laid out on that slice and flat timing with the eight
+   slices (run flat-hold-scan-2) pass: +26.2 ps setup at func SS and +4.4
+   ps hold at FF, the worst hold inside a slice, against +38.0 and +5.2 in
+   clean-2. The slice's sign-off on it (run
+   slice-signoff-hold-scan-2, without ``--record``) passed every check but
+   the comparison with the recorded figures, whose cell area (5,295.2 um2)
+   it undercuts at 5,115.5 um2: +38.0 ps setup, +3.9 ps hold, mutants,
+   IR and DRC passing::
+
+       FAIL  record       13 of 14 items passed, 0 s
+               fail cell_area_um2: 5115.5, recorded as 5295.2 (within 106)
+       SIGNOFF FAIL vrc_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Attempt 3 meets the target at the final layout, but it is a change of the
+slice's flow after the clean run at ba8d641: it needs both sign-off runs
+and a clean ``make signoff`` before it can be merged, so the main branch
+keeps the flow of clean-2 and the miss stays in the pending list with the
+figure of that run.

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/stage.tcl
 source $::env(FLOW_COMMON)/report_stage.tcl
+source $::env(FLOW_COMMON)/hold_repair.tcl
 
 # The port budgets count from the registers' mean clock arrival once the tree is built
 set ::clock_tree_built 1
@@ -12,7 +13,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_scan_margin $hold_margin $scan_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

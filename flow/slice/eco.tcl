@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/stage.tcl
 source $::env(FLOW_COMMON)/report_stage.tcl
+source $::env(FLOW_COMMON)/hold_repair.tcl
 
 # Extracted wires are faster than the placement and global-route estimates,
 # so hold that was met there misses here and is repaired once more on them.
@@ -22,7 +23,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_scan_margin $hold_margin $scan_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/stage.tcl
 source $::env(FLOW_COMMON)/report_stage.tcl
+source $::env(FLOW_COMMON)/hold_repair.tcl
 
 set ::clock_tree_built 1
 open_stage 7_cts_repair
@@ -18,7 +19,7 @@ report_stage 8_route_global_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_scan_margin $hold_margin $scan_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
 check_placement -verbose

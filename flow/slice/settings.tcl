@@ -128,6 +128,10 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 # flat timing at the top reads worse inside a block and for routing.
 set setup_margin 10
 set hold_margin 12
+# Scan stitches keep no margin beyond the 8 ps of hold uncertainty that the
+# constraints already hold them to; flat timing at the top shows whether
+# that covers the block's difference there (flow/common/hold_repair.tcl)
+set scan_hold_margin 0
 
 # Fill
 # Filler cells of every threshold, and no decaps, which can break spacing to the wires after routing

@@ -49,7 +49,7 @@ bench-files:
 SLICE_BENCH_BUILD := $(BENCH_BUILD)/slice
 SLICE_BENCH_SOURCES := rtl/common/vrc_pkg.sv $(filter-out %/vrc_pkg.sv,$(wildcard rtl/common/*.sv)) \
 	$(wildcard rtl/slice/*.sv) $(wildcard sim/cells/*.sv) $(wildcard sim/macros/*.sv) tb/slice/vrc_slice_tb.sv
-SLICE_BENCH_RUNS := +test=reset +test=entries +test=lookups,+slice=2
+SLICE_BENCH_RUNS := +test=workload +test=reset +test=entries +test=lookups,+slice=2
 
 .PHONY: slice-bench
 

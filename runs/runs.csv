@@ -54,7 +54,7 @@ top-place-13,2026-12-24,1bd233f,vrc_top,placement,17.8,0,16.5,,,,,no setup timin
 top-cts-6,2026-12-24,1bd233f,vrc_top,clock tree,-32.1,-1782.7,6.4,,,,,worst on miss-arbiter clock-gate enables from shreq_ready
 top-groute-6,2026-12-24,1bd233f,vrc_top,global route,-0.0,-0.0,-19.8,0,,,,core_clk; hold misses on fill router inputs at FF; core_rst_n reads -73 ps in the flow only (bound taken before wires)
 top-route-5,2026-12-24,1bd233f,vrc_top,detailed route,,,,,0,,,141 s on five threads
-top-eco-2,2026-12-24,1bd233f,vrc_top,routed repair,3.8,0,5.0,,0,57731,,472 hold buffers for 363 missed ends then three setup rounds on extracted wires; filled (1984556 fillers, 13671 taps); SLVT 7.3%; same figures as the trial in a second build folder
+top-eco-2,2026-12-24,1bd233f,vrc_top,routed repair,3.8,0,5.0,,0,57731,,472 hold buffers for 363 missed ends then three setup rounds on extracted wires; filled (1984556 fillers and 13671 taps); SLVT 7.3%; same figures as the trial in a second build folder
 slice-signoff-4,2026-12-24,dce4f80,vrc_slice,sign-off,50.2,0,11.9,,0,30304,9124,SIGNOFF PASS with --record (27 checks); the run before it failed only record (bench figures missing from runs/signoff.csv)
 top-eco-3,2026-12-24,dce4f80,vrc_top,routed repair,7.9,0,5.2,,0,57731,,miss-arbiter gates up to four buffers later (the setting that aa3a4a6 committed) (top-cts -2.3 ps); constraints read before the extracted wires; 680 hold buffers
 flat-2,2026-12-24,1bd233f,vrc_top,flat timing,-8.7,-28.5,5.0,,,,,on top-eco-2: FAIL at func SS on miss-arbiter clock-gate enables from shreq_ready; shift and FF pass
@@ -93,3 +93,16 @@ withdrawn-2,2026-12-24,ba8d641,both,withdrawn macro,,,,,,,,make check-withdrawn 
 slice-hold-scan-2,2026-12-24,befdd84,vrc_slice,final,26.2,0,4.4,,,,,no hold margin at SI pins beyond the 8 ps uncertainty and 12 ps elsewhere (branch hold): 4817 hold buffers; utilization 55.8% final (inside 53% within 3%); not merged (runs/slice_utilization.rst)
 flat-hold-scan-2,2026-12-24,befdd84,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing with eight slices of slice-hold-scan-2 and a top laid out on them: PASS in func and shift at SS and FF
 slice-signoff-hold-scan-2,2026-12-24,befdd84,vrc_slice,sign-off,38.0,0,3.9,,0,,5115.5,sign-off of slice-hold-scan-2 without --record: every check passes but record (cell area 5115.5 against the recorded 5295.2); not merged
+slice-signoff-7,2026-12-24,15e14bf,vrc_slice,sign-off,38.0,0,3.9,,0,28008,8860.8,clean make signoff clean-3: SIGNOFF PASS with --record (28 checks); 4817 hold buffers; utilization 55.8%; port skew 7.7 ps; clock slew 37.1 ps; IR 0.794% and 0.758%; mutants 29 of 30 and 19 of 20; 14 min on ten jobs
+top-signoff-6,2026-12-24,15e14bf,vrc_top,sign-off,45.1,0,2.5,,0,57681,8862.0,clean make signoff clean-3: SIGNOFF FAIL on clocks: clock slew 66.65 ps at TT against 60 (13 hclk pins of the AHB slave's read-data and held registers); every other check passes (28): port skew 28.4 ps at SS; IR 1.254% and 1.148%; mutants 29 of 30 and 18 of 20; coverage 100%; misses 0.9575 0.8909 0.7139; 3 h 1 min on ten jobs (runs/top_hclk_tree.rst)
+flat-7,2026-12-24,15e14bf,vrc_top,flat timing,26.2,0,4.4,,,,,clean make signoff clean-3: PASS in func and shift at SS and FF; worst hold inside a slice
+own-7,2026-12-24,15e14bf,both,own checks,,,,,,,,clean make signoff clean-3: scan shift 4 and 38 chains PASS; X check PASS; SLVT slice 1.6% top 12.3%; floorplan slice 0 faults (utilization 55.8%); floorplan top 0 faults (69.5%)
+ir-sum-2,2026-12-24,15e14bf,both,IR sum,,,,,,,,clean make signoff clean-3: scripts/check_ir_sum.py PASS: VDD 0.794% + 1.254% = 2.048%; VSS 0.758% + 1.148% = 1.906% against 2.5%
+clean-3,2026-12-24,15e14bf,both,make signoff,,,,,,,,fresh clone and empty build: slice SIGNOFF PASS; top SIGNOFF FAIL on clock slew (66.65 ps at TT); every own check passes; 12078 s in all
+ci-trial-5,2026-12-25,15e14bf,both,CI,,,,,,,,fresh clone with four threads beside the top's sign-off and two branch runs: 10 of 10 steps passed in 1050 s
+slice-missrate-4,2026-12-24,d0d7320,vrc_slice,synthesis,1.4,,,,,20912,7539.6,data-store pair w[0] xor s[0] and an entry freed on its arrival write (branch mr3); misses 0.965 0.914 0.811 of the rule at R = 256 100 48; signoff --only design bench PASS; slack by the synthesis estimate (runs/slice_miss_rate_window.rst)
+slice-mut-woa-1,2026-12-24,c18e669,vrc_slice,mutants,,,,,,,,signoff --only design bench mutants on the write-on-arrival RTL: mutants FAIL 25 of 30 and 18 of 20 (runs/slice_mutants_write_on_arrival.rst)
+slice-mut-woa-3,2026-12-24,e6acc76,vrc_slice,mutants,,,,,,,,fill-write tests in the slice testbench and the entry-cycle check in the misses run (branch mr3tb): PASS 29 of 30 and 19 of 20; lines and branches 98.2%
+slice-mut-mr3-c3,2026-12-25,fb238cd,vrc_slice,mutants,,,,,,,,tests for the pair map and earlier free (branch mr3): PASS 30 of 30 and 19 of 20; lines 98.2% branches 97.4%; one survivor (field gate reset term) argued equivalent
+top-mut-mr3-c2,2026-12-25,fb238cd,vrc_top,mutants,,,,,,,,entry-cycle floor of 8 edges (branch mr3): bench 16 of 16; misses 0.9646 0.9141 0.8108; mutants 29 of 30 and 18 of 20
+slice-missrate-layout-3,2026-12-25,a0c87b2,vrc_slice,sign-off,45.5,0,4.1,,0,29764,9027.8,attempt 3 laid out with the flow of 15e14bf (branch mr3): every check passes but record (synth cells and wire length against the main branch's figures); mutants 30 of 30 and 19 of 20; utilization 56.8% final (outside 53% within 3%); not merged (runs/slice_miss_rate_window.rst)

@@ -69,8 +69,7 @@ Attempts
    saved about 0.6 edges per entry at R = 256 and 100, lost a little at 48,
    and left the estimated slack at +0.4 ps, so we kept attempt 1 alone.
 
-No third attempt was made, because the remaining gap at the shorter round
-trips is the nine fixed cycles, not the write.
+Attempt 3, below, spreads the fills over both data-store pairs.
 
 Results
 -------
@@ -126,19 +125,19 @@ Run slice-missrate-layout-1 laid out and signed off the slice with 766eb7f
 taken onto 7a8753c (branch ``mrtrial``, a build folder of its own,
 ``make signoff-slice``, sign-off without ``--record``):
 
-=====================  ==================  ==================
-Figure                 3338deb (slice-     766eb7f (slice-
-                       signoff-5)          missrate-layout-1)
-=====================  ==================  ==================
-Synthesis cells        20,067              20,805
-Cell area (um2)        5,295.3             5,435.6
-Setup at SS (ps)       +50.2               +65.6
-Hold (ps)              +11.9               +11.5
-Power (mW)             58.56               58.73
-Utilization, final     56.9%               57.8%
-Mutants, all / control 29 of 30, 19 of 20  25 of 30, 19 of 20
-Verdict                SIGNOFF PASS        SIGNOFF FAIL
-=====================  ==================  ==================
+======================  ==================  ==================
+Figure                  3338deb (slice-     766eb7f (slice-
+                        signoff-5)          missrate-layout-1)
+======================  ==================  ==================
+Synthesis cells         20,067              20,805
+Cell area (um2)         5,295.3             5,435.6
+Setup at SS (ps)        +50.2               +65.6
+Hold (ps)               +11.9               +11.5
+Power (mW)              58.56               58.73
+Utilization, final      56.9%               57.8%
+Mutants, all / control  29 of 30, 19 of 20  25 of 30, 19 of 20
+Verdict                 SIGNOFF PASS        SIGNOFF FAIL
+======================  ==================  ==================
 
 Every check but two passed: mutants, at 25 of 30 against 26, and the
 record check, whose stored figures are those of 3338deb. Of the five
@@ -155,3 +154,207 @@ entry's cycles in the misses run) before it can be a release. It stays on
 its branch; the main branch and the figures in the pending list stay those
 of 3338deb.
 
+
+Attempt 3
+---------
+
+Attempt 3 is on the branch ``mr3`` (a353605, 269e5b8 and d0d7320 on top of
+c18e669, which carries attempt 1). It has been simulated and synthesized
+only.
+
+*Cause.* The same probe, bound to the bench outside the repository, logged
+slice 0 at c18e669 over the window at each round trip. The victim rule
+takes the lowest-numbered free way, and once a set's eight ways are valid
+the lowest old one is nearly always way 0. Over the whole misses run way 0
+took 2,767 of the slice's 4,447 allocations and ways 4 to 7 only 192
+each. With pair = way[2], 744 of the 1,000 fills in the window and 657
+of the 895 retire reads from the macros went to pair 0. The fill written on arrival and the entry's own write then
+wait for the same pair, and a read of pair 0 blocks both. At R = 48 a
+fill waited up to 297 edges for its write, and 428 of the 1,005 retire
+reads in the window found their fill still in its entry.
+
+*Change.*
+
+1. a353605 puts way w of set s into pair w[0] xor s[0], at word
+   ``{w[2:1], s}``. The way choice, the tag store and everything seen at
+   the ports stay as they were, so the reference model and both benches
+   are unchanged. Fills and macro reads now split evenly between the
+   pairs (500 and 500 of each in the window at d0d7320).
+2. 269e5b8 frees an entry whose fill was written on arrival on the edge of
+   that write, as every other write does, and keeps only its filled bit
+   one edge longer. That bit is all the output register's second check
+   reads. It is cleared on the next edge, the earliest on which the entry
+   can be allocated again, and a result of the new allocation reaches the
+   queue after the old broadcast.
+3. d0d7320 stores the pair bit with the entry's set and way at
+   allocation, instead of forming it again in the data store. Behaviour
+   and figures are unchanged, and the slice synthesizes smaller, with
+   fewer SLVT cells.
+
+We also tried the lead idea of a way choice that prefers the pair named by
+the set's low bit (in a copy outside the repository, on c18e669). It
+reached 0.960, 0.905 and 0.801, a little below the new pair map, and it
+changes ``result_way``: the slice bench's reference follows the
+lowest-numbered rule, and all three of its runs failed on the first
+miss (``way 4, expected 0``). The top's twelve runs passed with it. The
+pair map reaches the same balance without changing the rule, so we kept
+that.
+
+*Intervals.* Mean and maximum in edges, over the window, for every entry
+whose request lies in it:
+
+==========================  =============  =============  =============  =============  =============  =============
+Interval                    c18e669 256    c18e669 100    c18e669 48     d0d7320 256    d0d7320 100    d0d7320 48
+==========================  =============  =============  =============  =============  =============  =============
+Fill at the port to         3.00 (3)       3.00 (3)       3.00 (3)       3.00 (3)       3.00 (3)       3.00 (3)
+recorded
+Recorded to written         1.30 (8)       1.42 (8)       6.49 (297)     0.54 (4)       0.54 (4)       1.15 (6)
+Written to next allocation  3.33 (10)      3.31 (10)      3.28 (169)     2.75 (5)       2.75 (5)       3.26 (16)
+Allocation to request out   4.00 (4)       4.00 (4)       4.00 (4)       4.00 (4)       4.00 (4)       4.00 (4)
+Fill at the port to next    11.63 (18)     11.73 (18)     16.77 (473)    10.29 (15)     10.29 (15)     11.41 (25)
+request out
+==========================  =============  =============  =============  =============  =============  =============
+
+A fill written on arrival counts as written on the edge that records it,
+so its recorded-to-written interval is 0. The shortest written-to-next
+allocation is now 1 edge, when an allocation already in the update stage
+takes the lowest free entry. The shortest fill-to-request is 8 edges, but
+only while more than one entry is free. With the table full the compare
+stage still needs the entry to be free, so the nine cycles of the
+specification hold for the rate.
+
+*Results.* Misses run as above, and synthesis of the slice as in the
+results table:
+
+==========================  =======  =======  =======  ======  ==========  ========
+RTL                         R = 256  R = 100  R = 48   Cells   Area (um2)  Slack ps
+==========================  =======  =======  =======  ======  ==========  ========
+c18e669 (attempt 1)         0.961    0.903    0.745    20,813  7,522.0     +5.1
+way choice by set, trial    0.960    0.905    0.801
+a353605 pair map            0.961    0.906    0.806    21,028  7,533.2     +1.3
+269e5b8 free on the write   0.965    0.914    0.811    21,150  7,544.0     +1.1
+d0d7320 pair stored         0.965    0.914    0.811    20,912  7,539.6     +1.4
+==========================  =======  =======  =======  ======  ==========  ========
+
+At d0d7320 the synthesis reports ``20912 cells, 8465 of them registers,
+area 7539.6; the clock of 937 ps is met with 1 ps to spare``, with 4.8% of
+the cells SLVT (4.5% at c18e669). The worst path of the estimate runs from
+``read_set_q`` through the read's entry match to the data store's
+``candidate_select``. At c18e669 it ran through the victim choice with
++5.1 ps.
+
+The sign-off command's design and bench checks pass at d0d7320
+(``signoff run signoff/vrc_top.toml --only design,bench``, folder
+``so-db``) with ``bench_miss_rate_fraction`` 0.9646,
+``bench_single_slice_miss_fraction_r100`` 0.9141 and
+``bench_single_slice_miss_fraction_r48`` 0.8108. The twelve bench runs,
+the three slice-bench runs and seeds 3 to 12 of the random, backpressure
+and hazards runs (30 more) pass in the simulator.
+
+R = 100 now sits within 0.003 of the 0.917 that the nine fixed cycles
+allow, and R = 48 within 0.031 of 0.842. Neither reaches 0.95, and no
+change inside the slice can take them there, because the nine cycles are
+the port and partition registers between the block's ports and the miss
+table. What remains at R = 48 is about one edge of write wait and one of
+waiting for the stalled lookup's retry, which comes only every other tag
+cycle so that the scrub keeps its share.
+
+*Mutants.* The slice's mutant check with its own testbench
+(``signoff run signoff/vrc_slice.toml --only mutants``) fails at both
+commits, so attempt 3 cannot go to a layout run before the testbench has
+more tests:
+
+==========================  =================  =================
+Draw                        c18e669            d0d7320
+                            (so-mut-base)      (so-mut)
+==========================  =================  =================
+All, caught of 30 (26)      25                 23
+Control, caught of 20 (14)  18                 16
+==========================  =================  =================
+
+Four survivors of the full draw are common to both, all in the data
+store's entry write (``data_select`` bit 16 inverted, a candidate address
+bit stuck at 1, bit 28 of ``candidate_select`` stuck at 0, ``written[31]``
+stuck at 0). In both control draws the reset term of an entry's field
+clock gate survives, and so does ``arrival_valid`` stuck at 0, which only
+slows the misses. New at d0d7320:
+
+- ``~scan_mode`` stuck at 1 in data macro 0, a write allowed in test
+  mode. The reset run's fills in test mode (ways 0 and 4 of set 9) now
+  both go to pair 1.
+- the candidate's pair stuck at 1 in ``candidate_select[write_pair]``,
+  which writes one pair's fill at the other pair's address, and bit 0 of
+  a candidate address stuck at 0.
+- the guard that keeps a fill write off the pair that a macro read uses,
+  stuck at 0 (control).
+- ``match_filled`` stuck at 0 (control). A hit on a filled entry that is
+  written on the next edge would then wait for a broadcast that has gone,
+  but nearly every fill is now written on arrival, when the entry stops
+  being busy, so the slice bench no longer meets that case.
+
+Each is a test gap in the slice testbench. No run checks the data after
+a fill is written beside a read of the same pair or beside two
+candidates, and the test-mode case was aimed at pair = way[2]. The tests
+it needs are a fill written into each pair while that pair is read, with
+the data read back, a test-mode write into each pair, a hit on a filled
+entry one edge before its write, and a bound on each entry's cycles that
+tells a write on arrival from a later one.
+
+The slice testbench then gained those tests on the same branch
+(*Slice mutants of the write on arrival*): at fb238cd the slice's check
+catches 30 of 30 and 19 of 20, and the top's 29 of 30 and 18 of 20, with
+the bench figures above unchanged.
+
+Layout of attempt 3
+-------------------
+
+Run slice-missrate-layout-3 laid out the slice of the branch ``mr3`` at
+a0c87b2 (RTL of d0d7320 with the new tests) in a build folder of its own
+with the flow of the main branch at 15e14bf, and ran its whole sign-off
+without ``--record`` (``make signoff-slice``, four threads, 37 min beside
+the top's sign-off of clean-3)::
+
+    FAIL  record       12 of 14 items passed, 0 s
+            fail synth_cells: 20904, recorded as 20067 (within 401)
+            fail wire_length_um: 2.7275e+05, recorded as 2.3966e+05 (within 4.79e+03)
+    SIGNOFF FAIL vrc_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ==================  ==================
+Figure                      15e14bf (slice-     a0c87b2 (slice-
+                            signoff-7)          missrate-layout-3)
+==========================  ==================  ==================
+Synthesis cells             20,067              20,904
+Cell area (um2)             5,115.5             5,282.6
+Setup at func SS (ps)       +38.0               +45.5
+Hold at func FF (ps)        +3.9                +4.1
+Port skew, clock slew       7.7 ps, 37.1 ps     9.5 ps, 36.9 ps
+IR drop VDD / VSS           0.794% / 0.758%     0.797% / 0.759%
+Power (mW)                  58.64               58.95
+Utilization, final          55.8%               56.8%
+Mutants, all / control      29 of 30, 19 of 20  30 of 30, 19 of 20
+Lines, branches             98.2%, 98.2%        98.2%, 97.4%
+==========================  ==================  ==================
+
+Every check of the sign-off command passes but the record comparison,
+whose stored figures are those of the main branch's slice. The layout
+misses one of the project's own targets: with 837 more cells (the
+write-on-arrival path, the candidates of two pairs and the pair bit of
+each entry) the final slice fills 56.8% of its core, above 53% within 3%,
+where the main branch's slice fills 55.8% (*Slice utilization*). The top
+was not laid out on this slice, and flat timing, the scan and X checks
+and the top's sign-off were not run on it.
+
+Where the miss rates stand
+--------------------------
+
+Three attempts are on record: the write on arrival, the early free count
+(taken back) and the pair map with the free on the arrival write. The
+best figures, from attempt 3 on the branch ``mr3``, are 0.965, 0.914 and
+0.811 of the rule at R = 256, 100 and 48. None reaches 0.95 at R = 100 or
+48, and none can with the partition's registered crossings, since the
+nine fixed cycles of an entry cap the figures at 0.917 and 0.842. The
+main branch, and the clean run at 15e14bf on which the release stands,
+keep the slice RTL of 3338deb with 0.958, 0.891 and 0.714. Attempt 3 stays
+on its branch, because it needs the slice's area brought back into the
+utilization band, a top laid out on it and a clean ``make signoff`` before
+it can replace the signed-off slice.

@@ -89,3 +89,30 @@ slice's flow after the clean run at ba8d641: it needs both sign-off runs
 and a clean ``make signoff`` before it can be merged, so the main branch
 keeps the flow of clean-2 and the miss stays in the pending list with the
 figure of that run.
+
+Merged and run clean
+--------------------
+
+Attempt 3 was merged as 15e14bf and went through the clean ``make
+signoff`` clean-3 at that commit (``runs/clean_signoff.rst``). The slice's
+layout there equals the trial's: 4,817 hold buffers, 5,115.5 um2 of cells
+and 55.8% of the core at the final layout, inside 53% within 3%::
+
+    ok   utilization: 55.8% of 16011 um2
+    floorplan check: vrc_slice: 0 faults
+
+===============================  ==============  ==============
+Figure                           clean-2         clean-3
+                                 (ba8d641)       (15e14bf)
+===============================  ==============  ==============
+Hold buffers in the slice        7,119           4,817
+Cell area (um2)                  5,295.3         5,115.5
+Utilization, final               56.9%           55.8%
+Slice setup, func SS (ps)        +50.2           +38.0
+Slice hold, func FF (ps)         +11.9           +3.9
+Flat timing, setup / hold (ps)   +38.0 / +5.2    +26.2 / +4.4
+===============================  ==============  ==============
+
+The slice's hold slack at FF falls to +3.9 ps, the stitches' own margin
+once the constraints' 8 ps of uncertainty is taken, and flat timing keeps
++4.4 ps inside a slice. The floorplan row left the pending list.

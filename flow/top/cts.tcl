@@ -39,6 +39,43 @@ foreach clock {core_clk hclk} {
 # The trunk from the strip runs down a channel and along the spine, and on
 # global routes it read 58 fF a net where the tree had planned 36
 repair_clock_nets
+
+# hclk tree into the strip
+# The tree builder keeps its buffers out of the strip's fence, and the long
+# wire repair above takes the hclk root back beside them, so the whole hclk
+# tree stood in the channel below the strip, 95 um from every register that
+# it clocks. Each of its buffers moves to the middle of its loads, leaves
+# first, and the root back beside its pin. All of them then join the fence
+# with the other new cells.
+proc place_at_loads {net} {
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [expr {[string match BUF* $master] ? "Y" : [string match ICG* $master] ? "GCLK" : ""}]
+    if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+      set spot [place_at_loads [[$inst findITerm $output] getNet]]
+      if {$output eq "Y"} {
+        $inst setLocation {*}$spot
+      }
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  list [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+}
+set hclk_pin [$block findBTerm hclk]
+place_at_loads [$hclk_pin getNet]
+foreach iterm [[$hclk_pin getNet] getITerms] {
+  [$iterm getInst] setLocation [[$hclk_pin getBBox] xMin] [expr {[[$hclk_pin getBBox] yMin] - 2 * $row_height}]
+}
 fence_new_cells $block $fences
 detailed_placement
 estimate_parasitics -placement

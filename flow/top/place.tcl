@@ -40,6 +40,28 @@ foreach bterm [$block getBTerms] {
 if {![llength $pending]} {
   error "place: no hclk register found"
 }
+
+# Clock gates of the hclk registers
+# A gate is no register to the timer, so the walk below passes it by. Left
+# out, the held-data gate was placed in the spine, 140 um south of its
+# registers, and the hclk tree that spanned the two put its buffers in a
+# channel 95 um from every register it clocks.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  foreach load [$gated getITerms] {
+    if {[dict exists $members [[$load getInst] getName]]} {
+      dict set members [$inst getName] $inst
+      lappend pending $inst
+      break
+    }
+  }
+}
 while {[llength $pending]} {
   set pending [lassign $pending inst]
   foreach iterm [$inst getITerms] {

@@ -7,7 +7,7 @@ the binning unit to its east, the position shader to its south, and the AHB
 fabric, the GPU PLL and the test controller to its north. These notes give
 what chip integration must provide and what it receives. Figures are from
 the runs named beside them. Unless a figure says otherwise, it comes from
-the clean ``make signoff`` at ba8d641 (run clean-2).
+the clean ``make signoff`` at 15e14bf (run clean-3).
 
 Hand-over
 ---------
@@ -131,7 +131,7 @@ scan shift the tester drives both at 100 MHz. Both clock pins are timed as
 driven by a ``BUFx2_ASAP7_75t_R``.
 
 The insertion delay from each clock pin to the block's registers is given
-below from the top's sign-off at ba8d641 (top-signoff-5): the mean arrival
+below from the top's sign-off at 15e14bf (top-signoff-6): the mean arrival
 over the top's registers, 10,563 clock pins in all, and the latest port
 register with its distance from that mean, which the port-skew check holds
 to 5% of the period (46.85 ps on ``core_clk``). The run's report gives the
@@ -142,21 +142,24 @@ register.
 Clock     Corner  Mean (ps)  Latest port register  Spread (ps)
                              (ps)
 ========  ======  =========  ====================  ===========
-core_clk  SS      684.9      716.4                 31.6
-core_clk  TT      508.3      530.0                 21.7
-core_clk  FF      410.9      429.6                 18.7
-hclk      SS      193.9      217.7                 23.8
-hclk      TT      141.5      155.5                 14.0
-hclk      FF      112.4      121.0                 8.5
+core_clk  SS      654.2      682.6                 28.4
+core_clk  TT      488.4      509.4                 21.0
+core_clk  FF      396.9      413.8                 16.9
+hclk      SS      254.8      267.3                 12.5
+hclk      TT      185.6      195.0                 9.3
+hclk      FF      146.8      155.4                 8.6
 ========  ======  =========  ====================  ===========
 
 The port budgets count from the mean, so the chip's tree should reach the
 block's ``core_clk`` pin earlier than the neighbours' registers by the mean
-insertion delay, 685 ps at SS and 411 ps at FF. The slices have trees of
-their own (246 ps at SS and 147 ps at FF in slice-signoff-6), and the top
+insertion delay, 654 ps at SS and 397 ps at FF. The slices have trees of
+their own (246 ps at SS and 147 ps at FF in slice-signoff-7), and the top
 drives their clock pins that much earlier, so the slices' registers land
-near the top's. Clock slew at the registers is at most 56.5 ps at TT
-(60 ps allowed). Before the rework of the top's tree, registers behind
+near the top's. Clock slew at the registers reached 66.65 ps at TT on the hclk
+leaves of the AHB slave (60 ps allowed), because the hclk tree stood in a
+channel 95 um from its registers. The flow now builds that tree in the
+strip beside them, which changes the hclk figures above
+(``runs/top_hclk_tree.rst``). Before the rework of the top's tree, registers behind
 late clock gates stood up to 96.8 ps from the mean at SS
 (``runs/top_clock_tree.rst``).
 
@@ -204,14 +207,14 @@ the bumps comes on top.
 =========  =====  ======  ======  ============================
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  ============================
-Slice      1.0%   0.79%   0.76%   slice-signoff-6, at ba8d641
-Top        1.5%   1.25%   1.15%   top-signoff-5, at ba8d641
-Sum        2.5%   2.05%   1.91%   ir-sum-1 (scripts/check_ir_sum.py)
+Slice      1.0%   0.79%   0.76%   slice-signoff-7, at 15e14bf
+Top        1.5%   1.25%   1.15%   top-signoff-6, at 15e14bf
+Sum        2.5%   2.05%   1.91%   ir-sum-2 (scripts/check_ir_sum.py)
 =========  =====  ======  ======  ============================
 
 Both shares are met on the denser M8 and M9 grid (``runs/top_ir_grid.rst``). The worst point is in ``u_slice2``
-at (339.8, 34.5) um. The workload takes 483.7 mW at TT (top-signoff-5),
-468.5 mW of it in the eight slices (58.56 mW each, slice-signoff-6).
+at (339.8, 34.5) um. The workload takes 483.9 mW at TT (top-signoff-6),
+469.1 mW of it in the eight slices (58.64 mW each, slice-signoff-7).
 
 Test
 ----
@@ -237,7 +240,7 @@ slice ``s`` chains 0 to 2
 An inverted chain gives out the complement of what was shifted in, because
 ASAP7's scan flop has only an inverted output. A full load takes 2,097
 shifts, about 21 us at 100 MHz. The lengths, polarities and order were
-traced on the final netlists of the clean run at ba8d641 (clean-2), and a
+traced on the final netlists of the clean run at 15e14bf (clean-3), and a
 pattern was flushed through all 38 chains in simulation (``make
 scan-shift-top``). The
 flop order of each chain is written by the stitching to
@@ -304,24 +307,27 @@ of the slice and of the block are registered.
 Open items
 ----------
 
-The clean ``make signoff`` at ba8d641 (clean-2) gives SIGNOFF PASS for the
-slice (slice-signoff-6) and SIGNOFF PASS (29 checks) for the top (top-signoff-5), and
-the project's own checks pass but one. The block is not signed off, and
-these items stay open in ``signoff/pending``:
+The clean ``make signoff`` at 15e14bf (clean-3) gives SIGNOFF PASS for the
+slice (slice-signoff-7) and SIGNOFF FAIL for the top on its clock-pin slew
+alone (top-signoff-6), and the project's own checks pass. The block is not
+signed off, and these items stay open:
 
 ===========================  ==================  ==================  ==================
 Item                         Limit               Figure              Run
 ===========================  ==================  ==================  ==================
-Slice utilization at the     53% within 3%       56.9% (52.6%        own-6
-final layout                                     placed)
-One slice's miss rate at     0.95 of the rule    0.891               bench misses,
-a 100-cycle round trip                                               78edd98
-One slice's miss rate at     0.95 of the rule    0.714               bench misses,
-a 48-cycle round trip                                                78edd98
+Top clock-pin slew at TT     60 ps               66.65 ps            top-signoff-6
+One slice's miss rate at     0.95 of the rule    0.891               top-signoff-6
+a 100-cycle round trip
+One slice's miss rate at     0.95 of the rule    0.714               top-signoff-6
+a 48-cycle round trip
+Slices' SS timing model      10 ps               -14.3 ps at func    handoff-3
+against flat timing                              SS, on the safe
+                                                 side
 ===========================  ==================  ==================  ==================
 
-Neither changes what the integrator connects. The utilization miss is
-the hold buffers inside the slice's locked outline. The miss rates bind
-only when one slice takes every miss: misses spread over the slices run
-at the rule (1.000 at R = 32), and a single slice reaches 0.958 at a
-256-cycle round trip.
+The clock slew has a fix in the flow (``runs/top_hclk_tree.rst``) that has
+not yet run through a clean ``make signoff``. The miss rates bind only
+when one slice takes every miss: misses spread over the slices run at the
+rule (1.000 at R = 32), and a single slice reaches 0.958 at a 256-cycle
+round trip. The timing model reads one input of the slice 14.3 ps worse
+than it is, so a chip timed with it keeps that much in hand on the path.

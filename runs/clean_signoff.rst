@@ -150,3 +150,79 @@ After the run, on the same build and commit:
 - ``make check-withdrawn``: 63 files, none names the withdrawn macro
   (withdrawn-2).
 
+
+clean-3 at 15e14bf
+------------------
+
+The third attempt at the slice's utilization (no hold margin at the scan
+inputs beyond the constraints' uncertainty, ``runs/slice_utilization.rst``)
+was merged as 15e14bf, and the same command ran on a fresh clone of that
+commit with an empty ``build/``. It started at 22:12 and ended at 01:34
+(12,078 s, 3 h 21 min). The slice's layout equals that of the trial
+slice-hold-scan-2.
+
+=================================  ===========  ===================================
+Step                               Wall time    Result
+=================================  ===========  ===================================
+Kit copy, synthesis, slice flow    about 3 min  slice final, GDS and views
+and views
+Slice sign-off                     14 min       SIGNOFF PASS, 28 checks
+Top layout to GDS                  7 min        no router violation, +44.9 ps
+                                                setup and +5.1 ps hold in the flow
+Own checks (beside the top run)    about 15     all pass
+                                   min
+Top sign-off                       3 h 1 min    SIGNOFF FAIL on clocks (28 of
+                                                29 checks pass)
+IR sum                             seconds      pass: 2.048% on VDD, 1.906% on VSS
+=================================  ===========  ===================================
+
+The slice's run (slice-signoff-7)::
+
+    figures: synth_cells=20067 die_area_um2=16206 core_area_um2=16011 cell_area_um2=5115.5 wire_length_um=2.3883e+05 power_mw=58.643 period_ns=0.937 setup_slack_ns=0.037979 hold_slack_ns=0.00387 timed_endpoints=35836 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS vrc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  Its figures: +38.0 ps setup at func SS, +3.9 ps hold at func FF, port
+  skew 7.7 ps, clock slew 37.1 ps at TT, IR drop 0.794% on VDD and 0.758%
+  on VSS, mutants 29 of 30 and 19 of 20, 55.8% of the core.
+
+The top's run (top-signoff-6)::
+
+    FAIL  clocks       14 of 16 items passed, 7610 s
+            fail slew/func/TT: 66.651 ps (at most 60), u_ahb_slave.ahb_hrdata[20]$_SDFFE_PP0P_/CLK; 13 of 10555 pins over
+            fail slew/shift/TT: 66.651 ps (at most 60), u_ahb_slave.ahb_hrdata[20]$_SDFFE_PP0P_/CLK; 13 of 10555 pins over
+    PASS  routing      6 of 6 items passed, 10586 s
+    SIGNOFF FAIL vrc_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Its other figures: setup +45.1 ps at func SS, hold +2.5 ps at func FF
+  (+14.9 at SS), port-register skew 28.4 ps at SS (46.85 allowed, 0 of 830
+  registers over) and 12.5 ps on hclk, IR drop 1.254% on VDD and 1.148% on
+  VSS, mutants 29 of 30 and 18 of 20, coverage 100% of lines and branches,
+  483.9 mW at TT, and the bench's 1.000 triangles per clock with latencies
+  of 8 and 9 cycles and one slice's misses at 0.9575, 0.8909 and 0.7139 of
+  the rule at R = 256, 100 and 48. The clock slew is the hclk tree's, which
+  stood in a channel 95 um from the registers it clocks
+  (``runs/top_hclk_tree.rst``).
+
+The own checks (own-7, flat-7), every one passing:
+
+- Scan shift: ``SCAN SHIFT PASS: 4 chains, 2161 shifts`` on the slice and
+  ``SCAN SHIFT PASS: 38 chains, 2165 shifts`` through the top.
+- Reset X-check: ``X CHECK PASS: no control output unknown after reset``.
+- Flat timing with the eight slices: PASS, +26.2 ps setup at func SS, +4.4
+  ps hold at func FF and shift FF, +13.4 ps hold at SS.
+- SLVT share: slice 1.6% and top 12.3% of the final cells.
+- Floorplan, slice: 0 faults (``ok   utilization: 55.8% of 16011 um2``).
+- Floorplan, top: 0 faults (69.5% utilization, 11.66 um channels, keep-out
+  clear, 38 chains).
+
+After the run, on the same build and commit:
+
+- ``make -k handoff`` wrote the views of both levels, which pass against
+  the layout, and stopped before the manifest, because the slices' SS
+  model reads one input 14.3 ps worse than flat timing at func SS against
+  10 allowed (handoff-3, ``runs/handoff.rst``).
+- ``make bench-netlist`` on the final netlists: 1.0000 triangles per
+  clock at full hit rate, lookup latency 8 and retire latency 9
+  (bench-netlist-3).
+- ``make check-withdrawn``: 63 files, none names the withdrawn macro
+  (withdrawn-3).

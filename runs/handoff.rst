@@ -81,3 +81,31 @@ are empty cells. The hand-off's Liberty models were not compared with the
 block's own sign-off timing, and the timing models leave out path
 exceptions with ``-through`` or ``-to``. The design is not signed off at
 the top.
+
+On the clean run at 15e14bf
+---------------------------
+
+``make -k handoff HANDOFF_SLICE_RUN=slice-signoff-7
+HANDOFF_TOP_RUN=top-signoff-6`` on the build of clean-3 (run handoff-3,
+about 6 minutes on three threads) wrote both levels' views, and the views
+pass against the layout at both levels. The comparison of the models with
+flat timing fails on one figure, so the target stops before the manifest::
+
+    func_SS   setup into slices   flat    121.5  model    107.2  difference   -14.3 ps  FAIL
+    FAIL func_SS setup into slices: model 107.2 ps against flat 121.5 ps (-14.3, limit 10.0); model end u_slice7/fill_data[30], flat end u_slice7/fill_data_q[30]$_DFF_P_/D
+
+Every other worst slack agrees within 0.1 ps, in both modes at SS, TT and
+FF, and the top's own endpoints agree exactly (+45.1 ps setup at func SS,
++5.1 ps hold at func FF). At func SS the slices' SS model reads the
+worst input of slice 7 (``fill_data[30]``) 14.3 ps worse than the flop
+behind it reads flat. The model errs on the safe side for the chip's
+timing, but it is outside the 10 ps that the hand-off holds it to. In
+clean-2 the same comparison agreed within 0.1 ps. The slice of 15e14bf
+has fewer hold buffers at its scan inputs and a new SS model, and the
+cause in the model's input arc was not traced before the work was
+landed. The setup and hold tables of ``fill_data[30]`` in the SS model
+differ from clean-2's by about 2 ps. The pin's capacitance in the model,
+14.6 fF, is mostly the slice's own wire from the pin to its first cell,
+which the model puts at the pin where flat timing sees it behind the
+wire's resistance. Whether that accounts for the difference was not
+checked. The miss stands in the pending list as ``handoff-model-timing``.

@@ -106,3 +106,6 @@ slice-mut-woa-3,2026-12-24,e6acc76,vrc_slice,mutants,,,,,,,,fill-write tests in 
 slice-mut-mr3-c3,2026-12-25,fb238cd,vrc_slice,mutants,,,,,,,,tests for the pair map and earlier free (branch mr3): PASS 30 of 30 and 19 of 20; lines 98.2% branches 97.4%; one survivor (field gate reset term) argued equivalent
 top-mut-mr3-c2,2026-12-25,fb238cd,vrc_top,mutants,,,,,,,,entry-cycle floor of 8 edges (branch mr3): bench 16 of 16; misses 0.9646 0.9141 0.8108; mutants 29 of 30 and 18 of 20
 slice-missrate-layout-3,2026-12-25,a0c87b2,vrc_slice,sign-off,45.5,0,4.1,,0,29764,9027.8,attempt 3 laid out with the flow of 15e14bf (branch mr3): every check passes but record (synth cells and wire length against the main branch's figures); mutants 30 of 30 and 19 of 20; utilization 56.8% final (outside 53% within 3%); not merged (runs/slice_miss_rate_window.rst)
+handoff-3,2026-12-25,15e14bf,both,hand-off,,,,,,,,make -k handoff on the clean-3 build: views of both levels PASS against the layout; model against flat timing FAIL at func SS into slices (model 107.2 ps against flat 121.5; -14.3 against 10); every other mode and corner within 0.1 ps; no manifest
+bench-netlist-3,2026-12-25,15e14bf,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-3 final netlists: 1.0000 triangles per clock; lookup latency 8; retire latency 9
+withdrawn-3,2026-12-25,15e14bf,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-3 build: 63 files; none names fakeram_256x128

@@ -1,16 +1,16 @@
 name,figure,value
-vrc_slice,cell_area_um2,5295.25
+vrc_slice,cell_area_um2,5115.54
 vrc_slice,core_area_um2,16010.9
 vrc_slice,die_area_um2,16206.2
 vrc_slice,excepted_endpoints,0
 vrc_slice,exceptions,2
-vrc_slice,hold_slack_ns,0.011871
+vrc_slice,hold_slack_ns,0.00387
 vrc_slice,period_ns,0.937
-vrc_slice,power_mw,58.563
-vrc_slice,setup_slack_ns,0.050174
+vrc_slice,power_mw,58.6434
+vrc_slice,setup_slack_ns,0.037979
 vrc_slice,synth_cells,20067
 vrc_slice,timed_endpoints,35836
-vrc_slice,wire_length_um,239662
+vrc_slice,wire_length_um,238830
 vrc_top,bench_hit_triangles_per_clock,1
 vrc_top,bench_hit_window_end_ns,4061.4
 vrc_top,bench_hit_window_start_ns,2477.9
@@ -19,16 +19,16 @@ vrc_top,bench_miss_rate_fraction,0.9575
 vrc_top,bench_retire_latency_cycles,9
 vrc_top,bench_single_slice_miss_fraction_r100,0.8909
 vrc_top,bench_single_slice_miss_fraction_r48,0.7139
-vrc_top,cell_area_um2,9133.16
+vrc_top,cell_area_um2,8862.04
 vrc_top,core_area_um2,199950
 vrc_top,die_area_um2,199950
 vrc_top,excepted_endpoints,360
 vrc_top,exceptions,12
-vrc_top,hold_slack_ns,0.004034
-vrc_top,max_delays_ns,12.5589
+vrc_top,hold_slack_ns,0.002471
+vrc_top,max_delays_ns,12.5282
 vrc_top,period_ns,0.937
-vrc_top,power_mw,483.688
-vrc_top,setup_slack_ns,0.067782
+vrc_top,power_mw,483.924
+vrc_top,setup_slack_ns,0.045141
 vrc_top,synth_cells,40351
 vrc_top,timed_endpoints,47583
-vrc_top,wire_length_um,912557
+vrc_top,wire_length_um,902518

@@ -158,8 +158,11 @@ drives their clock pins that much earlier, so the slices' registers land
 near the top's. Clock slew at the registers reached 66.65 ps at TT on the hclk
 leaves of the AHB slave (60 ps allowed), because the hclk tree stood in a
 channel 95 um from its registers. The flow now builds that tree in the
-strip beside them, which changes the hclk figures above
-(``runs/top_hclk_tree.rst``). Before the rework of the top's tree, registers behind
+strip beside them. On a top laid out that way the mean hclk arrival is
+128.8 ps at SS, 95.5 ps at TT and 76.6 ps at FF, within 6.8 ps for every
+port register, and the clock slew is 37.4 ps at TT (top-hclk-signoff-1,
+``runs/top_hclk_tree.rst``), but that layout has not yet been through a
+clean ``make signoff``. Before the rework of the top's tree, registers behind
 late clock gates stood up to 96.8 ps from the mean at SS
 (``runs/top_clock_tree.rst``).
 

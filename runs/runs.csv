@@ -109,3 +109,6 @@ slice-missrate-layout-3,2026-12-25,a0c87b2,vrc_slice,sign-off,45.5,0,4.1,,0,2976
 handoff-3,2026-12-25,15e14bf,both,hand-off,,,,,,,,make -k handoff on the clean-3 build: views of both levels PASS against the layout; model against flat timing FAIL at func SS into slices (model 107.2 ps against flat 121.5; -14.3 against 10); every other mode and corner within 0.1 ps; no manifest
 bench-netlist-3,2026-12-25,15e14bf,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-3 final netlists: 1.0000 triangles per clock; lookup latency 8; retire latency 9
 withdrawn-3,2026-12-25,15e14bf,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-3 build: 63 files; none names fakeram_256x128
+top-hclk-1,2026-12-25,475d8bd,vrc_top,final,14.1,0,5.1,,0,,,hclk tree in the strip beside its registers on the clean-3 slice (branch hclk-gate; a build folder of its own): no clock leaf over 50 ps at SS; worst clock pin 48.4 ps at SS on extracted wires (runs/top_hclk_tree.rst)
+flat-hclk-1,2026-12-25,475d8bd,vrc_top,flat timing,14.1,0,3.9,,,,,flat timing with the eight clean-3 slices and the top of top-hclk-1: PASS in func and shift at SS and FF
+top-hclk-signoff-1,2026-12-25,475d8bd,vrc_top,sign-off,22.4,0,0.5,,,,,signoff --only clocks slack electrical on top-hclk-1: all PASS; clock slew 37.4 ps at TT; port skew 34.9 ps at SS; worst hold fill_data[43] input at FF; 72 min on ten jobs; other checks not run

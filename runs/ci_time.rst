@@ -77,3 +77,8 @@ whole run                             1215
 
 The withdrawn-macro step, which failed in ci-trial-3, passes with the
 top's stages as a list.
+
+At 792ab06, with the top's new placement and clock tree and the slice
+bench's workload run, a fresh clone on four threads passed all ten steps
+in 904 s on an idle machine (ci-trial-6). At 15e14bf the same trial beside
+the top's sign-off trial took 1,050 s (ci-trial-5).

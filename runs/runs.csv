@@ -112,3 +112,4 @@ withdrawn-3,2026-12-25,15e14bf,both,withdrawn macro,,,,,,,,make check-withdrawn 
 top-hclk-1,2026-12-25,475d8bd,vrc_top,final,14.1,0,5.1,,0,,,hclk tree in the strip beside its registers on the clean-3 slice (branch hclk-gate; a build folder of its own): no clock leaf over 50 ps at SS; worst clock pin 48.4 ps at SS on extracted wires (runs/top_hclk_tree.rst)
 flat-hclk-1,2026-12-25,475d8bd,vrc_top,flat timing,14.1,0,3.9,,,,,flat timing with the eight clean-3 slices and the top of top-hclk-1: PASS in func and shift at SS and FF
 top-hclk-signoff-1,2026-12-25,475d8bd,vrc_top,sign-off,22.4,0,0.5,,,,,signoff --only clocks slack electrical on top-hclk-1: all PASS; clock slew 37.4 ps at TT; port skew 34.9 ps at SS; worst hold fill_data[43] input at FF; 72 min on ten jobs; other checks not run
+ci-trial-6,2026-12-25,792ab06,both,CI,,,,,,,,fresh clone with four threads on an idle machine: 10 of 10 steps passed in 904 s

@@ -191,7 +191,7 @@ reads in the window found their fill still in its entry.
    and figures are unchanged, and the slice synthesizes smaller, with
    fewer SLVT cells.
 
-We also tried the lead idea of a way choice that prefers the pair named by
+We also tried a way choice that prefers the pair named by
 the set's low bit (in a copy outside the repository, on c18e669). It
 reached 0.960, 0.905 and 0.801, a little below the new pair map, and it
 changes ``result_way``: the slice bench's reference follows the

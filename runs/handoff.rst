@@ -109,3 +109,64 @@ differ from clean-2's by about 2 ps. The pin's capacitance in the model,
 which the model puts at the pin where flat timing sees it behind the
 wire's resistance. Whether that accounts for the difference was not
 checked. The miss stands in the pending list as ``handoff-model-timing``.
+
+The model's input wire: cause and fix
+-------------------------------------
+
+Both runs below were made on the clean-3 build's databases and on
+branch work whose files are those of 641920d and 90741e6.
+
+Trace. The top was timed at func SS on the hand-off's files of clean-3,
+once on the slices' models and once flat, to the flop behind
+``u_slice7/fill_data[30]``. The four top buffers before the pin read
+14.9 ps slower on the models (``rebuffer5530`` 86.1 ps against 80.6,
+``load_slew15239`` 75.0 against 70.6, ``rebuffer5529`` 63.9 against 58.4),
+which is the whole 14.3 ps. On the models each driver sees the slices'
+pin capacitance as one lumped load; flat, the same capacitance sits behind
+the wire's resistance, which shields part of it. The SS model put 14.6 fF
+on ``fill_data[30]`` and up to 21.3 fF on ``fill_data[75]``, against a
+median of 1.3 fF over the 269 inputs.
+
+Cause. The pin's wire ran to a buffer 68.8 um inside the slice. Design
+repair before global placement buffered 31 fill_data inputs, the placer
+drew those buffers 23 to 95 um from their pins, and ``buffer_ports`` at
+detailed placement passes over an input whose only load is already a
+buffer. The inputs that it did buffer keep their buffer within 25 um.
+
+First try, not kept: the same buffers added at detailed placement. The
+slice then placed and repaired differently (345 more buffers, most of them
+setup rebuffers and clock-tree buffers) and ended at 56.1% utilization,
+outside the 53% +-3% band.
+
+Fix (641920d). On the routed slice, the ECO stage puts a BUFx4 at the
+pin of each input whose wire runs more than 20 um and that has no port
+buffer of its own, and holds it and the pin's net against later repair.
+It added 31 buffers. The slice's final timing in the flow is unchanged
+(+26.2 ps setup at SS, +4.4 ps hold), utilization stays at 55.8%, and the
+largest input capacitance in the SS model is 3.8 fF (``fill_data[64]``).
+
+On a top laid out on that slice (top-portbuf-1, 6.5 minutes on four
+threads), flat timing passes (+26.2 ps setup at func SS, +4.4 ps hold at
+func FF), and ``make handoff`` passes every check and writes the manifest
+(handoff-portbuf-1). Model minus flat, as worst slack:
+
+======  ======  ==================  ==================
+Mode    Corner  Setup, top / into   Hold, top / into
+======  ======  ==================  ==================
+func    SS      +0.0 / +0.0         +0.0 / +0.0
+func    TT      +0.0 / -0.1         +0.0 / +0.1
+func    FF      +0.0 / -0.1         +0.0 / +0.1
+shift   SS      +0.0 / +0.0         +0.0 / +0.0
+shift   TT      +0.0 / +0.0         +0.0 / +0.1
+shift   FF      +0.0 / +0.1         +0.0 / +0.1
+======  ======  ==================  ==================
+
+The top's hold repair on extracted wires was raised from 5 to 10 ps at
+the same time (90741e6, top-holdmargin-1), because sign-off reads the
+top's inputs into the fill router 2.6 to 4.6 ps worse at FF than the flow.
+Timed with our flat script on the top of top-hclk-1, the worst of them,
+``fill_data[43]``, reads +3.9 ps with the flow's SPEF and +0.7 ps with
+sign-off's, so the two extractions account for it. That top takes 419
+hold buffers instead of 68, and reads +64.0 ps setup and +10.0 ps hold in
+the flow, at 69.5% utilization. Neither change had been through sign-off
+when it was committed; the clean run at 90741e6 is their test.

@@ -113,3 +113,10 @@ top-hclk-1,2026-12-25,475d8bd,vrc_top,final,14.1,0,5.1,,0,,,hclk tree in the str
 flat-hclk-1,2026-12-25,475d8bd,vrc_top,flat timing,14.1,0,3.9,,,,,flat timing with the eight clean-3 slices and the top of top-hclk-1: PASS in func and shift at SS and FF
 top-hclk-signoff-1,2026-12-25,475d8bd,vrc_top,sign-off,22.4,0,0.5,,,,,signoff --only clocks slack electrical on top-hclk-1: all PASS; clock slew 37.4 ps at TT; port skew 34.9 ps at SS; worst hold fill_data[43] input at FF; 72 min on ten jobs; other checks not run
 ci-trial-6,2026-12-25,792ab06,both,CI,,,,,,,,fresh clone with four threads on an idle machine: 10 of 10 steps passed in 904 s
+slice-portbuf-place-1,2026-12-25,0500b19,vrc_slice,final,51.3,0,4.5,,0,,8987,port buffers for the 38 inputs that buffer_ports skipped added at detailed placement (a worktree change on 0500b19 not committed): utilization 56.1% outside the band; not kept (runs/handoff.rst)
+slice-portbuf-1,2026-12-25,641920d,vrc_slice,final,26.2,0,4.4,,0,,8932,31 port buffers at the pins of inputs whose wire ran over 20 um added in the ECO stage on the clean-3 slice; utilization 55.8%; largest input capacitance in the SS model 3.8 fF (was 21.3)
+top-portbuf-1,2026-12-25,641920d,vrc_top,final,64.0,0,5.2,,0,,,top laid out on slice-portbuf-1 in 388 s on four threads
+flat-portbuf-1,2026-12-25,641920d,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing on top-portbuf-1 and its slices: PASS
+handoff-portbuf-1,2026-12-25,641920d,both,hand-off,,,,,,,,make handoff on top-portbuf-1: views pass; model against flat timing PASS within 0.1 ps in every mode and corner; manifest of 29 files written
+top-holdmargin-1,2026-12-25,90741e6,vrc_top,final,64.0,0,10.0,,0,,,top-portbuf-1 with the ECO's hold repaired to 10 ps: 419 hold buffers (68 before); utilization 69.5%; SLVT 9.3%
+flat-holdmargin-1,2026-12-25,90741e6,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing on top-holdmargin-1: PASS; worst hold inside the top 10.0 ps at FF

@@ -58,11 +58,26 @@ shift   FF                       +0.0 / -0.1              +0.0 / +0.0
 
 Endpoint by endpoint the model is up to 20.2 ps optimistic at SS (12.2 at TT,
 10.8 at FF) on assembly-queue ready bits fed by the slices' ``bcast_entry``
-outputs, and up to 7.7 ps on hold. We traced one such path: the slice's arc
+outputs, and up to 7.7 ps on hold. In one such path, traced, the slice's arc
 to ``bcast_entry[0]`` agrees within 2.5 ps (820.6 ps against 818.1), and the
 difference lies in a top cell downstream (``OA332x1`` C1 to Y, 71.2 ps
 against 87.2 ps at the same input slew and load). The cause is not found,
 and only the worst slack is held to the limit.
+
+Endpoint by endpoint, again. On handoff-portbuf-1 the model reads up to
+21.4 ps more setup slack than flat at func SS, at
+``u_assembly_queue.slot_ready[71]``, fed from ``u_slice4``'s
+``bcast_entry[0]``. The paths match pin for pin up to the top cell
+``_67884_`` (``OA332x1``), whose A1-to-Y arc takes 65.5 ps on the models
+and 86.8 ps flat. Its input slew (114.9 ps, 78.9 ps at min) and its load
+(0.6 fF) read the same in both sessions, and ``report_dcalc`` computes
+62.4 ps for the arc in both. The timer's graph holds 60.0:62.4 ps (min:max)
+for that arc on the models, as ``report_dcalc`` does, but 39.8:82.7 ps
+flat, and a full delay recalculation in the flat session keeps those
+figures. So here flat timing departs from the cell's table and errs on
+the slow side, while the model session keeps to the table. Why the flat session's timer
+takes another value was not found. The limit is still held on the worst
+slack alone, and this endpoint figure stands as read.
 
 Checks on bad inputs
 --------------------
@@ -164,7 +179,7 @@ shift   FF      +0.0 / +0.1         +0.0 / +0.1
 The top's hold repair on extracted wires was raised from 5 to 10 ps at
 the same time (90741e6, top-holdmargin-1), because sign-off reads the
 top's inputs into the fill router 2.6 to 4.6 ps worse at FF than the flow.
-Timed with our flat script on the top of top-hclk-1, the worst of them,
+Timed with the flat timing script on the top of top-hclk-1, the worst of them,
 ``fill_data[43]``, reads +3.9 ps with the flow's SPEF and +0.7 ps with
 sign-off's, so the two extractions account for it. That top takes 419
 hold buffers instead of 68, and reads +64.0 ps setup and +10.0 ps hold in

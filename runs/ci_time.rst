@@ -4,8 +4,8 @@ CI time with the steps side by side
 CI ran its steps one after another, so the sign-off command's function
 checks (19 minutes on four threads, mostly mutants) and the layout steps
 never overlapped, and the layout steps left most cores idle between their
-single-threaded parts. We now start the function checks first on all
-threads and run the layout steps beside them: synthesis of both levels at
+single-threaded parts. CI now starts the function checks first on all
+threads and runs the layout steps beside them: synthesis of both levels at
 once, then make test, the slice's early sign-off with its equivalence, and
 the slice's views with the top's placement, checks and early sign-off. The
 slice's GDS and picture are written while the top is placed. Synthesis and

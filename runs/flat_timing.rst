@@ -78,7 +78,7 @@ are the same miss requests.
 Flat against the slice views
 ----------------------------
 
-We timed the same top database with the slice's Liberty views and the same
+The same top database was timed with the slice's Liberty views and the same
 top SPEF. The worst slack agrees (-89.9 ps setup and -47.4 ps hold at FF),
 and so do the paths across the boundary, within 0.6 ps::
 

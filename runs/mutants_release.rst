@@ -14,9 +14,9 @@ Seven of the misses change only what the top cannot see at its ports (the
 result entry held in reset, one more cycle of sweep drain, fills in test
 mode) or need a slice state that the top's traffic does not reach (entry
 31 freed and taken again on the next edge, entry 29 matching a way that
-differs in one bit). We therefore made the slice testbench the slice's
-counted bench in its design file and dropped the extra bench. The top's
-testbench still runs on the top with every slice in it.
+differs in one bit). The slice testbench was therefore made the slice's
+counted bench in its design file, and the extra bench was dropped. The
+top's testbench still runs on the top with every slice in it.
 
 With the slice testbench alone, two mutants first survived (so-slice-own):
 the request FIFO's pass-through of the first valid lane, and a tag bit that

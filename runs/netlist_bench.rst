@@ -20,9 +20,9 @@ vrc_slice  ``build/vrc_slice/final.v`` of        ece7856   ``8d3d63cd9d7e00f4``
 
 The routed top names ``u_slice0`` to ``u_slice7`` as instances of
 ``vrc_slice``, and the routed slice netlist is linked in for all eight. The
-simulator runs both with zero delay in four states, from unknown flops,
-with the cell models of the netlist checks (the kit's RVT models, copied
-under the LVT and SLVT names) and our own models of the two SRAMs. Filler,
+simulator runs both with zero delay in four states, from unknown flops, with
+the cell models of the netlist checks (the kit's RVT models, copied under the
+LVT and SLVT names) and the project's own models of the two SRAMs. Filler,
 tap and decap cells are empty modules. The RTL side is the RTL of 3338deb,
 unchanged since the freeze, run at 1ddefc7 both as ``make bench`` runs it
 and in the four-state simulator that runs the netlists.
@@ -64,7 +64,7 @@ The target took 20 s for both runs, compilation included, with 2 threads
 and about 1.9 GB. The retire latency sits exactly on its bound, as it does
 on the RTL.
 
-Beyond the target, we ran by hand the other ten runs of ``tb/runs`` on
+Beyond the target, the other ten runs of ``tb/runs`` were run by hand on
 the same netlists, and the workload and latency runs again from two random
 two-state start states of the top (seeds 1 and 2). All passed with the
 same figures, and the misses run gave ``miss_rate_fraction`` 0.9523 as on

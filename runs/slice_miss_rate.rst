@@ -9,7 +9,7 @@ with 0.803 at R = 100 and 0.543 at R = 48.
 Cause
 -----
 
-We bound probes to slice 0 of the bench (outside the repository) and logged,
+Probes bound to slice 0 of the bench (outside the repository) logged,
 per miss entry, the edges of its fill, its data-store write, its next
 allocation and its next request. At R = 256 the intervals were:
 

@@ -5,8 +5,8 @@ The misses run measured one slice from its 64th request to a fixed later
 one, in a stream of 300 requests. That window held about five waves at
 R = 256 and ended at different points of a wave at each round trip, so the
 figures moved with the window (0.952 at R = 256, 0.947 over a longer
-stream). The requirement asks for the rule at every round trip, so we also
-needed figures at R = 100 and R = 48 that mean the same thing.
+stream). The requirement asks for the rule at every round trip, so
+figures at R = 100 and R = 48 that mean the same thing were also needed.
 
 Window
 ------
@@ -30,10 +30,10 @@ R = 48       0.768           0.714
 Cause
 -----
 
-We logged, for every entry of slice 0, the edges of its fill at the port,
+For every entry of slice 0, the edges of its fill at the port,
 the fill recorded in the entry, the data-store write, the next allocation
-and the next request at the port (a probe bound to the bench, outside the
-repository). Over the window at R = 256:
+and the next request at the port were logged (a probe bound to the bench,
+outside the repository). Over the window at R = 256:
 
 =============================  ===  ======  =====  ===
 Interval (edges)               Min  Median  Mean   Max
@@ -67,7 +67,7 @@ Attempts
 2. Early free count (368d6c6, taken back in 109e970). The compare stage
    counted an entry written on arrival as free, one edge before it is. It
    saved about 0.6 edges per entry at R = 256 and 100, lost a little at 48,
-   and left the estimated slack at +0.4 ps, so we kept attempt 1 alone.
+   and left the estimated slack at +0.4 ps, so attempt 1 was kept alone.
 
 Attempt 3, below, spreads the fills over both data-store pairs.
 
@@ -191,14 +191,14 @@ reads in the window found their fill still in its entry.
    and figures are unchanged, and the slice synthesizes smaller, with
    fewer SLVT cells.
 
-We also tried a way choice that prefers the pair named by
-the set's low bit (in a copy outside the repository, on c18e669). It
+A way choice that prefers the pair named by the set's low bit was also
+tried (in a copy outside the repository, on c18e669). It
 reached 0.960, 0.905 and 0.801, a little below the new pair map, and it
 changes ``result_way``: the slice bench's reference follows the
 lowest-numbered rule, and all three of its runs failed on the first
 miss (``way 4, expected 0``). The top's twelve runs passed with it. The
-pair map reaches the same balance without changing the rule, so we kept
-that.
+pair map reaches the same balance without changing the rule, so it was
+kept.
 
 *Intervals.* Mean and maximum in edges, over the window, for every entry
 whose request lies in it:

@@ -96,7 +96,7 @@ whose fill is then dropped (``bcast_valid 0, expected 1``). Mutants 18 and
 data there (``read of set 0 way 0 gave ...``). Mutant 26 writes entry 31
 again on the edge after its write, which cancels a miss that takes the
 entry on that edge, and the entry's fill is dropped. Before the sign-off
-run we checked each of these in copies of the RTL with the mutant written
+run each of these was checked in copies of the RTL with the mutant written
 in by hand, outside the repository. The four slice runs pass on the design
 and take 24,540 edges in the entries run instead of 8,240 (0.45 s against
 0.12 s in the sign-off run's build).
@@ -296,7 +296,7 @@ The earlier test-mode case only read back ways 0 and 4 of set 9, which
 now both lie in pair 1, so a write in test mode to pair 0 went unseen.
 Mutant 25 clears bit 0 of entry 6's address in pair 0's candidate. With
 only the base set moved, entry k sits in pair ``k[0]`` only at even sets,
-so entry 6 never wrote an odd set of pair 0 from the entry. Our first
+so entry 6 never wrote an odd set of pair 0 from the entry. The first
 answer, a shift of one way, still survived in so-mut-c2, because
 ``occupy`` puts the first entries into the lowest ways of the first set,
 so a shift of one leaves entries 0 to 6 where they were. A shift of seven
@@ -305,7 +305,7 @@ to a way of the other parity.
 With the guard at 0 a held candidate is written on the edge that reads
 its pair, and the read returns the unknown output of the macro. With
 ``match_filled`` at 0 a hit on the held entry waits for a broadcast that
-has already gone. We checked each of these in copies of the RTL
+has already gone. Each of these was checked in copies of the RTL
 (``fill_write_faults.py``, below), and each failed::
 
     scan_write_macro_0: BENCH FAIL: reset: read of set 9 way 1 gave 8958f59749270a688e8118a8a5a50016, expected 8958f59749270a68248ae0d1a5a5000c

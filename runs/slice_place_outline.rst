@@ -12,7 +12,7 @@ The miss table then went to 40 entries. The new netlist has 20,336 cells and
 points over the target, although its timing held. The 1,400 extra flops are
 nearly all miss-table fill storage, which sits in the far half of the slice.
 
-We sized the slice again from the new netlist. The scan flops add 0.073 um2
+The slice was sized again from the new netlist. The scan flops add 0.073 um2
 a flop and the tree and repair about 10%, so the cells take 4,827 um2, and
 with the macros' 3,745 um2 the core is 16,174 um2. Four slices and three
 12 um channels must span the 3:2 die, which gives 120.528 x 134.46 um.

@@ -76,7 +76,7 @@ sign-off.
 The same scripts also ran in plain OpenROAD, as a check that they keep to
 its commands. Two fixes came of it: macro names are now given with their
 escapes, and the path report reads the start from the path's pins. Its fresh
-grid check also found the south rail with no via, which our router's check
+grid check also found the south rail with no via, which the router's check
 had let pass, so the rows now stop short of the south edge too. That run
 placed the slice at -101 ps (TNS -341 ps) in about seven minutes, since its
 repair leaves more behind.

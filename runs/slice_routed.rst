@@ -31,8 +31,8 @@ Views, each corner       5         700
 
 (1) Gcell edges over the capacity left after the 25% layer adjustment, one
 track each, all at the inner edges of the two tag columns (x = 47 and 72 um).
-Every one of them has free tracks, so we went on to detailed routing, which
-finished with no violation after five passes.
+Every one of them has free tracks, so the flow went on to detailed
+routing, which finished with no violation after five passes.
 
 The tree has 254 to 269 ps of latency with 15 ps of skew by the builder's
 estimate. The clock gates sit near the root, about 110 ps ahead of the
@@ -45,7 +45,7 @@ Hold buffers
 
 The repairs added about 7,100 hold buffers, 5,100 of them on scan inputs.
 A chain link is a QN pin wired to the next flop's SI pin a few microns away,
-and at FF with 8 ps of uncertainty and our 12 ps margin almost every link
+and at FF with 8 ps of uncertainty and the 12 ps margin almost every link
 needs one. The buffers raise utilization from 53% to 57%, and the route was
 still clean. Ordering the chains by clock leaf after the tree would save
 some of them and is not done yet.
@@ -94,7 +94,7 @@ Estimates and extraction
 
 Setup reads 14 ps better on extracted wires than on the global routes, and
 hold 1.5 ps worse. An extraction reaches the timer only once its SPEF is read
-back. Our first final stage missed that and reported slack with no wires at
+back. The first final stage missed that and reported slack with no wires at
 all (+103 ps setup, -18.5 ps hold), so every routed stage now writes its
 SPEF and reads it again. The SRAM views are typical only, so every path
 through a macro is an estimate.

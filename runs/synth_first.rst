@@ -1,7 +1,7 @@
 First synthesis of both levels
 ==============================
 
-We synthesized the slice and the top from commit 30e2d74 at the slow corner
+The slice and the top were synthesized from commit 30e2d74 at the slow corner
 (SS), with LVT, RVT and SLVT cells, flops in LVT, registers kept as written and
 the slice as a black box at the top. Both netlists are free of the withdrawn
 macro. The slack below is the synthesis estimate of the layout, with the
@@ -35,7 +35,7 @@ Slice size and the miss table
 -----------------------------
 
 The slice comes out well under its estimate. Most of its registers are in the
-miss table (5,440 of 6,982), so we synthesized it at other values of
+miss table (5,440 of 6,982), so it was synthesized at other values of
 ``MISS_ENTRIES`` to see how the count moves.
 
 ============  ======  =========  ==========  ==========

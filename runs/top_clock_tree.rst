@@ -11,7 +11,7 @@ checks in two places::
 Cause
 -----
 
-We grouped the port registers of that run by the clock gate in front of
+The port registers of that run were grouped by the clock gate in front of
 them, with the arrivals that sign-off wrote at SS. Every register over the
 window sat behind a gate that the flow had clocked late on purpose:
 

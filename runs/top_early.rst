@@ -1,7 +1,7 @@
 Top early sign-off on the placed top
 ====================================
 
-We ran the sign-off command's early mode on the DEF of top-place-7 (flow
+The sign-off command's early mode ran on the DEF of top-place-7 (flow
 b687e5d, RTL of 3139c8b, the slice's views of 22:29), with its own output
 folder and four cores. It judges the constraints in both modes at every
 corner and the taps, with ideal clocks and no parasitics::

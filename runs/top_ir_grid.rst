@@ -25,7 +25,7 @@ written by ``scripts/ir_map.py``, full scale 15 mV, each slice drawn as
 its one worst node) shows the drop rising between the bump columns and
 along the south and north edges, not at one spot.
 
-To compare grids quickly we solved the floorplan's grid alone with the
+To compare grids quickly, the floorplan's grid was solved alone with the
 slices' power and the bumps as sources, in the router's own analysis with
 sign-off's layer resistances. On the old grid this read 13.5 mV on VDD and
 17.6 mV on VSS, near sign-off's 12.6 and 13.7 mV:
@@ -64,7 +64,8 @@ and its top run (top-signoff-4) computed the drop on the new grid::
     FAIL  ir           2 of 3 items passed, 6367 s
             fail pending/*: nothing fails under the pending row vrc_top:ir:*: remove the row
 
-Its only failure was our stale pending row. From its voltage tables:
+Its only failure was the project's stale pending row. From its voltage
+tables:
 
 =========  ==============  ==============  ==========================
 Rail       top-ir-1        top-signoff-4   Worst point

@@ -13,7 +13,7 @@ The placer had drawn the core registers into the strip after the AHB read
 data (centre at y = 338 um), 150 um from the slice events that they count.
 The stall flop drove its adder across a whole row of slices.
 
-We tried three ways to keep core logic out of the strip.
+Three ways to keep core logic out of the strip were tried.
 
 - A fence over the spine for every ``core_clk`` register. The placer keeps
   all other cells out of a fence, so the combinational logic was pushed into

@@ -95,7 +95,7 @@ threads, the floorplan 4.5 s.
 
 The plan puts the queue at the centre of the spine. The placer puts it
 next to the index input, with its registers between x = 36 and 207 um, and
-the broadcast still meets. We tried a fence for the queue's registers and
+the broadcast still meets. A fence was tried for the queue's registers and
 the logic that feeds them (14,159 cells) in a 100 um box at the centre. The
 broadcast gained 13 ps, but the box kept the repeaters of slice 2's scan
 outputs out of the middle of the spine, and those paths lost 135 ps

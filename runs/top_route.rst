@@ -34,7 +34,7 @@ Clock tree
 
 The tree builder balances the slices' clock pins against the top's flops
 with the insertion delay that max_clock_tree_path gives in the slice's
-Liberty view. We check the result per slice and corner in
+Liberty view. The result is checked per slice and corner in
 ``reports/cts_clock.rpt``, where the slice's internal latency is read from
 that table at the slew seen at its pin::
 

@@ -1,7 +1,7 @@
 Top sign-off on the first routed layout
 =======================================
 
-We ran ``signoff run signoff/vrc_top.toml -j 5`` on the final DEF and GDS of
+``signoff run signoff/vrc_top.toml -j 5`` ran on the final DEF and GDS of
 top-route-1 (flow 24ccd35 and 665fa53, filled straight from the routed
 database because the route had not closed). The run was stopped after 68
 minutes, while the DRC deck was still running. These are the lines it had

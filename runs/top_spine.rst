@@ -12,9 +12,9 @@ Spine
 -----
 
 On the 40 um spine the second route (top-route-2) left 5,903 violations
-after its repair, nearly all on M2 and M4 between x = 350 and 425 um. We
-counted, on the placed top, the nets whose pins span each vertical cut of
-the spine. From x = 100 to 400 um every cut had 1,300 to 1,570 of them,
+after its repair, nearly all on M2 and M4 between x = 350 and 425 um. The
+nets whose pins span each vertical cut of the spine were counted on the
+placed top. From x = 100 to 400 um every cut had 1,300 to 1,570 of them,
 which is about all the spine's M4 and M6 tracks (833 and 625), and at
 x = 350 to 425 um the output assembly adds its own wiring on top, with the
 cells there at 50% of the area::
@@ -24,8 +24,8 @@ cells there at 50% of the area::
 
 The spine is now 60 um, which adds about 720 tracks. The outline stays 3:2
 with margins of 15.12 um at the west and east edges, and the die is
-547.344 x 365.31 um, close to the plan's 548 x 365 um. We also made the
-lane logic OR the read data column by column from the west, as the
+547.344 x 365.31 um, close to the plan's 548 x 365 um. The lane logic was
+also made to OR the read data column by column from the west, as the
 floorplan assumes, so that the placer can join each column's slices to the
 lanes where they pass.
 

@@ -28,7 +28,7 @@ The slice's core holds its cells after scan, the clock tree and repair,
 and its eight macros, at 53% utilization. The plan started from about
 6,100 um2 of cells. The slice's netlist with 40 miss entries has 20,336
 cells in 3,777 um2, 8,384 of them flops. Scan flops are 0.073 um2 larger
-than plain ones and the tree and repair add about 10%, so the sizing assumes
+than plain ones and the tree and repair add about 10%, so we plan for
 4,827 um2 of cells. The macros take 3,745 um2 (four 256x64 macros of
 16.72 x 42 um and four 64x64 register files of 8.36 x 28 um), and the core
 is (4,827 + 3,745) / 0.53 = 16,174 um2.
@@ -84,9 +84,9 @@ way.
 The strip is 35 um because the keep-out is 30 um tall and its halo adds 5
 on the south side. The keep-out is centred on the north edge, over the
 middle channel of the north row, and with its halo it spans 40 x 35 um and
-the whole height of the strip. Placement and every metal, M1 to M9, are
-blocked over that area, so no cell, pin, wire or supply strap of the block
-lies under or beside the PLL. The strip's rows are cut at the halo.
+the whole height of the strip. Over that area we block placement and every
+metal, M1 to M9, so no cell, pin, wire or supply strap of the block lies
+under or beside the PLL. The strip's rows are cut at the halo.
 
 The keep-out splits the strip in two, and a wire from one half to the other
 must run down through the spine. Each half is therefore a fence in

@@ -128,7 +128,7 @@ blocked in test, so this route can only read.
 Example
 -------
 
-Set 7 of slice 5 (h = 0x03D) is tested right after a core reset, so the
+We test set 7 of slice 5 (h = 0x03D) right after a core reset, so the
 sequence numbers start at 0. The indices with remainders 0 to 7 are
 0x0000003D, 0x0000023C, 0x0000043F, 0x0000063E, 0x00000839, 0x00000A38,
 0x00000C3B and 0x00000E3A. Three triangles carry them in that order, the

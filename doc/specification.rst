@@ -331,7 +331,7 @@ more than eight visits, and a stalled lookup's retries leave it every
 other cycle, so it is never more than nine visits (18 triangles) behind.
 A rewritten age is 64 behind the head, so it is at most
 64 + 128 + 18 = 210 behind at its next visit, which is inside the old
-range of 1 to 224. The scrub writes head minus 64, and not minus 1, so that
+range of 1 to 224. We rewrite to head minus 64, and not minus 1, so that
 the margin also covers the slice's late copy of the head.
 
 At one triangle per clock, lookups use 3/8 of a slice's tag cycles and the
@@ -461,8 +461,8 @@ in each level leaves plenty of room for this.
 
 *Partition boundary.* Every slice input goes straight to a register at the
 slice's edge, and every slice output comes from one. A boundary path is a
-register at one level, the pins and a register at the other. The top's
-side gets 60% of the period, because its wires run along the spine, and
+register at one level, the pins and a register at the other. We give the
+top's side 60% of the period, because its wires run along the spine, and
 the slice's side the rest.
 
 ==========================  ==========================================

@@ -4,8 +4,8 @@ Clean make signoff
 clean-1 at 8eff7b7
 ------------------
 
-We cloned the repository at 8eff7b7 into an empty folder, linked an empty
-``build/``, and ran::
+The repository was cloned at 8eff7b7 into an empty folder, with an empty
+``build/`` linked, and the run was::
 
     make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
 
@@ -48,7 +48,7 @@ The own checks on the final layouts (own-5, flat-5):
 - Floorplan, slice: 1 fault, ``FAIL utilization: 56.9% of the core, target
   53% within 3%``. The check was written for the placed slice, where the
   same core holds 52.6%, and the make target stopped its sibling checks
-  there, which we ran again with ``make -k`` on the same build (all other
+  there. They were run again with ``make -k`` on the same build (all other
   items pass).
 
 The top's run (top-signoff-4) passed lock, size, design, structure,
@@ -75,8 +75,8 @@ clean-2 at ba8d641
 
 After the scan trees were mended on extracted wires (``runs/top_scan_slew.rst``)
 and the clock rows had left the pending list (``runs/top_clock_tree.rst``),
-we cloned the repository at ba8d641 into an empty folder, linked an empty
-``build/`` and ran the same command::
+the repository was cloned at ba8d641 into an empty folder, with an empty
+``build/`` linked, and the same command ran::
 
     make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
 
@@ -132,8 +132,8 @@ The own checks (own-6, flat-6):
   clear, 38 chains).
 - Floorplan, slice: ``FAIL utilization: 56.9% of the core, target 53%
   within 3%`` (``runs/slice_utilization.rst``). The make rule stopped
-  there before the slice's SLVT check and the top's floorplan check; we
-  ran both with the same targets on the same build after it (both pass),
+  there before the slice's SLVT check and the top's floorplan check. Both
+  ran with the same targets on the same build after it (both pass),
   and make signoff now runs every own check whatever fails before it
   (e361e8b).
 

@@ -120,3 +120,4 @@ flat-portbuf-1,2026-12-25,641920d,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing
 handoff-portbuf-1,2026-12-25,641920d,both,hand-off,,,,,,,,make handoff on top-portbuf-1: views pass; model against flat timing PASS within 0.1 ps in every mode and corner; manifest of 29 files written
 top-holdmargin-1,2026-12-25,90741e6,vrc_top,final,64.0,0,10.0,,0,,,top-portbuf-1 with the ECO's hold repaired to 10 ps: 419 hold buffers (68 before); utilization 69.5%; SLVT 9.3%
 flat-holdmargin-1,2026-12-25,90741e6,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing on top-holdmargin-1: PASS; worst hold inside the top 10.0 ps at FF
+ci-trial-7,2026-12-25,2ee7436,both,CI,,,,,,,,fresh clone with four threads at nice 10 beside the clean run clean-5 (ten jobs): 10 of 10 steps passed in 2790 s; the sign-off function checks took 2774 s of it under that load

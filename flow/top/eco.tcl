@@ -148,7 +148,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Only the ends that miss are padded. Padding every end near the margin
     # took 3,080 buffers for 7 misses, and some of them broke setup on
     # shreq_ready.
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   fence_new_cells $block $fences

@@ -112,9 +112,6 @@ set hold_margin 5
 # The margin covers the difference between our extraction and sign-off's.
 set eco_rounds 3
 set eco_setup_margin 10
-# Hold at FF reads 2.6 to 4.6 ps worse in sign-off than here, on top inputs
-# into the fill router (clean-3, top-hclk-signoff-1)
-set eco_hold_margin 10
 # Scan trees on extracted wires: the ports that the functional constraints
 # hold at 0, the slew in ps above which a load gets a nearer buffer (the
 # cells allow 320 ps at SS; the rest covers the new wires and sign-off's

@@ -106,9 +106,6 @@ set retire_band_margin 16.2
 
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
-# Longest wire, in um from pin to load, that an input without a port buffer
-# may carry before the routed slice gets one at the pin (ECO stage)
-set port_wire_limit 20
 
 # Repair keeps to the cells that synthesis may use
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}

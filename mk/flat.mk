@@ -23,10 +23,12 @@ flat_top_views = mkdir -p $(FLAT_DIR)/logs; \
   SLICE_LEF=$(SLICE_LEF) SLICE_VIEWS=$(SLICE_VIEWS) $(3) $(PNR) flow/flat/top_views.tcl \
   > $(FLAT_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLAT_DIR)/logs/$(2).log; rm -f $(FLAT_DIR)/$(2).v $(FLAT_DIR)/$(2).spef; exit 1; }
 
-$(FLAT_DIR)/vrc_top_%.v $(FLAT_DIR)/vrc_top_%.spef &: $(FLAT_TOP_BUILD)/%.odb flow/flat/top_views.tcl
+$(FLAT_DIR)/vrc_top_%.v $(FLAT_DIR)/vrc_top_%.spef &: $(FLAT_TOP_BUILD)/%.odb flow/flat/top_views.tcl \
+  tools/hooks/layout_options.tcl
 	$(call flat_top_views,$*,vrc_top_$*)
 
-$(FLAT_DIR)/vrc_top_%_faults.v $(FLAT_DIR)/vrc_top_%_faults.spef &: $(FLAT_TOP_BUILD)/%.odb flow/flat/top_views.tcl
+$(FLAT_DIR)/vrc_top_%_faults.v $(FLAT_DIR)/vrc_top_%_faults.spef &: $(FLAT_TOP_BUILD)/%.odb flow/flat/top_views.tcl \
+  tools/hooks/layout_options.tcl
 	$(call flat_top_views,$*,vrc_top_$*_faults,ALLOW_FAULTS=1)
 
 # One session for each mode and corner, stopped after 15 minutes. A session

@@ -41,7 +41,7 @@ top-picture: $(TOP_BUILD)/top.png
 # hashed but are no prerequisite, so that no top rule starts the slice's flow.
 top_slice_views = $(SLICE_LEF) $(SLICE_LIB)
 top_shared = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/wires.tcl \
-  flow/common/read_libraries.tcl $(TOP_KIT_STAMP)
+  flow/common/read_libraries.tcl tools/hooks/layout_options.tcl tools/hooks/clock_tree.tcl $(TOP_KIT_STAMP)
 top_floorplan_inputs = $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
   flow/common/scan_swap.tcl $(TOP_NETLIST) $(top_shared)
 top_place_inputs = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/fences.tcl \

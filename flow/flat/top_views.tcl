@@ -9,6 +9,7 @@ source flow/top/settings.tcl
 source flow/top/libraries.tcl
 read_db $build/$stage.odb
 source flow/top/wires.tcl
+source [file join $::env(PNR_HOOKS) layout_options.tcl]
 
 write_verilog $out/$name.v
 
@@ -26,7 +27,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   set options {}
   if {[info exists ::env(ALLOW_FAULTS)]} {
-    lappend options -allow_connection_faults
+    lappend options {*}$extraction_fault_options
   }
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules {*}$options
   write_spef $out/$name.spef

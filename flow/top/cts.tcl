@@ -21,8 +21,8 @@ set block [ord::get_db_block]
 source [file dirname [info script]]/fences.tcl
 set fences [strip_fences $block]
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
+source [file join $::env(PNR_HOOKS) clock_tree.tcl]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # Roots at the pins
 # The tree builder puts the core_clk root at the top of the nearest open

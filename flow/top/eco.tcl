@@ -6,6 +6,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
 read_db $build/route.odb
 source [file dirname [info script]]/wires.tcl
+source [file join $::env(PNR_HOOKS) layout_options.tcl]
 source $build/floorplan_plan.tcl
 set ::clock_tree_built 1
 
@@ -148,7 +149,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Only the ends that miss are padded. Padding every end near the margin
     # took 3,080 buffers for 7 misses, and some of them broke setup on
     # shreq_ready.
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   fence_new_cells $block $fences
@@ -160,7 +161,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_db $build/eco.odb
 
   # Extraction drops the router's patches, so it follows the saved database
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules {*}$extraction_timing_options
   puts "eco: round $round, worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
 set stage eco

@@ -7,6 +7,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
 read_db $build/floorplan.odb
 source [file dirname [info script]]/wires.tcl
+source [file join $::env(PNR_HOOKS) layout_options.tcl]
 read_sdc $::env(TOP_SDC)
 source flow/common/scan_chains.tcl
 
@@ -187,7 +188,7 @@ puts "place: $moved port buffers moved into the south strip"
 # tree out unless told. No net of the tree may drive more than 64 pins, and
 # a fanout limit just under that holds every net to it.
 set_max_fanout $max_fanout [current_design]
-repair_design -case_ports
+repair_design {*}$repair_case_options
 fence_new_cells $block $fences
 detailed_placement
 
@@ -224,7 +225,7 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
 }
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_case_options
 repair_timing -setup -repair_tns 100
 fence_new_cells $block $fences
 detailed_placement

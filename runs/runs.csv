@@ -121,3 +121,15 @@ handoff-portbuf-1,2026-12-25,641920d,both,hand-off,,,,,,,,make handoff on top-po
 top-holdmargin-1,2026-12-25,90741e6,vrc_top,final,64.0,0,10.0,,0,,,top-portbuf-1 with the ECO's hold repaired to 10 ps: 419 hold buffers (68 before); utilization 69.5%; SLVT 9.3%
 flat-holdmargin-1,2026-12-25,90741e6,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing on top-holdmargin-1: PASS; worst hold inside the top 10.0 ps at FF
 ci-trial-7,2026-12-25,2ee7436,both,CI,,,,,,,,fresh clone with four threads at nice 10 beside the clean run clean-5 (ten jobs): 10 of 10 steps passed in 2790 s; the sign-off function checks took 2774 s of it under that load
+slice-signoff-9,2026-12-25,90741e6,vrc_slice,sign-off,38.0,0,3.9,,0,28034,5118.2,clean-5: SIGNOFF PASS 28 checks on the slice with ECO port buffers; port skew 7.7 ps; clock slew 37.1 ps; IR 0.794% and 0.758%; mutants 29 of 30 and 19 of 20
+own-9,2026-12-25,90741e6,both,own checks,,,,,,,,clean-5: scan shift through 4 and 38 chains; X-check; flat timing; SLVT 1.6% and 9.3%; floorplan checks at 55.8% and 69.5%: all PASS
+flat-9,2026-12-25,90741e6,vrc_top,flat timing,26.2,0,4.4,,,,,clean-5: flat timing PASS; worst hold inside the top 10.0 ps at FF
+top-signoff-8,2026-12-25,90741e6,vrc_top,sign-off,,,,,,,,clean-5: stopped after 5486 s when the kernel ended the sign-off process for lack of memory beside clean-4's top sign-off; 13 checks had passed (lock to lvs; mutants 29 of 30 and 18 of 20); slack clocks electrical IR DRC and routing did not run
+bench-netlist-4,2026-12-25,90741e6,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-5 build: 1.0000 triangles per clock; lookup latency 8; retire latency 9
+withdrawn-4,2026-12-25,90741e6,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-5 build: 63 files; none names fakeram_256x128
+clean-5,2026-12-25,90741e6,both,make signoff,,,,,,,,fresh clone and empty build beside clean-4: slice SIGNOFF PASS and every own check passing; the top's sign-off was ended by the kernel for lack of memory after 5486 s (runs/clean_signoff.rst)
+top-hooks-1,2026-12-25,a9c3039,vrc_top,final,14.1,0,5.1,,0,,,top laid out again on the clean-4 slice after the tool's own options moved into the hooks: final DEF netlist and ECO database byte for byte those of clean-4; the GDS differs only in its time stamps (1932 bytes in the 161 structure headers)
+slice-missrate-area-0,2026-12-25,f12383e,vrc_slice,final,34.6,0,4.6,,0,,9097,branch mr3 merged with main at 114100b and laid out: utilization 56.8% and a scan enable net on 66 flops fail the floorplan check; 5478 hold buffers (runs/slice_miss_rate_window.rst on mr3)
+slice-missrate-area-1,2026-12-25,9a98a03,vrc_slice,final,37.9,0,4.6,,0,,9037,branch mr3 with a BUFx12f at each SRAM clock: 4388 hold buffers; cell area 5291.2 um2; utilization 56.4% still outside the band
+slice-missrate-area-2,2026-12-25,d54c18c,vrc_slice,final,20.8,0,2.1,,0,,8818,branch mr3 with hold repair padding only missed ends; scan stitches at 2 ps; scan enable tree held: 1628 hold buffers; cell area 5073.2 um2; utilization 55.1%; floorplan check passes (widest scan enable net 33)
+slice-missrate-area-2-signoff,2026-12-25,d54c18c,vrc_slice,sign-off,39.9,0,1.2,,0,26103,5004.3,make signoff-slice on area-2 without --record (four jobs): every check passes but record (cell area 5004.3 synth cells 20904 and wire length 2.69e5 against the main branch's figures); mutants 30 of 30 and 19 of 20; port skew 19.6 ps; IR 0.797% and 0.759%; not merged

@@ -358,3 +358,19 @@ keep the slice RTL of 3338deb with 0.958, 0.891 and 0.714. Attempt 3 stays
 on its branch, because it needs the slice's area brought back into the
 utilization band, a top laid out on it and a clean ``make signoff`` before
 it can replace the signed-off slice.
+
+Area of attempt 3 (branch work)
+-------------------------------
+
+On the branch ``mr3`` (d54c18c, its section *Area of attempt 3* has the
+detail) the slice of attempt 3 is back inside the utilization band: 55.1%
+of the core at the final layout, from 56.8% (runs slice-missrate-area-0 to
+-2). The area came back from the hold buffers, 5,478 of them before and
+1,628 after, by three flow changes: a BUFx12f at each SRAM clock, whose
+BUFx4 had clocked the SRAMs 30 to 50 ps after the flops of their leaf;
+hold repair that pads only the ends that miss, with 2 ps at the scan
+stitches; and the scan enable tree held against repair from detailed
+placement on. Its sign-off passes every check but the record comparison
+(slice-missrate-area-2-signoff), with +39.9 ps setup and +1.2 ps hold.
+These are flow changes, so they would move the main branch's slice as
+well. No top was laid out on that slice, and flat timing was not run.

@@ -226,3 +226,110 @@ After the run, on the same build and commit:
   (bench-netlist-3).
 - ``make check-withdrawn``: 63 files, none names the withdrawn macro
   (withdrawn-3).
+
+
+clean-4 at 0500b19
+------------------
+
+The hclk tree's fix (475d8bd, ``runs/top_hclk_tree.rst``) went through
+the same command on a fresh clone of 0500b19 with an empty ``build/``.
+It started at 03:42 and ended at 06:56 (11,484 s, 3 h 11 min). From 04:27
+to 06:22 its processes ran at the lowest priority beside clean-5 (below).
+The slice gives clean-3's figures, and the top gives the flow's figures
+of the trial top-hclk-1 (+14.1 ps setup and +5.1 ps hold).
+
+=================================  ===========  ===================================
+Step                               Wall time    Result
+=================================  ===========  ===================================
+Kit copy, synthesis, slice flow    2 min        slice final, GDS and views
+and views
+Slice sign-off                     11 min       SIGNOFF PASS, 28 checks
+Top layout to GDS                  7 min        no router violation, +14.1 ps
+                                                setup and +5.1 ps hold in the flow
+Own checks (beside the top run)    4 min        all pass
+Top sign-off                       2 h 51 min   SIGNOFF PASS, 29 checks
+IR sum                             seconds      pass: 2.049% on VDD, 1.907% on VSS
+=================================  ===========  ===================================
+
+The slice's run (slice-signoff-8) gives clean-3's figures::
+
+    figures: synth_cells=20067 die_area_um2=16206 core_area_um2=16011 cell_area_um2=5115.5 wire_length_um=2.3883e+05 power_mw=58.643 period_ns=0.937 setup_slack_ns=0.037979 hold_slack_ns=0.00387 timed_endpoints=35836 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS vrc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run (top-signoff-7)::
+
+    PASS  clocks       16 of 16 items passed, 8053 s
+    PASS  ir           2 of 2 items passed, 9268 s
+    SIGNOFF PASS vrc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Its figures: setup +22.4 ps at func SS, hold +0.5 ps at func FF
+  (``fill_data[43]`` into the fill router; +15.1 ps at SS), clock slew
+  37.4 ps at TT (60 allowed), port-register skew 34.9 ps at SS and 20.0 ps
+  at FF on core_clk (46.85 allowed, 0 of 830 over) and 6.6 ps on hclk, IR
+  drop 1.255% on VDD and 1.149% on VSS, mutants 29 of 30 and 18 of 20,
+  coverage 100% of lines and branches, 484.1 mW at TT, 57,887 placed cells
+  and the bench's 1.000 triangles per clock with latencies of 8 and 9
+  cycles and one slice's misses at 0.9575, 0.8909 and 0.7139 of the rule at
+  R = 256, 100 and 48.
+
+The own checks (own-8, flat-8), every one passing:
+
+- Scan shift: ``SCAN SHIFT PASS: 4 chains, 2161 shifts`` on the slice and
+  ``SCAN SHIFT PASS: 38 chains, 2165 shifts`` through the top.
+- Reset X-check: ``X CHECK PASS: no control output unknown after reset``.
+- Flat timing with the eight slices: PASS, +14.1 ps setup at func SS, +3.9
+  ps hold at func and shift FF, +14.0 ps hold at SS.
+- SLVT share: slice 1.6% and top 9.4% of the final cells.
+- Floorplan, slice: 0 faults (``ok   utilization: 55.8% of 16011 um2``).
+- Floorplan, top: 0 faults (69.5% utilization, keep-out clear, 38 chains).
+
+The top's hold at FF has 0.5 ps in hand, where the flow reads 5.1 ps.
+On the trial top-hclk-1, whose figures this layout repeats, the flat
+timing script read the same path at +3.9 ps on the flow's SPEF and at
++0.7 ps on sign-off's, so the difference is the two extractions
+(``runs/handoff.rst``). The top's ECO hold repair to 10 ps
+(90741e6) answers it and is on the branch ``portbuf``, not in this run.
+
+After the run, on the same build and commit:
+
+- ``make -k handoff HANDOFF_SLICE_RUN=slice-signoff-8
+  HANDOFF_TOP_RUN=top-signoff-7`` (handoff-4): see below.
+- ``make bench-netlist`` on the final netlists: 1.0000 triangles per
+  clock at full hit rate, lookup latency 8 and retire latency 9
+  (bench-netlist-5).
+- ``make check-withdrawn``: 63 files, none names the withdrawn macro
+  (withdrawn-5).
+
+clean-5 at 90741e6, stopped by the machine's memory
+---------------------------------------------------
+
+The port buffers at the slice's inputs (641920d) and the top's 10 ps hold
+repair on extracted wires (90741e6) were committed while clean-4 ran, and
+the same command started on a fresh clone of 90741e6 at 04:28, beside
+clean-4, whose processes were lowered in priority. It did not finish. At
+05:59 the kernel ended the top's sign-off process for lack of memory
+(``Out of memory: Killed process 7750 (python3) ... anon-rss:21627880kB``),
+with clean-4's top sign-off running at the same time on the 47 GB machine.
+Two top sign-offs need more memory than the machine has, and they must not
+run side by side again. No figure of the top's sign-off comes from this
+run.
+
+What it did finish:
+
+- Slice sign-off (slice-signoff-9): ``SIGNOFF PASS vrc_slice: 28 passed``,
+  +38.0 ps setup at func SS, +3.9 ps hold at func FF, port skew 7.7 ps,
+  clock slew 37.1 ps, IR drop 0.794% and 0.758%, mutants 29 of 30 and 19
+  of 20, cell area 5,118.2 um2 (2.7 um2 of it the 31 port buffers).
+- Top layout: the flow's figures of top-holdmargin-1, +64.0 ps setup and
+  +10.0 ps hold.
+- Own checks, every one passing: scan shift through 4 and 38 chains, the
+  X-check, flat timing (+26.2 ps setup at func SS, +4.4 ps hold at func
+  FF, the top's own worst hold 10.0 ps), SLVT 1.6% and 9.3%, both
+  floorplan checks (55.8% and 69.5%).
+- Top sign-off (top-signoff-8), until it was stopped: lock, size,
+  structure, design, equiv, bench, placement, coverage, rtl, gatesim,
+  mutants (29 of 30 and 18 of 20), crossings and lvs passed. Slack, clocks,
+  electrical, IR, DRC, routing and the rest did not run.
+- On the same build: ``make bench-netlist`` (bench-netlist-4: 1.0000
+  triangles per clock, latencies 8 and 9) and ``make check-withdrawn``
+  (withdrawn-4: 63 files clean).

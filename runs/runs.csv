@@ -133,3 +133,9 @@ slice-missrate-area-0,2026-12-25,f12383e,vrc_slice,final,34.6,0,4.6,,0,,9097,bra
 slice-missrate-area-1,2026-12-25,9a98a03,vrc_slice,final,37.9,0,4.6,,0,,9037,branch mr3 with a BUFx12f at each SRAM clock: 4388 hold buffers; cell area 5291.2 um2; utilization 56.4% still outside the band
 slice-missrate-area-2,2026-12-25,d54c18c,vrc_slice,final,20.8,0,2.1,,0,,8818,branch mr3 with hold repair padding only missed ends; scan stitches at 2 ps; scan enable tree held: 1628 hold buffers; cell area 5073.2 um2; utilization 55.1%; floorplan check passes (widest scan enable net 33)
 slice-missrate-area-2-signoff,2026-12-25,d54c18c,vrc_slice,sign-off,39.9,0,1.2,,0,26103,5004.3,make signoff-slice on area-2 without --record (four jobs): every check passes but record (cell area 5004.3 synth cells 20904 and wire length 2.69e5 against the main branch's figures); mutants 30 of 30 and 19 of 20; port skew 19.6 ps; IR 0.797% and 0.759%; not merged
+slice-signoff-8,2026-12-25,0500b19,vrc_slice,sign-off,38.0,0,3.9,,0,28008,5115.5,clean-4: SIGNOFF PASS 28 checks; the layout and figures of slice-signoff-7; port skew 7.7 ps; clock slew 37.1 ps; IR 0.794% and 0.758%; mutants 29 of 30 and 19 of 20; coverage 98.2% of lines and branches
+top-signoff-7,2026-12-25,0500b19,vrc_top,sign-off,22.4,0,0.5,,0,57887,8939.4,clean-4: SIGNOFF PASS 29 checks; clock slew 37.4 ps at TT; port skew 34.9 ps at SS and 20.0 at FF on core_clk and 6.6 ps on hclk; IR 1.255% and 1.149%; mutants 29 of 30 and 18 of 20; coverage 100%; 484.1 mW; misses 0.9575 0.8909 and 0.7139 of the rule; worst hold fill_data[43] at FF
+flat-8,2026-12-25,0500b19,vrc_top,flat timing,14.1,0,3.9,,,,,clean-4: flat timing PASS in func and shift at SS and FF; +14.0 ps hold at SS
+own-8,2026-12-25,0500b19,both,own checks,,,,,,,,clean-4: scan shift through 4 and 38 chains; X-check; flat timing; SLVT 1.6% and 9.4%; floorplan checks at 55.8% and 69.5%: all PASS
+ir-sum-3,2026-12-25,0500b19,both,IR sum,,,,,,,,clean-4: VDD 0.794% + 1.255% = 2.049%; VSS 0.758% + 1.149% = 1.907%; at most 2.5%: pass
+clean-4,2026-12-25,0500b19,both,make signoff,,,,,,,,fresh clone and empty build: SIGNOFF PASS at both levels and every own check passing in 11484 s on ten jobs; its top sign-off ran beside clean-5 part of the time (runs/clean_signoff.rst)

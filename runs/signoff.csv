@@ -19,16 +19,16 @@ vrc_top,bench_miss_rate_fraction,0.9575
 vrc_top,bench_retire_latency_cycles,9
 vrc_top,bench_single_slice_miss_fraction_r100,0.8909
 vrc_top,bench_single_slice_miss_fraction_r48,0.7139
-vrc_top,cell_area_um2,8862.04
+vrc_top,cell_area_um2,8939.38
 vrc_top,core_area_um2,199950
 vrc_top,die_area_um2,199950
 vrc_top,excepted_endpoints,360
 vrc_top,exceptions,12
-vrc_top,hold_slack_ns,0.002471
-vrc_top,max_delays_ns,12.5282
+vrc_top,hold_slack_ns,0.000515
+vrc_top,max_delays_ns,12.5678
 vrc_top,period_ns,0.937
-vrc_top,power_mw,483.924
-vrc_top,setup_slack_ns,0.045141
+vrc_top,power_mw,484.062
+vrc_top,setup_slack_ns,0.022446
 vrc_top,synth_cells,40351
 vrc_top,timed_endpoints,47583
-vrc_top,wire_length_um,902518
+vrc_top,wire_length_um,899160

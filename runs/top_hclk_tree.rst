@@ -106,3 +106,10 @@ passes, but with almost nothing in hand, and the placement that moved with
 the fence also took 22.7 ps of setup. The other checks of the top (design,
 bench, routing, DRC, LVS, IR and the rest) were not run on this layout, and
 it has not been through a clean ``make signoff``.
+
+In the clean run clean-4 at 0500b19 the top gave the same figures in its
+whole sign-off (top-signoff-7, SIGNOFF PASS with 29 checks): 37.4 ps of
+clock-pin slew at TT on ``u_output_assembly.g_slot[7].g_vertex[0].data[17]``,
+0 of 10,555 pins over 60 ps, hclk's mean arrival 128.8 ps at SS, 95.5 ps
+at TT and 76.6 ps at FF, and the hold of +0.5 ps at FF on the same input.
+The class is closed.

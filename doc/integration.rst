@@ -7,7 +7,7 @@ the binning unit to its east, the position shader to its south, and the AHB
 fabric, the GPU PLL and the test controller to its north. These notes give
 what chip integration must provide and what it receives. Figures are from
 the runs named beside them. Unless a figure says otherwise, it comes from
-the clean ``make signoff`` at 15e14bf (run clean-3).
+the clean ``make signoff`` at 0500b19 (run clean-4).
 
 Hand-over
 ---------
@@ -131,38 +131,34 @@ scan shift the tester drives both at 100 MHz. Both clock pins are timed as
 driven by a ``BUFx2_ASAP7_75t_R``.
 
 The insertion delay from each clock pin to the block's registers is given
-below from the top's sign-off at 15e14bf (top-signoff-6): the mean arrival
-over the top's registers, 10,563 clock pins in all, and the latest port
-register with its distance from that mean, which the port-skew check holds
+below from the top's sign-off at 0500b19 (top-signoff-7): the mean arrival
+over the top's registers, 10,555 clock pins in all, and the port register
+farthest from that mean with its distance, which the port-skew check holds
 to 5% of the period (46.85 ps on ``core_clk``). The run's report gives the
 mean and the port registers' spread, not the earliest and latest of every
 register.
 
-========  ======  =========  ====================  ===========
-Clock     Corner  Mean (ps)  Latest port register  Spread (ps)
-                             (ps)
-========  ======  =========  ====================  ===========
-core_clk  SS      654.2      682.6                 28.4
-core_clk  TT      488.4      509.4                 21.0
-core_clk  FF      396.9      413.8                 16.9
-hclk      SS      254.8      267.3                 12.5
-hclk      TT      185.6      195.0                 9.3
-hclk      FF      146.8      155.4                 8.6
-========  ======  =========  ====================  ===========
+========  ======  =========  =====================  ===========
+Clock     Corner  Mean (ps)  Farthest port          Spread (ps)
+                             register (ps)
+========  ======  =========  =====================  ===========
+core_clk  SS      693.8      728.7                  34.9
+core_clk  TT      513.4      538.9                  25.5
+core_clk  FF      413.4      433.4                  20.0
+hclk      SS      128.8      135.4                  6.6
+hclk      TT      95.5       89.0                   6.5
+hclk      FF      76.6       69.8                   6.8
+========  ======  =========  =====================  ===========
 
 The port budgets count from the mean, so the chip's tree should reach the
 block's ``core_clk`` pin earlier than the neighbours' registers by the mean
-insertion delay, 654 ps at SS and 397 ps at FF. The slices have trees of
-their own (246 ps at SS and 147 ps at FF in slice-signoff-7), and the top
+insertion delay, 694 ps at SS and 413 ps at FF. The slices have trees of
+their own (246 ps at SS and 147 ps at FF in slice-signoff-8), and the top
 drives their clock pins that much earlier, so the slices' registers land
-near the top's. Clock slew at the registers reached 66.65 ps at TT on the hclk
-leaves of the AHB slave (60 ps allowed), because the hclk tree stood in a
-channel 95 um from its registers. The flow now builds that tree in the
-strip beside them. On a top laid out that way the mean hclk arrival is
-128.8 ps at SS, 95.5 ps at TT and 76.6 ps at FF, within 6.8 ps for every
-port register, and the clock slew is 37.4 ps at TT (top-hclk-signoff-1,
-``runs/top_hclk_tree.rst``), but that layout has not yet been through a
-clean ``make signoff``. Before the rework of the top's tree, registers behind
+near the top's. The clock slew at the registers is at most 37.4 ps at TT
+(60 ps allowed). The hclk tree stands in the strip beside the AHB slave's
+registers; in clean-3 it stood in a channel 95 um from them and reached
+66.65 ps (``runs/top_hclk_tree.rst``). Before the rework of the top's tree, registers behind
 late clock gates stood up to 96.8 ps from the mean at SS
 (``runs/top_clock_tree.rst``).
 
@@ -210,14 +206,14 @@ the bumps comes on top.
 =========  =====  ======  ======  ============================
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  ============================
-Slice      1.0%   0.79%   0.76%   slice-signoff-7, at 15e14bf
-Top        1.5%   1.25%   1.15%   top-signoff-6, at 15e14bf
-Sum        2.5%   2.05%   1.91%   ir-sum-2 (scripts/check_ir_sum.py)
+Slice      1.0%   0.79%   0.76%   slice-signoff-8, at 0500b19
+Top        1.5%   1.26%   1.15%   top-signoff-7, at 0500b19
+Sum        2.5%   2.05%   1.91%   ir-sum-3 (scripts/check_ir_sum.py)
 =========  =====  ======  ======  ============================
 
 Both shares are met on the denser M8 and M9 grid (``runs/top_ir_grid.rst``). The worst point is in ``u_slice2``
-at (339.8, 34.5) um. The workload takes 483.9 mW at TT (top-signoff-6),
-469.1 mW of it in the eight slices (58.64 mW each, slice-signoff-7).
+at (339.8, 34.5) um. The workload takes 484.1 mW at TT (top-signoff-7),
+469.1 mW of it in the eight slices (58.64 mW each, slice-signoff-8).
 
 Test
 ----
@@ -243,7 +239,7 @@ slice ``s`` chains 0 to 2
 An inverted chain gives out the complement of what was shifted in, because
 ASAP7's scan flop has only an inverted output. A full load takes 2,097
 shifts, about 21 us at 100 MHz. The lengths, polarities and order were
-traced on the final netlists of the clean run at 15e14bf (clean-3), and a
+traced on the final netlists of the clean run at 0500b19 (clean-4), and a
 pattern was flushed through all 38 chains in simulation (``make
 scan-shift-top``). The
 flop order of each chain is written by the stitching to
@@ -310,27 +306,35 @@ of the slice and of the block are registered.
 Open items
 ----------
 
-The clean ``make signoff`` at 15e14bf (clean-3) gives SIGNOFF PASS for the
-slice (slice-signoff-7) and SIGNOFF FAIL for the top on its clock-pin slew
-alone (top-signoff-6), and the project's own checks pass. The block is not
-signed off, and these items stay open:
+The clean ``make signoff`` at 0500b19 (clean-4) gives SIGNOFF PASS for the
+slice (slice-signoff-8) and for the top (top-signoff-7), and the project's
+own checks pass, and so do the hand-off views with their checks
+(handoff-4). These items stay open:
 
 ===========================  ==================  ==================  ==================
 Item                         Limit               Figure              Run
 ===========================  ==================  ==================  ==================
-Top clock-pin slew at TT     60 ps               66.65 ps            top-signoff-6
-One slice's miss rate at     0.95 of the rule    0.891               top-signoff-6
+One slice's miss rate at     0.95 of the rule    0.891               top-signoff-7
 a 100-cycle round trip
-One slice's miss rate at     0.95 of the rule    0.714               top-signoff-6
+One slice's miss rate at     0.95 of the rule    0.714               top-signoff-7
 a 48-cycle round trip
-Slices' SS timing model      10 ps               -14.3 ps at func    handoff-3
-against flat timing                              SS, on the safe
-                                                 side
 ===========================  ==================  ==================  ==================
 
-The clock slew has a fix in the flow (``runs/top_hclk_tree.rst``) that has
-not yet run through a clean ``make signoff``. The miss rates bind only
-when one slice takes every miss: misses spread over the slices run at the
-rule (1.000 at R = 32), and a single slice reaches 0.958 at a 256-cycle
-round trip. The timing model reads one input of the slice 14.3 ps worse
-than it is, so a chip timed with it keeps that much in hand on the path.
+The miss rates bind only when one slice takes every miss: misses spread
+over the slices run at the rule (1.000 at R = 32), and a single slice
+reaches 0.958 at a 256-cycle round trip.
+
+Thirty-one ``fill_data`` inputs of the slice carry up to 21.3 fF of the
+slice's own wire at the pin in its timing model, because their first
+buffer sits up to 95 um inside. A chip timed with the model sees that
+capacitance lumped at the pin, which errs on the safe side: on the top of
+clean-3 it read one input 14.3 ps worse than flat timing. On this release
+every worst slack agrees within 0.1 ps. A port buffer at each such pin,
+added on the routed slice, keeps the wire inside the model; it is on the
+branch ``portbuf`` and not in this release (``runs/handoff.rst``).
+
+The top's hold at FF has 0.5 ps in hand on the input ``fill_data[43]``
+into the fill router, because sign-off's extraction reads that path about
+3 ps faster than the flow's. The chip's timing must keep the constraints'
+minimum input delay (0 ps from the mean clock arrival) at the block's
+inputs, since the block has almost nothing beyond it there.

@@ -185,3 +185,30 @@ sign-off's, so the two extractions account for it. That top takes 419
 hold buffers instead of 68, and reads +64.0 ps setup and +10.0 ps hold in
 the flow, at 69.5% utilization. Neither change had been through sign-off
 when it was committed; the clean run at 90741e6 is their test.
+
+On the clean run at 0500b19
+---------------------------
+
+``make -k handoff HANDOFF_SLICE_RUN=slice-signoff-8
+HANDOFF_TOP_RUN=top-signoff-7`` on the build of clean-4 (run handoff-4,
+331 s on three threads) wrote both levels' views, which pass against the
+layout, and every worst slack of the top on the models agrees with flat
+timing within 0.1 ps, in both modes at SS, TT and FF::
+
+    func_SS   setup into slices   flat     95.0  model     95.0  difference    +0.0 ps  ok
+    model against flat timing: PASS (0 faults, limit 10.0 ps)
+    build/handoff/manifest.tsv: 29 files, slice from slice-signoff-8 (0500b19), top from top-signoff-7 (0500b19)
+
+The manifest gives the checkout as ``0500b19+changes``, because the
+clone held the sign-off figures that ``--record`` had written and this
+build's layout picture and run rows, none of which a view reads.
+
+The slice is clean-3's, so its inputs still carry their own wire at the
+pin in the SS model (up to 21.3 fF). The top of clean-4 drives
+``fill_data[30]`` of slice 7 along another buffer chain, and the worst
+path into the slices now reads the same on the model and flat. Endpoint by
+endpoint the model still differs from flat by up to +20.9 ps on the top's
+own ends at func SS (``u_assembly_queue.slot_ready[50]``), the class
+traced above to the flat session's delay of one top cell's arc. The port
+buffers of 641920d, which keep the wire inside the model, stay on the
+branch ``portbuf``.

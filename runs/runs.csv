@@ -139,3 +139,6 @@ flat-8,2026-12-25,0500b19,vrc_top,flat timing,14.1,0,3.9,,,,,clean-4: flat timin
 own-8,2026-12-25,0500b19,both,own checks,,,,,,,,clean-4: scan shift through 4 and 38 chains; X-check; flat timing; SLVT 1.6% and 9.4%; floorplan checks at 55.8% and 69.5%: all PASS
 ir-sum-3,2026-12-25,0500b19,both,IR sum,,,,,,,,clean-4: VDD 0.794% + 1.255% = 2.049%; VSS 0.758% + 1.149% = 1.907%; at most 2.5%: pass
 clean-4,2026-12-25,0500b19,both,make signoff,,,,,,,,fresh clone and empty build: SIGNOFF PASS at both levels and every own check passing in 11484 s on ten jobs; its top sign-off ran beside clean-5 part of the time (runs/clean_signoff.rst)
+handoff-4,2026-12-25,0500b19,both,hand-off,,,,,,,,make -k handoff on the clean-4 build (331 s on three threads): views pass against the layout at both levels; model against flat timing PASS within 0.1 ps in every mode and corner; manifest of 29 files written (runs/handoff.rst)
+bench-netlist-5,2026-12-25,0500b19,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-4 build: 1.0000 triangles per clock; lookup latency 8; retire latency 9
+withdrawn-5,2026-12-25,0500b19,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-4 build: 63 files; none names fakeram_256x128

@@ -82,6 +82,27 @@ and the same for latency. A log whose figures are over their goals
 ``FAIL retire_latency_cycles 10, goal at most 9`` and
 ``FAIL hit_triangles_per_clock 0.9850, goal at least 0.99``.
 
+On the clean runs
+-----------------
+
+``make bench-netlist`` and ``make check-withdrawn`` ran on the build of
+each clean ``make signoff`` after it, on its final netlists:
+
+==========  ========  ===========  ========  ========  ====================
+Clean run   Commit    Triangles    Lookup    Retire    Withdrawn macro
+                      per clock    latency   latency
+==========  ========  ===========  ========  ========  ====================
+clean-2     ba8d641   1.0000       8         9         none in 63 files
+clean-3     15e14bf   1.0000       8         9         none in 63 files
+clean-4     0500b19   1.0000       8         9         none in 63 files
+clean-5     90741e6   1.0000       8         9         none in 63 files
+==========  ========  ===========  ========  ========  ====================
+
+The runs are bench-netlist-2 to -5 and withdrawn-2 to -5 in
+``runs/runs.csv``; clean-4's are those of release 1.0. On clean-4 and
+clean-5 the workload's window runs from 2477.9 ns to 4061.4 ns, as on
+the RTL.
+
 Withdrawn macro
 ---------------
 

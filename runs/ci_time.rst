@@ -82,3 +82,8 @@ At 792ab06, with the top's new placement and clock tree and the slice
 bench's workload run, a fresh clone on four threads passed all ten steps
 in 904 s on an idle machine (ci-trial-6). At 15e14bf the same trial beside
 the top's sign-off trial took 1,050 s (ci-trial-5).
+
+At e499f98, the release commit's flow, a fresh clone on four threads with
+an empty home passed all ten steps in 922 s beside one top sign-off run on
+eight jobs (ci-trial-8). At 2ee7436 the same trial took 2,790 s beside two
+clean runs (ci-trial-7), which is no measure of CI time.

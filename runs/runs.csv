@@ -142,3 +142,4 @@ clean-4,2026-12-25,0500b19,both,make signoff,,,,,,,,fresh clone and empty build:
 handoff-4,2026-12-25,0500b19,both,hand-off,,,,,,,,make -k handoff on the clean-4 build (331 s on three threads): views pass against the layout at both levels; model against flat timing PASS within 0.1 ps in every mode and corner; manifest of 29 files written (runs/handoff.rst)
 bench-netlist-5,2026-12-25,0500b19,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-4 build: 1.0000 triangles per clock; lookup latency 8; retire latency 9
 withdrawn-5,2026-12-25,0500b19,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-4 build: 63 files; none names fakeram_256x128
+ci-trial-8,2026-12-25,e499f98,both,CI,,,,,,,,fresh clone with four threads and an empty home beside one top sign-off run (eight jobs): 10 of 10 steps passed in 922 s

@@ -123,7 +123,8 @@ differ from clean-2's by about 2 ps. The pin's capacitance in the model,
 14.6 fF, is mostly the slice's own wire from the pin to its first cell,
 which the model puts at the pin where flat timing sees it behind the
 wire's resistance. Whether that accounts for the difference was not
-checked. The miss stands in the pending list as ``handoff-model-timing``.
+checked. The miss stood in the pending list as ``handoff-model-timing``
+until clean-4's hand-off passed (below).
 
 The model's input wire: cause and fix
 -------------------------------------

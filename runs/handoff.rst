@@ -187,6 +187,28 @@ hold buffers instead of 68, and reads +64.0 ps setup and +10.0 ps hold in
 the flow, at 69.5% utilization. Neither change had been through sign-off
 when it was committed; the clean run at 90741e6 is their test.
 
+Sign-off of the branch's top. ``signoff run signoff/vrc_top.toml --only
+slack,clocks,electrical -j 8`` on the top of top-holdmargin-1 (run
+top-portbuf-signoff-1, 66 minutes) passes slack, with hold at FF now +5.5
+ps (``u_slice1/miss_index[0]`` into the miss arbiter) and setup +63.1 ps,
+and clocks (39.4 ps of slew at TT). It fails electrical::
+
+    fail slew/func/SS: 10 pins over; worst u_slice4/scan_mode 0.7997 ns (at most 0.3199), u_slice7/scan_mode 0.797 ns (at most 0.3199)
+
+With a port buffer behind the slices' ``scan_mode`` pin, the pin carries
+0.68 fF instead of 9.98 fF in the SS model. On clean-4's top the setup
+repair at placement had built a tree of nine buffers on that net; on the
+branch's top it built none, the top's port stayed unbuffered (the
+functional constraints hold it at 0, and ``buffer_ports`` passes over it),
+and the ECO's scan tree repair, which adds one buffer between a driver and
+the middle of its loads, could not reach slices in all four quarters. A
+buffer at the top's ``scan_mode`` pin before repair was tried (run
+top-scanport-1): repair still built no tree behind it, and the ECO left
+the same net over 290 ps, so it was not kept. The branch is therefore not
+ready for a clean run. Either the slice's ECO keeps its port buffers off
+the ports that the constraints hold constant, or the top's scan tree
+repair splits such loads into groups; neither is done yet.
+
 On the clean run at 0500b19
 ---------------------------
 

@@ -46,4 +46,5 @@ arc about 20 ps slower than its table (``runs/handoff.rst``); and the SRAM
 views are typical only, so every figure that rests on them is an
 estimate. The first two have fixes on the branch ``portbuf`` whose clean
 run (clean-5) was stopped by the machine's memory during the top's
-sign-off.
+sign-off, and whose top then failed the electrical check on the slices'
+``scan_mode`` pins (top-portbuf-signoff-1).

@@ -143,3 +143,5 @@ handoff-4,2026-12-25,0500b19,both,hand-off,,,,,,,,make -k handoff on the clean-4
 bench-netlist-5,2026-12-25,0500b19,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-4 build: 1.0000 triangles per clock; lookup latency 8; retire latency 9
 withdrawn-5,2026-12-25,0500b19,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-4 build: 63 files; none names fakeram_256x128
 ci-trial-8,2026-12-25,e499f98,both,CI,,,,,,,,fresh clone with four threads and an empty home beside one top sign-off run (eight jobs): 10 of 10 steps passed in 922 s
+top-portbuf-signoff-1,2026-12-25,90741e6,vrc_top,sign-off,63.1,0,5.5,,,,,signoff --only slack clocks electrical (eight jobs) on top-holdmargin-1: slack PASS with hold +5.5 ps at FF (u_slice1/miss_index[0] into the miss arbiter); clocks PASS (slew 39.4 ps; port skew 34.1 ps); electrical FAIL on 10 slice scan_mode pins at up to 799.7 ps against 319.9 at SS
+top-scanport-1,2026-12-25,b478715,vrc_top,final,,,,,,,,branch portbuf with a buffer at the scan_mode pin before repair (a worktree change not committed): repair built no tree behind it and the ECO still left the net to the eight slices over 290 ps; not kept

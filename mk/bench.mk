@@ -76,3 +76,13 @@ slice-bench: $(SLICE_BENCH_BUILD)/verilator/vrc_slice_tb
 		fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Copies of the project with one fault each in the slice's fill writes. The script
+# fails unless every copy fails its named run with the named message.
+
+FILL_WRITE_FAULTS_BUILD := $(BUILD)/fill_write_faults
+
+.PHONY: fill-write-faults
+
+fill-write-faults:
+	python3 tests/cases/fill_write_faults.py $(FILL_WRITE_FAULTS_BUILD)

@@ -30,6 +30,8 @@ module vrc_tb;
   localparam real MODEL_RATE_SHARE = 0.95;
   localparam int WINDOW_REQUESTS = 1000;
   localparam int SINGLE_TRIANGLES = 390;
+  localparam int ENTRY_REUSE_MIN = 8;
+  localparam int ENTRY_CYCLE_FULL = 9;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -190,6 +192,8 @@ module vrc_tb;
   longint  draw_gate_edge = 0;
   bit      once_mode = 1'b0;
   longint  request_log[$];
+  longint  reuse_log[$];
+  longint  fill_seen_edge[int];
   longint  leave_log[$];
   realtime leave_time_log[$];
   int      sequence_count = 0;
@@ -342,6 +346,7 @@ module vrc_tb;
       $display("%0d: fill tag 0x%03h", core_edge, fill_now.tag);
     tag_index.delete(int'(fill_now.tag));
     fetch_tag.delete(fill_now.index);
+    fill_seen_edge[int'(fill_now.tag)] = core_edge;
     foreach (flights[number])
       for (int lane = 0; lane < 3; lane++)
         if (flights[number].triangle.indices[lane] == fill_now.index
@@ -395,6 +400,7 @@ module vrc_tb;
     fetch_tag[shreq_index] = int'(shreq_tag);
     loaded[shreq_index] = 1'b1;
     requested[shreq_index] = 1'b1;
+    reuse_log.push_back(fill_seen_edge.exists(int'(shreq_tag)) ? core_edge - fill_seen_edge[int'(shreq_tag)] : -1);
     request_log.push_back(core_edge);
     if (count_enabled)
       count_misses++;
@@ -835,6 +841,8 @@ module vrc_tb;
   // Starts the segment logs and the once-only request check
   task automatic segment(bit once);
     request_log.delete();
+    reuse_log.delete();
+    fill_seen_edge.delete();
     leave_log.delete();
     leave_time_log.delete();
     requested.delete();
@@ -1101,16 +1109,20 @@ module vrc_tb;
   // Misses per clock over whole waves in steady state, as a share of the rule's rate. A wave
   // is the misses that the rule allows in one round trip, so the window starts at the third
   // wave and takes as many whole waves as make at least WINDOW_REQUESTS requests.
-  task automatic wave_fraction(input int round_trip, input int table_depth, output real fraction);
+  function automatic void wave_window(input int round_trip, input int table_depth, output int first, output int last);
     int wave;
     int waves;
-    int first;
-    int last;
-    real rule;
     wave = round_trip < table_depth ? round_trip : table_depth;
     waves = (WINDOW_REQUESTS + wave - 1) / wave;
     first = 2 * wave;
     last = first + waves * wave;
+  endfunction
+
+  task automatic wave_fraction(input int round_trip, input int table_depth, output real fraction);
+    int first;
+    int last;
+    real rule;
+    wave_window(round_trip, table_depth, first, last);
     fraction = 0.0;
     if (last >= request_log.size()) begin
       fail($sformatf("%0d requests, too few for a window up to request %0d", request_log.size(), last));
@@ -1120,6 +1132,46 @@ module vrc_tb;
     if (rule > 1.0)
       rule = 1.0;
     fraction = log_rate(request_log, first, last) / rule;
+  endtask
+
+  // A fill written on arrival frees its entry three edges after it crosses the port, a
+  // lookup can allocate the entry on the next edge, and the request leaves four edges
+  // later, so no entry comes back in fewer than eight edges. In a full table the entry is
+  // allocated one edge later. A fill held in its entry frees it two edges later than
+  // one written on arrival, so each window's shortest cycle must be eight or nine edges.
+  task automatic check_entry_cycles(int round_trip);
+    int first;
+    int last;
+    longint shortest;
+    longint longest;
+    longint total;
+    int count;
+    foreach (reuse_log[n])
+      if (reuse_log[n] >= 0 && reuse_log[n] < ENTRY_REUSE_MIN)
+        fail($sformatf("request %0d sent %0d edges after its entry's last fill", n, reuse_log[n]));
+    wave_window(round_trip, miss_entries, first, last);
+    shortest = -1;
+    longest = 0;
+    total = 0;
+    count = 0;
+    for (int n = first; n <= last && n < reuse_log.size(); n++)
+      if (reuse_log[n] >= 0) begin
+        if (shortest < 0 || reuse_log[n] < shortest)
+          shortest = reuse_log[n];
+        if (reuse_log[n] > longest)
+          longest = reuse_log[n];
+        total += reuse_log[n];
+        count++;
+      end
+    if (count == 0) begin
+      fail($sformatf("no entry used twice in the window at a round trip of %0d", round_trip));
+      return;
+    end
+    $display("fill to the entry's next request at a round trip of %0d: %0d to %0d edges, mean %0.2f over %0d",
+             round_trip, shortest, longest, real'(total) / count, count);
+    if (shortest > ENTRY_CYCLE_FULL)
+      fail($sformatf("shortest entry cycle %0d edges at a round trip of %0d, expected %0d or %0d",
+                     shortest, round_trip, ENTRY_REUSE_MIN, ENTRY_CYCLE_FULL));
   endtask
 
   // One slice takes every miss; a checksum of 0 skips the comparison with the model's stream
@@ -1139,6 +1191,7 @@ module vrc_tb;
       fail("single-slice miss stream differs from the model's");
     wave_fraction(round_trip, miss_entries, fraction);
     $display("single-slice misses at a round trip of %0d: %0.4f of the rule", round_trip, fraction);
+    check_entry_cycles(round_trip);
   endtask
 
   task automatic test_misses();

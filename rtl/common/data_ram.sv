@@ -1,4 +1,4 @@
-// Position store half: one fakeram_256x64, word = {way[1:0], set}
+// Position store half: one fakeram_256x64, word = {way[2:1], set}
 module data_ram (
   input  logic        clk,
   input  logic        scan_mode,

@@ -1,8 +1,12 @@
 // Data store access: retire reads from the four data macros or from a miss
 // entry that still holds its fill, and fill writes into any pair whose macros
-// the read does not use. A read served by an entry leaves its pair free. One
-// multiplexer over the entries serves both, so a read from an entry writes that
-// entry's fill through when its pair is free.
+// the read does not use. A fill is written straight from the slice input
+// register when its pair is free on arrival. Otherwise its entry holds it, and
+// one multiplexer over the entries serves both later writes and reads from an
+// entry, so a read from an entry writes that entry's fill through when its pair
+// is free. A read served by an entry leaves its pair free. Way w of set s lies
+// in pair w[0] ^ s[0], so that the low ways, which the victim rule favours, are
+// spread over both pairs.
 module data_store
   import vrc_pkg::*;
 #(
@@ -23,18 +27,24 @@ module data_store
 
   // miss table
   input  logic [MISS_ENTRIES-1:0]          entry_held,
+  input  logic [MISS_ENTRIES-1:0]          entry_pair,
   input  logic [MISS_ENTRIES*SET_BITS-1:0] entry_set_flat,
   input  logic [MISS_ENTRIES*WAY_BITS-1:0] entry_way_flat,
   output logic [MISS_ENTRIES-1:0]          data_select,
   input  logic [POS_BITS-1:0]              entry_data,
-  output logic [MISS_ENTRIES-1:0]          written
+  output logic [MISS_ENTRIES-1:0]          written,
+
+  // fill on arrival
+  input  logic [MISS_ENTRIES-1:0]          arrival_select,
+  input  logic [POS_BITS-1:0]              arrival_data,
+  output logic                             arrival_written
 );
 
   localparam int HALF_BITS = POS_BITS / 2;
   localparam int ADDRESS_BITS = 2 + SET_BITS;
 
-  logic [SET_BITS-1:0] entry_set [MISS_ENTRIES];
-  logic [WAY_BITS-1:0] entry_way [MISS_ENTRIES];
+  logic [SET_BITS-1:0]     entry_set [MISS_ENTRIES];
+  logic [WAY_BITS-1:0]     entry_way [MISS_ENTRIES];
 
   for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_fields
     assign entry_set[e] = entry_set_flat[e*SET_BITS +: SET_BITS];
@@ -43,9 +53,11 @@ module data_store
 
   // Read, first cycle: macro address and entry match
   logic [MISS_ENTRIES-1:0] read_match;
+  logic                    read_pair;
   logic [ADDRESS_BITS-1:0] read_address;
 
-  assign read_address = {read_way[1:0], read_set};
+  assign read_pair = read_way[0] ^ read_set[0];
+  assign read_address = {read_way[2:1], read_set};
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
@@ -77,7 +89,7 @@ module data_store
 
   always_ff @(posedge clk) begin
     second_tag <= read_tag;
-    second_pair <= read_way[2];
+    second_pair <= read_pair;
     second_select <= read_match;
     second_address <= read_address;
   end
@@ -102,16 +114,16 @@ module data_store
     if (second_from_entry) begin
       data_select = second_select;
       write_pair = second_pair;
-      write_enable = ~(read_from_macro & (read_way[2] == second_pair)) & |(second_select & entry_held);
+      write_enable = ~(read_from_macro & (read_pair == second_pair)) & |(second_select & entry_held);
       write_address = second_address;
     end else begin
       if (read_valid) begin
-        write_pair = candidate_valid[~read_way[2]] ? ~read_way[2] : read_way[2];
+        write_pair = candidate_valid[~read_pair] ? ~read_pair : read_pair;
       end else begin
         write_pair = ~candidate_valid[0];
       end
       data_select = candidate_select[write_pair];
-      write_enable = candidate_valid[write_pair] & ~(read_from_macro & (read_way[2] == write_pair));
+      write_enable = candidate_valid[write_pair] & ~(read_from_macro & (read_pair == write_pair));
       write_address = candidate_address[write_pair];
     end
   end
@@ -123,7 +135,7 @@ module data_store
   for (genvar p = 0; p < 2; p++) begin : g_candidate
     always_comb begin
       for (int e = 0; e < MISS_ENTRIES; e++) begin
-        waiting[p][e] = entry_held[e] & ~written[e] & (entry_way[e][2] == 1'(p));
+        waiting[p][e] = entry_held[e] & ~written[e] & (entry_pair[e] == 1'(p));
       end
     end
 
@@ -143,29 +155,51 @@ module data_store
       candidate_address[p] = '0;
       for (int e = 0; e < MISS_ENTRIES; e++) begin
         candidate_address[p] = candidate_address[p]
-                             | ({entry_way[e][1:0], entry_set[e]} & {ADDRESS_BITS{candidate_select[p][e]}});
+                             | ({entry_way[e][2:1], entry_set[e]} & {ADDRESS_BITS{candidate_select[p][e]}});
       end
     end
   end
 
-  // Macros: pair p = way[2], even macro x and y, odd macro z and w
+  // Fill on arrival, into a pair that neither the read nor an entry write takes
+  logic                    arrival_valid;
+  logic                    arrival_pair;
+  logic [ADDRESS_BITS-1:0] arrival_address;
+
+  always_comb begin
+    arrival_pair = 1'b0;
+    arrival_address = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      arrival_pair = arrival_pair | (entry_pair[e] & arrival_select[e]);
+      arrival_address = arrival_address | ({entry_way[e][2:1], entry_set[e]} & {ADDRESS_BITS{arrival_select[e]}});
+    end
+  end
+
+  assign arrival_valid = |arrival_select;
+  assign arrival_written = arrival_valid
+                         & ~(read_from_macro & (read_pair == arrival_pair))
+                         & ~(write_enable & (write_pair == arrival_pair));
+
+  // Macros: even macro x and y, odd macro z and w
   logic [HALF_BITS-1:0] macro_read [4];
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     localparam bit PAIR = 1'(m / 2);
     logic pair_read;
     logic pair_write;
+    logic pair_arrival;
 
-    assign pair_read = read_from_macro & (read_way[2] == PAIR);
+    assign pair_read = read_from_macro & (read_pair == PAIR);
     assign pair_write = write_enable & (write_pair == PAIR);
+    assign pair_arrival = arrival_written & (arrival_pair == PAIR);
 
     data_ram u_data (
       .clk        (clk),
       .scan_mode  (scan_mode),
-      .enable     (pair_read | pair_write),
-      .write_en   (pair_write),
-      .addr       (pair_write ? write_address : read_address),
-      .write_data (entry_data[(m % 2)*HALF_BITS +: HALF_BITS]),
+      .enable     (pair_read | pair_write | pair_arrival),
+      .write_en   (pair_write | pair_arrival),
+      .addr       (pair_write ? write_address : (pair_arrival ? arrival_address : read_address)),
+      .write_data (pair_write ? entry_data[(m % 2)*HALF_BITS +: HALF_BITS]
+                              : arrival_data[(m % 2)*HALF_BITS +: HALF_BITS]),
       .read_data  (macro_read[m])
     );
   end

@@ -46,11 +46,14 @@ module miss_table
 
   // data store side
   output logic [MISS_ENTRIES-1:0]              entry_held,
+  output logic [MISS_ENTRIES-1:0]              entry_pair,
   output logic [MISS_ENTRIES*SET_BITS-1:0]     entry_set_flat,
   output logic [MISS_ENTRIES*WAY_BITS-1:0]     entry_way_flat,
   input  logic [MISS_ENTRIES-1:0]              data_select,
   output logic [POS_BITS-1:0]                  data_out,
   input  logic [MISS_ENTRIES-1:0]              written,
+  output logic [MISS_ENTRIES-1:0]              arrival_select,
+  input  logic                                 arrival_written,
   output logic                                 any_busy
 );
 
@@ -59,6 +62,7 @@ module miss_table
   logic [MISS_ENTRIES-1:0] busy;
   logic [MISS_ENTRIES-1:0] sent;
   logic [MISS_ENTRIES-1:0] filled;
+  logic [MISS_ENTRIES-1:0] stored;
   logic [REM_BITS-1:0]     entry_remainder [MISS_ENTRIES];
   logic [SET_BITS-1:0]     entry_set [MISS_ENTRIES];
   logic [WAY_BITS-1:0]     entry_way [MISS_ENTRIES];
@@ -94,16 +98,22 @@ module miss_table
   // Only an entry whose request has left and that has no fill takes one
   assign fill_take = fill_select & busy & sent & ~filled;
 
-  // Entry state
+  assign arrival_select = fill_take;
+
+  // Entry state. An entry whose fill went into the data store on arrival is
+  // freed on that edge but stays filled for one more, so that a hit which
+  // matched it on the fill edge still finds it filled at the output register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
       sent <= '0;
       filled <= '0;
+      stored <= '0;
     end else begin
-      busy <= (busy | allocate_select) & ~written;
-      sent <= (sent | taken_select) & ~written;
-      filled <= (filled | fill_take) & ~written;
+      busy <= (busy | allocate_select) & ~written & ~(fill_take & {MISS_ENTRIES{arrival_written}});
+      sent <= (sent | taken_select) & ~written & ~stored;
+      filled <= (filled | fill_take) & ~written & ~stored;
+      stored <= fill_take & {MISS_ENTRIES{arrival_written}};
     end
   end
 
@@ -129,13 +139,17 @@ module miss_table
     logic [REM_BITS-1:0] remainder;
     logic [SET_BITS-1:0] set;
     logic [WAY_BITS-1:0] way;
+    logic                pair;
     logic [POS_BITS-1:0] data;
 
     always_ff @(posedge field_clock) begin
       remainder <= update_remainder;
       set <= update_set;
       way <= update_way;
+      pair <= update_way[0] ^ update_set[0];
     end
+
+    assign entry_pair[e] = pair;
 
     always_ff @(posedge data_clock) begin
       data <= fill_data;
@@ -176,7 +190,7 @@ module miss_table
   assign match_filled = |(match_select & filled);
 
   assign entry_filled = filled;
-  assign entry_held = busy & filled;
+  assign entry_held = busy & filled & ~stored;
   assign any_busy = |busy;
 
   // Fill data for the data store

@@ -245,11 +245,14 @@ module vrc_slice
 
   // Miss table
   logic [MISS_ENTRIES-1:0]          entry_held;
+  logic [MISS_ENTRIES-1:0]          entry_pair;
   logic [MISS_ENTRIES*SET_BITS-1:0] entry_set;
   logic [MISS_ENTRIES*WAY_BITS-1:0] entry_way;
   logic [MISS_ENTRIES-1:0]          data_select;
   logic [POS_BITS-1:0]              entry_data;
   logic [MISS_ENTRIES-1:0]          written;
+  logic [MISS_ENTRIES-1:0]          arrival_select;
+  logic                             arrival_written;
   logic                             entries_busy;
 
   miss_table #(
@@ -283,11 +286,14 @@ module vrc_slice
     .miss_index       (miss_index),
     .miss_entry       (miss_entry),
     .entry_held       (entry_held),
+    .entry_pair       (entry_pair),
     .entry_set_flat   (entry_set),
     .entry_way_flat   (entry_way),
     .data_select      (data_select),
     .data_out         (entry_data),
     .written          (written),
+    .arrival_select   (arrival_select),
+    .arrival_written  (arrival_written),
     .any_busy         (entries_busy)
   );
 
@@ -306,11 +312,15 @@ module vrc_slice
     .read_data       (read_data),
     .read_data_tag   (read_data_tag),
     .entry_held      (entry_held),
+    .entry_pair      (entry_pair),
     .entry_set_flat  (entry_set),
     .entry_way_flat  (entry_way),
     .data_select     (data_select),
     .entry_data      (entry_data),
-    .written         (written)
+    .written         (written),
+    .arrival_select  (arrival_select),
+    .arrival_data    (fill_data_q),
+    .arrival_written (arrival_written)
   );
 
   // Idle

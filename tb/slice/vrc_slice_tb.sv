@@ -903,9 +903,12 @@ module vrc_slice_tb;
 
   // Resets, sweeps and test mode
 
+  // Sets of the test-mode fills, whose word addresses differ in every bit
+  localparam int SCAN_SETS [2] = '{9, 54};
+  localparam int SCAN_WAYS = 5;
+
   task automatic test_reset();
-    bit [127:0] kept [2];
-    int ways [2];
+    bit [127:0] kept [2][SCAN_WAYS];
 
     // Traffic, then a reset with every entry busy and requests held back
     auto_fill = 1'b0;
@@ -952,21 +955,27 @@ module vrc_slice_tb;
     leave_test_mode();
     wait_ready();
 
-    // Fills written while scan_mode is high must not reach the data store
+    // Fills written while scan_mode is high must not reach the data store. Ways 0
+    // to 4 of sets 9 and 54 lie in both pairs.
     set_head(sequence_number);
-    ways[0] = 0;
-    ways[1] = 4;
-    beat(3'b111, 9, pattern(200), 9, pattern(201), 9, pattern(202));
-    beat(3'b011, 9, pattern(203), 9, pattern(204));
+    for (int k = 0; k < 2; k++) begin
+      beat(3'b111, SCAN_SETS[k], pattern(200 + 10 * k), SCAN_SETS[k], pattern(201 + 10 * k),
+           SCAN_SETS[k], pattern(202 + 10 * k));
+      beat(3'b011, SCAN_SETS[k], pattern(203 + 10 * k), SCAN_SETS[k], pattern(204 + 10 * k));
+    end
     wait_quiet();
-    kept[0] = store[9][0];
-    kept[1] = store[9][4];
+    for (int k = 0; k < 2; k++)
+      for (int w = 0; w < SCAN_WAYS; w++)
+        kept[k][w] = store[SCAN_SETS[k]][w];
     invalidate();
     wait_ready();
     auto_fill = 1'b0;
     set_head(sequence_number);
-    beat(3'b111, 9, pattern(210), 9, pattern(211), 9, pattern(212));
-    beat(3'b011, 9, pattern(213), 9, pattern(214));
+    for (int k = 0; k < 2; k++) begin
+      beat(3'b111, SCAN_SETS[k], pattern(220 + 10 * k), SCAN_SETS[k], pattern(221 + 10 * k),
+           SCAN_SETS[k], pattern(222 + 10 * k));
+      beat(3'b011, SCAN_SETS[k], pattern(223 + 10 * k), SCAN_SETS[k], pattern(224 + 10 * k));
+    end
     wait_quiet();
     enter_test_mode();
     wait_edges(3);
@@ -976,11 +985,12 @@ module vrc_slice_tb;
     scan_blocks_writes = 1'b0;
     leave_test_mode();
     wait_ready();
-    for (int k = 0; k < 2; k++) begin
-      store[9][ways[k]] = kept[k];
-      stored[9][ways[k]] = 1'b1;
-      read_back(9, ways[k]);
-    end
+    for (int k = 0; k < 2; k++)
+      for (int w = 0; w < SCAN_WAYS; w++) begin
+        store[SCAN_SETS[k]][w] = kept[k][w];
+        stored[SCAN_SETS[k]][w] = 1'b1;
+        read_back(SCAN_SETS[k], w);
+      end
     wait_quiet();
     auto_fill = 1'b1;
   endtask
@@ -989,7 +999,7 @@ module vrc_slice_tb;
 
   // Occupy entries 0 to count-1 with misses that wait for their fills. Entry k
   // goes to set base + (k + shift) / 8, so a shift of 4 moves entry 31 from way
-  // 7 to way 3, into the other pair.
+  // 7 of set 3 to way 3 of set 4, into the other pair.
   task automatic occupy(int count, int base, int shift, int salt);
     for (int k = 0; k < count; k++)
       lookup(base + (k + shift) / 8, pattern(1000 * salt + k));
@@ -1081,7 +1091,152 @@ module vrc_slice_tb;
     wait_quiet();
     read_back(3, 0);
     wait_quiet();
+
+    test_fill_writes();
     auto_fill = 1'b1;
+  endtask
+
+  // Fill writes, on arrival and from the entry
+
+  // A fill is written into its pair on arrival unless a read from the macros of
+  // that pair, or a write from an entry, takes the pair in the cycle that records
+  // it. A read captured with the fill does so. Ours go to set 32, where no entry
+  // is busy, in the fill's pair to hold it back or in the other pair.
+  localparam int BLOCK_SET = 32;
+  localparam int HELD_SET = 10;
+
+  function automatic int pair_of(int set, int way);
+    return (set ^ way) & 1;
+  endfunction
+
+  // The way of BLOCK_SET that lies in the given pair
+  function automatic int block_way(int pair);
+    return pair ^ (BLOCK_SET & 1);
+  endfunction
+
+  task automatic fill_beside_read(int e, bit blocked, int delay);
+    int pair;
+    pair = pair_of(entries[e].set, entries[e].way);
+    send_fill(e, delay);
+    read_back(BLOCK_SET, block_way(blocked ? pair : 1 - pair), delay);
+  endtask
+
+  // With no other entry busy, an entry written on arrival is freed on the edge
+  // after its fill is captured, and slice_idle rises one edge later. A fill held
+  // back by a read is written from its entry on the third edge, which frees the
+  // entry, so slice_idle then rises on the fourth.
+  task automatic lone_fill(int e, bit blocked);
+    int capture;
+    int idle_edge;
+    for (int k = 0; k < entry_count; k++)
+      if (k != e && entries[k].state != FREE)
+        fail($sformatf("entry %0d busy beside the lone fill of entry %0d", k, e));
+    capture = now + 3;
+    idle_edge = capture + 2 + 2 * int'(blocked);
+    fill_beside_read(e, blocked, 2);
+    while (now < idle_edge + 2) begin
+      step();
+      if (now >= capture && slice_idle != (now >= idle_edge))
+        fail($sformatf("slice_idle %0d after the fill of entry %0d captured on edge %0d (held back %0d), expected idle from edge %0d",
+                       slice_idle, e, capture, blocked, idle_edge));
+    end
+  endtask
+
+  task automatic test_fill_writes();
+    int number;
+    int set;
+
+    // Stored ways for the reads beside the fills
+    clean_start();
+    auto_fill = 1'b1;
+    for (int w = 0; w < way_count; w++)
+      lookup(BLOCK_SET, pattern(6000 + w));
+    wait_quiet();
+    auto_fill = 1'b0;
+
+    // Every entry filled in order, each fill on arrival or held back by a read in
+    // its pair, over sets 0 to 6 and 57 to 63. An odd base set moves every entry
+    // into the other pair, and a shift of seven moves entries 1 to 39 into a way of
+    // the other parity, so each of them is held in either pair at an even and at an
+    // odd set. Held fills are written from their entries while the younger entries
+    // still wait, and every way is read back from the macros once its entry is free.
+    number = 0;
+    for (int blocked = 1; blocked >= 0; blocked--)
+      for (int high = 0; high < 2; high++)
+        for (int parity = 0; parity < 2; parity++)
+          for (int shift = 0; shift <= 7 * blocked; shift += 7) begin
+            clean_start();
+            occupy(ENTRIES, high == 1 ? 58 - parity : parity, shift, 50 + number);
+            for (int e = 0; e < entry_count; e++)
+              fill_beside_read(e, 1'(blocked), 4 * e);
+            wait_quiet();
+            read_all_stored();
+            number++;
+          end
+
+    // One entry alone, in every way of a low and a high set, its fill on arrival
+    // and held back
+    number = 0;
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < way_count; w++)
+        for (int blocked = 0; blocked < 2; blocked++) begin
+          set = s == 0 ? 9 : 61;
+          clean_start();
+          auto_fill = 1'b1;
+          for (int k = 0; k < w; k++)
+            lookup(set, pattern(6100 + 20 * number + k));
+          wait_quiet();
+          auto_fill = 1'b0;
+          lookup(set, pattern(6100 + 20 * number + 19));
+          wait_quiet();
+          lone_fill(entry_for(set, w), blocked);
+          wait_quiet();
+          read_back(set, w);
+          wait_quiet();
+          number++;
+        end
+
+    // A fill held back by reads of its own pair on one to four edges in a row, in
+    // either pair, and a hit on its way at every edge from before the fill to after
+    // its write. The held entry stays busy with its fill until the reads stop, so a
+    // hit that matches it then is ready. Each read must return the old data, and the
+    // fill must read back.
+    number = 0;
+    for (int pair = 0; pair < 2; pair++)
+      for (int held = 1; held <= 4; held++)
+        for (int offset = -3; offset <= held + 4; offset++) begin
+          int e;
+          set = HELD_SET + pair;
+          clean_start();
+          lookup(set, pattern(6500 + number));
+          wait_quiet();
+          e = entry_for(set, 0);
+          if (pair_of(set, 0) != pair)
+            fail($sformatf("way 0 of set %0d is not in pair %0d", set, pair));
+          send_fill(e, 4);
+          for (int k = 0; k < held; k++)
+            read_back(BLOCK_SET, block_way(pair), 4 + k);
+          beat(3'b001, set, pattern(6500 + number), 0, 0, 0, 0, 4 + offset);
+          wait_quiet();
+          read_back(set, 0);
+          wait_quiet();
+          number++;
+        end
+
+    // A miss around the edge on which entry 31 is written from the entry, with its
+    // way in either pair. A miss may take the entry on the next edge, so the entry
+    // must not be written again on that edge.
+    for (int shift = 0; shift < 8; shift += 4)
+      for (int offset = -3; offset <= 6; offset++) begin
+        clean_start();
+        occupy(32, 0, shift, 70 + offset + shift);
+        fill_beside_read(31, 1'b1, 4);
+        beat(3'b011, 20, pattern(7200 + offset), 21, pattern(7300 + offset), 0, 0, 4 + offset);
+        wait_quiet();
+        fill_waiting();
+        wait_quiet();
+        read_all_stored();
+      end
   endtask
 
   // Lookups, forwarding, stalls, broadcasts and reads

@@ -1,5 +1,5 @@
-# Options of the place-and-route tool beyond OpenROAD's own, for the top's and
-# the flat timing's scripts
+# Options of the place-and-route tool beyond OpenROAD's own, for the layout's
+# and the flat timing's scripts
 
 # Repair buffers the nets of ports under case analysis too, so that the scan
 # enable tree, held at 0 in the functional constraints, gets its buffers

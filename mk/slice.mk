@@ -42,7 +42,7 @@ $(SLICE_DIR)/%.sha: slice-always
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 slice_shared = $(SLICE_SETTINGS) $(SLICE_COMMON)/stage.tcl $(SLICE_COMMON)/read_libraries.tcl \
-  $(SLICE_COMMON)/hold_repair.tcl \
+  $(SLICE_COMMON)/hold_repair.tcl tools/hooks/layout_options.tcl \
   $(SLICE_SDC) constraints/margins.sdc /opt/signoff/sdc.tcl $(SLICE_KIT_STAMP)
 
 slice-floorplan: $(SLICE_DIR)/2_pdn.odb

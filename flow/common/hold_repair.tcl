@@ -7,11 +7,14 @@
 # 7,119 buffers. The SI pins are first held out of the hold checks while
 # every other end is repaired with the full margin, then taken back and
 # repaired with the scan margin, which still covers the flat-timing
-# difference. Each later stage repairs again on its own wires.
+# difference. Each later stage repairs again on its own wires. Only the ends
+# that miss their margin are padded (tools/hooks/layout_options.tcl).
+source [file join $::env(PNR_HOOKS) layout_options.tcl]
+
 proc repair_hold_with_scan_margin {margin scan_margin} {
   set scan_inputs [get_pins -of_objects [all_registers] -filter "name == SI"]
   set_false_path -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
   unset_path_exceptions -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $scan_margin
+  repair_timing -hold -hold_margin $scan_margin {*}$::hold_repair_options
 }

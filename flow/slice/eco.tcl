@@ -18,11 +18,36 @@ report_stage 11_eco_before
 remove_fillers
 global_route -start_incremental
 
-# Repair skips nets under case analysis, so the scan enable, held at 0 in the
-# functional constraints, is freed while the slew of its tree is repaired
-unset_case_analysis [get_ports scan_en]
+# Port buffers at long input wires
+# The timing model counts the routed wire from an input pin to its first cells
+# as the pin's capacitance, which the top then drives. The scan enable keeps
+# the tree that placement held, whose first buffer stands at the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $name in {core_clk scan_en} || $net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
+  if {$length <= $port_wire_limit} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_eco]
+  set_dont_touch $buffer
+  puts [format "eco: port buffer on %s, %.1f um of wire" $name $length]
+  incr eco_port_buffers
+}
+puts "eco: $eco_port_buffers port buffers at pins whose wire ran over $port_wire_limit um"
+
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_hold_with_scan_margin $hold_margin $scan_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -26,6 +26,30 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers: $port_buffers kept"
 
+# Scan enable tree
+# The tree built before global placement is held from here on. Left to the
+# setup repair below, it lost buffers and one of its nets reached 66 flops,
+# over the 64 that the floorplan check allows.
+set tree_buffers 0
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr tree_buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "scan enable: $tree_buffers buffers kept"
+
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -114,28 +114,38 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DH
 # Clock wires are estimated on M5 (19 ohm/um). The skew bound is the port-skew
 # limit of 30 ps, so that every port register is near the mean arrival. The
 # SRAM clock pins are taken off the tree builder and given buffers of their
-# own beside the leaves.
+# own beside the leaves. A BUFx4 there clocked the SRAMs 30 to 50 ps after
+# the flops of their leaf, and every SRAM input then needed hold buffers, so
+# the SRAM clock buffer is a BUFx12f.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 55
 set macro_clock_pins {clk rclk wclk}
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Repair after the tree
 # Hold is repaired at SS and FF with 12 ps in hand, for the 4 to 6 ps that
 # flat timing at the top reads worse inside a block and for routing.
 set setup_margin 10
 set hold_margin 12
-# Scan stitches keep no margin beyond the 8 ps of hold uncertainty that the
-# constraints already hold them to; flat timing at the top shows whether
-# that covers the block's difference there (flow/common/hold_repair.tcl)
-set scan_hold_margin 0
+# Scan stitches keep 2 ps beyond the 8 ps of hold uncertainty that the
+# constraints already hold them to (flow/common/hold_repair.tcl). Repair pads
+# only the ends that miss, so a stitch left at 0 ps could miss again on the
+# wires of a later stage.
+set scan_hold_margin 2
 
 # Fill
 # Filler cells of every threshold, and no decaps, which can break spacing to the wires after routing
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO
+# An input whose wire inside the slice runs longer than this from the pin to
+# its first cells gets a buffer at the pin. The timing model counts that wire
+# as the pin's capacitance, which the top would otherwise drive.
+set port_wire_limit 20
+set eco_port_buffer BUFx4_ASAP7_75t_L
 
 # Scan
 set scan_chains {core_clk {0 1 2 3}}

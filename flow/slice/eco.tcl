@@ -21,7 +21,7 @@ global_route -start_incremental
 # Port buffers at long input wires
 # The timing model counts the routed wire from an input pin to its first cells
 # as the pin's capacitance, which the top then drives. The scan enable keeps
-# the tree that placement held, whose first buffer stands at the pin.
+# its tree, whose first buffer stands at the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_port_buffers 0
@@ -47,7 +47,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $eco_port_buffers port buffers at pins whose wire ran over $port_wire_limit um"
 
+# Repair skips nets under case analysis, so the scan enable, held at 0 in the
+# functional constraints, is freed while the slew of its tree is repaired
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_hold_with_scan_margin $hold_margin $scan_hold_margin
 detailed_placement
 global_route -end_incremental

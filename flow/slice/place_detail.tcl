@@ -27,14 +27,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "port buffers: $port_buffers kept"
 
 # Scan enable tree
-# The tree built before global placement is held from here on. Left to the
-# setup repair below, it lost buffers and one of its nets reached 66 flops,
-# over the 64 that the floorplan check allows.
+# The buffers of the tree built before global placement are held from here on.
+# Left to the setup repair below, the tree lost buffers and one of its nets
+# reached 66 flops, over the 64 that the floorplan check allows. Its nets stay
+# free, so that the ECO can still repair their slew.
 set tree_buffers 0
 set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 while {[llength $pending] > 0} {
   set pending [lassign $pending net]
-  $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {

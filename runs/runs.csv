@@ -145,3 +145,7 @@ withdrawn-5,2026-12-25,0500b19,both,withdrawn macro,,,,,,,,make check-withdrawn 
 ci-trial-8,2026-12-25,e499f98,both,CI,,,,,,,,fresh clone with four threads and an empty home beside one top sign-off run (eight jobs): 10 of 10 steps passed in 922 s
 top-portbuf-signoff-1,2026-12-25,90741e6,vrc_top,sign-off,63.1,0,5.5,,,,,signoff --only slack clocks electrical (eight jobs) on top-holdmargin-1: slack PASS with hold +5.5 ps at FF (u_slice1/miss_index[0] into the miss arbiter); clocks PASS (slew 39.4 ps; port skew 34.1 ps); electrical FAIL on 10 slice scan_mode pins at up to 799.7 ps against 319.9 at SS
 top-scanport-1,2026-12-25,b478715,vrc_top,final,,,,,,,,branch portbuf with a buffer at the scan_mode pin before repair (a worktree change not committed): repair built no tree behind it and the ECO still left the net to the eight slices over 290 ps; not kept
+slice-area-flow-0,2026-12-25,78d40c5,vrc_slice,final,34.8,0,4.6,,0,,9097,flow of main on the slice of 78d40c5: 5482 hold buffers; cell area 5351.3 um2; utilization 56.8% and a scan enable net of 66 flops fail the floorplan check (runs/slice_area_flow.rst)
+slice-area-flow-1,2026-12-25,a67e564,vrc_slice,final,40.9,0,2.1,,0,,8807,BUFx12f at the SRAM clocks; hold repair of missed ends only with 2 ps at the stitches; scan enable tree held with its nets; six ECO port buffers: 1638 hold buffers; utilization 55.0%; sign-off electrical FAIL on 13 scan enable pins at 0.5648 ns against 0.32 (stopped there)
+slice-area-flow-2,2026-12-25,7081c6e,vrc_slice,final,20.8,0,2.1,,0,,8818,as -1 with only the scan enable buffers held: 1628 hold buffers; cell area 5073.2 um2; utilization 53.2% placed and 55.1% final; floorplan check passes (widest scan enable net 33)
+slice-area-flow-2-signoff,2026-12-25,7081c6e,vrc_slice,sign-off,39.9,0,1.2,,0,26104,5004.4,signoff run on slice-area-flow-2 without --record (six jobs): every check passes but record (cell area 5004.4 synth cells 20904 and wire length 2.69e5 against the main branch's figures); lock not applicable in the worktree; mutants 100% and control 95%; port skew 19.6 ps; IR 0.797%; worst hold a scan stitch at +1.2 ps

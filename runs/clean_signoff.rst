@@ -288,7 +288,8 @@ On the trial top-hclk-1, whose figures this layout repeats, the flat
 timing script read the same path at +3.9 ps on the flow's SPEF and at
 +0.7 ps on sign-off's, so the difference is the two extractions
 (``runs/handoff.rst``). The top's ECO hold repair to 10 ps
-(90741e6) answers it and is on the branch ``portbuf``, not in this run.
+(90741e6) answers it. It is not in this run, and it is being brought onto
+the main line for release 1.1.
 
 After the run, on the same build and commit:
 

@@ -129,8 +129,8 @@ until clean-4's hand-off passed (below).
 The model's input wire: cause and fix
 -------------------------------------
 
-Both runs below were made on the clean-3 build's databases and on
-branch work whose files are those of 641920d and 90741e6.
+Both runs below were made on the clean-3 build's databases, with the
+files of 641920d and 90741e6.
 
 Trace. The top was timed at func SS on the hand-off's files of clean-3,
 once on the slices' models and once flat, to the flop behind
@@ -187,7 +187,7 @@ hold buffers instead of 68, and reads +64.0 ps setup and +10.0 ps hold in
 the flow, at 69.5% utilization. Neither change had been through sign-off
 when it was committed; the clean run at 90741e6 is their test.
 
-Sign-off of the branch's top. ``signoff run signoff/vrc_top.toml --only
+Sign-off of that top. ``signoff run signoff/vrc_top.toml --only
 slack,clocks,electrical -j 8`` on the top of top-holdmargin-1 (run
 top-portbuf-signoff-1, 66 minutes) passes slack, with hold at FF now +5.5
 ps (``u_slice1/miss_index[0]`` into the miss arbiter) and setup +63.1 ps,
@@ -198,14 +198,14 @@ and clocks (39.4 ps of slew at TT). It fails electrical::
 With a port buffer behind the slices' ``scan_mode`` pin, the pin carries
 0.68 fF instead of 9.98 fF in the SS model. On clean-4's top the setup
 repair at placement had built a tree of nine buffers on that net; on the
-branch's top it built none, the top's port stayed unbuffered (the
+top of top-holdmargin-1 it built none, the top's port stayed unbuffered (the
 functional constraints hold it at 0, and ``buffer_ports`` passes over it),
 and the ECO's scan tree repair, which adds one buffer between a driver and
 the middle of its loads, could not reach slices in all four quarters. A
 buffer at the top's ``scan_mode`` pin before repair was tried (run
 top-scanport-1): repair still built no tree behind it, and the ECO left
-the same net over 290 ps, so it was not kept. The branch is therefore not
-ready for a clean run. Either the slice's ECO keeps its port buffers off
+the same net over 290 ps, so it was not kept. The two changes are therefore
+not ready for a clean run. Either the slice's ECO keeps its port buffers off
 the ports that the constraints hold constant, or the top's scan tree
 repair splits such loads into groups; neither is done yet.
 
@@ -232,6 +232,6 @@ pin in the SS model (up to 21.3 fF). The top of clean-4 drives
 path into the slices now reads the same on the model and flat. Endpoint by
 endpoint the model still differs from flat by up to +20.9 ps on the top's
 own ends at func SS (``u_assembly_queue.slot_ready[50]``), the class
-traced above to the flat session's delay of one top cell's arc. The port
-buffers of 641920d, which keep the wire inside the model, stay on the
-branch ``portbuf``.
+traced above to the flat session's delay of one top cell's arc. The
+slice's ECO port buffers, which keep the wire inside the model, are being
+brought onto the main line for release 1.1.

@@ -26,10 +26,10 @@ of 20 (top).
 Pending at the release (``signoff/pending``):
 
 - ``miss-rate-r100``: one slice gives 0.891 of the miss rule at a 100-cycle
-  round trip against 0.95, after three attempts (best 0.914 on the branch
-  ``mr3``).
+  round trip against 0.95, after three attempts (best 0.914 with the
+  miss-table change that the main line now carries as 78d40c5).
 - ``miss-rate-r48``: 0.714 at a 48-cycle round trip, after three attempts
-  (best 0.811 on ``mr3``).
+  (best 0.811 with the same change).
 
 ``make handoff HANDOFF_SLICE_RUN=slice-signoff-8
 HANDOFF_TOP_RUN=top-signoff-7`` on the clean-4 build wrote every view of
@@ -44,7 +44,8 @@ on one input, where the flow reads 5.1 ps; 31 slice inputs carry up to
 pessimistic (14.3 ps on clean-3's top); flat timing reads one top cell's
 arc about 20 ps slower than its table (``runs/handoff.rst``); and the SRAM
 views are typical only, so every figure that rests on them is an
-estimate. The first two have fixes on the branch ``portbuf`` whose clean
-run (clean-5) was stopped by the machine's memory during the top's
-sign-off, and whose top then failed the electrical check on the slices'
-``scan_mode`` pins (top-portbuf-signoff-1).
+estimate. The first two have fixes, the top's ECO hold repair to 10 ps and
+the slice's ECO port buffers, whose clean run (clean-5) was stopped by the
+machine's memory during the top's sign-off, and whose top then failed the
+electrical check on the slices' ``scan_mode`` pins (top-portbuf-signoff-1).
+They are being brought onto the main line for release 1.1.

@@ -76,10 +76,10 @@ top-signoff-4,2026-12-24,8eff7b7,vrc_top,sign-off,67.2,0,4.3,,0,,,clean make sig
 eco-trial-1,2026-12-24,7a8753c,vrc_top,ECO,10.5,0,4.8,,0,,,repair_design -case_ports -slew_margin 5 in the first ECO round: 1775 buffers in 1742 nets and 1486 resized; setup -62.0 after round 1; not committed (runs/top_scan_slew.rst)
 eco-trial-2,2026-12-24,46fd40d,vrc_top,ECO,61.0,0,5.0,,0,,,scan trees alone: five BUFx4f on the scan_en and scan_mode trees; flow figures as before
 top-elec-1,2026-12-24,46fd40d,vrc_top,sign-off electrical and clocks,,,,,,,,on eco-trial-2: electrical passes every slew item (worst 283 ps at SS against 320) and clocks pass port skew and clock slew; each failed only on its stale pending rows
-slice-missrate-layout-1,2026-12-24,46ae6c1,vrc_slice,sign-off,65.6,0,11.5,,0,20805,5435.6,write on arrival (766eb7f) laid out on branch mrtrial: SIGNOFF FAIL on mutants 25 of 30 (four survivors in the new logic) and on the record check; utilization 57.8% final (runs/slice_miss_rate_window.rst)
+slice-missrate-layout-1,2026-12-24,,vrc_slice,sign-off,65.6,0,11.5,,0,20805,5435.6,write on arrival of attempt 1 (a trial) taken onto 7a8753c and laid out in a build folder of its own: SIGNOFF FAIL on mutants 25 of 30 (four survivors in the new logic) and on the record check; utilization 57.8% final (runs/slice_miss_rate_window.rst)
 top-clocks-1,2026-12-24,8eff7b7,vrc_top,sign-off clocks,,,,,,,,signoff --only clocks on the layout of 8eff7b7 (top-trial-b4): port skew and clock slew pass at every corner in both modes; failed only on the two pending rows that the clock-tree rework had made stale
-slice-hold-cells-1,2026-12-24,6b2b91e,vrc_slice,final,34.3,0,12.0,,,,,hold repair with the HB delay cells (branch hold-cells): 7280 delay cells for 7119 buffers; utilization 56.3% final against 56.9%; not merged (runs/slice_utilization.rst)
-slice-hold-scan-1,2026-12-24,3f65334,vrc_slice,final,31.1,0,8.5,,,,,SI pins repaired with 6 ps of hold margin and other ends with 12 (branch hold): 6450 hold buffers against 7119; utilization 56.7% final; not merged (runs/slice_utilization.rst)
+slice-hold-cells-1,2026-12-24,,vrc_slice,final,34.3,0,12.0,,,,,hold repair with the HB delay cells (a trial): 7280 delay cells for 7119 buffers; utilization 56.3% final against 56.9%; not merged (runs/slice_utilization.rst)
+slice-hold-scan-1,2026-12-24,,vrc_slice,final,31.1,0,8.5,,,,,SI pins repaired with 6 ps of hold margin and other ends with 12 (a trial): 6450 hold buffers against 7119; utilization 56.7% final; not merged (runs/slice_utilization.rst)
 ci-trial-4,2026-12-24,d7c46f5,both,CI,,,,,,,,fresh clone with four threads beside the clean run's top sign-off: 10 of 10 steps passed in 1215 s
 slice-signoff-6,2026-12-24,ba8d641,vrc_slice,sign-off,50.2,0,11.9,,0,30304,9041,clean make signoff clean-2: SIGNOFF PASS with --record (28 checks); layout identical to clean-1; mutants 29 of 30 and 19 of 20; IR 0.794% and 0.758%; 13 min on ten jobs
 top-signoff-5,2026-12-24,ba8d641,vrc_top,sign-off,67.8,0,4.0,,0,59359,9133.2,clean make signoff clean-2: SIGNOFF PASS with --record (29 checks); port skew 31.6 ps at SS; clock slew 56.5 ps at TT; IR 1.254% and 1.147%; mutants 29 of 30 and 18 of 20; coverage 100%; 2 h 48 min on ten jobs
@@ -90,26 +90,26 @@ clean-2,2026-12-24,ba8d641,both,make signoff,,,,,,,,fresh clone and empty build:
 handoff-2,2026-12-24,ba8d641,both,hand-off,,,,,,,,make handoff on the clean-2 build: 29 views and their checks in 411 s; timing models against flat timing PASS within 10 ps
 bench-netlist-2,2026-12-24,ba8d641,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-2 final netlists: 1.0000 triangles per clock; lookup latency 8; retire latency 9
 withdrawn-2,2026-12-24,ba8d641,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-2 build: 63 files; none names fakeram_256x128
-slice-hold-scan-2,2026-12-24,befdd84,vrc_slice,final,26.2,0,4.4,,,,,no hold margin at SI pins beyond the 8 ps uncertainty and 12 ps elsewhere (branch hold): 4817 hold buffers; utilization 55.8% final (inside 53% within 3%); not merged (runs/slice_utilization.rst)
-flat-hold-scan-2,2026-12-24,befdd84,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing with eight slices of slice-hold-scan-2 and a top laid out on them: PASS in func and shift at SS and FF
-slice-signoff-hold-scan-2,2026-12-24,befdd84,vrc_slice,sign-off,38.0,0,3.9,,0,,5115.5,sign-off of slice-hold-scan-2 without --record: every check passes but record (cell area 5115.5 against the recorded 5295.2); not merged
+slice-hold-scan-2,2026-12-24,,vrc_slice,final,26.2,0,4.4,,,,,no hold margin at SI pins beyond the 8 ps uncertainty and 12 ps elsewhere (a trial): 4817 hold buffers; utilization 55.8% final (inside 53% within 3%); not merged as such; the main line carries the change as 15e14bf (runs/slice_utilization.rst)
+flat-hold-scan-2,2026-12-24,,vrc_top,flat timing,26.2,0,4.4,,,,,flat timing with eight slices of slice-hold-scan-2 and a top laid out on them: PASS in func and shift at SS and FF
+slice-signoff-hold-scan-2,2026-12-24,,vrc_slice,sign-off,38.0,0,3.9,,0,,5115.5,sign-off of slice-hold-scan-2 without --record: every check passes but record (cell area 5115.5 against the recorded 5295.2); not merged
 slice-signoff-7,2026-12-24,15e14bf,vrc_slice,sign-off,38.0,0,3.9,,0,28008,8860.8,clean make signoff clean-3: SIGNOFF PASS with --record (28 checks); 4817 hold buffers; utilization 55.8%; port skew 7.7 ps; clock slew 37.1 ps; IR 0.794% and 0.758%; mutants 29 of 30 and 19 of 20; 14 min on ten jobs
 top-signoff-6,2026-12-24,15e14bf,vrc_top,sign-off,45.1,0,2.5,,0,57681,8862.0,clean make signoff clean-3: SIGNOFF FAIL on clocks: clock slew 66.65 ps at TT against 60 (13 hclk pins of the AHB slave's read-data and held registers); every other check passes (28): port skew 28.4 ps at SS; IR 1.254% and 1.148%; mutants 29 of 30 and 18 of 20; coverage 100%; misses 0.9575 0.8909 0.7139; 3 h 1 min on ten jobs (runs/top_hclk_tree.rst)
 flat-7,2026-12-24,15e14bf,vrc_top,flat timing,26.2,0,4.4,,,,,clean make signoff clean-3: PASS in func and shift at SS and FF; worst hold inside a slice
 own-7,2026-12-24,15e14bf,both,own checks,,,,,,,,clean make signoff clean-3: scan shift 4 and 38 chains PASS; X check PASS; SLVT slice 1.6% top 12.3%; floorplan slice 0 faults (utilization 55.8%); floorplan top 0 faults (69.5%)
 ir-sum-2,2026-12-24,15e14bf,both,IR sum,,,,,,,,clean make signoff clean-3: scripts/check_ir_sum.py PASS: VDD 0.794% + 1.254% = 2.048%; VSS 0.758% + 1.148% = 1.906% against 2.5%
 clean-3,2026-12-24,15e14bf,both,make signoff,,,,,,,,fresh clone and empty build: slice SIGNOFF PASS; top SIGNOFF FAIL on clock slew (66.65 ps at TT); every own check passes; 12078 s in all
-ci-trial-5,2026-12-25,15e14bf,both,CI,,,,,,,,fresh clone with four threads beside the top's sign-off and two branch runs: 10 of 10 steps passed in 1050 s
-slice-missrate-4,2026-12-24,d0d7320,vrc_slice,synthesis,1.4,,,,,20912,7539.6,data-store pair w[0] xor s[0] and an entry freed on its arrival write (branch mr3); misses 0.965 0.914 0.811 of the rule at R = 256 100 48; signoff --only design bench PASS; slack by the synthesis estimate (runs/slice_miss_rate_window.rst)
-slice-mut-woa-1,2026-12-24,c18e669,vrc_slice,mutants,,,,,,,,signoff --only design bench mutants on the write-on-arrival RTL: mutants FAIL 25 of 30 and 18 of 20 (runs/slice_mutants_write_on_arrival.rst)
-slice-mut-woa-3,2026-12-24,e6acc76,vrc_slice,mutants,,,,,,,,fill-write tests in the slice testbench and the entry-cycle check in the misses run (branch mr3tb): PASS 29 of 30 and 19 of 20; lines and branches 98.2%
-slice-mut-mr3-c3,2026-12-25,fb238cd,vrc_slice,mutants,,,,,,,,tests for the pair map and earlier free (branch mr3): PASS 30 of 30 and 19 of 20; lines 98.2% branches 97.4%; one survivor (field gate reset term) argued equivalent
-top-mut-mr3-c2,2026-12-25,fb238cd,vrc_top,mutants,,,,,,,,entry-cycle floor of 8 edges (branch mr3): bench 16 of 16; misses 0.9646 0.9141 0.8108; mutants 29 of 30 and 18 of 20
-slice-missrate-layout-3,2026-12-25,a0c87b2,vrc_slice,sign-off,45.5,0,4.1,,0,29764,9027.8,attempt 3 laid out with the flow of 15e14bf (branch mr3): every check passes but record (synth cells and wire length against the main branch's figures); mutants 30 of 30 and 19 of 20; utilization 56.8% final (outside 53% within 3%); not merged (runs/slice_miss_rate_window.rst)
+ci-trial-5,2026-12-25,15e14bf,both,CI,,,,,,,,fresh clone with four threads beside the top's sign-off and two trial runs: 10 of 10 steps passed in 1050 s
+slice-missrate-4,2026-12-24,,vrc_slice,synthesis,1.4,,,,,20912,7539.6,data-store pair w[0] xor s[0] and an entry freed on its arrival write (attempt 3 as a trial; the main line carries its RTL as 78d40c5); misses 0.965 0.914 0.811 of the rule at R = 256 100 48; signoff --only design bench PASS; slack by the synthesis estimate (runs/slice_miss_rate_window.rst)
+slice-mut-woa-1,2026-12-24,,vrc_slice,mutants,,,,,,,,signoff --only design bench mutants on the write-on-arrival RTL of attempt 1 (a trial): mutants FAIL 25 of 30 and 18 of 20 (runs/slice_mutants_write_on_arrival.rst)
+slice-mut-woa-3,2026-12-24,,vrc_slice,mutants,,,,,,,,fill-write tests in the slice testbench and the entry-cycle check in the misses run (a trial on attempt 1): PASS 29 of 30 and 19 of 20; lines and branches 98.2%
+slice-mut-mr3-c3,2026-12-25,,vrc_slice,mutants,,,,,,,,tests for the pair map and earlier free (attempt 3 as a trial; the main line carries this RTL and its tests as 78d40c5): PASS 30 of 30 and 19 of 20; lines 98.2% branches 97.4%; one survivor (field gate reset term) argued equivalent
+top-mut-mr3-c2,2026-12-25,,vrc_top,mutants,,,,,,,,entry-cycle floor of 8 edges (attempt 3 as a trial; the main line carries it as 78d40c5): bench 16 of 16; misses 0.9646 0.9141 0.8108; mutants 29 of 30 and 18 of 20
+slice-missrate-layout-3,2026-12-25,,vrc_slice,sign-off,45.5,0,4.1,,0,29764,9027.8,attempt 3 laid out with the flow of 15e14bf (the RTL and tests that the main line carries as 78d40c5): every check passes but record (synth cells and wire length against the main line's figures); mutants 30 of 30 and 19 of 20; utilization 56.8% final (outside 53% within 3%); not merged then (runs/slice_miss_rate_window.rst)
 handoff-3,2026-12-25,15e14bf,both,hand-off,,,,,,,,make -k handoff on the clean-3 build: views of both levels PASS against the layout; model against flat timing FAIL at func SS into slices (model 107.2 ps against flat 121.5; -14.3 against 10); every other mode and corner within 0.1 ps; no manifest
 bench-netlist-3,2026-12-25,15e14bf,vrc_top,netlist bench,,,,,,,,make bench-netlist on the clean-3 final netlists: 1.0000 triangles per clock; lookup latency 8; retire latency 9
 withdrawn-3,2026-12-25,15e14bf,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-3 build: 63 files; none names fakeram_256x128
-top-hclk-1,2026-12-25,475d8bd,vrc_top,final,14.1,0,5.1,,0,,,hclk tree in the strip beside its registers on the clean-3 slice (branch hclk-gate; a build folder of its own): no clock leaf over 50 ps at SS; worst clock pin 48.4 ps at SS on extracted wires (runs/top_hclk_tree.rst)
+top-hclk-1,2026-12-25,475d8bd,vrc_top,final,14.1,0,5.1,,0,,,hclk tree in the strip beside its registers on the clean-3 slice (a trial in a build folder of its own): no clock leaf over 50 ps at SS; worst clock pin 48.4 ps at SS on extracted wires (runs/top_hclk_tree.rst)
 flat-hclk-1,2026-12-25,475d8bd,vrc_top,flat timing,14.1,0,3.9,,,,,flat timing with the eight clean-3 slices and the top of top-hclk-1: PASS in func and shift at SS and FF
 top-hclk-signoff-1,2026-12-25,475d8bd,vrc_top,sign-off,22.4,0,0.5,,,,,signoff --only clocks slack electrical on top-hclk-1: all PASS; clock slew 37.4 ps at TT; port skew 34.9 ps at SS; worst hold fill_data[43] input at FF; 72 min on ten jobs; other checks not run
 ci-trial-6,2026-12-25,792ab06,both,CI,,,,,,,,fresh clone with four threads on an idle machine: 10 of 10 steps passed in 904 s
@@ -129,10 +129,10 @@ bench-netlist-4,2026-12-25,90741e6,vrc_top,netlist bench,,,,,,,,make bench-netli
 withdrawn-4,2026-12-25,90741e6,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-5 build: 63 files; none names fakeram_256x128
 clean-5,2026-12-25,90741e6,both,make signoff,,,,,,,,fresh clone and empty build beside clean-4: slice SIGNOFF PASS and every own check passing; the top's sign-off was ended by the kernel for lack of memory after 5486 s (runs/clean_signoff.rst)
 top-hooks-1,2026-12-25,a9c3039,vrc_top,final,14.1,0,5.1,,0,,,top laid out again on the clean-4 slice after the tool's own options moved into the hooks: final DEF netlist and ECO database byte for byte those of clean-4; the GDS differs only in its time stamps (1932 bytes in the 161 structure headers)
-slice-missrate-area-0,2026-12-25,f12383e,vrc_slice,final,34.6,0,4.6,,0,,9097,branch mr3 merged with main at 114100b and laid out: utilization 56.8% and a scan enable net on 66 flops fail the floorplan check; 5478 hold buffers (runs/slice_miss_rate_window.rst on mr3)
-slice-missrate-area-1,2026-12-25,9a98a03,vrc_slice,final,37.9,0,4.6,,0,,9037,branch mr3 with a BUFx12f at each SRAM clock: 4388 hold buffers; cell area 5291.2 um2; utilization 56.4% still outside the band
-slice-missrate-area-2,2026-12-25,d54c18c,vrc_slice,final,20.8,0,2.1,,0,,8818,branch mr3 with hold repair padding only missed ends; scan stitches at 2 ps; scan enable tree held: 1628 hold buffers; cell area 5073.2 um2; utilization 55.1%; floorplan check passes (widest scan enable net 33)
-slice-missrate-area-2-signoff,2026-12-25,d54c18c,vrc_slice,sign-off,39.9,0,1.2,,0,26103,5004.3,make signoff-slice on area-2 without --record (four jobs): every check passes but record (cell area 5004.3 synth cells 20904 and wire length 2.69e5 against the main branch's figures); mutants 30 of 30 and 19 of 20; port skew 19.6 ps; IR 0.797% and 0.759%; not merged
+slice-missrate-area-0,2026-12-25,,vrc_slice,final,34.6,0,4.6,,0,,9097,attempt 3 taken onto 114100b and laid out (a trial): utilization 56.8% and a scan enable net on 66 flops fail the floorplan check; 5478 hold buffers (runs/slice_miss_rate_window.rst)
+slice-missrate-area-1,2026-12-25,,vrc_slice,final,37.9,0,4.6,,0,,9037,attempt 3 with a BUFx12f at each SRAM clock (a trial): 4388 hold buffers; cell area 5291.2 um2; utilization 56.4% still outside the band
+slice-missrate-area-2,2026-12-25,,vrc_slice,final,20.8,0,2.1,,0,,8818,attempt 3 with hold repair padding only missed ends; scan stitches at 2 ps; scan enable tree held (a trial): 1628 hold buffers; cell area 5073.2 um2; utilization 55.1%; floorplan check passes (widest scan enable net 33)
+slice-missrate-area-2-signoff,2026-12-25,,vrc_slice,sign-off,39.9,0,1.2,,0,26103,5004.3,make signoff-slice on area-2 without --record (four jobs): every check passes but record (cell area 5004.3 synth cells 20904 and wire length 2.69e5 against the main line's figures); mutants 30 of 30 and 19 of 20; port skew 19.6 ps; IR 0.797% and 0.759%; not merged
 slice-signoff-8,2026-12-25,0500b19,vrc_slice,sign-off,38.0,0,3.9,,0,28008,5115.5,clean-4: SIGNOFF PASS 28 checks; the layout and figures of slice-signoff-7; port skew 7.7 ps; clock slew 37.1 ps; IR 0.794% and 0.758%; mutants 29 of 30 and 19 of 20; coverage 98.2% of lines and branches
 top-signoff-7,2026-12-25,0500b19,vrc_top,sign-off,22.4,0,0.5,,0,57887,8939.4,clean-4: SIGNOFF PASS 29 checks; clock slew 37.4 ps at TT; port skew 34.9 ps at SS and 20.0 at FF on core_clk and 6.6 ps on hclk; IR 1.255% and 1.149%; mutants 29 of 30 and 18 of 20; coverage 100%; 484.1 mW; misses 0.9575 0.8909 and 0.7139 of the rule; worst hold fill_data[43] at FF
 flat-8,2026-12-25,0500b19,vrc_top,flat timing,14.1,0,3.9,,,,,clean-4: flat timing PASS in func and shift at SS and FF; +14.0 ps hold at SS
@@ -144,4 +144,4 @@ bench-netlist-5,2026-12-25,0500b19,vrc_top,netlist bench,,,,,,,,make bench-netli
 withdrawn-5,2026-12-25,0500b19,both,withdrawn macro,,,,,,,,make check-withdrawn on the clean-4 build: 63 files; none names fakeram_256x128
 ci-trial-8,2026-12-25,e499f98,both,CI,,,,,,,,fresh clone with four threads and an empty home beside one top sign-off run (eight jobs): 10 of 10 steps passed in 922 s
 top-portbuf-signoff-1,2026-12-25,90741e6,vrc_top,sign-off,63.1,0,5.5,,,,,signoff --only slack clocks electrical (eight jobs) on top-holdmargin-1: slack PASS with hold +5.5 ps at FF (u_slice1/miss_index[0] into the miss arbiter); clocks PASS (slew 39.4 ps; port skew 34.1 ps); electrical FAIL on 10 slice scan_mode pins at up to 799.7 ps against 319.9 at SS
-top-scanport-1,2026-12-25,b478715,vrc_top,final,,,,,,,,branch portbuf with a buffer at the scan_mode pin before repair (a worktree change not committed): repair built no tree behind it and the ECO still left the net to the eight slices over 290 ps; not kept
+top-scanport-1,2026-12-25,,vrc_top,final,,,,,,,,the changes of top-holdmargin-1 with a buffer at the scan_mode pin before repair (a worktree change not committed): repair built no tree behind it and the ECO still left the net to the eight slices over 290 ps; not kept

@@ -57,14 +57,15 @@ the retire reads of a cold stream keep pair 0 busy.
 Attempts
 --------
 
-1. Write on arrival (766eb7f, on the branch ``missrate``, not merged). A fill is written into its pair straight
-   from the slice input register, in the cycle that records it, when
-   neither the retire read nor an entry write takes that pair. Its entry
+1. Write on arrival (a trial, not merged on its own). A fill is written
+   into its pair straight from the slice input register, in the cycle
+   that records it, when neither the retire read nor an entry write takes
+   that pair. Its entry
    stays busy and filled for one more edge, so a hit that matched it on the
    fill edge still sees it filled at the output register, and is then
    freed. Otherwise the entry holds the fill as before. The fill-to-request
    interval falls to a mean of 11.8 edges at R = 256 and 100 (minimum 9).
-2. Early free count (368d6c6, taken back in 109e970). The compare stage
+2. Early free count (a trial on attempt 1, taken back). The compare stage
    counted an entry written on arrival as free, one edge before it is. It
    saved about 0.6 edges per entry at R = 256 and 100, lost a little at 48,
    and left the estimated slack at +0.4 ps, so attempt 1 was kept alone.
@@ -82,8 +83,8 @@ synthesis of the slice at the slow corner with the functional constraints
 RTL          R = 256  R = 100  R = 48   Cells   Area (um2)  Slack ps
 ===========  =======  =======  =======  ======  ==========  =========
 3338deb      0.958    0.891    0.714    20,075  7,435.1     +6.7
-766eb7f      0.961    0.903    0.745    20,813  7,522.0     +5.1
-368d6c6      0.963    0.907    0.741    21,114  7,535.6     +0.4
+Attempt 1    0.961    0.903    0.745    20,813  7,522.0     +5.1
+Attempt 2    0.963    0.907    0.741    21,114  7,535.6     +0.4
 ===========  =======  =======  =======  ======  ==========  =========
 
 Spread misses stay at 1.000, so ``miss_rate_fraction`` is the R = 256
@@ -93,12 +94,13 @@ within 0.014 of it. At R = 48 one cold slice also runs into pair 0, which
 takes every fill write and most retire reads, and the tag port shared with
 the scrub.
 
-With 766eb7f the twelve bench runs and the three slice-bench runs pass, and
+With attempt 1 the twelve bench runs and the three slice-bench runs pass, and
 so do seeds 3 to 22 of the random, backpressure and hazards runs (60 more
 runs) in the simulator.
 
-At 109e970 (the RTL of 766eb7f) the sign-off command's design and bench
-checks pass (``signoff run signoff/vrc_top.toml --only design,bench``) with
+On the RTL of attempt 1, with the early free count taken back, the
+sign-off command's design and bench checks pass (``signoff run
+signoff/vrc_top.toml --only design,bench``) with
 ``bench_miss_rate_fraction`` 0.9608, ``bench_single_slice_miss_fraction_r100``
 0.9029 and ``bench_single_slice_miss_fraction_r48`` 0.7449. The slice's SLVT
 share is 4.5%.
@@ -110,23 +112,23 @@ estimates only.
 Not merged
 ----------
 
-The main branch keeps the slice RTL of 3338deb, on which both layouts and
+The main line keeps the slice RTL of 3338deb, on which both layouts and
 the clean ``make signoff`` run stand. Attempt 1 moves the R = 256 figure by
 0.003 and the others by 0.012 and 0.031, and none of the short round trips
 reaches 0.95 with it, while it needs a new slice layout and both sign-off
-runs again. It stays on its branch until a layout run can take it. The
-bench on the main branch measures the window above, so its figures are
+runs again. It stays a trial until a layout run can take it. The
+bench on the main line measures the window above, so its figures are
 those of 3338deb: 0.958, 0.891 and 0.714 of the rule.
 
 Layout of attempt 1
 -------------------
 
-Run slice-missrate-layout-1 laid out and signed off the slice with 766eb7f
-taken onto 7a8753c (branch ``mrtrial``, a build folder of its own,
+Run slice-missrate-layout-1 laid out and signed off the slice with
+attempt 1 taken onto 7a8753c (a build folder of its own,
 ``make signoff-slice``, sign-off without ``--record``):
 
 ======================  ==================  ==================
-Figure                  3338deb (slice-     766eb7f (slice-
+Figure                  3338deb (slice-     Attempt 1 (slice-
                         signoff-5)          missrate-layout-1)
 ======================  ==================  ==================
 Synthesis cells         20,067              20,805
@@ -150,20 +152,22 @@ among the control draw, ``arrival_valid`` stuck at 0 turns the write on
 arrival off and changes only the miss rate. The slice's bench has no test
 that tells these apart, so attempt 1 needs better tests (a check that a
 fill written on arrival reads back from its pair, and a bound on each
-entry's cycles in the misses run) before it can be a release. It stays on
-its branch; the main branch and the figures in the pending list stay those
+entry's cycles in the misses run) before it can be a release. It stays a
+trial, and the main line and the figures in the pending list stay those
 of 3338deb.
 
 
 Attempt 3
 ---------
 
-Attempt 3 is on the branch ``mr3`` (a353605, 269e5b8 and d0d7320 on top of
-c18e669, which carries attempt 1). It has been simulated and synthesized
-only.
+Attempt 3 was made in three trial steps on top of attempt 1: the pair
+map, the free on the arrival write and the pair bit stored with the entry.
+The main line carries the three together, with the tests that followed
+them, as 78d40c5. Up to its layout below, attempt 3 was simulated and
+synthesized only.
 
 *Cause.* The same probe, bound to the bench outside the repository, logged
-slice 0 at c18e669 over the window at each round trip. The victim rule
+slice 0 on attempt 1 over the window at each round trip. The victim rule
 takes the lowest-numbered free way, and once a set's eight ways are valid
 the lowest old one is nearly always way 0. Over the whole misses run way 0
 took 2,767 of the slice's 4,447 allocations and ways 4 to 7 only 192
@@ -175,24 +179,24 @@ reads in the window found their fill still in its entry.
 
 *Change.*
 
-1. a353605 puts way w of set s into pair w[0] xor s[0], at word
+1. Pair map. Way w of set s goes into pair w[0] xor s[0], at word
    ``{w[2:1], s}``. The way choice, the tag store and everything seen at
    the ports stay as they were, so the reference model and both benches
    are unchanged. Fills and macro reads now split evenly between the
-   pairs (500 and 500 of each in the window at d0d7320).
-2. 269e5b8 frees an entry whose fill was written on arrival on the edge of
-   that write, as every other write does, and keeps only its filled bit
-   one edge longer. That bit is all the output register's second check
-   reads. It is cleared on the next edge, the earliest on which the entry
+   pairs (500 and 500 of each in the window after step 3).
+2. Free on the write. An entry whose fill was written on arrival is freed
+   on the edge of that write, as with every other write, and only its
+   filled bit is kept one edge longer. That bit is all the output
+   register's second check reads. It is cleared on the next edge, the earliest on which the entry
    can be allocated again, and a result of the new allocation reaches the
    queue after the old broadcast.
-3. d0d7320 stores the pair bit with the entry's set and way at
-   allocation, instead of forming it again in the data store. Behaviour
+3. Pair stored. The pair bit is stored with the entry's set and way at
+   allocation, instead of being formed again in the data store. Behaviour
    and figures are unchanged, and the slice synthesizes smaller, with
    fewer SLVT cells.
 
 A way choice that prefers the pair named by the set's low bit was also
-tried (in a copy outside the repository, on c18e669). It
+tried (in a copy outside the repository, on attempt 1). It
 reached 0.960, 0.905 and 0.801, a little below the new pair map, and it
 changes ``result_way``: the slice bench's reference follows the
 lowest-numbered rule, and all three of its runs failed on the first
@@ -201,10 +205,11 @@ pair map reaches the same balance without changing the rule, so it was
 kept.
 
 *Intervals.* Mean and maximum in edges, over the window, for every entry
-whose request lies in it:
+whose request lies in it, on attempt 1 and on attempt 3 at R = 256, 100
+and 48:
 
 ==========================  =============  =============  =============  =============  =============  =============
-Interval                    c18e669 256    c18e669 100    c18e669 48     d0d7320 256    d0d7320 100    d0d7320 48
+Interval                    Attempt 1 256  Attempt 1 100  Attempt 1 48   Attempt 3 256  Attempt 3 100  Attempt 3 48
 ==========================  =============  =============  =============  =============  =============  =============
 Fill at the port to         3.00 (3)       3.00 (3)       3.00 (3)       3.00 (3)       3.00 (3)       3.00 (3)
 recorded
@@ -229,21 +234,21 @@ results table:
 ==========================  =======  =======  =======  ======  ==========  ========
 RTL                         R = 256  R = 100  R = 48   Cells   Area (um2)  Slack ps
 ==========================  =======  =======  =======  ======  ==========  ========
-c18e669 (attempt 1)         0.961    0.903    0.745    20,813  7,522.0     +5.1
+Attempt 1                   0.961    0.903    0.745    20,813  7,522.0     +5.1
 way choice by set, trial    0.960    0.905    0.801
-a353605 pair map            0.961    0.906    0.806    21,028  7,533.2     +1.3
-269e5b8 free on the write   0.965    0.914    0.811    21,150  7,544.0     +1.1
-d0d7320 pair stored         0.965    0.914    0.811    20,912  7,539.6     +1.4
+Step 1, pair map            0.961    0.906    0.806    21,028  7,533.2     +1.3
+Step 2, free on the write   0.965    0.914    0.811    21,150  7,544.0     +1.1
+Step 3, pair stored         0.965    0.914    0.811    20,912  7,539.6     +1.4
 ==========================  =======  =======  =======  ======  ==========  ========
 
-At d0d7320 the synthesis reports ``20912 cells, 8465 of them registers,
+After step 3 the synthesis reports ``20912 cells, 8465 of them registers,
 area 7539.6; the clock of 937 ps is met with 1 ps to spare``, with 4.8% of
-the cells SLVT (4.5% at c18e669). The worst path of the estimate runs from
+the cells SLVT (4.5% on attempt 1). The worst path of the estimate runs from
 ``read_set_q`` through the read's entry match to the data store's
-``candidate_select``. At c18e669 it ran through the victim choice with
+``candidate_select``. On attempt 1 it ran through the victim choice with
 +5.1 ps.
 
-The sign-off command's design and bench checks pass at d0d7320
+The sign-off command's design and bench checks pass after step 3
 (``signoff run signoff/vrc_top.toml --only design,bench``, folder
 ``so-db``) with ``bench_miss_rate_fraction`` 0.9646,
 ``bench_single_slice_miss_fraction_r100`` 0.9141 and
@@ -260,12 +265,12 @@ waiting for the stalled lookup's retry, which comes only every other tag
 cycle so that the scrub keeps its share.
 
 *Mutants.* The slice's mutant check with its own testbench
-(``signoff run signoff/vrc_slice.toml --only mutants``) fails at both
-commits, so attempt 3 cannot go to a layout run before the testbench has
-more tests:
+(``signoff run signoff/vrc_slice.toml --only mutants``) fails on attempt
+1 and on attempt 3, so attempt 3 cannot go to a layout run before the
+testbench has more tests:
 
 ==========================  =================  =================
-Draw                        c18e669            d0d7320
+Draw                        Attempt 1          Attempt 3
                             (so-mut-base)      (so-mut)
 ==========================  =================  =================
 All, caught of 30 (26)      25                 23
@@ -277,7 +282,7 @@ store's entry write (``data_select`` bit 16 inverted, a candidate address
 bit stuck at 1, bit 28 of ``candidate_select`` stuck at 0, ``written[31]``
 stuck at 0). In both control draws the reset term of an entry's field
 clock gate survives, and so does ``arrival_valid`` stuck at 0, which only
-slows the misses. New at d0d7320:
+slows the misses. New on attempt 3:
 
 - ``~scan_mode`` stuck at 1 in data macro 0, a write allowed in test
   mode. The reset run's fills in test mode (ways 0 and 4 of set 9) now
@@ -300,19 +305,20 @@ the data read back, a test-mode write into each pair, a hit on a filled
 entry one edge before its write, and a bound on each entry's cycles that
 tells a write on arrival from a later one.
 
-The slice testbench then gained those tests on the same branch
-(*Slice mutants of the write on arrival*): at fb238cd the slice's check
-catches 30 of 30 and 19 of 20, and the top's 29 of 30 and 18 of 20, with
-the bench figures above unchanged.
+The slice testbench then gained those tests (*Slice mutants of the
+write on arrival*). With them the slice's check catches 30 of 30 and 19 of
+20 (so-mut-c3), and the top's 29 of 30 and 18 of 20 (so-top-c2), with the
+bench figures above unchanged. The main line carries this RTL and these
+tests as 78d40c5.
 
 Layout of attempt 3
 -------------------
 
-Run slice-missrate-layout-3 laid out the slice of the branch ``mr3`` at
-a0c87b2 (RTL of d0d7320 with the new tests) in a build folder of its own
-with the flow of the main branch at 15e14bf, and ran its whole sign-off
-without ``--record`` (``make signoff-slice``, four threads, 37 min beside
-the top's sign-off of clean-3)::
+Run slice-missrate-layout-3 laid out the slice of attempt 3 with the new
+tests (the change that the main line carries as 78d40c5) in a build
+folder of its own with the flow of the main line at 15e14bf, and ran its
+whole sign-off without ``--record`` (``make signoff-slice``, four threads,
+37 min beside the top's sign-off of clean-3)::
 
     FAIL  record       12 of 14 items passed, 0 s
             fail synth_cells: 20904, recorded as 20067 (within 401)
@@ -320,7 +326,7 @@ the top's sign-off of clean-3)::
     SIGNOFF FAIL vrc_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ==========================  ==================  ==================
-Figure                      15e14bf (slice-     a0c87b2 (slice-
+Figure                      15e14bf (slice-     Attempt 3 (slice-
                             signoff-7)          missrate-layout-3)
 ==========================  ==================  ==================
 Synthesis cells             20,067              20,904
@@ -336,11 +342,11 @@ Lines, branches             98.2%, 98.2%        98.2%, 97.4%
 ==========================  ==================  ==================
 
 Every check of the sign-off command passes but the record comparison,
-whose stored figures are those of the main branch's slice. The layout
+whose stored figures are those of the main line's slice. The layout
 misses one of the project's own targets: with 837 more cells (the
 write-on-arrival path, the candidates of two pairs and the pair bit of
 each entry) the final slice fills 56.8% of its core, above 53% within 3%,
-where the main branch's slice fills 55.8% (*Slice utilization*). The top
+where the main line's slice fills 55.8% (*Slice utilization*). The top
 was not laid out on this slice, and flat timing, the scan and X checks
 and the top's sign-off were not run on it.
 
@@ -349,21 +355,20 @@ Where the miss rates stand
 
 Three attempts are on record: the write on arrival, the early free count
 (taken back) and the pair map with the free on the arrival write. The
-best figures, from attempt 3 on the branch ``mr3``, are 0.965, 0.914 and
+best figures, from attempt 3 (78d40c5), are 0.965, 0.914 and
 0.811 of the rule at R = 256, 100 and 48. None reaches 0.95 at R = 100 or
 48, and none can with the partition's registered crossings, since the
 nine fixed cycles of an entry cap the figures at 0.917 and 0.842. The
-main branch, and the clean run at 15e14bf on which the release stands,
-keep the slice RTL of 3338deb with 0.958, 0.891 and 0.714. Attempt 3 stays
-on its branch, because it needs the slice's area brought back into the
-utilization band, a top laid out on it and a clean ``make signoff`` before
-it can replace the signed-off slice.
+clean run at 15e14bf on which the release stands keeps the slice RTL of
+3338deb with 0.958, 0.891 and 0.714. Attempt 3 needs the slice's area
+brought back into the utilization band, a top laid out on it and a clean
+``make signoff`` before it can replace the signed-off slice.
 
-Area of attempt 3 (branch work)
--------------------------------
+Area of attempt 3
+-----------------
 
-On the branch ``mr3`` (d54c18c, its section *Area of attempt 3* has the
-detail) the slice of attempt 3 is back inside the utilization band: 55.1%
+In a trial of three flow changes the slice of attempt 3 is back inside
+the utilization band: 55.1%
 of the core at the final layout, from 56.8% (runs slice-missrate-area-0 to
 -2). The area came back from the hold buffers, 5,478 of them before and
 1,628 after, by three flow changes: a BUFx12f at each SRAM clock, whose
@@ -372,5 +377,6 @@ hold repair that pads only the ends that miss, with 2 ps at the scan
 stitches; and the scan enable tree held against repair from detailed
 placement on. Its sign-off passes every check but the record comparison
 (slice-missrate-area-2-signoff), with +39.9 ps setup and +1.2 ps hold.
-These are flow changes, so they would move the main branch's slice as
-well. No top was laid out on that slice, and flat timing was not run.
+These are flow changes, so they would move the main line's slice as
+well. They are being brought onto the main line for release 1.1. No top
+was laid out on that slice, and flat timing was not run.

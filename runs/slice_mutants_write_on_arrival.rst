@@ -11,17 +11,19 @@ bar of 26 (*Miss rate over whole waves*, section Layout of
 attempt 1). The slice testbench is the slice's counted bench, so the new
 tests went there.
 
-The RTL and the tests in this record are on the branch ``mr3`` (tests
-up to a0c87b2), with attempt 3 at the miss rate (*Miss rate over whole
-waves*, section Attempt 3). The main branch keeps the slice RTL and the
-testbenches of the clean run, and the new tests fail on its RTL, so they
-go to the main branch only with that RTL.
+The RTL and the tests in this record are trials of attempt 1 and of
+attempt 3 at the miss rate (*Miss rate over whole waves*, sections
+Attempts and Attempt 3). The main line carries attempt 3's RTL with these
+tests as 78d40c5. The clean run's slice RTL and testbenches come before
+them, and the new tests fail on that RTL, so they could go to the main
+line only with the new RTL.
 
 Survivors
 ---------
 
 Run slice-mut-woa-1 ran the design, bench and mutant checks of the slice
-on the unchanged RTL (c18e669, ``--only design,bench,mutants -j 3``)::
+on the RTL of attempt 1 with the tests unchanged (``--only
+design,bench,mutants -j 3``)::
 
     FAIL  mutants      1 of 2 items passed, 269 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
@@ -141,7 +143,8 @@ Fault cases
 fault each (the four write-path survivors, ``arrival_valid`` at 0 for the
 slice's bench and for the top's) and requires the named run to fail with
 the named message. It takes a folder under the build folder and about
-seven minutes, and every fault failed its run at e6acc76::
+seven minutes, and every fault failed its run with the tests of
+slice-mut-woa-3::
 
     no_write_on_arrival: BENCH FAIL: entries: slice_idle 0 after the fill of entry 0 captured on edge 12286 (held back 0), expected idle from edge 12289
     no_write_on_arrival_top: BENCH FAIL: misses: shortest entry cycle 11 edges at a round trip of 256, expected 9
@@ -152,7 +155,7 @@ Results
 ======================  ===============  ===============  ===============
 Slice runs              slice-mut-woa-1  slice-mut-woa-2  slice-mut-woa-3
 ======================  ===============  ===============  ===============
-Commit                  c18e669          8a45347          e6acc76
+Slice tests             as before        added            added
 Bench items             7 of 7           7 of 7           7 of 7
 Whole draw caught       25 of 30         29 of 30         29 of 30
 Control draw caught     18 of 20         19 of 20         19 of 20
@@ -168,7 +171,7 @@ with coverage as well. The top's runs (``--only design,bench,mutants
 ======================  ===============  ===============
 Top runs                top-mut-woa-1    top-mut-woa-2
 ======================  ===============  ===============
-Commit                  c18e669          e6acc76
+Top tests               as before        entry cycles
 Bench items             16 of 16         16 of 16
 Whole draw caught       29 of 30         29 of 30
 Control draw caught     18 of 20         18 of 20
@@ -200,7 +203,7 @@ reads) are those of its last clean run and lie outside this logic.
 
 Not run here: the netlist simulations of the slice testbench and the
 rest of the slice's sign-off, which need a layout of this RTL. These
-tests need the write on arrival. On the RTL of the main branch (3338deb,
+tests need the write on arrival. On the RTL of the main line (3338deb,
 tried at 15e14bf) the lone-fill case of the slice's entries run and the
 entry-cycle check of the top's misses run fail as they do on the faults
 above, so these tests can only go in together with the write on arrival.
@@ -213,7 +216,7 @@ Attempt 3) puts way w of set s into data-store pair w[0] xor s[0] at word
 ``{w[2:1], s}``, frees an entry whose fill was written on arrival on the
 edge of that write, and stores the pair bit with the entry. The tests
 above were written for pair = ``way[2]`` and the later free, and two of
-them failed on this RTL (d0d7320 with the tests merged, 926b706)::
+them failed on this RTL (attempt 3 with these tests added)::
 
     BENCH FAIL: misses: request 199 sent 8 edges after its entry's last fill (core edge 15580, 14599000)
     BENCH FAIL: entries: slice_idle 1 after the fill of entry 0 captured on edge 12274 (held back 0), expected idle from edge 12277
@@ -241,15 +244,15 @@ lies in the fill's pair (way 0 or 1), and an odd base set moves every
 entry into the other pair. The misses run gives 9 to 15 edges (mean
 10.44) at R = 256 and 100 and 8 to 24 (mean 11.45) at R = 48.
 
-Survivors on this branch
-~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors on attempt 3
+~~~~~~~~~~~~~~~~~~~~~~
 
-With these corrections alone, run so-mut-c1 (32e7800, ``--only
+With these corrections alone, run so-mut-c1 (``--only
 design,bench,mutants -j 3``) catches 28 of 30 and 17 of 20, against 23 of
-30 and 16 of 20 at d0d7320 with the tests of that commit. The draw is the
-same, because the RTL is that of d0d7320. The corrected entries run
-catches five of the seven survivors of the whole draw and
-``arrival_valid`` at 0:
+30 and 16 of 20 in so-mut on the same RTL with the tests before the
+corrections. The draw is the same, because the RTL is the same. The
+corrected entries run catches five of the seven survivors of the whole
+draw and ``arrival_valid`` at 0:
 
 =====  =======  ===================================================  ==============================
 Draw   Number   Mutant                                               First failure in so-mut-c1
@@ -313,13 +316,13 @@ has already gone. Each of these was checked in copies of the RTL
     write_beside_read: BENCH FAIL: entries: read of set 32 way 0 gave 1867d7b43a4ee3cd923738d102ad9c72, expected 2d788bfced07740338e9a6eea5a502fa
     no_match_filled: BENCH FAIL: entries: seq 138 lane 0: ready 0 on a hit, expected 1
 
-Results on this branch
-~~~~~~~~~~~~~~~~~~~~~~
+Results on attempt 3
+~~~~~~~~~~~~~~~~~~~~
 
 ======================  ===============  ===============  ===============  ===============
 Slice runs              so-mut           so-mut-c1        so-mut-c2        so-mut-c3
 ======================  ===============  ===============  ===============  ===============
-Commit                  d0d7320          32e7800          e386b8a          fb238cd
+Slice tests             as before        corrected        cases added      shift of seven
 Bench items             not run          7 of 7           7 of 7           7 of 7
 Whole draw caught       23 of 30         28 of 30         29 of 30         30 of 30
 Control draw caught     16 of 20         17 of 20         19 of 20         19 of 20
@@ -334,9 +337,9 @@ so-mut-c3 is longer because it shared its three threads with the top's
 run. The entries run now takes 37,437 edges and the four slice runs take
 0.49 s in the sign-off run's build.
 
-The top's run so-top-c2 (fb238cd, ``--only design,bench,mutants -j 3``)
-passes all 16 bench items with the new bound and gives the figures of
-so-db at d0d7320 (``bench_miss_rate_fraction`` 0.9646,
+The top's run so-top-c2 (the tests of so-mut-c3, ``--only
+design,bench,mutants -j 3``) passes all 16 bench items with the new bound
+and gives the figures of so-db (``bench_miss_rate_fraction`` 0.9646,
 ``bench_single_slice_miss_fraction_r100`` 0.9141,
 ``bench_single_slice_miss_fraction_r48`` 0.8108). Its mutant check catches
 29 of 30 and 18 of 20, with the three survivors of its last clean run (the
@@ -353,14 +356,14 @@ Fault cases and make
 
 ``make fill-write-faults`` runs ``tests/cases/fill_write_faults.py`` into
 a folder under the build folder, and fails unless every copy fails its
-named run with the named message. Besides the six faults of c18e669 it
-now holds the five of this branch (``scan_write_macro_0``,
+named run with the named message. Besides the six faults of attempt 1
+it now holds the five of attempt 3 (``scan_write_macro_0``,
 ``candidate_pair_1``, ``candidate_address_bit_0``, ``write_beside_read``
 and ``no_match_filled``), and the top's fault expects the new message.
-The five slice faults of c18e669 needed no change for the new map, because
+The five slice faults of attempt 1 needed no change for the new map, because
 they name entries and address bits, not pairs.
 
-At fb238cd all eleven copies failed their runs (``make
+With the tests of so-mut-c3 all eleven copies failed their runs (``make
 fill-write-faults``, 17 min while the top's mutant check shared the three
 threads). The two faults that turn off the write on arrival now fail
 with::
@@ -377,7 +380,7 @@ sign-off command's bench runs all four slice runs, and the target had
 left out the workload run since that run was added, so ``make test``
 did not see it fail.
 
-The slice was then laid out and signed off on this branch at a0c87b2
+The slice of attempt 3 with these tests was then laid out and signed off
 (run slice-missrate-layout-3): every check but the record comparison
 passes, mutants at 30 of 30 and 19 of 20 (*Miss rate over whole waves*,
 section Layout of attempt 3). Not run: the netlist simulations of the

@@ -40,20 +40,20 @@ to 6 ps that flat timing reads worse inside a block.
 Attempts
 --------
 
-1. Delay cells for hold (run slice-hold-cells-1, branch ``hold-cells``, not
-   merged). Hold repair was given HB1xp67 to HB4xp67, which synthesis may
-   not use. It took 7,280 of them (6,756 HB1xp67), about as many as the
-   buffers before, so the final slice filled 56.3%, still outside the band,
+1. Delay cells for hold (run slice-hold-cells-1, a trial, not merged).
+   Hold repair was given HB1xp67 to HB4xp67, which synthesis may not use.
+   It took 7,280 of them (6,756 HB1xp67), about as many as the buffers
+   before, so the final slice filled 56.3%, still outside the band,
    and the flow's setup slack at SS fell from +50 ps to +34.3 ps.
 
-2. A smaller hold margin at the scan inputs (run slice-hold-scan-1, branch
-   ``hold``, not merged). Before any hold repair (the clock-tree stage of the
+2. A smaller hold margin at the scan inputs (run slice-hold-scan-1, a
+   trial, not merged). Before any hold repair (the clock-tree stage of the
    clean run), the 8,385 SI ends read 136 under 0 ps of hold slack, 718 from
    0 to 4, 1,647 from 4 to 8 and 1,881 from 8 to 12 at SS and FF. Each hold
    repair now first takes the SI pins out of the hold checks and repairs
    every other end with 12 ps in hand, then takes them back and repairs them
    with 6 ps, which still covers the flat-timing difference
-   (flow/common/hold_repair.tcl on that branch). After the tree the other
+   (flow/common/hold_repair.tcl in that trial). After the tree the other
    ends took 1,388 buffers (mostly the SRAMs' write-data and address pins,
    down to -33 ps) and 1,577 SI ends took 2,990, about two each. The final
    slice held 6,450 hold buffers, 4,040 of them on scan stitches, filled
@@ -66,8 +66,8 @@ library hold time is about 6.6 ps at FF, against a clock-to-output of
 about 17 ps: a stitch between neighbours on one leaf meets hold by a few
 picoseconds with no buffer, and the flow's margin is what pads it.
 
-3. No margin at the scan inputs (run slice-hold-scan-2, branch ``hold``,
-   befdd84, not merged). The same two-step repair, with 0 ps in hand at the
+3. No margin at the scan inputs (run slice-hold-scan-2, a trial, not
+   merged). The same two-step repair, with 0 ps in hand at the
    SI pins beyond the constraints' uncertainty and 12 ps at every other
    end. The final slice holds 4,817 hold buffers and fills 55.8% of its
    core, inside the band, with +26.2 ps of setup at SS in the flow (+38.0
@@ -86,7 +86,7 @@ picoseconds with no buffer, and the flow's margin is what pads it.
 
 Attempt 3 meets the target at the final layout, but it is a change of the
 slice's flow after the clean run at ba8d641: it needs both sign-off runs
-and a clean ``make signoff`` before it can be merged, so the main branch
+and a clean ``make signoff`` before it can be merged, so the main line
 keeps the flow of clean-2 and the miss stays in the pending list with the
 figure of that run.
 

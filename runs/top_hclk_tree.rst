@@ -57,8 +57,9 @@ Results
 -------
 
 Trial top-hclk-1 ran the top's flow from placement to GDS with this change
-on the clean-3 slice, in a build folder of its own (branch ``hclk-gate``,
-then 15e14bf plus the change), and flat timing with the eight slices.
+on the clean-3 slice, in a build folder of its own (15e14bf plus the
+change, which the main line carries as 475d8bd), and flat timing with the
+eight slices.
 The flow's leaf resize found no leaf over its 50 ps at SS, and the worst
 clock pin of the design on extracted wires at SS is now 48.4 ps (an
 output-assembly leaf of core_clk), against 71.3 ps on the hclk leaves

@@ -18,3 +18,10 @@ set extraction_fault_options [list -allow_connection_faults]
 proc route_time_options {seconds} {
   return [list -droute_time_limit $seconds]
 }
+
+# Delay calculation as sign-off's: without the tool's own delay term for
+# inputs of one cell that switch together, which it adds to some arcs only
+# when the slices are linked flat
+proc signoff_delay_calculation {} {
+  set_joint_inputs 0
+}

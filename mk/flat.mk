@@ -35,7 +35,7 @@ $(FLAT_DIR)/vrc_top_%_faults.v $(FLAT_DIR)/vrc_top_%_faults.spef &: $(FLAT_TOP_B
 # that stops leaves no done mark in its folder, and the check then fails
 # that mode and corner.
 flat_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) \
-  flow/flat/flat_timing.tcl flow/flat/check_flat.py constraints/vrc_top_func.sdc \
+  flow/flat/flat_timing.tcl flow/flat/check_flat.py tools/hooks/layout_options.tcl constraints/vrc_top_func.sdc \
   constraints/vrc_top_shift.sdc constraints/margins.sdc /opt/signoff/sdc.tcl
 # The fourth argument names the report folder.
 flat_run = rm -rf $(FLAT_DIR)/$(4); mkdir -p $(FLAT_DIR)/logs; \

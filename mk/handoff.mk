@@ -142,7 +142,7 @@ handoff_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
   --pair $(mode)_$(corner) $(HANDOFF_WORK)/flat/$(mode)_$(corner) $(HANDOFF_WORK)/model/$(mode)_$(corner)))
 
 $(HANDOFF_DIR)/checks/timing.txt: $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_COPIES) \
-  flow/flat/flat_timing.tcl scripts/check_handoff_timing.py constraints/vrc_top_func.sdc \
+  flow/flat/flat_timing.tcl tools/hooks/layout_options.tcl scripts/check_handoff_timing.py constraints/vrc_top_func.sdc \
   constraints/vrc_top_shift.sdc constraints/margins.sdc
 	rm -rf $(HANDOFF_WORK)/flat $(HANDOFF_WORK)/model
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

@@ -36,6 +36,12 @@ foreach netlist $netlists {
 }
 link_design -hier vrc_top
 
+# Linked flat, the timer added a term for inputs that switch together to
+# some arcs, up to 20.9 ps on an OA332 that the slice models' session and
+# sign-off time by its table alone (runs/flat_arc.rst)
+source [file join $::env(PNR_HOOKS) layout_options.tcl]
+signoff_delay_calculation
+
 # Parasitics
 # The eight slices are placements of one layout, so one slice SPEF serves every copy.
 # ASAP7 has one RC set, which both corners take.

@@ -4,7 +4,7 @@ Slice area: SRAM clock buffers, hold repair and port buffers
 The slice of 78d40c5 (miss table with the data-store pair map and the
 entry freed on its arrival write) synthesizes to 20,904 cells, 837 more
 than the slice that was signed off. Laid out with the flow of the main
-branch (run slice-area-flow-0, on the netlist of this build), it fills
+line (run slice-area-flow-0, on the netlist of this build), it fills
 53.1% of its core when placed and 56.8% at the final layout, outside 53%
 within 3%::
 
@@ -32,8 +32,8 @@ Total          5,351.3            5,073.2
 =============  =================  =================
 
 The slice grows by 595 um2 after placement, and the hold buffers take 426
-of it. Two causes had been found on the branch ``mr3`` (*Miss rate over
-whole waves*, section *Area of attempt 3*). The SRAM clock pins hang on a
+of it. Two causes had been found in a trial of these changes (*Miss rate
+over whole waves*, section *Area of attempt 3*). The SRAM clock pins hang on a
 BUFx4 of their own beside a register leaf, and that buffer clocked the
 SRAMs 30 to 50 ps after the flops of their leaf, so the SRAM inputs had
 to be padded. Hold repair also padded every end that was near its
@@ -74,8 +74,8 @@ buffers are held now (run slice-area-flow-2, 7081c6e), and the net meets
 its limit with the scan enable freed.
 
 Hold buffers added by each stage (the repair's own count of inserted
-buffers). Run slice-missrate-area-2 of the branch ``mr3`` had the same
-flow changes, with five port buffers:
+buffers). The trial run slice-missrate-area-2 had the same flow
+changes, with five port buffers:
 
 =========================  =================  =================  =================
 Stage                      slice-area-flow-0  slice-area-flow-2  slice-missrate-
@@ -163,7 +163,7 @@ Sign-off
 The whole sign-off of the slice ran once on slice-area-flow-2, without
 ``--record`` (run slice-area-flow-2-signoff, six jobs, 16.6 min). Every
 check passes but the comparison with the recorded figures, which are the
-main branch's slice::
+main line's slice::
 
     FAIL  record       11 of 14 items passed, 0 s
             fail cell_area_um2: 5004.4, recorded as 5115.5 (within 102)

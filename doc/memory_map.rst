@@ -46,25 +46,37 @@ start or test write whole words of zeros.
 Position store
 --------------
 
-The ways form two pairs of four. Pair p holds ways 4p to 4p+3 in data
-macros 2p and 2p+1, and both macros of a pair are read or written on the
-same edge at the same word address, ``{way[1:0], set}``.
+Way w of set s is stored in pair ``w[0] ^ s[0]``, at word address
+``{w[2:1], s}``. Pair p is data macros 2p and 2p+1, and both macros of a
+pair are read or written on the same edge at the same word address. An
+even set keeps its even ways in pair 0 and its odd ways in pair 1, and an
+odd set the other way round. Each word of a pair therefore holds exactly
+one way of one set.
 
-=============  ======  ==========================  ==========  ==========
-Data macro     Ways    Word address                Bits 63:32  Bits 31:0
-=============  ======  ==========================  ==========  ==========
-0              0 to 3  ``{way[1:0], set}``         y           x
-1              0 to 3  ``{way[1:0], set}``         w           z
-2              4 to 7  ``{way[1:0], set}``         y           x
-3              4 to 7  ``{way[1:0], set}``         w           z
-=============  ======  ==========================  ==========  ==========
+=============  ====  ==============  ==============  ===========  ==========
+Data macro     Pair  Ways of an      Ways of an      Bits 63:32   Bits 31:0
+                     even set        odd set
+=============  ====  ==============  ==============  ===========  ==========
+0              0     0, 2, 4, 6      1, 3, 5, 7      y            x
+1              0     0, 2, 4, 6      1, 3, 5, 7      w            z
+2              1     1, 3, 5, 7      0, 2, 4, 6      y            x
+3              1     1, 3, 5, 7      0, 2, 4, 6      w            z
+=============  ====  ==============  ==============  ===========  ==========
+
+We put the set's low bit into the pair because the victim rule takes the
+lowest-numbered way it can, so the low ways, way 0 above all, take more of
+the misses than the high ones. A pair chosen by way bit 2 alone put most
+of a cold slice's fills and macro reads into pair 0, where they held each
+other up. With the set bit, way 0 of an even set and way 0 of an odd set
+sit in different pairs, and the two pairs take about equal shares.
 
 A position is 128 bits with x in bits 31:0 and w in bits 127:96, as on
 ``fill_data`` and in each vertex of ``prim_data``. The even macro of a pair
-takes bits 63:0 and the odd one bits 127:64. A position that has been
-fetched but not yet written sits in its miss entry, which is a register
-and not part of this map. Retire reads take it from there until the entry
-has written it.
+takes bits 63:0 and the odd one bits 127:64. A fill is normally written
+into its pair on the edge on which its miss entry records it. When a retire
+read or another fill write takes that pair on the same edge, the fill
+waits in its miss entry, which is a register and not part of this map, and
+retire reads take it from there until the entry has written it.
 
 Instances
 ---------
@@ -138,8 +150,9 @@ the seventh to miss and takes way 6.
 - Its tag is in tag register file 3, word 7, bits 31:0. It reads
   0x00000D02 (remainder 6, valid, age 2, the third triangle) until the age
   scrub rewrites the age.
-- Its position is in pair 1 at word ``{2'b10, 6'd7}`` = 0x87. Data macro 2
-  holds y and x there, and data macro 3 holds w and z.
+- Its position is in pair 1 (way bit 0 is 0, set bit 0 is 1) at word
+  ``{2'b11, 6'd7}`` = 0xC7. Data macro 2 holds y and x there, and data
+  macro 3 holds w and z.
 - When the three triangles are sent again, vertex 0 of the third of their
   primitives carries that word pair as ``prim_data[127:0]``.
 

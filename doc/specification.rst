@@ -37,8 +37,9 @@ written the new tag and taken a miss entry. The entry's request goes to the
 miss arbiter and out on ``shreq_*``. When the fill comes back on ``fill_*``,
 the fill router steers it to slice 2 by its tag, the slice keeps it in the
 entry and broadcasts the entry number to the queue, and every vertex slot
-waiting on that entry becomes ready. The entry writes the fill into the data
-store and is then free again.
+waiting on that entry becomes ready. The fill goes into the data store,
+usually on the edge on which the entry takes it, and the entry is then free
+again.
 
 Index hash
 ----------
@@ -139,11 +140,14 @@ Age scrub             Rewrites stale ages in tag cycles that no lookup needs,
                       or in every tag cycle once it falls behind. The same
                       unit runs the sweeps that write every tag word invalid.
 Miss table            ``MISS_ENTRIES`` entries (40, accepted range 16 to 40).
-                      An entry holds the index, set, way, state and the
-                      128-bit fill, and pushes its request to the arbiter.
+                      An entry holds the index, set, way, data-store pair,
+                      state and the 128-bit fill, and pushes its request to
+                      the arbiter.
 Data store access     One retire read per clock, from the data macros or from
-                      a miss entry that holds its fill, and fill writes into
-                      the macro pair that the read leaves free.
+                      a miss entry that holds its fill. Fills are written
+                      into the macro pair that the read leaves free, as
+                      they arrive where the pair allows, else later from
+                      their entries.
 ====================  ========================================================
 
 Tag word and age
@@ -235,6 +239,11 @@ filled      the 128-bit fill                            the fill is written
                                                         into the data store
 ==========  ==========================================  =====================
 
+A fill whose data-store pair is free on the edge that records it is written
+into the data store on that edge, and its entry goes from requested
+straight back to free. Only a fill that meets a busy pair leaves its entry
+in the filled state (section Data store access).
+
 Requests of one slice are pushed to the arbiter in allocation order, one
 per clock while the slice holds a credit (the *Erigeron-VRC interface*,
 section Partition boundary). A fill is
@@ -266,23 +275,36 @@ entry records it at F+3, and the broadcast is applied at the queue at F+4. A
 lookup whose match falls on F+3 sees the entry unfilled, but its result
 enters the output register at F+4 and is ready by the second check.
 
-The entry is freed on the edge that writes its fill into the data store,
-which is no earlier than the broadcast. A new allocation of the same entry
-number can therefore only produce results that reach the queue after the
-old broadcast.
+The entry is freed on the edge that writes its fill into the data store.
+That is never earlier than the edge that registers the broadcast (F+3 in
+the example), and it is that same edge when the fill is written on
+arrival. Such an entry keeps its filled mark for one more edge, because a
+result whose match fell on F+3 checks the entry again as it enters the
+output register at F+4 and must find it filled. The entry can be allocated
+again on F+4 at the earliest, and the results of that allocation reach the
+queue after the old broadcast.
 
 Data store access
 -----------------
 
-The data store is four single-port 256x64 macros in two pairs. A retire
-read of a way reads both macros of its pair on one edge. A fill write
-writes both macros of its pair. Reads from the macros have priority, and a
-filled entry is written in the first cycle in which its pair has no read from
-the macros, without waiting for its broadcast. A retire read that the miss
-table serves leaves the macros of its pair idle, so a fill can be written to
-that pair on the same edge. At the full rate of one triangle per
-clock a slice has three reads in eight cycles, so a fill rarely waits more
-than a cycle.
+The data store is four single-port 256x64 macros in two pairs. Way w of
+set s lies in pair ``w[0] ^ s[0]`` at word ``{w[2:1], s}`` (the
+*Erigeron-VRC data-store memory map* gives the bits). A retire read of a
+way reads both macros of its pair on one edge, and a fill write writes both
+macros of its pair. The victim rule favours the low ways, and the set's low
+bit in the pair spreads them, so fills and reads fall about evenly on the
+two pairs.
+
+Reads from the macros have priority, then writes from entries, then fills
+on arrival. A fill is written straight from the slice input register on
+the edge on which its entry records it, unless a macro read or an entry's
+write takes its pair on that edge. The entry is freed on that edge.
+Otherwise the entry holds the fill, and it is written in the first cycle in
+which its pair has no read from the macros, without waiting for its
+broadcast. A retire read that the miss table serves leaves the macros of
+its pair idle, so a fill can be written to that pair on the same edge. At
+the full rate of one triangle per clock a slice has three reads in eight
+cycles, so a fill rarely waits more than a cycle.
 
 A retire read of a way whose entry still holds the fill takes the data from
 the entry. The entry's multiplexer serves both that read and the fill write,
@@ -369,15 +391,20 @@ shader round trip, whichever is less. The round trip R is counted at the
 ports, from the edge on which a request transfers on ``shreq_*`` to the
 edge on which its fill transfers on ``fill_*``. This is the delay that the
 bench's shader is set to. An entry is allocated four edges before its
-request can transfer, and can be allocated again five edges after its fill
-at the earliest, so each entry serves one miss per R + 9 cycles. A slice
-with all the misses therefore reaches at most ``MISS_ENTRIES / (R + 9)``
-misses per clock. Counted from allocation to release the rule holds as
-written, but at the ports a slice reaches R / (R + 9) of it, which is 0.966
-at R = 256, 0.917 at R = 100 and 0.842 at R = 48 (derived). The nine cycles
-are port and partition registers that the timing budgets need. The rule
-holds at every round trip, so one slice with all the misses can reach 0.95
-of it only where R is at least 171.
+request can transfer. A fill written on arrival frees its entry three edges
+after the fill transfers, and a lookup already past the compare stage can
+take the entry on the next edge, so a tag can come back on ``shreq_*``
+eight edges after its fill at the earliest. A held fill frees its entry two
+edges later than that. With every entry busy, the compare stage must first
+see the freed entry, so the allocation comes five edges after the fill and
+the tag comes back after nine. Each entry therefore serves one miss per
+R + 9 cycles, and a slice with all the misses reaches at most
+``MISS_ENTRIES / (R + 9)`` misses per clock. Counted from allocation to
+release the rule holds as written, but at the ports a slice reaches
+R / (R + 9) of it, which is 0.966 at R = 256, 0.917 at R = 100 and 0.842 at
+R = 48 (derived). The nine cycles are port and partition registers that the
+timing budgets need. The rule holds at every round trip, so one slice with
+all the misses can reach 0.95 of it only where R is at least 171.
 
 The rate is measured over whole waves in steady state. A wave is the
 misses that the rule allows in one round trip, which is W = min(R, E)
@@ -406,22 +433,22 @@ A slice holds three credits and the credit loop is three edges long, so one
 slice alone can push a request on every clock. The tag port only binds when
 one slice takes all the misses. It then carries all three lookups of every
 triangle and one scrub visit for every two triangles, so lookups get at
-most 6/7 of its cycles (derived). In a cold stream every miss finds an
-invalid way and the victim is the lowest-numbered one, so all misses fill
-ways 0 to 3 and share pair 0. Most of their retire reads are served by the
-miss table, which leaves the pair free for fill writes, so each miss costs
-the pair one access. Spread over the slices, these limits fall away and the
+most 6/7 of its cycles (derived). In a cold stream the victim is the
+lowest-numbered free way, so most misses fill the low ways. These lie in
+both data-store pairs, so the two pairs share the fill writes and the macro
+reads about evenly. Spread over the slices, these limits fall away and the
 ``shreq_*`` port sets the rate.
 
 The bench measures the rate as ``miss_rate_fraction`` in its misses run
 (the *Erigeron-VRC verification plan* defines it). Misses spread over the
-slices at R = 32 reach 1.0 of the rule. One slice reaches 0.958 at R = 256,
-0.891 at R = 100 and 0.714 at R = 48 (run slice-missrate-2 in the run
-table), so it meets 0.95 of the rule only at the longest round trip. An
-entry's next request leaves 10 to 18 edges after its fill (mean 13.4) at
-R = 256, where the nine cycles above allow 9. Most of the difference is the
-wait for the data-store write and for the next lookup that can take the
-freed entry.
+slices at R = 32 reach 1.0 of the rule. One slice reaches 0.9646 at
+R = 256, 0.9141 at R = 100 and 0.8108 at R = 48 (the bench's misses run on
+the RTL with the pair map above), so it meets 0.95 of the rule only at the
+longest round trip. At R = 100 that is within 0.003 of the 0.917 that the
+nine cycles allow. The same run gives an entry's next request 9 to 15
+edges after its fill (mean 10.44) at R = 256 and 8 to 24 edges (mean
+11.45) at R = 48. The rest beyond nine is the wait for a held fill's write
+and for the next lookup that can take the freed entry.
 
 *Queue.* A triangle holds its queue entry from allocation until its
 primitive leaves. Without conflicts the entry is allocated on edge 1 after
@@ -526,8 +553,9 @@ Store             Macro                      Per    Organisation
 Tags              ``fakeregfile_64x64``,     4      word = set, two ways per
                   one read and one write            macro, written by mask
                   port
-Positions         ``fakeram_256x64``,        4      two pairs of four ways,
-                  single port                       x and y in one macro of a
+Positions         ``fakeram_256x64``,        4      two pairs, way w of set s
+                  single port                       in pair ``w[0] ^ s[0]``, x
+                                                    and y in one macro of a
                                                     pair, z and w in the other
 ================  =========================  =====  ==========================
 

@@ -594,6 +594,19 @@ and back-pressure on ``prim_ready``, which the message model covers, and it
 reads only for the head, so it never uses the entry bypass at the data
 store. Neither model has the credit handshake, the resets or the AHB side.
 
+Both models also predate the pair map and the write on arrival. In them a
+filled entry is written into the data store in a later cycle and freed
+after its broadcast, and the pipeline model's variant that writes and
+frees an entry on the edge that records its fill is one of its failing
+cases (a queue lane waits on an entry that is already free). The RTL frees
+an entry on that edge when the fill is written on arrival, so a lane can
+wait on a free entry for the one edge until the broadcast, registered on
+the same edge, reaches the queue. The entry keeps its filled mark for that
+edge, for the output register's second check, and a new allocation of it
+reaches the queue only after the broadcast (section Fill broadcast). The
+slice testbench checks this with hits at every edge around a fill, but no
+model does.
+
 The models found two faults in the plan, and the RTL closes both in its own
 way.
 

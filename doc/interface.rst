@@ -333,7 +333,10 @@ A fill taken at edge F passes the fill router register (F+1) and the slice
 input register (F+2). The miss entry records it and the slice registers the
 broadcast on the same edge (F+3), so every result that could have seen the
 entry unfilled leaves no later than the broadcast. The queue applies the
-broadcast at F+4, matching a slot written on that edge too.
+broadcast at F+4, matching a slot written on that edge too. When the fill's
+data-store pair is free at F+3, the fill is written into the data store on
+that edge and the entry is freed, so its tag can be sent on ``shreq_tag``
+again from F+8 (the *Erigeron-VRC specification*, section Throughput).
 
 A retire read captured by the slice input register at edge a returns on
 ``read_data*`` after edge a+2. For a complete triangle at the head with
@@ -388,9 +391,10 @@ result_way         out    3     way that holds or will hold the index
 result_ready       out    1     the position is in the data store or held
                                 filled in the miss table
 result_entry       out    6     miss entry waited on when not ready
-bcast_valid        out    1     the fill for miss entry ``bcast_entry`` is
-                                held; every queue slot waiting on it is ready
-bcast_entry        out    6     the entry whose fill is held
+bcast_valid        out    1     the fill for miss entry ``bcast_entry`` has
+                                arrived; every queue slot waiting on it is
+                                ready
+bcast_entry        out    6     the entry whose fill has arrived
 miss_valid         out    1     one-clock push of a miss request
                                 (``miss_index``, ``miss_entry``), which
                                 spends one credit

@@ -49,6 +49,11 @@ A few things about the views are worth knowing:
 - The supply pins of both abstracts also list the ends of the M1 and M2
   rails (and of the M5 or M8 straps) where they meet the outline. The top's
   M9 straps reach 9 nm beyond its outline at the north and south edges.
+- The *Erigeron-VRC data-store memory map* follows the current RTL, which
+  puts way w of set s in pair ``w[0] ^ s[0]`` at word ``{w[2:1], s}``. The
+  views of clean-4 were built from the earlier RTL, which put way w in pair
+  ``w[2]`` at word ``{w[1:0], s}``, so a memory test on those views must
+  use the earlier map.
 
 The SRAMs have only typical Liberty, so every timing and power figure that
 depends on them is an estimate.
@@ -323,6 +328,12 @@ a 48-cycle round trip
 The miss rates bind only when one slice takes every miss: misses spread
 over the slices run at the rule (1.000 at R = 32), and a single slice
 reaches 0.958 at a 256-cycle round trip.
+
+The current RTL spreads each slice's fills over both data-store pairs and
+frees an entry on its write on arrival. The bench's misses run on it gives
+0.9646, 0.9141 and 0.8108 of the rule at round trips of 256, 100 and 48.
+This RTL has not yet been through ``make signoff``, so the table keeps the
+figures of clean-4.
 
 Thirty-one ``fill_data`` inputs of the slice carry up to 21.3 fF of the
 slice's own wire at the pin in its timing model, because their first

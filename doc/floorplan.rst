@@ -235,8 +235,10 @@ lookup and retire paths.
   across about 25 um. The compare, way select and victim choice sit
   between them, so the one-cycle compare spans only that gap.
 - The four data macros stand in two columns of two against the slice's
-  west and east edges, with their pins facing the centre. Ways 0 to 3 (the
-  first pair) are on the west side and ways 4 to 7 on the east side.
+  west and east edges, with their pins facing the centre. Pair 0 (data
+  macros 0 and 1) is on the west side and pair 1 on the east side. Each
+  pair holds four ways of every set, the even ways of an even set and the
+  odd ways of an odd set in pair 0.
 - The retire data register and the slice's port registers sit along the
   pin edge.
 - The miss table fills the half of the slice away from the pin edge, where

@@ -82,7 +82,17 @@ slice-bench: $(SLICE_BENCH_BUILD)/verilator/vrc_slice_tb
 
 FILL_WRITE_FAULTS_BUILD := $(BUILD)/fill_write_faults
 
-.PHONY: fill-write-faults
+.PHONY: fill-write-faults fill-write-faults-case
 
 fill-write-faults:
 	python3 tests/cases/fill_write_faults.py $(FILL_WRITE_FAULTS_BUILD)
+
+# The script must report a copy without a fault as not caught
+fill-write-faults-case:
+	mkdir -p $(FILL_WRITE_FAULTS_BUILD)
+	python3 tests/cases/fill_write_faults.py $(FILL_WRITE_FAULTS_BUILD) --unchanged > $(FILL_WRITE_FAULTS_BUILD)/case.log 2>&1; \
+	if ! grep -q '^FAIL unchanged: every run of slice-bench passed' $(FILL_WRITE_FAULTS_BUILD)/case.log; then \
+	  cat $(FILL_WRITE_FAULTS_BUILD)/case.log; \
+	  echo "fill-write-faults-case: the copy without a fault was not reported"; \
+	  exit 1; \
+	fi

@@ -58,6 +58,13 @@ FAULTS = [
      "bench", "+test=misses", "shortest entry cycle 11 edges at a round trip of 256"),
 ]
 
+# A copy whose text is left as it was. Every run passes on it, so the script must
+# report it as not caught.
+UNCHANGED = ("unchanged", DATA_STORE,
+             "assign arrival_valid = |arrival_select;",
+             "assign arrival_valid = |arrival_select;",
+             "slice-bench", "+test=entries", "")
+
 
 def run_log(target, run, build):
     """The log that the make target writes for one run."""
@@ -104,10 +111,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path, help="folder for the copies, under the build folder")
     parser.add_argument("--only", nargs="*", help="names of the faults to try")
+    parser.add_argument("--unchanged", action="store_true", help="try only a copy without a fault")
     arguments = parser.parse_args()
 
     problems = []
-    for fault in FAULTS:
+    for fault in [UNCHANGED] if arguments.unchanged else FAULTS:
         if arguments.only and fault[0] not in arguments.only:
             continue
         problem = try_fault(arguments.out.resolve(), fault)

@@ -92,6 +92,14 @@ ratios as ``single_slice_miss_fraction_r100`` and
 because the nine fixed cycles alone keep one slice below 0.95 of the rule
 at either round trip.
 
+In each single-slice stream the run also times every miss entry, from the
+edge on which a fill crosses ``fill_*`` to the next request with the same
+tag on ``shreq_*``. It fails when an entry comes back sooner than the
+specification's section Throughput allows (eight edges), or when the
+shortest cycle in a window is longer than nine edges. The second bound
+shows that fills are written on arrival, because a held fill frees its
+entry two edges later.
+
 Runs
 ----
 
@@ -132,8 +140,8 @@ random          random traffic with every feature, stray fills and a reset
 ==============  ============================================================
 
 The hit on the fill edge that the pipeline model found has no directed case
-yet. The hazards run meets it only when a random shader delay puts a fill
-on that edge.
+in this bench. The hazards run meets it only when a random shader delay
+puts a fill on that edge. The slice testbench drives it directly.
 
 Slice testbench
 ---------------
@@ -160,13 +168,25 @@ workload        two ways of 48 sets loaded, then 4,000 clocks in which each
                 are not checked in this run.
 reset           resets with every entry busy and in the middle of a sweep,
                 sweeps restarted at every step of the drain, test mode, and
-                fills in test mode that must not reach the data store
+                fills in test mode into both data-store pairs (ways 0 to 4
+                of sets 9 and 54) that must not reach the data store
 entries         every entry waited on, exactly two, one and no entries free
                 at every position, a miss around the edge that frees entry
-                31, and fills that name no waiting entry
+                31, and fills that name no waiting entry. Then the fill
+                writes: every entry filled in turn, written on arrival or
+                held back by a read of its own pair, in either pair at an
+                even and an odd set, with every stored way read back. One
+                fill alone in every way of sets 9 and 61, on arrival and
+                held back, where ``slice_idle`` must rise on exactly the
+                second edge after the fill is captured, or the fourth when
+                the fill was held back. A
+                fill held back by one to four reads of its pair, with a hit
+                on its way at every edge around it, and a miss at each edge
+                around the write of entry 31 from its entry
 lookups         every way of two sets, hits at distances one and two,
-                repeated indices, the victim order, a stalled miss, fills
-                around a hit on a waiting way, held credits, reads every
+                repeated indices, the victim order, a stalled miss, a fill
+                at every edge from three before to seven after a hit on a
+                waiting way, held credits, reads every
                 clock, scrub visits, every lane mask into an idle slice, and
                 a miss into an old way of each way whose old tag has every
                 bit set
@@ -199,6 +219,13 @@ macro orientation, chains, routing layers
 SLVT at most 32% of cells in each level    a count on each netlist
 Ownership, data, order and deadlock of     the two protocol models
 the slice's miss and fill rules            (``make model``, outside CI)
+The testbenches catch faults in the        copies of the project with one
+slice's fill writes                        fault each, every one of which must
+                                           fail its named run with its named
+                                           message (``make fill-write-faults``),
+                                           and a copy without a fault, which
+                                           that check must report (``make
+                                           fill-write-faults-case``)
 =========================================  ====================================
 
 Figures that rest on the SRAMs' timing or power come from typical-only

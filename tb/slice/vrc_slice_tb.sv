@@ -1223,6 +1223,34 @@ module vrc_slice_tb;
           number++;
         end
 
+    // A fill held back as above, then either its own way read while the entry holds
+    // it, which the entry serves and writes through, or three reads of the other
+    // pair, beside which the entry is written
+    number = 0;
+    for (int pair = 0; pair < 2; pair++)
+      for (int held = 1; held <= 3; held++)
+        for (int other = 0; other < 2; other++) begin
+          int e;
+          set = HELD_SET + pair;
+          clean_start();
+          lookup(set, pattern(6700 + number));
+          wait_quiet();
+          e = entry_for(set, 0);
+          send_fill(e, 4);
+          for (int k = 0; k < held; k++)
+            read_back(BLOCK_SET, block_way(pair), 4 + k);
+          if (other == 1) begin
+            for (int k = 0; k < 3; k++)
+              read_back(BLOCK_SET, block_way(1 - pair), 4 + held + k);
+          end else begin
+            read_back(set, 0, 4 + held);
+          end
+          wait_quiet();
+          read_back(set, 0);
+          wait_quiet();
+          number++;
+        end
+
     // A miss around the edge on which entry 31 is written from the entry, with its
     // way in either pair. A miss may take the entry on the next edge, so the entry
     // must not be written again on that edge.

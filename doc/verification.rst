@@ -179,17 +179,18 @@ entries         every entry waited on, exactly two, one and no entries free
                 fill alone in every way of sets 9 and 61, on arrival and
                 held back, where ``slice_idle`` must rise on exactly the
                 second edge after the fill is captured, or the fourth when
-                the fill was held back. A
-                fill held back by one to four reads of its pair, with a hit
-                on its way at every edge around it, and a miss at each edge
-                around the write of entry 31 from its entry
+                the fill was held back. A fill held back by one to four
+                reads of its pair, with a hit on its way at every edge
+                around it. A held fill whose way is then read from its
+                entry, or which is written beside reads of the other pair.
+                A miss at each edge around the write of entry 31 from its
+                entry
 lookups         every way of two sets, hits at distances one and two,
                 repeated indices, the victim order, a stalled miss, a fill
                 at every edge from three before to seven after a hit on a
-                waiting way, held credits, reads every
-                clock, scrub visits, every lane mask into an idle slice, and
-                a miss into an old way of each way whose old tag has every
-                bit set
+                waiting way, held credits, reads every clock, scrub visits,
+                every lane mask into an idle slice, and a miss into an old
+                way of each way whose old tag has every bit set
 ==============  ============================================================
 
 Checks outside the bench

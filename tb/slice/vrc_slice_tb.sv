@@ -1142,6 +1142,21 @@ module vrc_slice_tb;
     end
   endtask
 
+  // A miss into way 0 of the held set in the given pair, and its fill four edges
+  // on, held back by reads of that pair on the next given number of edges
+  task automatic hold_fill(int pair, int held, bit [22:0] remainder);
+    int set;
+    set = HELD_SET + pair;
+    clean_start();
+    lookup(set, remainder);
+    wait_quiet();
+    if (pair_of(set, 0) != pair)
+      fail($sformatf("way 0 of set %0d is not in pair %0d", set, pair));
+    send_fill(entry_for(set, 0), 4);
+    for (int k = 0; k < held; k++)
+      read_back(BLOCK_SET, block_way(pair), 4 + k);
+  endtask
+
   task automatic test_fill_writes();
     int number;
     int set;
@@ -1205,20 +1220,10 @@ module vrc_slice_tb;
     for (int pair = 0; pair < 2; pair++)
       for (int held = 1; held <= 4; held++)
         for (int offset = -3; offset <= held + 4; offset++) begin
-          int e;
-          set = HELD_SET + pair;
-          clean_start();
-          lookup(set, pattern(6500 + number));
+          hold_fill(pair, held, pattern(6500 + number));
+          beat(3'b001, HELD_SET + pair, pattern(6500 + number), 0, 0, 0, 0, 4 + offset);
           wait_quiet();
-          e = entry_for(set, 0);
-          if (pair_of(set, 0) != pair)
-            fail($sformatf("way 0 of set %0d is not in pair %0d", set, pair));
-          send_fill(e, 4);
-          for (int k = 0; k < held; k++)
-            read_back(BLOCK_SET, block_way(pair), 4 + k);
-          beat(3'b001, set, pattern(6500 + number), 0, 0, 0, 0, 4 + offset);
-          wait_quiet();
-          read_back(set, 0);
+          read_back(HELD_SET + pair, 0);
           wait_quiet();
           number++;
         end
@@ -1230,23 +1235,15 @@ module vrc_slice_tb;
     for (int pair = 0; pair < 2; pair++)
       for (int held = 1; held <= 3; held++)
         for (int other = 0; other < 2; other++) begin
-          int e;
-          set = HELD_SET + pair;
-          clean_start();
-          lookup(set, pattern(6700 + number));
-          wait_quiet();
-          e = entry_for(set, 0);
-          send_fill(e, 4);
-          for (int k = 0; k < held; k++)
-            read_back(BLOCK_SET, block_way(pair), 4 + k);
+          hold_fill(pair, held, pattern(6700 + number));
           if (other == 1) begin
             for (int k = 0; k < 3; k++)
               read_back(BLOCK_SET, block_way(1 - pair), 4 + held + k);
           end else begin
-            read_back(set, 0, 4 + held);
+            read_back(HELD_SET + pair, 0, 4 + held);
           end
           wait_quiet();
-          read_back(set, 0);
+          read_back(HELD_SET + pair, 0);
           wait_quiet();
           number++;
         end

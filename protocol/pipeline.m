@@ -23,14 +23,15 @@ const
   -- beats taken after the second start, to keep its state space small
   START_BEATS: 2;
 
-  -- bit 0 lets the miss-table match see a fill in the slice input register,
+  -- bit 0 checks the entry's filled mark again at the output register,
   -- bit 1 lets scrub visits pass a stalled lookup
   FIX: 3;
 
   -- 1 drops the same-edge forward into the tag read, 2 drops the forward
   -- from the compare register, 3 reads the data store without the entry
-  -- bypass, 4 writes and frees an entry on the edge it records its fill,
-  -- 5 leaves the stale-age invariant out so that a hang shows as one
+  -- bypass, 4 drops the filled mark of an entry written on arrival on the
+  -- edge that frees it, 5 leaves the stale-age invariant out so that a hang
+  -- shows as one
   BROKEN: 0;
 
 type
@@ -44,7 +45,8 @@ type
   FifoCount: 0..FIFO_DEPTH;
 
   LaneState: enum { ABSENT, LOOKING, WAITING, READY, READING, HELD };
-  EntryState: enum { FREE, REQUESTED, AT_SHADER, IN_ROUTER, IN_SLICE, FILLED, WRITTEN };
+  -- STORED is free but still marked filled, for one edge after its write
+  EntryState: enum { FREE, REQUESTED, AT_SHADER, IN_ROUTER, IN_SLICE, FILLED, STORED };
   StageKind: enum { EMPTY, LOOKUP, SCRUB };
   Decision: enum { HIT, MISS, REWRITE };
 
@@ -104,7 +106,6 @@ type
     set: Set;
     way: Way;
     remainder: Remainder;
-    broadcast_out: boolean;
   end;
 
   Stored: record
@@ -171,10 +172,15 @@ begin
   return (SEQ_MOD - p) % SEQ_MOD;
 end;
 
+function entry_busy(e: Entry): boolean;
+begin
+  return entry[e].state != FREE & entry[e].state != STORED;
+end;
+
 function busy(s: Set; w: Way): boolean;
 begin
   for e: Entry do
-    if entry[e].state != FREE then
+    if entry_busy(e) then
       if entry[e].set = s & entry[e].way = w then return true; endif;
     endif;
   endfor;
@@ -186,9 +192,15 @@ var n: 0..ENTRIES;
 begin
   n := 0;
   for e: Entry do
-    if entry[e].state = FREE then n := n + 1; endif;
+    if !entry_busy(e) then n := n + 1; endif;
   endfor;
   return n;
+end;
+
+-- data-store pair of a way, w[0] ^ s[0]
+function pair_of(s: Set; w: Way): 0..1;
+begin
+  return (s + w) % 2;
 end;
 
 procedure clear_result(var r: ResultStage);
@@ -233,6 +245,7 @@ var
   old_broadcast_valid: boolean;
   old_broadcast: Entry;
   old_tag: array [Set] of SetWords;
+  old_state: array [Entry] of EntryState;
   pending: 0..ENTRIES;
   view: SetWords;
   c: CompareStage;
@@ -241,13 +254,18 @@ var
   found: boolean;
   victim: Way;
   allocated: boolean;
-  filled_now: boolean;
   stalled: boolean;
   replayed: boolean;
   retire: boolean;
   need: 0..LANES+1;
   p: Position;
   data: Stored;
+  arriving: boolean;
+  arrival: Entry;
+  read_pair_busy: boolean;
+  read_pair: 0..1;
+  write_pair_busy: boolean;
+  write_pair: 0..1;
 begin
   old_read := read_stage;
   old_compare := compare_stage;
@@ -256,6 +274,7 @@ begin
   old_broadcast_valid := broadcast_valid;
   if broadcast_valid then old_broadcast := broadcast; endif;
   old_tag := tag;
+  for e: Entry do old_state[e] := entry[e].state; endfor;
   retire := count > 0 & forall l: Lane do queue[0].lane[l].state = HELD | queue[0].lane[l].state = ABSENT endforall;
 
   -- queue slot write, then the broadcast against it
@@ -281,16 +300,21 @@ begin
         endif;
       endfor;
     endfor;
-    entry[old_broadcast].broadcast_out := true;
-    if old_match.valid & !old_match.ready then
-      assert old_match.entry != old_broadcast "result leaves after the broadcast it waits for";
-    endif;
   endif;
   undefine broadcast;
   broadcast_valid := false;
 
-  -- slice output register
+  -- slice output register, with the entry checked once more
   output_stage := old_match;
+  if old_match.valid & !old_match.ready & (FIX & 1) = 1 then
+    if old_state[old_match.entry] = FILLED | old_state[old_match.entry] = STORED then
+      output_stage.ready := true;
+      undefine output_stage.entry;
+    endif;
+  endif;
+  if old_broadcast_valid & output_stage.valid & !output_stage.ready then
+    assert output_stage.entry != old_broadcast "result leaves after the broadcast it waits for";
+  endif;
 
   -- miss table match or allocation, and the tag write
   clear_result(match_stage);
@@ -315,13 +339,12 @@ begin
     if old_compare.decision = MISS then
       allocated := false;
       for e: Entry do
-        if !allocated & entry[e].state = FREE then
+        if !allocated & !entry_busy(e) then
           allocated := true;
           entry[e].state := REQUESTED;
           entry[e].set := old_compare.lookup.set;
           entry[e].way := old_compare.way;
           entry[e].remainder := old_compare.lookup.remainder;
-          entry[e].broadcast_out := false;
           r.ready := false;
           r.entry := e;
         endif;
@@ -329,13 +352,10 @@ begin
       assert allocated "miss with no free entry";
     else
       for e: Entry do
-        if entry[e].state != FREE & entry[e].state != FILLED & entry[e].state != WRITTEN then
+        if entry_busy(e) & entry[e].state != FILLED then
           if entry[e].set = old_compare.lookup.set & entry[e].way = old_compare.way then
-            filled_now := entry[e].state = IN_SLICE & (FIX & 1) = 1;
-            if !filled_now then
-              r.ready := false;
-              r.entry := e;
-            endif;
+            r.ready := false;
+            r.entry := e;
           endif;
         endif;
       endfor;
@@ -459,10 +479,17 @@ begin
   endif;
 
   -- fills: router register, slice input register, then the entry records it
+  -- and the broadcast is registered
+  arriving := false;
+  undefine arrival;
   for e: Entry do
     switch entry[e].state
+    case STORED:
+      undefine entry[e];
+      entry[e].state := FREE;
     case IN_SLICE:
-      entry[e].state := FILLED;
+      arriving := true;
+      arrival := e;
       broadcast_valid := true;
       broadcast := e;
     case IN_ROUTER:
@@ -476,7 +503,13 @@ begin
     entry[fill].state := IN_ROUTER;
   endif;
 
-  -- retire read: data macro or a filled entry, then collection
+  -- retire read: data macro or a filled entry, then collection. Macro reads
+  -- take their pair first, then one write from a filled entry, then the fill
+  -- on arrival.
+  read_pair_busy := false;
+  undefine read_pair;
+  write_pair_busy := false;
+  undefine write_pair;
   if read_output.valid then
     assert read_output_data.valid "retire read returned no position";
     assert read_output_data.remainder = queue[0].lane[read_output.lane].remainder "primitive with a foreign position";
@@ -487,31 +520,51 @@ begin
   read_output_data.valid := false;
   if read_input.valid then
     data := store[queue[0].lane[read_input.lane].set][queue[0].lane[read_input.lane].way];
+    read_pair_busy := true;
+    read_pair := pair_of(queue[0].lane[read_input.lane].set, queue[0].lane[read_input.lane].way);
     for e: Entry do
       if entry[e].state = FILLED & BROKEN != 3 then
         if entry[e].set = queue[0].lane[read_input.lane].set & entry[e].way = queue[0].lane[read_input.lane].way then
           data.valid := true;
           data.remainder := entry[e].remainder;
+          read_pair_busy := false;
+          undefine read_pair;
         endif;
       endif;
-      if entry[e].state != FREE & entry[e].state != FILLED & entry[e].state != WRITTEN then
+      if entry_busy(e) & entry[e].state != FILLED then
         if entry[e].set = queue[0].lane[read_input.lane].set & entry[e].way = queue[0].lane[read_input.lane].way then
           assert false "retire read of a way whose fill is not held";
         endif;
       endif;
     endfor;
     read_output_data := data;
-  else
-    -- a fill write takes the data store only in a cycle without a retire read
-    allocated := false;
-    for e: Entry do
-      if !allocated & entry[e].state = FILLED & (!(broadcast_valid & broadcast = e) | BROKEN = 4) then
-        allocated := true;
+  endif;
+  for e: Entry do
+    if !write_pair_busy & entry[e].state = FILLED then
+      if !(read_pair_busy & read_pair = pair_of(entry[e].set, entry[e].way)) then
+        write_pair_busy := true;
+        write_pair := pair_of(entry[e].set, entry[e].way);
         store[entry[e].set][entry[e].way].valid := true;
         store[entry[e].set][entry[e].way].remainder := entry[e].remainder;
-        entry[e].state := WRITTEN;
+        undefine entry[e];
+        entry[e].state := FREE;
       endif;
-    endfor;
+    endif;
+  endfor;
+  if arriving then
+    if (read_pair_busy & read_pair = pair_of(entry[arrival].set, entry[arrival].way))
+       | (write_pair_busy & write_pair = pair_of(entry[arrival].set, entry[arrival].way)) then
+      entry[arrival].state := FILLED;
+    else
+      store[entry[arrival].set][entry[arrival].way].valid := true;
+      store[entry[arrival].set][entry[arrival].way].remainder := entry[arrival].remainder;
+      if BROKEN = 4 then
+        undefine entry[arrival];
+        entry[arrival].state := FREE;
+      else
+        entry[arrival].state := STORED;
+      endif;
+    endif;
   endif;
   read_input := read_request;
   undefine read_request;
@@ -529,14 +582,6 @@ begin
       endfor;
     endif;
   endif;
-
-  -- entries free once written and broadcast
-  for e: Entry do
-    if entry[e].state = WRITTEN & (entry[e].broadcast_out | BROKEN = 4) then
-      undefine entry[e];
-      entry[e].state := FREE;
-    endif;
-  endfor;
 
   -- index beat: queue allocation and request FIFO write
   -- the request FIFO keeps room for the lookup in the read stage
@@ -774,7 +819,7 @@ invariant "an index is in at most one way"
 
 invariant "a way has at most one busy entry"
   forall a: Entry do forall b: Entry do
-    (a != b & entry[a].state != FREE & entry[b].state != FREE)
+    (a != b & entry_busy(a) & entry_busy(b))
     -> !(entry[a].set = entry[b].set & entry[a].way = entry[b].way)
   endforall endforall;
 
@@ -786,9 +831,15 @@ invariant "a referenced way keeps its index"
         & tag[queue[q].lane[l].set][queue[q].lane[l].way].remainder = queue[q].lane[l].remainder)
   endforall endforall;
 
-invariant "a waiting lane waits on a busy entry"
+-- An entry written on arrival is free on the edge that registers its
+-- broadcast, so its lanes wait on the broadcast alone until the next edge.
+invariant "a waiting lane waits on its way's busy entry or on its broadcast"
   forall q: Position do forall l: Lane do
-    (queue[q].valid & queue[q].lane[l].state = WAITING) -> entry[queue[q].lane[l].entry].state != FREE
+    (queue[q].valid & queue[q].lane[l].state = WAITING)
+    -> ((broadcast_valid & broadcast = queue[q].lane[l].entry)
+        | (entry_busy(queue[q].lane[l].entry)
+           & entry[queue[q].lane[l].entry].set = queue[q].lane[l].set
+           & entry[queue[q].lane[l].entry].way = queue[q].lane[l].way))
   endforall endforall;
 
 -- ages

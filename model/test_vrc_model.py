@@ -149,7 +149,8 @@ def test_single_slice_misses_stay_under_the_table_depth_per_entry_life():
     """An entry lives R + 9 cycles at best, and longer when retire reads hold up its fill write."""
     latency = 256
     model = PipelineModel(cold_stream(100, 0x300000, single_slice=0), shader_latency=fixed(latency)).run()
-    rate = model.request_rate(64, 268)
+    # whole waves only, from the first request of the third wave to that of the eighth
+    rate = model.request_rate(2 * MISS_ENTRIES, 7 * MISS_ENTRIES)
     assert rate <= MISS_ENTRIES / (latency + 9)
     assert rate / (MISS_ENTRIES / latency) >= 0.85
 

@@ -24,6 +24,7 @@ MASK32 = 0xFFFFFFFF
 TAG_READ_EDGE = 3
 RESULT_EDGE = 7
 REQUEST_RISE_EDGE = 8
+ARRIVAL_DELAY = 3
 BROADCAST_DELAY = 4
 RETIRE_EDGES = 7
 HEAD_DELAY = 2
@@ -189,7 +190,10 @@ class Entry:
     set_number: int
     way: int
     fill_edge: int = None
-    free_edge: int = None
+
+    @property
+    def pair(self):
+        return (self.way ^ self.set_number) & 1
 
 
 @dataclass
@@ -263,8 +267,11 @@ class PipelineModel:
     invalid way, else the lowest-numbered old one, a stalled lookup retries
     every other tag cycle, the arbiter takes one request a clock from any
     slice, and the retire scheduler loads complete triangles one per clock into a
-    window of three that competes for the slices oldest first. A fill writes
-    the data store on the first edge that no retire read of its pair takes.
+    window of three that competes for the slices oldest first. Way w of set s
+    is in data-store pair w[0] ^ s[0]. A fill is written on the edge that its
+    entry records it, unless a retire read or an earlier fill takes its pair,
+    and otherwise on the first edge that leaves its pair free. The entry is
+    free from the edge of that write.
 
     Flaws put back faults that the design review found, so that the tests can
     show that a workload exposes them: "invalid_ages" (an invalid way takes the
@@ -322,17 +329,26 @@ class PipelineModel:
 
     def _data_writes(self, edge):
         for state in self.slices:
-            for entry in list(state.writes):
-                if edge < entry.fill_edge + BROADCAST_DELAY:
-                    continue
-                pair = entry.way >> 2
-                if state.reads.get(edge) == pair:
-                    continue
-                state.writes.remove(entry)
-                entry.free_edge = edge + 1
-            for number, entry in enumerate(state.entries):
-                if entry and entry.free_edge is not None and entry.free_edge <= edge:
-                    state.entries[number] = None
+            taken = {state.reads.get(edge)}
+            held = [entry for entry in state.writes if entry.fill_edge + ARRIVAL_DELAY < edge]
+            arriving = [entry for entry in state.writes if entry.fill_edge + ARRIVAL_DELAY == edge]
+
+            # one held fill, then the fill on arrival
+            for entry in held:
+                if entry.pair not in taken:
+                    taken.add(entry.pair)
+                    self._free(state, entry)
+                    break
+            for entry in arriving:
+                if entry.pair not in taken:
+                    taken.add(entry.pair)
+                    self._free(state, entry)
+
+    def _free(self, state, entry):
+        state.writes.remove(entry)
+        for number, busy in enumerate(state.entries):
+            if busy is entry:
+                state.entries[number] = None
 
     # Shader requests
 
@@ -400,7 +416,7 @@ class PipelineModel:
                     continue
                 used.add(lookup.slice_number)
                 flight.read_edges[lookup.lane] = edge
-                self.slices[lookup.slice_number].reads[edge + 2] = lookup.way >> 2
+                self.slices[lookup.slice_number].reads[edge + 2] = (lookup.way ^ lookup.set_number) & 1
 
     # Lookups and the age scrub
 
@@ -454,7 +470,7 @@ class PipelineModel:
                 lookup.issue_edge = edge
                 entry = state.busy_entry(lookup.set_number, number)
                 lookup.entry = entry
-                if entry is None or (entry.fill_edge is not None and entry.fill_edge + 3 <= edge + 2):
+                if entry is None or (entry.fill_edge is not None and entry.fill_edge + ARRIVAL_DELAY <= edge + 2):
                     lookup.ready_edge = edge + RESULT_EDGE - TAG_READ_EDGE
                 elif entry.fill_edge is not None:
                     lookup.ready_edge = max(edge + RESULT_EDGE - TAG_READ_EDGE, entry.fill_edge + BROADCAST_DELAY)

@@ -260,9 +260,10 @@ models* notes give in full.
        F+5, one edge after the broadcast, so the triangle never completes.
      - Serious
      - The slice checks a waiting result's entry once more as the result
-       enters the output register, so that hit leaves ready. The model
-       checked its own variant, which treats the fill in the slice input
-       register as filled at the match.
+       enters the output register, so that hit leaves ready. The pipeline
+       model first checked its own variant, which treats the fill in the
+       slice input register as filled at the match, and now checks this
+       rule.
      - pipeline model, and the hazards run's hits under a miss with random
        shader delays. No bench case sweeps the fill onto that edge.
    * - P2
@@ -312,3 +313,45 @@ of the specification already handle.
        the 64-clock tag initialisation behind ``core_rst_n``).
      - resets run, with each reset alone and both together at minimum
        length in each cycle of a register transfer
+
+Write on arrival
+----------------
+
+The pair map and the write on arrival (commit 78d40c5) moved one rule of
+the plan by an edge. The case below was worked through the changed miss
+table, and the rule it needs is stated in the specification's Fill
+broadcast section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A fill whose data-store pair is free is written on the edge on which
+       its entry records it (F+3), and the entry is freed on that edge. The
+       broadcast registered on F+3 reaches the queue at F+4, so for one
+       edge a queue lane waits on a free entry, against the plan's rule
+       that an entry is freed only after its broadcast has reached the
+       queue. A hit whose miss-table match fell on F+3 left the update
+       stage waiting and checks its entry again as it enters the output
+       register at F+4. If the entry lost its filled mark with its busy
+       bit, that check would find it unfilled, the result would reach the
+       queue at F+5, after the broadcast, and the triangle would never
+       complete.
+     - Serious
+     - The entry keeps its filled mark for one edge after the write, so the
+       check at F+4 finds it filled. The entry can be allocated again at
+       F+4 at the earliest. Its mark is clear by the time the new
+       allocation's result is checked, and that result reaches the queue
+       after the old broadcast, so no lane is woken by the broadcast of an
+       earlier fill.
+     - slice testbench's entries run (a hit on a filled entry one edge
+       before its write), the entry-cycle bound of the misses run,
+       ``make fill-write-faults`` with its fault list, and the pipeline
+       model, which fails when the mark is cleared with the entry
+       (``MODEL_BROKEN=4``)

@@ -47,7 +47,7 @@ def macro_columns(design, settings, lefs):
     tag_lef = lefs[settings["tag_master"]]
     placements = []
 
-    # Data columns: pair 0 (ways 0 to 3) west, mirrored so its pins face east; pair 1 east
+    # Data columns: pair 0 (ways with w[0] ^ s[0] = 0) west, mirrored so its pins face east; pair 1 east
     data_x = {"west": left, "east": snap_down(width - data_lef.width, SITE_WIDTH)}
     data_top = top - settings["data_top_margin"]
     for column, names, orient in (("west", data[:2], "MY"), ("east", data[2:], "R0")):

@@ -594,18 +594,18 @@ and back-pressure on ``prim_ready``, which the message model covers, and it
 reads only for the head, so it never uses the entry bypass at the data
 store. Neither model has the credit handshake, the resets or the AHB side.
 
-Both models also predate the pair map and the write on arrival. In them a
-filled entry is written into the data store in a later cycle and freed
-after its broadcast, and the pipeline model's variant that writes and
-frees an entry on the edge that records its fill is one of its failing
-cases (a queue lane waits on an entry that is already free). The RTL frees
-an entry on that edge when the fill is written on arrival, so a lane can
-wait on a free entry for the one edge until the broadcast, registered on
-the same edge, reaches the queue. The entry keeps its filled mark for that
-edge, for the output register's second check, and a new allocation of it
-reaches the queue only after the broadcast (section Fill broadcast). The
-slice testbench checks this with hits at every edge around a fill, but no
-model does.
+The pipeline model follows the pair map and the write on arrival. A fill
+whose pair is free is written on the edge that records it, and its entry
+is freed on that edge while keeping its filled mark for one more edge, as
+the RTL does. A lane can then wait on a free entry for that one edge, until
+the broadcast registered on the same edge reaches the queue, and a new
+allocation of the entry reaches the queue only after the broadcast
+(section Fill broadcast). The model's variant that clears the mark with the
+entry fails (a result leaves after the broadcast it waits for). The message
+model still frees an entry only after its broadcast reaches the queue. In
+it the broadcast and the results of a new allocation share one ordered
+channel, so the earlier free cannot reorder them there. The slice
+testbench also checks the held mark with hits at every edge around a fill.
 
 The models found two faults in the plan, and the RTL closes both in its own
 way.
@@ -616,7 +616,7 @@ way.
   triangle never completed. The model treats the entry named by the fill in
   the slice input register as filled at the match. The RTL instead checks
   the entry again as the result enters the output register (section Fill
-  broadcast). The model checked its own variant, not the RTL's.
+  broadcast), and the pipeline model now checks that variant.
 - *A stalled lookup starved the scrub.* The plan gave the scrub only tag
   cycles that no lookup held, so a lookup stalled in the tag pipeline kept
   it out. A stale set drifted into the live range and the slice hung. The

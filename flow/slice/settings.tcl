@@ -130,11 +130,11 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # flat timing at the top reads worse inside a block and for routing.
 set setup_margin 10
 set hold_margin 12
-# Scan stitches keep 2 ps beyond the 8 ps of hold uncertainty that the
+# Scan stitches keep 5 ps beyond the 8 ps of hold uncertainty that the
 # constraints already hold them to (flow/common/hold_repair.tcl). Repair pads
-# only the ends that miss, so a stitch left at 0 ps could miss again on the
-# wires of a later stage.
-set scan_hold_margin 2
+# only the ends that miss, and with 2 ps a stitch read +1.2 ps in sign-off,
+# which flat timing at the top can read a few ps worse.
+set scan_hold_margin 5
 
 # Fill
 # Filler cells of every threshold, and no decaps, which can break spacing to the wires after routing

@@ -44,7 +44,7 @@ top_shared = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/wire
   flow/common/read_libraries.tcl tools/hooks/layout_options.tcl tools/hooks/clock_tree.tcl $(TOP_KIT_STAMP)
 top_floorplan_inputs = $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
   flow/common/scan_swap.tcl $(TOP_NETLIST) $(top_shared)
-top_place_inputs = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/fences.tcl \
+top_place_inputs = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/broadcast.tcl $(TOP_FLOW)/report_place.tcl $(TOP_FLOW)/fences.tcl \
   flow/common/scan_chains.tcl \
   flow/common/scan_order.py flow/common/settings.py $(TOP_SDC) constraints/margins.sdc \
   /opt/signoff/sdc.tcl $(top_shared)
@@ -67,7 +67,7 @@ $(TOP_BUILD)/cts.sha: $(top_cts_inputs) top-always
 $(TOP_BUILD)/route_global.sha: $(top_route_inputs) top-always
 	$(call top_hash,$(top_route_inputs) $(top_corner_views))
 top_detail_inputs = $(TOP_FLOW)/route_detail.tcl $(TOP_SDC) $(top_shared)
-top_eco_inputs = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/fences.tcl \
+top_eco_inputs = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/broadcast.tcl constraints/vrc_top_shift.sdc $(TOP_FLOW)/report_stage.tcl $(TOP_FLOW)/fences.tcl \
   $(TOP_SDC) constraints/margins.sdc /opt/signoff/sdc.tcl $(top_shared)
 top_final_inputs = $(TOP_FLOW)/final.tcl $(TOP_SDC) $(top_shared)
 $(TOP_BUILD)/route.sha: $(top_detail_inputs) top-always

@@ -70,6 +70,8 @@ proc repair_scan_trees {ports max_slew buffer} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     set over_nets 0
     foreach net [scan_tree_nets $ports] {
+      # The broadcast trees are designed and checked on their own
+      if {[string match broadcast_* [$net getName]]} continue
       set over {}
       set sx 0
       set sy 0
@@ -149,7 +151,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Only the ends that miss are padded. Padding every end near the margin
     # took 3,080 buffers for 7 misses, and some of them broke setup on
     # shreq_ready.
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   fence_new_cells $block $fences
@@ -166,3 +168,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 set stage eco
 source [file dirname [info script]]/report_stage.tcl
+
+# Broadcast trees at SS in both modes
+source [file dirname [info script]]/broadcast.tcl
+check_broadcast_trees $reports/broadcast_func.rpt $broadcast_max_slew 0
+read_sdc constraints/vrc_top_shift.sdc
+set_propagated_clock [all_clocks]
+check_broadcast_trees $reports/broadcast_shift.rpt $broadcast_max_slew 1

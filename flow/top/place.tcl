@@ -108,6 +108,9 @@ odb::dbBox_create $south_strip 0 0 [expr {round([lindex $strip_box 2] * $dbu)}] 
   [expr {round($south_strip_height * $dbu)}]
 set south_strip_cells [odb::dbGroup_create $south_strip south_strip]
 
+source [file dirname [info script]]/broadcast.tcl
+build_broadcast_trees $block
+
 # Global placement
 # The channels are blocked while the cells are spread and first legalised, so
 # that they stay for routing. Their rows are then opened to the repeaters of
@@ -118,6 +121,8 @@ foreach box $channel_boxes {
   lappend channel_blockages [create_blockage -region $box]
 }
 global_placement -timing_driven -density $place_density
+place_broadcast_trees $block
+place_reset_copies $block
 
 # Cells that the placer left in a fence or a channel go to legal places
 # before repair plans buffers from where they stand

@@ -76,6 +76,13 @@ set tap_distance 25
 set slice_rail_halo 0.054
 set place_density 0.55
 set max_fanout 60
+# Broadcast trees: the hub drives up to 260 um of spine and two branch
+# buffers, a branch two column buffers 66 um away, and a column buffer two
+# slice pins 30 um away on either side
+set broadcast_port_buffer BUFx12f_ASAP7_75t_L
+set broadcast_hub_buffer BUFx12f_ASAP7_75t_L
+set broadcast_branch_buffer BUFx8_ASAP7_75t_L
+set broadcast_column_buffer BUFx6f_ASAP7_75t_L
 set routing_layers M2-M7
 set clock_routing_layers M5-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -112,6 +119,11 @@ set hold_margin 5
 # The margin covers the difference between our extraction and sign-off's.
 set eco_rounds 3
 set eco_setup_margin 10
+# Sign-off's extraction reads the top's worst hold ends at FF up to 7.7 ps
+# faster than ours, mostly on the clock trunks (runs/top_hold_gap.rst). The
+# ECO pads every end under 14 ps: that difference, the 5 ps that sign-off
+# should keep, and 1.3 ps for what the new buffers may add.
+set eco_hold_margin 14
 # Scan trees on extracted wires: the ports that the functional constraints
 # hold at 0, the slew in ps above which a load gets a nearer buffer (the
 # cells allow 320 ps at SS; the rest covers the new wires and sign-off's
@@ -125,3 +137,5 @@ set route_time_limit 2400
 set route_bottom_layer M2
 set route_top_layer M7
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# The cells' slew limit at SS, which every broadcast tree must meet at the slices
+set broadcast_max_slew 320

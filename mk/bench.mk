@@ -88,6 +88,8 @@ fill-write-faults:
 	python3 tests/cases/fill_write_faults.py $(FILL_WRITE_FAULTS_BUILD)
 
 # The script must report a copy without a fault as not caught
+test: fill-write-faults-case
+
 fill-write-faults-case:
 	mkdir -p $(FILL_WRITE_FAULTS_BUILD)
 	python3 tests/cases/fill_write_faults.py $(FILL_WRITE_FAULTS_BUILD) --unchanged > $(FILL_WRITE_FAULTS_BUILD)/case.log 2>&1; \

@@ -37,6 +37,7 @@ signoff-own: slice-final top-final
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) -k CHECK_SLICE_STAGE=final CHECK_TOP_DB=$(BUILD)/vrc_top/final \
 	  check-floorplan-slice check-vt-slice check-floorplan-top check-vt-top || status=1; \
+	$(MAKE) fill-write-faults || status=1; \
 	exit $$status
 
 # Every step runs even when one before it fails, and the target fails if any

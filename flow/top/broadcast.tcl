@@ -126,17 +126,33 @@ proc build_broadcast_trees {block} {
 # After global placement each buffer goes back to its place in the spine: a
 # column buffer between its two slices' pins, a branch between its two
 # columns, and a hub under or over the cell or port that drives it, between
-# its branches. The next
+# its branches. The hub's runs to its branches then get repeaters. Without
+# them the run of 160 um from the scan_mode hub to its west branch reached
+# 392 ps on the routed wires (top-broadcast-3-signoff). The next
 # legalisation moves them to the nearest free sites.
 proc place_broadcast_trees {block} {
-  global spine_box
+  global spine_box broadcast_segment broadcast_repeater_buffer
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set spine_y [expr {round(([lindex $spine_box 1] + [lindex $spine_box 3]) / 2.0 * $dbu)}]
+  set segment [expr {$broadcast_segment * $dbu}]
+  set repeater_master [[ord::get_db] findMaster $broadcast_repeater_buffer]
   set hubs 0
+  set repeaters 0
+  set trees 0
+  foreach inst [$block getInsts] {
+    if {[string match broadcast_*_hub [$inst getName]]} {
+      incr trees
+    }
+  }
+  set spine_bottom [expr {[lindex $spine_box 1] * $dbu}]
+  set spine_height [expr {([lindex $spine_box 3] - [lindex $spine_box 1]) * $dbu}]
   foreach hub [$block getInsts] {
-    if {![regexp {^(broadcast_[0-9]+)_hub$} [$hub getName] -> name]} {
+    if {![regexp {^(broadcast_([0-9]+))_hub$} [$hub getName] -> name tree]} {
       continue
     }
+    # Each tree takes a row of its own in the middle 60% of the spine.
+    # With every tree on the middle row, legalisation moved column buffers
+    # up to 40 um along it, and their runs to the slices grew to 136 um.
+    set spine_y [expr {round($spine_bottom + $spine_height * (0.2 + 0.6 * $tree / max(1, $trees - 1)))}]
     set branches {}
     foreach trunk_load [[[$hub findITerm Y] getNet] getITerms] {
       if {![$trunk_load isInputSignal]} {
@@ -177,11 +193,38 @@ proc place_broadcast_trees {block} {
     if {$source_x eq ""} {
       error "broadcast: $name has no driver"
     }
-    set x [expr {min(max($source_x, [tcl::mathfunc::min {*}$branches]), [tcl::mathfunc::max {*}$branches])}]
-    $hub setLocation [expr {round($x)}] $spine_y
+    set hub_x [expr {round(min(max($source_x, [tcl::mathfunc::min {*}$branches]), [tcl::mathfunc::max {*}$branches]))}]
+    $hub setLocation $hub_x $spine_y
+
+    # Repeaters along the spine, so that no run from the hub to a branch is
+    # longer than the limit
+    set trunk [[$hub findITerm Y] getNet]
+    foreach trunk_load [$trunk getITerms] {
+      if {![$trunk_load isInputSignal]} {
+        continue
+      }
+      set branch [$trunk_load getInst]
+      set branch_x [lindex [$branch getLocation] 0]
+      set count [expr {int(ceil(abs($branch_x - $hub_x) / double($segment))) - 1}]
+      set input $trunk
+      for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$hub_x + ($branch_x - $hub_x) * $index / double($count + 1)}]
+        set repeater_name [$branch getName]_repeater_$index
+        set output [odb::dbNet_create $block $repeater_name]
+        broadcast_buffer $block $repeater_master $repeater_name $input $output $x $spine_y
+        set input $output
+        incr repeaters
+      }
+      if {$count > 0} {
+        $branch setDoNotTouch 0
+        $trunk_load disconnect
+        $trunk_load connect $input
+        $branch setDoNotTouch 1
+      }
+    }
     incr hubs
   }
-  puts "broadcast: $hubs hubs and their columns placed"
+  puts "broadcast: $hubs hubs and their columns placed, $repeaters repeaters on the spine"
 }
 
 # The slices' pins that each tree reaches, through any buffer that repair put
@@ -215,13 +258,18 @@ proc broadcast_tree_pins {block} {
   return $trees
 }
 
-# Slew at the slices' pins of every tree, with the ports' case analysis lifted,
-# since both modes hold the scan ports constant. A pin over the limit, or a
-# tree that doesn't reach all eight slices, stops the flow.
+# Slew at every input of each tree and at the slices' pins it reaches, with
+# the ports' case analysis lifted, since both modes hold the scan ports
+# constant. A pin over the limit, or a tree that doesn't reach all eight
+# slices, stops the flow.
 proc check_broadcast_trees {file limit_ps case_value} {
   set block [ord::get_db_block]
   set hubs 0
+  set buffers {}
   foreach inst [$block getInsts] {
+    if {[regexp {^(broadcast_[0-9]+)_} [$inst getName] -> tree]} {
+      dict lappend buffers $tree [$inst getName]/A
+    }
     if {[string match broadcast_*_hub [$inst getName]]} {
       incr hubs
     }
@@ -241,7 +289,11 @@ proc check_broadcast_trees {file limit_ps case_value} {
     }
     set tree_worst 0.0
     set tree_worst_pin ""
-    foreach name $pins {
+    set tree_pins $pins
+    if {[dict exists $buffers $tree]} {
+      lappend tree_pins {*}[dict get $buffers $tree]
+    }
+    foreach name $tree_pins {
       set found [get_pins -quiet $name]
       if {![llength $found]} {
         set found [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]

@@ -83,6 +83,11 @@ set broadcast_port_buffer BUFx12f_ASAP7_75t_L
 set broadcast_hub_buffer BUFx12f_ASAP7_75t_L
 set broadcast_branch_buffer BUFx8_ASAP7_75t_L
 set broadcast_column_buffer BUFx6f_ASAP7_75t_L
+# The longest run of a tree between two of its buffers. Runs of 60 to 93 um
+# from a branch to its columns read 40 to 80 ps at SS on routed wires, and
+# one of 160 um 392 ps.
+set broadcast_segment 70.0
+set broadcast_repeater_buffer BUFx8_ASAP7_75t_L
 set routing_layers M2-M7
 set clock_routing_layers M5-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -22,6 +22,7 @@ source [file dirname [info script]]/fences.tcl
 set fences [strip_fences $block]
 estimate_parasitics -placement
 source [file join $::env(PNR_HOOKS) clock_tree.tcl]
+source [file join $::env(PNR_HOOKS) layout_options.tcl]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # Roots at the pins
@@ -112,7 +113,11 @@ source [file dirname [info script]]/report_clock.tcl
 report_clock_balance $reports/cts_clock.rpt
 
 # Repair
-repair_design
+# The fanout limit and the case ports as in placement. Without them this
+# repair merged nets of the scan enable tree, and one reached 67 scan flops
+# against the floorplan check's 64 (clean-7).
+set_max_fanout $max_fanout [current_design]
+repair_design {*}$repair_case_options
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 fence_new_cells $block $fences

@@ -87,3 +87,9 @@ At e499f98, the release commit's flow, a fresh clone on four threads with
 an empty home passed all ten steps in 922 s beside one top sign-off run on
 eight jobs (ci-trial-8). At 2ee7436 the same trial took 2,790 s beside two
 clean runs (ci-trial-7), which is no measure of CI time.
+
+At effd060, with the miss-table change, the slice's area flow, the
+broadcast trees and the fill-write faults' case in ``make test``, a fresh
+clone on four threads with an empty home passed all ten steps in 1,082 s
+beside the layout and sign-off of clean-7 (ci-trial-9). ``make test`` took
+260 s of it and the sign-off function checks 1,057 s.

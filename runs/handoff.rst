@@ -76,8 +76,12 @@ for that arc on the models, as ``report_dcalc`` does, but 39.8:82.7 ps
 flat, and a full delay recalculation in the flat session keeps those
 figures. So here flat timing departs from the cell's table and errs on
 the slow side, while the model session keeps to the table. Why the flat session's timer
-takes another value was not found. The limit is still held on the worst
-slack alone, and this endpoint figure stands as read.
+took another value was found later (*One top arc in flat timing*): with the
+slices linked flat, the timer adds its own term for inputs of one cell
+that switch together, which sign-off's timer does not have. Flat timing and
+the hand-off's model comparison now turn it off, and on release 1.0's
+layout the model-minus-flat spread at func SS fell from -2.5 to +20.9 ps to
+-1.3 to +0.4 ps on setup. The figures above stand as read on their runs.
 
 Checks on bad inputs
 --------------------

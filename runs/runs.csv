@@ -149,3 +149,13 @@ slice-area-flow-0,2026-12-25,78d40c5,vrc_slice,final,34.8,0,4.6,,0,,9097,flow of
 slice-area-flow-1,2026-12-25,a67e564,vrc_slice,final,40.9,0,2.1,,0,,8807,BUFx12f at the SRAM clocks; hold repair of missed ends only with 2 ps at the stitches; scan enable tree held with its nets; six ECO port buffers: 1638 hold buffers; utilization 55.0%; sign-off electrical FAIL on 13 scan enable pins at 0.5648 ns against 0.32 (stopped there)
 slice-area-flow-2,2026-12-25,7081c6e,vrc_slice,final,20.8,0,2.1,,0,,8818,as -1 with only the scan enable buffers held: 1628 hold buffers; cell area 5073.2 um2; utilization 53.2% placed and 55.1% final; floorplan check passes (widest scan enable net 33)
 slice-area-flow-2-signoff,2026-12-25,7081c6e,vrc_slice,sign-off,39.9,0,1.2,,0,26104,5004.4,signoff run on slice-area-flow-2 without --record (six jobs): every check passes but record (cell area 5004.4 synth cells 20904 and wire length 2.69e5 against the main line's figures); lock not applicable in the worktree; mutants 100% and control 95%; port skew 19.6 ps; IR 0.797%; worst hold a scan stitch at +1.2 ps
+slice-scanmargin-1,2026-12-25,3a00229,vrc_slice,final,17.7,0,5.1,,0,,,the slice of 78d40c5 with the area flow and 5 ps of hold kept at the scan stitches (2 before): 55.5% of the core at the final layout (check-floorplan-slice on final.def)
+slice-scanmargin-1-signoff,2026-12-25,3a00229,vrc_slice,sign-off,65.2,0,4.0,,0,27044,5067.2,signoff run on slice-scanmargin-1 without --record (five jobs): every check passes but record (setup 65.2 ps synth cells 20904 and wire length 2.69e5 against the recorded figures); mutants 100% and control 95%; lines and branches 100%; IR 0.796%; 59.21 mW
+top-broadcast-1,2026-12-25,,vrc_top,eco,,,,,,,,release 1.0's netlist and slice views with a hub driving four column buffers on each of 241 slice broadcast nets (a worktree change): the routed scan_en trunk of 418 um gave 460 ps at its far column and the ECO's scan-tree repair stopped at a held buffer (RSZ-3006)
+top-broadcast-2,2026-12-25,,vrc_top,eco,30.8,0,10.1,,0,,,as -1 with a branch buffer for each half (a worktree change) and the ECO hold target at 10 ps: worst tree slew at the slices 205.9 ps (fill_data[57] of slice 3); scan_mode 193.0 ps
+top-broadcast-3,2026-12-25,4b654f0,vrc_top,eco,46.0,0,13.5,1,0,,,the top flow of 4b654f0 on release 1.0's netlist and slice views: reset copies placed at their slices and the ECO hold target at 14 ps; 2783 ECO hold buffers; worst tree slew 206.1 ps in both modes; setup +82.0 ps at placement (release 1.0 +47.1)
+top-broadcast-3-signoff,2026-12-25,4b654f0,vrc_top,sign-off,,,6.6,,,,,signoff --only slack electrical clocks (six jobs) on top-broadcast-3: slack PASS with hold +6.6 ps at func FF; electrical FAIL on broadcast_240_branch_0/A (the scan_mode tree 160 um from its hub) at 0.3723 ns against 0.32 in every mode and corner; clocks not read (stopped when the next trial overwrote the layout)
+top-broadcast-4,2026-12-25,,vrc_top,eco,17.8,0,13.8,,0,,,as -3 with repeaters every 70 um at most from hub to branch (533) and the ECO check on every tree input (a worktree change): worst 310.2 ps at u_slice5/scan_mode after legalisation moved its column buffer 40 um along the crowded middle row
+top-broadcast-5,2026-12-25,effd060,vrc_top,eco,27.2,0,13.6,1,0,,,the top flow of effd060 on release 1.0's netlist and slice views: each tree on a row of its own in the spine; worst slew 184.5 ps over every tree pin; 1841 ECO hold buffers
+clean-6,2026-12-25,e8273a4,both,make signoff,,,,,,,,make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record from a fresh clone: stopped by hand during the slice's sign-off once top-broadcast-3-signoff showed the scan_mode tree's branch at 372 ps; no figure kept
+ci-trial-9,2026-12-25,effd060,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 beside clean-7's layout and sign-off: 10 of 10 steps pass in 1082 s (make test 260 s; sign-off function checks 1057 s)

@@ -334,3 +334,58 @@ What it did finish:
 - On the same build: ``make bench-netlist`` (bench-netlist-4: 1.0000
   triangles per clock, latencies 8 and 9) and ``make check-withdrawn``
   (withdrawn-4: 63 files clean).
+
+clean-6 at e8273a4, stopped by hand
+-----------------------------------
+
+The release 1.1 changes as first committed (the miss-table change, the
+slice's area flow, the broadcast trees and the 14 ps hold repair) went
+through the same command on a fresh clone of e8273a4 at 12:26. It was
+stopped during the slice's sign-off, when the top's partial sign-off of
+the same top flow (top-broadcast-3-signoff) failed electrical on the
+scan_mode tree's west branch (372 ps against 320). No figure comes from
+this run.
+
+clean-7 at effd060, stopped by hand
+-----------------------------------
+
+With repeaters on the broadcast trees' trunks, the same command ran on a
+fresh clone of effd060 from 13:11.
+
+- Slice sign-off (slice-signoff-10): ``SIGNOFF PASS vrc_slice: 28
+  passed``, +65.2 ps setup at func SS, +4.0 ps hold at func FF, port skew
+  21.3 ps, clock slew 38.1 ps, IR drop 0.796% and 0.759%, mutants 30 of
+  30 and 19 of 20, lines and branches 100%, 27,044 placed cells, 55.5% of
+  the core.
+- Top layout: +19.1 ps setup and +14.0 ps hold after the ECO, worst
+  broadcast tree pin 219.4 ps, no router violation.
+- Own checks: scan shift through 4 and 38 chains, the X-check, flat
+  timing (PASS, hold +5.1 ps at shift FF inside a slice), SLVT 2.9% and
+  4.6%, the slice's floorplan check and all 13 fill-write faults caught
+  passed. The top's floorplan check failed::
+
+      FAIL scan enable: reaches 10555 of 10555 scan flops, widest net 68 pins, limit 64
+
+  The clock-tree stage's repair ran without placement's fanout limit and
+  case ports, and merged nets of the scan enable tree: the net of
+  ``rebuffer167`` grew from 26 pins after placement to 68 after the tree.
+  e5169af gives that repair the same limit and ports, and on clean-7's
+  placement the widest net then has 59 pins (top-ctsfanout-1).
+- Top sign-off (top-signoff-9), until it was stopped at 14:23 so that
+  clean-8 would run alone: lock, size, design, coverage, bench (16 of 16),
+  mutants (29 of 30 and 18 of 20) and placement passed. The rest did
+  not report.
+
+clean-8 at ea79faa, stopped by a full disk
+------------------------------------------
+
+With the clock-tree stage's fanout fix, the same command ran on a fresh
+clone of ea79faa from 14:09. The slice's sign-off (slice-signoff-11)
+passed with clean-7's figures to the last digit. The top's layout gave
+top-ctsfanout-1's flow figures (+12.9 ps setup and +13.9 ps hold after
+the ECO, worst broadcast tree pin 233.6 ps). At 14:44 the machine's disk
+filled, with the build folders of earlier runs and trials still on it,
+and the top's sign-off (top-signoff-10) and the own checks stopped on
+``OSError: [Errno 28] No space left on device``. Old build folders were
+deleted, and clean-9 repeated the run from a fresh clone of the same
+commit.

@@ -159,3 +159,8 @@ top-broadcast-4,2026-12-25,,vrc_top,eco,17.8,0,13.8,,0,,,as -3 with repeaters ev
 top-broadcast-5,2026-12-25,effd060,vrc_top,eco,27.2,0,13.6,1,0,,,the top flow of effd060 on release 1.0's netlist and slice views: each tree on a row of its own in the spine; worst slew 184.5 ps over every tree pin; 1841 ECO hold buffers
 clean-6,2026-12-25,e8273a4,both,make signoff,,,,,,,,make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record from a fresh clone: stopped by hand during the slice's sign-off once top-broadcast-3-signoff showed the scan_mode tree's branch at 372 ps; no figure kept
 ci-trial-9,2026-12-25,effd060,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 beside clean-7's layout and sign-off: 10 of 10 steps pass in 1082 s (make test 260 s; sign-off function checks 1057 s)
+slice-signoff-10,2026-12-25,effd060,vrc_slice,sign-off,65.2,0,4.0,,0,27044,5067.2,clean-7: SIGNOFF PASS 28 checks; port skew 21.3 ps; clock slew 38.1 ps; IR 0.796% and 0.759%; mutants 30/30 and 19/20; lines and branches 100%; 59.21 mW; 55.5% of the core
+clean-7,2026-12-25,effd060,both,make signoff,,,,,,,,fresh clone; slice SIGNOFF PASS (slice-signoff-10); own checks pass but the top's floorplan check (scan enable net of 68 pins against 64 after the clock-tree stage's repair); top sign-off stopped by hand at 14:23 after lock size design coverage bench mutants (29/30 18/20) and placement passed (top-signoff-9)
+top-ctsfanout-1,2026-12-25,e5169af,vrc_top,eco,12.9,0,13.9,,0,,,clean-7's placement with the clock-tree stage's repair under placement's fanout limit and case ports: widest scan enable net 59 pins (floorplan check 0 faults); worst broadcast tree pin 233.6 ps
+slice-signoff-11,2026-12-25,ea79faa,vrc_slice,sign-off,65.2,0,4.0,,0,27044,5067.2,clean-8: SIGNOFF PASS 28 checks with slice-signoff-10's figures to the last digit
+clean-8,2026-12-25,ea79faa,both,make signoff,,,,,,,,fresh clone; slice SIGNOFF PASS (slice-signoff-11); top layout as top-ctsfanout-1; the top's sign-off (top-signoff-10) and the own checks stopped at 14:44 when the disk filled (No space left on device)

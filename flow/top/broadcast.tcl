@@ -48,6 +48,8 @@ proc broadcast_nets {block} {
   return $nets
 }
 
+# Each buffer drives a net named after it with _out, since Verilog gives an
+# instance and a net of one module a single name space
 proc broadcast_buffer {block master name input output x y} {
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input
@@ -88,7 +90,7 @@ proc build_broadcast_trees {block} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
       lassign [[lindex $bterms 0] getFirstPinLocation] found port_x port_y
-      set hub_input [odb::dbNet_create $block ${name}_port]
+      set hub_input [odb::dbNet_create $block ${name}_port_out]
       set port_buffer [broadcast_buffer $block $port_master ${name}_port $net $hub_input $port_x $port_y]
       if {$port_x < [lindex $keepout_halo_box 0] * $dbu} {
         [$block findGroup strip] addInst $port_buffer
@@ -100,11 +102,11 @@ proc build_broadcast_trees {block} {
     set trunk [odb::dbNet_create $block ${name}_trunk]
     broadcast_buffer $block $hub_master ${name}_hub $hub_input $trunk $hub_x $spine_y
     for {set branch 0} {$branch < 2} {incr branch} {
-      set branch_net [odb::dbNet_create $block ${name}_branch_$branch]
+      set branch_net [odb::dbNet_create $block ${name}_branch_${branch}_out]
       set branch_x [expr {([lindex $columns [expr {2 * $branch}]] + [lindex $columns [expr {2 * $branch + 1}]]) / 2.0}]
       broadcast_buffer $block $branch_master ${name}_branch_$branch $trunk $branch_net $branch_x $spine_y
       foreach column [list [expr {2 * $branch}] [expr {2 * $branch + 1}]] {
-        set column_net [odb::dbNet_create $block ${name}_column_$column]
+        set column_net [odb::dbNet_create $block ${name}_column_${column}_out]
         broadcast_buffer $block $column_master ${name}_column_$column $branch_net $column_net \
           [lindex $columns $column] $spine_y
         foreach slice [list $column [expr {$column + 4}]] {
@@ -210,7 +212,7 @@ proc place_broadcast_trees {block} {
       for {set index 1} {$index <= $count} {incr index} {
         set x [expr {$hub_x + ($branch_x - $hub_x) * $index / double($count + 1)}]
         set repeater_name [$branch getName]_repeater_$index
-        set output [odb::dbNet_create $block $repeater_name]
+        set output [odb::dbNet_create $block ${repeater_name}_out]
         broadcast_buffer $block $repeater_master $repeater_name $input $output $x $spine_y
         set input $output
         incr repeaters

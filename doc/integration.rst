@@ -7,7 +7,8 @@ the binning unit to its east, the position shader to its south, and the AHB
 fabric, the GPU PLL and the test controller to its north. These notes give
 what chip integration must provide and what it receives. Figures are from
 the runs named beside them. Unless a figure says otherwise, it comes from
-the clean ``make signoff`` at 0500b19 (run clean-4).
+the clean ``make signoff`` at 0500b19 (run clean-4, release 1.0). The
+main line's changes since then are not yet signed off (see Open items).
 
 Hand-over
 ---------
@@ -49,11 +50,10 @@ A few things about the views are worth knowing:
 - The supply pins of both abstracts also list the ends of the M1 and M2
   rails (and of the M5 or M8 straps) where they meet the outline. The top's
   M9 straps reach 9 nm beyond its outline at the north and south edges.
-- The *Erigeron-VRC data-store memory map* follows the current RTL, which
-  puts way w of set s in pair ``w[0] ^ s[0]`` at word ``{w[2:1], s}``. The
-  views of clean-4 were built from the earlier RTL, which put way w in pair
-  ``w[2]`` at word ``{w[1:0], s}``, so a memory test on those views must
-  use the earlier map.
+- The *Erigeron-VRC data-store memory map* puts way w of set s in pair
+  ``w[0] ^ s[0]`` at word ``{w[2:1], s}``, as the main line's views do.
+  Release 1.0's views put way w in pair ``w[2]`` at word ``{w[1:0], s}``,
+  so a memory test on those views must use that earlier map.
 
 The SRAMs have only typical Liberty, so every timing and power figure that
 depends on them is an estimate.
@@ -234,17 +234,18 @@ stays in one clock domain.
 ===============================  ========  ========  ==========  =========
 Chains                           Clock     Count     Flops       Polarity
 ===============================  ========  ========  ==========  =========
-``4s``, ``4s+1``, ``4s+2``,      core_clk  24        2,097       inverted
+``4s``, ``4s+1``, ``4s+2``,      core_clk  24        2,117       inverted
 slice ``s`` chains 0 to 2
-``4s+3``, slice ``s`` chain 3    core_clk  8         2,094       true
-32 to 36, top core chains        core_clk  5         2,092       true
+``4s+3``, slice ``s`` chain 3    core_clk  8         2,114       true
+32 to 35, top core chains        core_clk  4         2,101       inverted
+36, top core chain               core_clk  1         2,098       true
 37, top ``hclk`` chain           hclk      1         53          inverted
 ===============================  ========  ========  ==========  =========
 
 An inverted chain gives out the complement of what was shifted in, because
-ASAP7's scan flop has only an inverted output. A full load takes 2,097
+ASAP7's scan flop has only an inverted output. A full load takes 2,117
 shifts, about 21 us at 100 MHz. The lengths, polarities and order were
-traced on the final netlists of the clean run at 0500b19 (clean-4), and a
+traced on the final netlists of the clean run at ea79faa (clean-9), and a
 pattern was flushed through all 38 chains in simulation (``make
 scan-shift-top``). The
 flop order of each chain is written by the stitching to
@@ -314,38 +315,37 @@ Open items
 The clean ``make signoff`` at 0500b19 (clean-4) gives SIGNOFF PASS for the
 slice (slice-signoff-8) and for the top (top-signoff-7), and the project's
 own checks pass, and so do the hand-off views with their checks
-(handoff-4). These items stay open:
+(handoff-4). The main line's run at ea79faa (clean-9) had passed the
+slice's sign-off and every own check, but not yet the top's sign-off,
+when these notes were written. These items stay open:
 
 ===========================  ==================  ==================  ==================
 Item                         Limit               Figure              Run
 ===========================  ==================  ==================  ==================
-One slice's miss rate at     0.95 of the rule    0.891               top-signoff-7
+One slice's miss rate at     0.95 of the rule    0.914               bench at ea79faa
 a 100-cycle round trip
-One slice's miss rate at     0.95 of the rule    0.714               top-signoff-7
+One slice's miss rate at     0.95 of the rule    0.811               bench at ea79faa
 a 48-cycle round trip
 ===========================  ==================  ==================  ==================
 
 The miss rates bind only when one slice takes every miss: misses spread
 over the slices run at the rule (1.000 at R = 32), and a single slice
-reaches 0.958 at a 256-cycle round trip.
+reaches 0.965 at a 256-cycle round trip. Each slice spreads its fills over
+both data-store pairs and frees an entry on its write on arrival, and the
+nine fixed cycles of a miss entry cap the two figures at 0.917 and 0.842.
 
-The current RTL spreads each slice's fills over both data-store pairs and
-frees an entry on its write on arrival. The bench's misses run on it gives
-0.9646, 0.9141 and 0.8108 of the rule at round trips of 256, 100 and 48.
-This RTL has not yet been through ``make signoff``, so the table keeps the
-figures of clean-4.
+Each slice input whose wire from the pin to its first cell is longer than
+20 um gets a buffer at the pin on the routed slice, so the slice's timing
+model holds only the pin's own capacitance (at most 3.5 fF at SS). A chip
+timed with the models reads every worst slack within 0.1 ps of flat timing
+(handoff-5, at ea79faa). The top drives the pins that all eight slices share
+(``scan_en``, ``scan_mode``, the lookup, queue-state and fill buses)
+through buffer trees of its own in the spine, one buffer per column of
+two slices.
 
-Thirty-one ``fill_data`` inputs of the slice carry up to 21.3 fF of the
-slice's own wire at the pin in its timing model, because their first
-buffer sits up to 95 um inside. A chip timed with the model sees that
-capacitance lumped at the pin, which errs on the safe side: on the top of
-clean-3 it read one input 14.3 ps worse than flat timing. On this release
-every worst slack agrees within 0.1 ps. A port buffer at each such pin,
-added on the routed slice, keeps the wire inside the model; it is on the
-branch ``portbuf`` and not in this release (``runs/handoff.rst``).
-
-The top's hold at FF has 0.5 ps in hand on the input ``fill_data[43]``
-into the fill router, because sign-off's extraction reads that path about
-3 ps faster than the flow's. The chip's timing must keep the constraints'
-minimum input delay (0 ps from the mean clock arrival) at the block's
-inputs, since the block has almost nothing beyond it there.
+The top's hold at FF had 0.5 ps in hand in release 1.0 (top-signoff-7).
+The main line's flow repairs hold on the top's extracted wires to 14 ps,
+because sign-off's extraction reads the worst input paths up to 7.7 ps
+faster than the flow's; sign-off read +6.6 ps at FF on a top laid out that
+way (top-broadcast-3-signoff). The chip's timing must keep the constraints' minimum input delay
+(0 ps from the mean clock arrival) at the block's inputs.

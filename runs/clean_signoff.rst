@@ -389,3 +389,30 @@ and the top's sign-off (top-signoff-10) and the own checks stopped on
 ``OSError: [Errno 28] No space left on device``. Old build folders were
 deleted, and clean-9 repeated the run from a fresh clone of the same
 commit.
+
+clean-9 at ea79faa, unfinished at this writing
+----------------------------------------------
+
+After the full disk, old build folders were deleted and the same command
+ran on a fresh clone of ea79faa from 14:45, on twelve jobs, with no other
+run on the machine until the top's sign-off had started.
+
+- Slice sign-off (slice-signoff-12): ``SIGNOFF PASS vrc_slice: 28
+  passed``, with clean-7's figures.
+- Top layout: +12.9 ps setup and +13.9 ps hold after the ECO, worst
+  broadcast tree pin 233.6 ps, no router violation.
+- Own checks (own-12, flat-12), every one passing: ``SCAN SHIFT PASS: 4
+  chains, 2181 shifts`` and ``38 chains, 2181 shifts``, ``X CHECK PASS``,
+  flat timing PASS (+12.4 ps setup at func SS, +5.1 ps hold at FF inside a
+  slice), SLVT 2.9% and 11.4%, both floorplan checks with 0 faults
+  (55.5% and 69.6%, widest scan enable nets 33 and 59 pins), and all 13
+  fill-write faults caught.
+- Top sign-off (top-signoff-11), started at 15:10: at 16:15 lock, size,
+  design, bench (16 of 16), coverage, placement, mutants, grid, DRC and
+  macros had passed, and the rest, among them slack, electrical, clocks,
+  LVS, IR and the routing check, had not reported. The IR sum waits for
+  its report.
+- On the same build, beside the top's sign-off: ``make handoff``
+  (handoff-5, views and models pass, manifest not written),
+  ``make bench-netlist`` (bench-netlist-6, fails on the netlist's names)
+  and ``make check-withdrawn`` (withdrawn-6, 61 files clean).

@@ -237,5 +237,31 @@ path into the slices now reads the same on the model and flat. Endpoint by
 endpoint the model still differs from flat by up to +20.9 ps on the top's
 own ends at func SS (``u_assembly_queue.slot_ready[50]``), the class
 traced above to the flat session's delay of one top cell's arc. The
-slice's ECO port buffers, which keep the wire inside the model, are being
-brought onto the main line for release 1.1.
+slice's ECO port buffers, which keep the wire inside the model, came with
+release 1.1 (below).
+
+On the clean run at ea79faa
+---------------------------
+
+``make -k handoff HANDOFF_SLICE_RUN=slice-signoff-12
+HANDOFF_TOP_RUN=top-signoff-11`` on the build of clean-9 (run handoff-5,
+393 s beside the top's sign-off) wrote both levels' views, which pass
+against the layout. The slice now has a buffer at each input pin with more
+than 20 um of wire inside, and flat timing times every arc by its table.
+Every worst slack of the top on the models agrees with flat timing within
+0.2 ps, in both modes at SS, TT and FF::
+
+    func_SS   setup top endpoints flat     12.4  model     12.4  difference    +0.0 ps  ok
+    func_SS   hold  into slices   flat    135.7  model    135.9  difference    +0.2 ps  ok
+    func_FF   hold  top endpoints flat     13.7  model     13.7  difference    +0.0 ps  ok
+    func_FF   hold  into slices   flat     63.8  model     63.9  difference    +0.1 ps  ok
+    model against flat timing: PASS (0 faults, limit 10.0 ps)
+
+The largest differences, +0.2 ps, are on hold into the slices at SS and TT,
+with 136 and 89 ps of slack. At FF every worst slack agrees within 0.1 ps.
+Endpoint by endpoint the model reads from -1.9 to +6.1 ps of setup against
+flat at func SS (release 1.0: -2.5 to +20.9), and from -6.1 to +1.0 ps of
+hold at func FF. The manifest was not written, because the run table did
+not yet hold clean-9's runs and the top's sign-off had not finished::
+
+    handoff manifest: run slice-signoff-12 of vrc_slice is not in the run table

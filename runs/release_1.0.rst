@@ -44,8 +44,14 @@ on one input, where the flow reads 5.1 ps; 31 slice inputs carry up to
 pessimistic (14.3 ps on clean-3's top); flat timing reads one top cell's
 arc about 20 ps slower than its table (``runs/handoff.rst``); and the SRAM
 views are typical only, so every figure that rests on them is an
-estimate. The first two have fixes, the top's ECO hold repair to 10 ps and
-the slice's ECO port buffers, whose clean run (clean-5) was stopped by the
-machine's memory during the top's sign-off, and whose top then failed the
+estimate. The first two have fixes, the top's ECO hold repair and the slice's
+ECO port buffers, whose clean run (clean-5) was stopped by the machine's
+memory during the top's sign-off, and whose top then failed the
 electrical check on the slices' ``scan_mode`` pins (top-portbuf-signoff-1).
-They are being brought onto the main line for release 1.1.
+Release 1.1 carries both, with designed trees to the slices' shared pins.
+
+Release 1.1 (``runs/release_1.1.rst``, not yet signed off) is to replace
+this release. It brings
+the miss-table change, the slice's area flow and port buffers, the top's
+broadcast trees and its hold repair to 14 ps, and flat timing by the
+cells' tables. The figures above stay those of clean-4.

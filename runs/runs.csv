@@ -164,3 +164,13 @@ clean-7,2026-12-25,effd060,both,make signoff,,,,,,,,fresh clone; slice SIGNOFF P
 top-ctsfanout-1,2026-12-25,e5169af,vrc_top,eco,12.9,0,13.9,,0,,,clean-7's placement with the clock-tree stage's repair under placement's fanout limit and case ports: widest scan enable net 59 pins (floorplan check 0 faults); worst broadcast tree pin 233.6 ps
 slice-signoff-11,2026-12-25,ea79faa,vrc_slice,sign-off,65.2,0,4.0,,0,27044,5067.2,clean-8: SIGNOFF PASS 28 checks with slice-signoff-10's figures to the last digit
 clean-8,2026-12-25,ea79faa,both,make signoff,,,,,,,,fresh clone; slice SIGNOFF PASS (slice-signoff-11); top layout as top-ctsfanout-1; the top's sign-off (top-signoff-10) and the own checks stopped at 14:44 when the disk filled (No space left on device)
+slice-signoff-12,2026-12-25,ea79faa,vrc_slice,sign-off,65.2,0,4.0,,0,27044,5067.2,clean-9: SIGNOFF PASS 28 checks with slice-signoff-10's figures; port skew 21.3 ps; clock slew 38.1 ps; IR 0.796% and 0.759%; mutants 30/30 and 19/20; lines and branches 100%; 55.5% of the core
+bench-netlist-6,2026-12-25,ea79faa,both,netlist bench,,,,,,,,make bench-netlist on clean-9's final netlists: both runs print BENCH PASS with 1.0000 triangles per clock and latencies 8 and 9 but the check fails because the simulator's last line is a warning on 2003 names that are both an instance and a net (the broadcast trees' buffers and their nets)
+top-netnames-1,2026-12-25,825f0b5,vrc_top,final,12.9,0,13.9,,0,,,clean-9's netlists and slice with the broadcast trees' nets named with _out: no name is both an instance and a net; flow figures as clean-9's top
+bench-netlist-7,2026-12-25,825f0b5,both,netlist bench,,,,,,,,make bench-netlist on top-netnames-1 with clean-9's slice: both runs pass with 1.0000 triangles per clock and latencies 8 and 9
+withdrawn-6,2026-12-25,ea79faa,both,check,,,,,,,,make check-withdrawn on clean-9's build: 61 files and none names the withdrawn macro
+clean-9,2026-12-25,ea79faa,both,make signoff,,,,,,,,fresh clone and empty build from 14:45 (twelve jobs): slice SIGNOFF PASS (slice-signoff-12); own checks pass (own-12 flat-12); the top's sign-off (top-signoff-11) unfinished at 16:15 (runs/clean_signoff.rst)
+top-signoff-11,2026-12-25,ea79faa,vrc_top,sign-off,,,,,,,,clean-9: at 16:15 lock size design bench (16/16) coverage placement mutants grid drc and macros passed; slack electrical clocks lvs ir routing and the rest not yet reported
+own-12,2026-12-25,ea79faa,both,own checks,,,,,,,,clean-9: scan shift 4 and 38 chains (2181 shifts); X-check; SLVT 2.9% and 11.4%; floorplans 0 faults (55.5% and 69.6%; scan enable nets 33 and 59 pins); fill-write faults 13 of 13 caught
+flat-12,2026-12-25,ea79faa,both,flat timing,12.4,0,5.1,,,,,clean-9: flat timing PASS; setup +12.4 ps at func SS in the top; hold +5.1 ps at FF inside a slice; no failing path across a slice boundary
+handoff-5,2026-12-25,ea79faa,both,hand-off,,,,,,,,make -k handoff on clean-9's build (393 s): views of both levels pass; the top on the slices' models within 0.2 ps of flat timing in every mode and corner (0.1 at FF); manifest not written (clean-9's runs not yet in the run table)

@@ -193,3 +193,13 @@ four-state simulations of the layout were not run. The scan enable tree
 still starts with an HB1xp67 delay cell, which the tree's repair before
 global placement takes because the cells that synthesis may not use are
 barred only from detailed placement on. This was left as it is.
+
+Scan stitches at 5 ps
+---------------------
+
+With 2 ps kept at the scan stitches the slice's sign-off read +1.2 ps of
+hold at func FF, which leaves little for flat timing at the top. 3a00229
+keeps 5 ps there. The slice's sign-off then reads +4.0 ps of hold at func
+FF and +65.2 ps of setup at func SS, and the final layout fills 55.5% of
+the core (slice-scanmargin-1-signoff). Release 1.1's clean run gives the
+same figures (slice-signoff-12).

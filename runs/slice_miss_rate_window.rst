@@ -378,5 +378,17 @@ stitches; and the scan enable tree held against repair from detailed
 placement on. Its sign-off passes every check but the record comparison
 (slice-missrate-area-2-signoff), with +39.9 ps setup and +1.2 ps hold.
 These are flow changes, so they would move the main line's slice as
-well. They are being brought onto the main line for release 1.1. No top
-was laid out on that slice, and flat timing was not run.
+well. No top was laid out on that slice, and flat timing was not run.
+
+Release 1.1
+-----------
+
+The miss-table change and its tests are on the main line as 78d40c5, the
+three flow changes as a67e564 and 7081c6e (*Slice area: SRAM clock
+buffers, hold repair and port buffers*), and the scan stitches keep 5 ps
+of hold since 3a00229. The clean ``make signoff`` at ea79faa (clean-9)
+signed off that slice (slice-signoff-12); the top's sign-off of that run
+had not finished when this was written. The bench's misses run gives
+0.9646, 0.9141 and 0.8108 of the rule at R = 256, 100 and 48, the figures
+of attempt 3, and the slice fills 55.5% of its core at the final layout.
+R = 100 and R = 48 stay pending for the reason above.

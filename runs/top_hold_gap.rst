@@ -176,10 +176,22 @@ The flow's worst hold at FF, +4.4 ps, is at
 session again reads sign-off's figures, within 0.04 ps. The slice's clock
 tree is short, so its difference is small.
 
+Result
+------
+
+The top's ECO now pads every hold end under 14 ps (``eco_hold_margin`` in
+``flow/top/settings.tcl``). On release 1.0's netlist, laid out that way,
+sign-off read +6.6 ps of hold at func FF for the top
+(top-broadcast-3-signoff), where release 1.0 read +0.5 ps. In clean-9 the
+flow reads +13.9 ps after the ECO; that run's top sign-off had not
+reported its slack when this was written. The slice, whose scan stitches
+now keep 5 ps in its flow, reads +4.0 ps at func FF in sign-off
+(slice-signoff-12), against +3.9 ps in release 1.0.
+
 Not checked
 -----------
 
-No ECO was run with the new margin, so the 1.3 ps part of the guard is an
-allowance and not a measurement. Only the FF corner was compared. The
+The table was made before any ECO ran with the new margin, so the 1.3 ps
+part of the guard is an allowance and not a measurement. Only the FF corner was compared. The
 extraction's difference was traced stage by stage on one path only, and the
 capacitance was compared net by net but not split by layer.

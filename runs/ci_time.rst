@@ -93,3 +93,6 @@ broadcast trees and the fill-write faults' case in ``make test``, a fresh
 clone on four threads with an empty home passed all ten steps in 1,082 s
 beside the layout and sign-off of clean-7 (ci-trial-9). ``make test`` took
 260 s of it and the sign-off function checks 1,057 s.
+
+At 825f0b5, a fresh clone on four threads with an empty home passed all
+ten steps in 1,075 s beside clean-9's top sign-off (ci-trial-10).

@@ -407,10 +407,11 @@ run on the machine until the top's sign-off had started.
   slice), SLVT 2.9% and 11.4%, both floorplan checks with 0 faults
   (55.5% and 69.6%, widest scan enable nets 33 and 59 pins), and all 13
   fill-write faults caught.
-- Top sign-off (top-signoff-11), started at 15:10: at 16:15 lock, size,
-  design, bench (16 of 16), coverage, placement, mutants, grid, DRC and
-  macros had passed, and the rest, among them slack, electrical, clocks,
-  LVS, IR and the routing check, had not reported. The IR sum waits for
+- Top sign-off (top-signoff-11), started at 15:10: by 16:29 lock, size,
+  design, bench (16 of 16), coverage, placement, mutants, grid, DRC,
+  macros, LVS, electrical, slack and corners had passed (the hold report
+  at func FF lists +12.1 ps first), and clocks, power, IR, the routing
+  check and the rest had not reported. The IR sum waits for
   its report.
 - On the same build, beside the top's sign-off: ``make handoff``
   (handoff-5, views and models pass, manifest not written),

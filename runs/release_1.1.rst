@@ -6,15 +6,17 @@ line. That run is clean-9, at ea79faa: the repository was cloned into an
 empty folder with an empty ``build/``, and ``make signoff SIGNOFF_JOBS=12
 SIGNOFF_FLAGS=--record`` started at 14:45 on 2026-12-25 with no other run
 on the machine. When this record was written, at 16:15, it stood as
-follows, so release 1.1 is not signed off:
+follows (top's groups as at 16:29), so release 1.1 is not signed off:
 
 ===========  =====================  ====================================  =========================
 Level        Verdict                Checks                                Runs
 ===========  =====================  ====================================  =========================
 vrc_slice    SIGNOFF PASS           28 passed                             slice-signoff-12
 vrc_top      not finished           lock, size, design, bench, coverage,  top-signoff-11
-                                    placement, mutants, grid, DRC and
-                                    macros passed; the rest running
+                                    placement, mutants, grid, DRC,
+                                    macros, LVS, electrical, slack and
+                                    corners passed at 16:29; the rest
+                                    running
 Own checks   all pass               scan shift, X-check, flat timing,     own-12, flat-12
                                     SLVT, floorplans, fill-write faults
 IR sum       not run                needs the top's report                ir-sum-4
@@ -67,6 +69,10 @@ Figures at ea79faa
   38.1 ps at TT, IR drop 0.796% on VDD and 0.759% on VSS, mutants 30 of 30
   and 19 of 20, lines and branches 100%, 59.21 mW, 27,044 placed cells,
   53.2% of the core placed and 55.5% final.
+- Top sign-off, groups reported by 16:29: slack passes, and its hold
+  report at func FF lists +12.1 ps first (release 1.0: +0.5 ps);
+  electrical passes in both modes at every corner, the broadcast trees
+  included.
 - Top flow: setup +12.9 ps at SS and hold +13.9 ps at FF after the ECO, no
   router violation, worst pin of any broadcast tree 233.6 ps at SS in both
   modes, the top's floorplan check passing with a widest scan enable net

@@ -390,8 +390,8 @@ and the top's sign-off (top-signoff-10) and the own checks stopped on
 deleted, and clean-9 repeated the run from a fresh clone of the same
 commit.
 
-clean-9 at ea79faa, unfinished at this writing
-----------------------------------------------
+clean-9 at ea79faa, stopped by the session's end
+------------------------------------------------
 
 After the full disk, old build folders were deleted and the same command
 ran on a fresh clone of ea79faa from 14:45, on twelve jobs, with no other
@@ -411,8 +411,17 @@ run on the machine until the top's sign-off had started.
   design, bench (16 of 16), coverage, placement, mutants, grid, DRC,
   macros, LVS, electrical, slack and corners had passed (the hold report
   at func FF lists +12.1 ps first), and clocks, power, IR, the routing
-  check and the rest had not reported. The IR sum waits for
-  its report.
+  check and the rest had not reported. The run stopped with the session
+  after 4,616 s, before the IR sum. Its log ends with corners, and before
+  that with ``FAIL  parasitics   0 of 3 items passed``: at SS, TT and FF
+  2,005 of 60,288 loaded nets have no or partial parasitics, all of them
+  broadcast tree nets (``broadcast_0_branch_0`` first). Each of those nets
+  had its buffer's name, and the SPEF's name map then lists each name
+  twice, once for the instance and once for the net (2,006 such names).
+  So clean-9's top fails sign-off, and its slack and electrical passes
+  rest on nets without their wires. The same clash made ``make
+  bench-netlist`` fail, and 825f0b5 fixes both: on the top laid out with
+  it (top-netnames-1) no name is both an instance and a net.
 - On the same build, beside the top's sign-off: ``make handoff``
   (handoff-5, views and models pass, manifest not written),
   ``make bench-netlist`` (bench-netlist-6, fails on the netlist's names)

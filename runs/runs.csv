@@ -169,8 +169,8 @@ bench-netlist-6,2026-12-25,ea79faa,both,netlist bench,,,,,,,,make bench-netlist 
 top-netnames-1,2026-12-25,825f0b5,vrc_top,final,12.9,0,13.9,,0,,,clean-9's netlists and slice with the broadcast trees' nets named with _out: no name is both an instance and a net; flow figures as clean-9's top
 bench-netlist-7,2026-12-25,825f0b5,both,netlist bench,,,,,,,,make bench-netlist on top-netnames-1 with clean-9's slice: both runs pass with 1.0000 triangles per clock and latencies 8 and 9
 withdrawn-6,2026-12-25,ea79faa,both,check,,,,,,,,make check-withdrawn on clean-9's build: 61 files and none names the withdrawn macro
-clean-9,2026-12-25,ea79faa,both,make signoff,,,,,,,,fresh clone and empty build from 14:45 (twelve jobs): slice SIGNOFF PASS (slice-signoff-12); own checks pass (own-12 flat-12); the top's sign-off (top-signoff-11) unfinished at 16:15 (runs/clean_signoff.rst)
-top-signoff-11,2026-12-25,ea79faa,vrc_top,sign-off,,,,,,,,clean-9: by 16:29 lock size design bench (16/16) coverage placement mutants grid drc macros lvs electrical slack and corners passed (hold report at func FF lists +12.1 ps first); clocks power ir routing and the rest not yet reported
+clean-9,2026-12-25,ea79faa,both,make signoff,,,,,,,,fresh clone and empty build from 14:45 (twelve jobs): slice SIGNOFF PASS (slice-signoff-12); own checks pass (own-12 flat-12); the top's sign-off (top-signoff-11) failed parasitics on the broadcast nets' names and stopped with the session before clocks power ir and routing (runs/clean_signoff.rst)
+top-signoff-11,2026-12-25,ea79faa,vrc_top,sign-off,,,,,,,,clean-9: stopped with the session after 4616 s (corners last); FAIL parasitics 0 of 3: at SS TT and FF 2005 of 60288 loaded nets have no or partial parasitics - all broadcast tree nets whose names were also their buffers' names (fixed by 825f0b5); lock size design bench coverage placement mutants grid drc macros lvs electrical slack and corners passed
 own-12,2026-12-25,ea79faa,both,own checks,,,,,,,,clean-9: scan shift 4 and 38 chains (2181 shifts); X-check; SLVT 2.9% and 11.4%; floorplans 0 faults (55.5% and 69.6%; scan enable nets 33 and 59 pins); fill-write faults 13 of 13 caught
 flat-12,2026-12-25,ea79faa,both,flat timing,12.4,0,5.1,,,,,clean-9: flat timing PASS; setup +12.4 ps at func SS in the top; hold +5.1 ps at FF inside a slice; no failing path across a slice boundary
 handoff-5,2026-12-25,ea79faa,both,hand-off,,,,,,,,make -k handoff on clean-9's build (393 s): views of both levels pass; the top on the slices' models within 0.2 ps of flat timing in every mode and corner (0.1 at FF); manifest not written (clean-9's runs not yet in the run table)

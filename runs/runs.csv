@@ -175,3 +175,11 @@ own-12,2026-12-25,ea79faa,both,own checks,,,,,,,,clean-9: scan shift 4 and 38 ch
 flat-12,2026-12-25,ea79faa,both,flat timing,12.4,0,5.1,,,,,clean-9: flat timing PASS; setup +12.4 ps at func SS in the top; hold +5.1 ps at FF inside a slice; no failing path across a slice boundary
 handoff-5,2026-12-25,ea79faa,both,hand-off,,,,,,,,make -k handoff on clean-9's build (393 s): views of both levels pass; the top on the slices' models within 0.2 ps of flat timing in every mode and corner (0.1 at FF); manifest not written (clean-9's runs not yet in the run table)
 ci-trial-10,2026-12-25,825f0b5,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 beside clean-9's top sign-off: 10 of 10 steps pass in 1075 s
+clean-10,2026-12-25,003fe8f,both,make signoff,,,,,,,,release 1.1: fresh clone and empty build with twelve jobs and --record from 16:50 to 19:57 (11212 s; 21.0 GB peak); slice and top SIGNOFF PASS (slice-signoff-13 top-signoff-12); own checks pass (own-13 flat-13 ir-sum-4) (runs/release_1.1.rst)
+slice-signoff-13,2026-12-25,003fe8f,vrc_slice,sign-off,65.2,0,4.0,,0,27044,5067.2,clean-10: SIGNOFF PASS 28 checks with slice-signoff-12's figures; port skew 21.3 ps; clock slew 38.1 ps; IR 0.796% and 0.759%; mutants 30/30 and 19/20; lines and branches 100%; 59.21 mW; 53.3% of the core placed and 55.5% final
+top-signoff-12,2026-12-25,003fe8f,vrc_top,sign-off,11.5,0,12.1,,0,58244,9105.6,clean-10: SIGNOFF PASS 29 checks in 9653 s (routing last); setup +11.5 ps at func SS and +179.6 at FF; hold +12.1 ps at func FF and +23.7 at SS; port skew 30.7 ps at SS; clock slew 35.6 ps at TT; worst pin slew 244 ps at SS; IR 1.266% and 1.159%; mutants 29/30 and 18/20; coverage 100%; 488.8 mW; parasitics 3 of 3
+own-13,2026-12-25,003fe8f,both,own checks,,,,,,,,clean-10: scan shift 4 and 38 chains (2181 shifts); X-check; SLVT 2.9% and 11.4%; floorplans 0 faults (55.5% and 69.6%; scan enable nets 33 and 59 pins; channels 11.66 um); fill-write faults 13 of 13 caught: all PASS
+flat-13,2026-12-25,003fe8f,both,flat timing,12.4,0,5.1,,,,,clean-10: flat timing PASS; setup +12.4 ps at func SS in the top; hold +5.1 ps at FF inside a slice; no failing path across a slice boundary
+ir-sum-4,2026-12-25,003fe8f,both,ir sum,,,,,,,,clean-10: VDD 0.796% + 1.266% = 2.063% and VSS 0.759% + 1.159% = 1.917% against 2.5%: pass
+bench-netlist-8,2026-12-25,003fe8f,both,netlist bench,,,,,,,,make bench-netlist on clean-10's final netlists: both runs pass with 1.0000 triangles per clock and latencies 8 and 9
+withdrawn-7,2026-12-25,003fe8f,both,check,,,,,,,,make check-withdrawn on clean-10's build: 61 files and none names the withdrawn macro

@@ -426,3 +426,56 @@ run on the machine until the top's sign-off had started.
   (handoff-5, views and models pass, manifest not written),
   ``make bench-netlist`` (bench-netlist-6, fails on the netlist's names)
   and ``make check-withdrawn`` (withdrawn-6, 61 files clean).
+
+clean-10 at 003fe8f, release 1.1
+--------------------------------
+
+With clean-9's build kept aside and older build folders deleted (70 GB
+free), the same command ran on a fresh clone of 003fe8f, whose flow and
+design are 825f0b5's, from 16:50 to 19:57 (11,212 s, 21.0 GB peak), on
+twelve jobs with no other layout or sign-off run on the machine::
+
+    make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+=================================  ===========  ===================================
+Step                               Wall time    Result
+=================================  ===========  ===================================
+Kit copy, synthesis, slice flow    3 min        slice final, GDS and views
+and views
+Slice sign-off                     14 min       SIGNOFF PASS, 28 checks
+Top layout to GDS                  9 min        no router violation
+Own checks (beside the top run)    about 30     all pass
+                                   min
+Top sign-off                       2 h 41 min   SIGNOFF PASS, 29 checks
+IR sum                             0 min        pass
+=================================  ===========  ===================================
+
+- Slice sign-off (slice-signoff-13): ``SIGNOFF PASS vrc_slice: 28
+  passed``, with clean-9's figures to the last digit.
+- Top layout: +12.9 ps setup and +13.9 ps hold after the ECO, worst
+  broadcast tree pin 233.6 ps, no router violation, as top-netnames-1.
+- Own checks (own-13, flat-13), every one passing, with clean-9's figures:
+  scan shift through 4 and 38 chains (2,181 shifts), the X-check, flat
+  timing (+12.4 ps setup at func SS, +5.1 ps hold at FF inside a slice),
+  SLVT 2.9% and 11.4%, both floorplan checks with 0 faults, and all 13
+  fill-write faults caught.
+- Top sign-off (top-signoff-12), started at 17:16: ``SIGNOFF PASS vrc_top:
+  29 passed; not applicable: frozen, antenna, rebuilt, faults, record``.
+  Parasitics now passes at every corner (3 of 3), so no net shares a name
+  with an instance. Setup +11.5 ps at func SS (``shreq_ready`` into
+  ``u_miss_arbiter.shreq_index[24]``), hold +12.1 ps at func FF
+  (``idx_data[14]`` into ``u_index_input.skid_beat[14]``), port skew
+  30.7 ps at SS, clock slew 35.6 ps at TT, worst pin slew 244 ps at SS,
+  IR drop 1.266% and 1.159%, mutants 29 of 30 and 18 of 20, lines and
+  branches 100%, 488.8 mW. The routing check reported last, after 9,653 s.
+- IR sum (ir-sum-4): ``VDD slice 0.796 % + top 1.266 % = 2.063 %`` and
+  ``VSS slice 0.759 % + top 1.159 % = 1.917 %``, both under 2.5%.
+- On the same build afterwards: ``make bench-netlist`` (bench-netlist-8,
+  1.0000 triangles per clock, latencies 8 and 9, run beside the top's
+  sign-off), ``make check-withdrawn`` (withdrawn-7, 61 files clean),
+  ``make top-layout-picture``, and ``make handoff`` (handoff-6) once the
+  run's rows were in the run table.
+
+The top's setup margin is 10.9 ps smaller than release 1.0's (+22.4 ps).
+Its worst path now runs from the shader handshake input ``shreq_ready``
+into the miss arbiter; the cause of the loss was not traced.

@@ -265,3 +265,46 @@ hold at func FF. The manifest was not written, because the run table did
 not yet hold clean-9's runs and the top's sign-off had not finished::
 
     handoff manifest: run slice-signoff-12 of vrc_slice is not in the run table
+
+On the clean run at 003fe8f (release 1.1)
+-----------------------------------------
+
+After clean-10's rows were added to the run table (c6723ff), ``make -k
+handoff HANDOFF_SLICE_RUN=slice-signoff-13 HANDOFF_TOP_RUN=top-signoff-12``
+ran on clean-10's build with that commit checked out (run handoff-6, 401
+s). The views of both levels pass against the layout (0 faults each), the
+models agree with flat timing as on clean-9, and the manifest was
+written::
+
+    func_SS   hold  into slices   flat    135.7  model    135.9  difference    +0.2 ps  ok
+    func_TT   hold  into slices   flat     89.1  model     89.3  difference    +0.2 ps  ok
+    func_FF   hold  into slices   flat     63.8  model     63.9  difference    +0.1 ps  ok
+    model against flat timing: PASS (0 faults, limit 10.0 ps)
+    build/handoff/manifest.tsv: 29 files, slice from slice-signoff-13 (003fe8f), top from top-signoff-12 (003fe8f)
+
+Every other worst slack, in both modes at SS, TT and FF, agrees within
+0.1 ps (setup into the slices at func FF by -0.1 ps, the rest by 0.0).
+The constraints and check results in the manifest carry c6723ff, whose
+files differ from 003fe8f's only in ``runs/``.
+
+The +0.2 ps at SS and TT is over the 0.1 ps that release 1.1 aimed at, and
+under the check's own 10 ps. A session of each kind at func SS, with the
+same scripts and views plus two path reports, traced the SS case. Both
+sessions end on ``u_slice5``'s ``scan_in[2]`` pin, fed from the top's
+``scan_in[22]``; flat timing ends the path at ``fill_entry_q[4]`` behind
+the slice's port buffer ``input4802`` and a hold buffer. The unrounded
+slacks are 135.879 ps (model) and 135.722 ps (flat), 0.157 ps apart:
+
+- The top's driver of the pin, ``rebuffer1258`` (BUFx2), takes 45.063 ps
+  in the model, which loads it with the pin's lumped 2.30 fF, and 44.978
+  ps in flat timing, which loads it with the slice's wire as extracted:
+  0.085 ps.
+- The model's hold constraint at the pin is 186.801 ps, read from its
+  8 x 8 table at a clock slew of 31.8 ps and a data slew of 21.7 ps,
+  between the table's points at 20 and 40 ps on both axes. Bilinear
+  reading of that table gives the same 186.80 ps, so the model applies its
+  table as written; the other 0.07 ps lies between the table's points and
+  the slice's path through its port buffer, and was not split further.
+
+The path has 136 ps of hold slack. The 0.2 ps stays listed as a weakness
+of release 1.1 against the 0.1 ps aim. The TT case was not traced.

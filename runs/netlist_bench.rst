@@ -96,10 +96,17 @@ clean-2     ba8d641   1.0000       8         9         none in 63 files
 clean-3     15e14bf   1.0000       8         9         none in 63 files
 clean-4     0500b19   1.0000       8         9         none in 63 files
 clean-5     90741e6   1.0000       8         9         none in 63 files
+clean-9     ea79faa   1.0000       8         9         none in 61 files
+clean-10    003fe8f   1.0000       8         9         none in 61 files
 ==========  ========  ===========  ========  ========  ====================
 
-The runs are bench-netlist-2 to -5 and withdrawn-2 to -5 in
-``runs/runs.csv``; clean-4's are those of release 1.0. On clean-4 and
+The runs are bench-netlist-2 to -8 and withdrawn-2 to -7 in
+``runs/runs.csv``; clean-4's are those of release 1.0 and clean-10's those
+of release 1.1. On clean-9 both runs printed these figures but the check
+failed (bench-netlist-6): the simulator's last line was a warning on 2,003
+names that were both an instance and a net, the broadcast trees' buffers
+and their nets, which 825f0b5 renames. On clean-10 the check passes
+(bench-netlist-8). On clean-4 and
 clean-5 the workload's window runs from 2477.9 ns to 4061.4 ns, as on
 the RTL.
 

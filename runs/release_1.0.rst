@@ -50,8 +50,9 @@ memory during the top's sign-off, and whose top then failed the
 electrical check on the slices' ``scan_mode`` pins (top-portbuf-signoff-1).
 Release 1.1 carries both, with designed trees to the slices' shared pins.
 
-Release 1.1 (``runs/release_1.1.rst``, not yet signed off) is to replace
-this release. It brings
-the miss-table change, the slice's area flow and port buffers, the top's
-broadcast trees and its hold repair to 14 ps, and flat timing by the
-cells' tables. The figures above stay those of clean-4.
+Release 1.1 (``runs/release_1.1.rst``, clean-10 at 003fe8f) replaces
+this release. It brings the miss-table change, the slice's area flow and
+port buffers, the top's broadcast trees and its hold repair to 14 ps, and
+flat timing by the cells' tables, and it is signed off at both levels with
+the same two miss rates pending (0.914 and 0.811). The figures above stay
+those of clean-4.

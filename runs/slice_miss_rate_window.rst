@@ -386,9 +386,9 @@ Release 1.1
 The miss-table change and its tests are on the main line as 78d40c5, the
 three flow changes as a67e564 and 7081c6e (*Slice area: SRAM clock
 buffers, hold repair and port buffers*), and the scan stitches keep 5 ps
-of hold since 3a00229. The clean ``make signoff`` at ea79faa (clean-9)
-signed off that slice (slice-signoff-12); the top's sign-off of that run
-had not finished when this was written. The bench's misses run gives
+of hold since 3a00229. The clean ``make signoff`` at 003fe8f (clean-10)
+signed off that slice (slice-signoff-13) and the top over it
+(top-signoff-12), as release 1.1. The bench's misses run gives
 0.9646, 0.9141 and 0.8108 of the rule at R = 256, 100 and 48, the figures
 of attempt 3, and the slice fills 55.5% of its core at the final layout.
 R = 100 and R = 48 stay pending for the reason above.

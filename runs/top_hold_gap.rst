@@ -182,12 +182,13 @@ Result
 The top's ECO now pads every hold end under 14 ps (``eco_hold_margin`` in
 ``flow/top/settings.tcl``). On release 1.0's netlist, laid out that way,
 sign-off read +6.6 ps of hold at func FF for the top
-(top-broadcast-3-signoff), where release 1.0 read +0.5 ps. In clean-9 the
-flow reads +13.9 ps after the ECO, and that run's sign-off passes slack
-with +12.1 ps first in its hold report at func FF (top-signoff-11, its
-other groups unfinished when this was written). The slice, whose scan stitches
-now keep 5 ps in its flow, reads +4.0 ps at func FF in sign-off
-(slice-signoff-12), against +3.9 ps in release 1.0.
+(top-broadcast-3-signoff), where release 1.0 read +0.5 ps. In release
+1.1's clean run (clean-10 at 003fe8f) the flow reads +13.9 ps after the
+ECO, and sign-off reads +12.1 ps at func FF, on the input ``idx_data[14]``
+into ``u_index_input.skid_beat[14]`` (top-signoff-12), with setup +11.5 ps
+at func SS. The slice, whose scan stitches now keep 5 ps in its flow,
+reads +4.0 ps at func FF in sign-off (slice-signoff-13), against +3.9 ps
+in release 1.0.
 
 Not checked
 -----------

@@ -201,5 +201,7 @@ With 2 ps kept at the scan stitches the slice's sign-off read +1.2 ps of
 hold at func FF, which leaves little for flat timing at the top. 3a00229
 keeps 5 ps there. The slice's sign-off then reads +4.0 ps of hold at func
 FF and +65.2 ps of setup at func SS, and the final layout fills 55.5% of
-the core (slice-scanmargin-1-signoff). Release 1.1's clean run gives the
-same figures (slice-signoff-12).
+the core (slice-scanmargin-1-signoff). Release 1.1's clean run at 003fe8f
+gives the same figures (slice-signoff-13), and the top laid out on this
+slice passes its sign-off, flat timing and the hand-off check of the
+models against flat timing (top-signoff-12, flat-13, handoff-6).

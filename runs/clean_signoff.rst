@@ -478,4 +478,7 @@ IR sum                             0 min        pass
 
 The top's setup margin is 10.9 ps smaller than release 1.0's (+22.4 ps).
 Its worst path now runs from the shader handshake input ``shreq_ready``
-into the miss arbiter; the cause of the loss was not traced.
+into the miss arbiter and passes three buffers that the ECO's hold repair
+placed, 127.3 ps together at SS (sign-off's setup report at func SS).
+Whether the hold target of 14 ps accounts for the whole loss was not
+checked.

@@ -126,7 +126,11 @@ Weaknesses known
   the model's lumped pin load and the rest between the model's hold table
   and the slice's path (``runs/handoff.rst``).
 - The top's setup margin at func SS is +11.5 ps, against +22.4 ps in
-  release 1.0; the cause of the loss was not traced.
+  release 1.0, where this release aimed to keep it. The worst path, from
+  the input ``shreq_ready`` into ``u_miss_arbiter.shreq_index[24]``,
+  passes three buffers that the ECO's hold repair placed (``hold22397``,
+  ``hold22398`` and ``hold22820``, 127.3 ps together at SS); whether the
+  hold target of 14 ps accounts for the whole loss was not checked.
 - The SRAM views are typical only, so every figure that rests on them is
   an estimate.
 - Commit 78d40c5's message says that ``make fill-write-faults`` plants

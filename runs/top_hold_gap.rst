@@ -186,7 +186,11 @@ sign-off read +6.6 ps of hold at func FF for the top
 1.1's clean run (clean-10 at 003fe8f) the flow reads +13.9 ps after the
 ECO, and sign-off reads +12.1 ps at func FF, on the input ``idx_data[14]``
 into ``u_index_input.skid_beat[14]`` (top-signoff-12), with setup +11.5 ps
-at func SS. The slice, whose scan stitches now keep 5 ps in its flow,
+at func SS, against +22.4 ps in release 1.0. That setup path, from the
+input ``shreq_ready`` into the miss arbiter, passes three hold buffers of
+the ECO (127.3 ps together at SS), so the aim of keeping the setup margin
+was not met; how much of the loss the 14 ps target causes was not
+measured. The slice, whose scan stitches now keep 5 ps in its flow,
 reads +4.0 ps at func FF in sign-off (slice-signoff-13), against +3.9 ps
 in release 1.0.
 

@@ -96,3 +96,8 @@ beside the layout and sign-off of clean-7 (ci-trial-9). ``make test`` took
 
 At 825f0b5, a fresh clone on four threads with an empty home passed all
 ten steps in 1,075 s beside clean-9's top sign-off (ci-trial-10).
+
+At c6723ff, the release 1.1 commit 003fe8f with its run rows, a fresh
+clone on four threads with an empty home passed all ten steps in 1,030 s
+(ci-trial-11), with other testbench runs on the machine. ``make test``
+took 236 s of it and the sign-off function checks 1,003 s.

@@ -480,5 +480,6 @@ The top's setup margin is 10.9 ps smaller than release 1.0's (+22.4 ps).
 Its worst path now runs from the shader handshake input ``shreq_ready``
 into the miss arbiter and passes three buffers that the ECO's hold repair
 placed, 127.3 ps together at SS (sign-off's setup report at func SS).
-Whether the hold target of 14 ps accounts for the whole loss was not
-checked.
+With a hold target of 8 ps the ECO gains 4.4 ps of setup in the flow
+(top-holdmargin-1, ``runs/top_hold_gap.rst``); the rest of the loss was
+not traced.

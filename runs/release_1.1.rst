@@ -129,8 +129,11 @@ Weaknesses known
   release 1.0, where this release aimed to keep it. The worst path, from
   the input ``shreq_ready`` into ``u_miss_arbiter.shreq_index[24]``,
   passes three buffers that the ECO's hold repair placed (``hold22397``,
-  ``hold22398`` and ``hold22820``, 127.3 ps together at SS); whether the
-  hold target of 14 ps accounts for the whole loss was not checked.
+  ``hold22398`` and ``hold22820``, 127.3 ps together at SS). An ECO with
+  a hold target of 8 ps instead of 14 on clean-10's routed top reads
+  +17.3 ps of setup and +8.1 ps of hold in the flow, against +12.9 and
+  +13.9 (top-holdmargin-1), so the target accounts for about 4 ps of the
+  loss, and the rest was not traced.
 - The SRAM views are typical only, so every figure that rests on them is
   an estimate.
 - Commit 78d40c5's message says that ``make fill-write-faults`` plants

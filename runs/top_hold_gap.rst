@@ -189,8 +189,27 @@ into ``u_index_input.skid_beat[14]`` (top-signoff-12), with setup +11.5 ps
 at func SS, against +22.4 ps in release 1.0. That setup path, from the
 input ``shreq_ready`` into the miss arbiter, passes three hold buffers of
 the ECO (127.3 ps together at SS), so the aim of keeping the setup margin
-was not met; how much of the loss the 14 ps target causes was not
-measured. The slice, whose scan stitches now keep 5 ps in its flow,
+was not met.
+
+To measure what the target costs, the ECO ran again on clean-10's routed
+top (``route.odb``) with ``eco_hold_margin`` set to 8 in a trial checkout,
+and nothing else changed (top-holdmargin-1, 58 s on five threads). The
+flow's figures after the ECO, on extracted wires:
+
+==============================  =============  =============
+ECO hold target                 14 ps          8 ps
+                                (clean-10)     (trial)
+==============================  =============  =============
+Setup at SS, worst (ps)         +12.9          +17.3
+Hold at FF, worst (ps)          +13.9          +8.1
+Worst broadcast tree pin (ps)   233.6          233.6
+==============================  =============  =============
+
+So the 14 ps target costs 4.4 ps of setup in the flow. The rest of the
+10.9 ps lost against release 1.0 comes from other changes of this
+release, which were not traced. The trial was not routed again after its
+ECO nor signed off, and 8 ps would leave sign-off's hold at FF near 0 by
+the measured 7.7 ps difference, so the target stays at 14 ps. The slice, whose scan stitches now keep 5 ps in its flow,
 reads +4.0 ps at func FF in sign-off (slice-signoff-13), against +3.9 ps
 in release 1.0.
 

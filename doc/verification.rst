@@ -100,6 +100,17 @@ shortest cycle in a window is longer than nine edges. The second bound
 shows that fills are written on arrival, because a held fill frees its
 entry two edges later.
 
+The run ends with two cases in each slice. In the first, one miss in each
+of 40 sets fills the table against a held shader, and a miss into set 63
+waits for the first entry that the shader frees, oldest first and then
+newest first. The victim rule must give it way 0, because busy entries of
+other sets do not count, and a later eviction of way 0 shows which index
+the way holds. In the second, a full table of fills waits in its entries
+while hits read the same data-store pair on every clock, and each fill is
+written through by its own entry read. Once those triangles have left, the
+next misses must take entries 0 upwards in order while the hits still
+keep the pair busy.
+
 Runs
 ----
 
@@ -111,8 +122,11 @@ Run             What it drives
 workload        the figure above, steady hits
 latency         the figures above, isolated triangles
 misses          the miss table filled against a held shader, the figure
-                above, and a draw start at sequence number 230 followed by
-                a miss stream
+                above, a draw start at sequence number 230 followed by a
+                miss stream, and two cases in every slice: the victim rule
+                beside a full table of other sets' entries, and fills
+                written through by their own entry reads while hits keep
+                the pair busy
 grid            a 512-wide mesh past 256 triangles, and a cold start past
                 256 triangles, each without a stall cycle and within 95% of
                 the reference model's miss rate

@@ -17,6 +17,7 @@ module vrc_tb;
   localparam int SLICES = 8;
   localparam int SLICE_WAYS = 8;
   localparam int BLOCK_TRIANGLES = 34;
+  localparam int QUEUE_TRIANGLES = 32;
   localparam int LOOKUP_BOUND = 10;
   localparam int RETIRE_BOUND = 9;
   localparam int CORE_WAIT_MIN = 3;
@@ -192,6 +193,7 @@ module vrc_tb;
   longint  draw_gate_edge = 0;
   bit      once_mode = 1'b0;
   longint  request_log[$];
+  int      request_entry_log[$];
   longint  reuse_log[$];
   longint  fill_seen_edge[int];
   longint  leave_log[$];
@@ -402,6 +404,7 @@ module vrc_tb;
     requested[shreq_index] = 1'b1;
     reuse_log.push_back(fill_seen_edge.exists(int'(shreq_tag)) ? core_edge - fill_seen_edge[int'(shreq_tag)] : -1);
     request_log.push_back(core_edge);
+    request_entry_log.push_back(entry);
     if (count_enabled)
       count_misses++;
     for (int number = flights.size() - 1; number >= 0; number--) begin
@@ -841,6 +844,7 @@ module vrc_tb;
   // Starts the segment logs and the once-only request check
   task automatic segment(bit once);
     request_log.delete();
+    request_entry_log.delete();
     reuse_log.delete();
     fill_seen_edge.delete();
     leave_log.delete();
@@ -1194,6 +1198,167 @@ module vrc_tb;
     check_entry_cycles(round_trip);
   endtask
 
+  // A busy miss entry keeps its way from being claimed in its own set only. With the shader
+  // held, one miss in each of sets 0 upwards takes way 0 of its set and fills the table, and a
+  // miss in set 63 waits for the first entry that the shader frees, oldest or newest first.
+  // Way 0 of set 63 must be its victim, whatever the other entries hold. Seven more indices
+  // then take ways 1 to 7, the next miss evicts way 0, and only the probe is requested again.
+  task automatic busy_way_case(int slice, int order);
+    index_t probe;
+    index_t fillers [SLICE_WAYS - 1];
+    index_t lookups[$];
+    int first;
+
+    probe = cold_in(slice, 63);
+    for (int number = 0; number < miss_entries; number++)
+      lookups.push_back(cold_in(slice, number));
+    lookups.push_back(probe);
+    while (lookups.size() % 3 != 0)
+      lookups.push_back(probe);
+
+    shader_hold = 1'b1;
+    first = request_log.size();
+    for (int number = 0; number < lookups.size(); number += 3)
+      send(make_triangle(lookups[number], lookups[number + 1], lookups[number + 2], $urandom, number == 0));
+    while (request_log.size() < first + miss_entries)
+      @(negedge core_clk);
+    wait_edges(20);
+    if (request_log.size() != first + miss_entries)
+      fail($sformatf("%0d requests from slice %0d with a table of %0d entries", request_log.size() - first,
+                     slice, miss_entries));
+    shader_order = order;
+    shader_hold = 1'b0;
+    drain();
+    shader_order = 0;
+
+    for (int way = 0; way < SLICE_WAYS - 1; way++)
+      fillers[way] = cold_in(slice, 63);
+    send3(fillers[0], fillers[1], fillers[2]);
+    send3(fillers[3], fillers[4], fillers[5]);
+    send3(fillers[6], fillers[6], fillers[6]);
+    drain();
+    begin
+      index_t evicting = cold_in(slice, 63);
+      send3(evicting, evicting, evicting);
+    end
+    drain();
+
+    segment(1'b0);
+    send3(fillers[0], probe, probe);
+    drain();
+    if (requested.exists(fillers[0]) || !requested.exists(probe))
+      fail($sformatf("slice %0d set 63: the miss freed from %s entry first did not take way 0", slice,
+                     order == 0 ? "the oldest" : "the newest"));
+  endtask
+
+  // A retire read served by a miss entry leaves the macros of its pair idle, so the entry's
+  // fill is written through by that read and the entry is free again even while macro reads
+  // keep the pair busy. Hits in pair 0 of the slice are read on every clock from before the
+  // first fill of a full table until after the next misses are allocated. Every fill meets
+  // the busy pair and waits in its entry until its own read, and once those triangles have
+  // left, the next misses must take entries 0 upwards without waiting.
+  bit sender_busy;
+
+  task automatic write_through_case(int slice);
+    index_t hits [3];
+    index_t others [3];
+    index_t loads[$];
+    index_t waiting[$];
+    index_t later[$];
+    triangle_t stream[$];
+    int first;
+
+    for (int lane = 0; lane < 3; lane++) begin
+      hits[lane] = cold_in(slice, 2 + 2 * lane);
+      others[lane] = cold_in((slice + 1 + lane) % SLICES, 2);
+    end
+    for (int set_number = 1; set_number < 64; set_number += 2)
+      loads.push_back(cold_in(slice, set_number));
+
+    // Way 1 of the odd sets and way 0 of the even ones lie in pair 0, and way 0 of set 1 in pair 1
+    for (int set_number = 1; set_number < 64; set_number += 2)
+      waiting.push_back(cold_in(slice, set_number));
+    for (int set_number = 8; waiting.size() < miss_entries; set_number += 2)
+      waiting.push_back(cold_in(slice, set_number));
+    for (int set_number = 24; set_number < 64; set_number += 2)
+      later.push_back(cold_in(slice, set_number));
+    for (int set_number = 1; later.size() < miss_entries; set_number += 2)
+      later.push_back(cold_in(slice, set_number));
+    while (waiting.size() > miss_entries)
+      void'(waiting.pop_back());
+    while (later.size() > miss_entries)
+      void'(later.pop_back());
+
+    loads.push_back(hits[0]);
+    loads.push_back(hits[1]);
+    loads.push_back(hits[2]);
+    loads.push_back(others[0]);
+    loads.push_back(others[1]);
+    loads.push_back(others[2]);
+    while (loads.size() % 3 != 0)
+      loads.push_back(hits[0]);
+    for (int number = 0; number < loads.size(); number += 3)
+      send(make_triangle(loads[number], loads[number + 1], loads[number + 2], $urandom, number == 0));
+    drain();
+
+    // Only triangles in the queue are looked up, so the hits ahead leave room for the misses
+    for (int number = 0; number < QUEUE_TRIANGLES - (waiting.size() + 2) / 3; number++)
+      stream.push_back(make_triangle(hits[0], hits[1], hits[2], $urandom));
+    for (int number = 0; number < waiting.size(); number += 3)
+      stream.push_back(make_triangle(waiting[number], number + 1 < waiting.size() ? waiting[number + 1] : others[0],
+                                     number + 2 < waiting.size() ? waiting[number + 2] : others[1], $urandom));
+
+    // A read in pair 1 lets the last entry read write its fill through, and the hits after it
+    // keep pair 0 busy until the later misses are in
+    stream.push_back(make_triangle(loads[0], hits[0], hits[1], $urandom));
+    for (int number = 0; number < BLOCK_TRIANGLES; number++)
+      stream.push_back(make_triangle(hits[0], hits[1], hits[2], $urandom));
+    for (int number = 0; number < later.size(); number += 3)
+      stream.push_back(make_triangle(later[number], number + 1 < later.size() ? later[number + 1] : others[0],
+                                     number + 2 < later.size() ? later[number + 2] : others[1], $urandom));
+
+    segment(1'b0);
+    prim_hold = 1'b1;
+    shader_hold = 1'b1;
+    sender_busy = 1'b1;
+    fork
+      begin
+        foreach (stream[number])
+          send(stream[number]);
+        sender_busy = 1'b0;
+      end
+    join_none
+    while (request_log.size() < waiting.size())
+      @(negedge core_clk);
+    wait_edges(10);
+
+    // The reads start ahead of the first fill
+    prim_hold = 1'b0;
+    wait_edges(4);
+    @(negedge core_clk);
+    shader_hold = 1'b0;
+    while (shader_queue.size() > 0 || fill_busy)
+      @(negedge core_clk);
+    shader_hold = 1'b1;
+
+    first = waiting.size();
+    if (request_log.size() != first)
+      fail($sformatf("slice %0d: %0d requests where the full table made %0d", slice, request_log.size(), first));
+
+    // The block holds 34 triangles at most, so the later misses enter after the last triangle
+    // that waited has left
+    while (request_log.size() < first + later.size())
+      @(negedge core_clk);
+    for (int number = 0; number < later.size(); number++)
+      if (request_entry_log[first + number] != number)
+        fail($sformatf("slice %0d: miss %0d after the entries' own reads took entry %0d, not %0d", slice, number,
+                       request_entry_log[first + number], number));
+    shader_hold = 1'b0;
+    while (sender_busy)
+      @(negedge core_clk);
+    drain();
+  endtask
+
   task automatic test_misses();
     logic [31:0] sum = 0;
     real spread;
@@ -1238,6 +1403,17 @@ module vrc_tb;
     drain();
     miss_segment("late draw start", 40, DRAW_LATE_TRIANGLES, DRAW_LATE_WINDOW_FIRST, DRAW_LATE_WINDOW_LAST,
                  DRAW_LATE_MISS_RATE, DRAW_LATE_REQUESTS, DRAW_LATE_CHECKSUM, 32'h0040_0000, 1'b1);
+
+    // The victim rule against busy entries of other sets, in every slice
+    set_shader(8, 8);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      busy_way_case(slice, 0);
+      busy_way_case(slice, 2);
+    end
+
+    // Fill write-through by an entry's own read, in every slice
+    for (int slice = 0; slice < SLICES; slice++)
+      write_through_case(slice);
   endtask
 
   // Test: the 512-wide grid and a cold start past 256 triangles

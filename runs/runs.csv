@@ -186,3 +186,4 @@ withdrawn-7,2026-12-25,003fe8f,both,check,,,,,,,,make check-withdrawn on clean-1
 handoff-6,2026-12-25,c6723ff,both,hand-off,,,,,,,,make -k handoff on clean-10's build (401 s): views of both levels pass; the top on the slices' models within 0.2 ps of flat timing in every mode and corner (0.1 at FF; +0.157 ps unrounded on hold into u_slice5 scan_in[2] at func SS); manifest written with 29 files from slice-signoff-13 and top-signoff-12 at 003fe8f
 ci-trial-11,2026-12-25,c6723ff,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 with other testbench runs on the machine: 10 of 10 steps pass in 1030 s (sign-off function checks 1003 s; make test 236 s)
 top-holdmargin-1,2026-12-25,15cbb44,vrc_top,eco,17.3,0,8.1,,,,,trial checkout with eco_hold_margin 8 instead of 14: the ECO alone on clean-10's routed top (58 s on five threads); against clean-10's +12.9 and +13.9 the 14 ps target costs 4.4 ps of setup in the flow; not finished or signed off
+top-mut-1,2026-12-25,7b0c5b1,vrc_top,mutants,,,,,,,,only the mutant check on six jobs in 635 s: 30 of 30 and 19 of 20 caught; the misses run catches the busy-way and entry-read survivors (4 and 91) and the test-mode write (90) survives; mutant 19 counted as caught because its run hung (runs/top_mutants_misses.rst)

@@ -6,7 +6,9 @@ Release 1.1 of Erigeron-VRC stands on the clean ``make signoff`` at commit
 cloned into an empty folder with an empty ``build/``, and ``make signoff
 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran from 16:50 to 19:57 on
 2026-12-25 (11,212 s), with no other layout or sign-off run on the
-machine. Commits after 003fe8f change run records and documents only.
+machine. Commits after 003fe8f change run records and documents only,
+except 7b0c5b1, which adds two cases to the top testbench's misses run
+after the release (below).
 
 ===========  ============  ==========================================  ==========================
 Level        Verdict       Checks                                      Runs
@@ -117,9 +119,12 @@ Weaknesses known
 - The top's mutant check catches 29/30, 18/20. Its survivors are those of
   release 1.0's top: a query-set compare inverted in slice 5's miss table
   (4), ``~scan_mode`` stuck at 0 in data macro 0 of slice 0 (90) and
-  ``~|read_match`` stuck at 0 in slice 5's data store (91). The slice's
-  own testbench catches their counterparts in the slice's check, and no
-  new test was written into the top's testbench for them.
+  ``~|read_match`` stuck at 0 in slice 5's data store (91). After the
+  release, 7b0c5b1 adds two cases to the misses run that catch 4 and 91,
+  and the mutant check alone then gives 30 of 30 and 19 of 20 (top-mut-1,
+  ``runs/top_mutants_misses.rst``). Mutant 90 cannot be seen at the top's
+  ports in any operation that the specification defines, and the slice's
+  testbench catches it.
 - The hand-off's models agree with flat timing within 0.2 ps, not the 0.1
   ps aimed at: 0.157 ps unrounded on hold into ``u_slice5``'s
   ``scan_in[2]`` at func SS, 0.085 ps of it the top driver's delay into

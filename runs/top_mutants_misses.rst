@@ -84,7 +84,7 @@ Run top-mut-1 ran ``--only mutants -j 6`` on 7b0c5b1 in 635 s::
             note: survivor 90 (control): rtl/common/data_ram.sv:15: u_slice0.u_data_store.g_macro[0].u_data.scan_mode stuck at 0 in '~scan_mode', ...
 
 =======================  ===============  ===============
-Draw                     last clean run   top-mut-1
+Draw                     top-signoff-12   top-mut-1
 =======================  ===============  ===============
 All caught               29 of 30         30 of 30
 Control caught           18 of 20         19 of 20

@@ -101,3 +101,8 @@ At c6723ff, the release 1.1 commit 003fe8f with its run rows, a fresh
 clone on four threads with an empty home passed all ten steps in 1,030 s
 (ci-trial-11), with other testbench runs on the machine. ``make test``
 took 236 s of it and the sign-off function checks 1,003 s.
+
+At a7427fa, with the two new cases of the misses run, a fresh clone on
+four threads with an empty home passed all ten steps in 945 s on an
+otherwise idle machine (ci-trial-12). ``make test`` took 190 s of it and
+the sign-off function checks 922 s.

@@ -187,3 +187,4 @@ handoff-6,2026-12-25,c6723ff,both,hand-off,,,,,,,,make -k handoff on clean-10's 
 ci-trial-11,2026-12-25,c6723ff,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 with other testbench runs on the machine: 10 of 10 steps pass in 1030 s (sign-off function checks 1003 s; make test 236 s)
 top-holdmargin-1,2026-12-25,15cbb44,vrc_top,eco,17.3,0,8.1,,,,,trial checkout with eco_hold_margin 8 instead of 14: the ECO alone on clean-10's routed top (58 s on five threads); against clean-10's +12.9 and +13.9 the 14 ps target costs 4.4 ps of setup in the flow; not finished or signed off
 top-mut-1,2026-12-25,7b0c5b1,vrc_top,mutants,,,,,,,,only the mutant check on six jobs in 635 s: 30 of 30 and 19 of 20 caught; the misses run catches the busy-way and entry-read survivors (4 and 91) and the test-mode write (90) survives; mutant 19 counted as caught because its run hung (runs/top_mutants_misses.rst)
+ci-trial-12,2026-12-25,a7427fa,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 on an otherwise idle machine with the misses run's new cases: 10 of 10 steps pass in 945 s (sign-off function checks 922 s; make test 190 s)

@@ -481,5 +481,7 @@ Its worst path now runs from the shader handshake input ``shreq_ready``
 into the miss arbiter and passes three buffers that the ECO's hold repair
 placed, 127.3 ps together at SS (sign-off's setup report at func SS).
 With a hold target of 8 ps the ECO gains 4.4 ps of setup in the flow
-(top-holdmargin-1, ``runs/top_hold_gap.rst``); the rest of the loss was
-not traced.
+(top-holdmargin-1). The flow read +14.1 ps in release 1.0 and +12.9 ps
+here, and release 1.0's sign-off read 8.3 ps above its flow, so most of
+the loss lies in sign-off's reading of each layout's worst path
+(``runs/top_hold_gap.rst``).

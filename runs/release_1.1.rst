@@ -137,8 +137,10 @@ Weaknesses known
   ``hold22398`` and ``hold22820``, 127.3 ps together at SS). An ECO with
   a hold target of 8 ps instead of 14 on clean-10's routed top reads
   +17.3 ps of setup and +8.1 ps of hold in the flow, against +12.9 and
-  +13.9 (top-holdmargin-1), so the target accounts for about 4 ps of the
-  loss, and the rest was not traced.
+  +13.9 (top-holdmargin-1). The flow read +14.1 ps of setup in release
+  1.0 and reads +12.9 ps now, so most of the loss is in how sign-off reads
+  each layout's worst path: 8.3 ps above the flow in release 1.0, 1.4 ps
+  below it now (``runs/top_hold_gap.rst``).
 - The SRAM views are typical only, so every figure that rests on them is
   an estimate.
 - Commit 78d40c5's message says that ``make fill-write-faults`` plants

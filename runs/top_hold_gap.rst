@@ -205,13 +205,24 @@ Hold at FF, worst (ps)          +13.9          +8.1
 Worst broadcast tree pin (ps)   233.6          233.6
 ==============================  =============  =============
 
-So the 14 ps target costs 4.4 ps of setup in the flow. The rest of the
-10.9 ps lost against release 1.0 comes from other changes of this
-release, which were not traced. The trial was not routed again after its
-ECO nor signed off, and 8 ps would leave sign-off's hold at FF near 0 by
-the measured 7.7 ps difference, so the target stays at 14 ps. The slice, whose scan stitches now keep 5 ps in its flow,
-reads +4.0 ps at func FF in sign-off (slice-signoff-13), against +3.9 ps
-in release 1.0.
+So the 14 ps target costs 4.4 ps of setup in the flow. The trial was not
+routed again after its ECO nor signed off, and 8 ps would leave sign-off's
+hold at FF near 0 by the measured 7.7 ps difference, so the target stays
+at 14 ps.
+
+The flow itself lost little setup. Its worst path after clean-10's ECO is
+the same ``shreq_ready`` path, at +12.9 ps, where sign-off reads +11.5 ps.
+Release 1.0's flow read +14.1 ps at its final stage (top-hooks-1, the same
+layout as clean-4), and its sign-off +22.4 ps, 8.3 ps above the flow, so
+sign-off read the flow's worst path of release 1.0 at least that much
+better. Most of the 10.9 ps between the two sign-offs is therefore how
+sign-off reads the worst path of each layout, not slack that the flow
+lost. Which path release 1.0's flow had as its worst, and why sign-off
+read it higher, was not looked up, since its build is deleted.
+
+The slice, whose scan stitches now keep 5 ps in its flow, reads +4.0 ps
+at func FF in sign-off (slice-signoff-13), against +3.9 ps in release
+1.0.
 
 Not checked
 -----------

@@ -141,10 +141,12 @@ set scan_hold_margin 5
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# An input whose wire inside the slice runs longer than this from the pin to
-# its first cells gets a buffer at the pin. The timing model counts that wire
-# as the pin's capacitance, which the top would otherwise drive.
-set port_wire_limit 20
+# An input whose wire inside the slice runs longer than this (um) from the
+# pin to its first cell has that buffer brought to the pin. The timing model
+# counts the wire as the pin's capacitance, lumped, where flat timing sees it
+# behind the wire's resistance. With 20 um the top's drivers of those pins
+# read up to 0.16 ps apart on the model and flat (runs/handoff.rst).
+set port_wire_limit 2
 set eco_port_buffer BUFx4_ASAP7_75t_L
 
 # Scan

@@ -121,9 +121,15 @@ set setup_margin 0
 set hold_margin 5
 
 # Repair on extracted wires after routing
-# The margin covers the difference between our extraction and sign-off's.
+# The setup margin covers the difference between our extraction and
+# sign-off's. Sign-off has read the top's worst setup path from 1.4 ps below
+# the flow (release 1.1's first clean run, at 003fe8f) to 8.3 ps above it
+# (release 1.0). With 10 ps the repair had nothing to do after hold repair
+# (+12.9 ps), and sign-off read +11.5 ps. 31 ps is release 1.0's sign-off
+# figure, +22.4 ps, plus the larger of those differences, so that sign-off
+# keeps release 1.0's margin either way (runs/top_hold_gap.rst).
 set eco_rounds 3
-set eco_setup_margin 10
+set eco_setup_margin 31
 # Sign-off's extraction reads the top's worst hold ends at FF up to 7.7 ps
 # faster than ours, mostly on the clock trunks (runs/top_hold_gap.rst). The
 # ECO pads every end under 14 ps: that difference, the 5 ps that sign-off

@@ -308,3 +308,44 @@ slacks are 135.879 ps (model) and 135.722 ps (flat), 0.157 ps apart:
 
 The path has 136 ps of hold slack. The 0.2 ps stays listed as a weakness
 of release 1.1 against the 0.1 ps aim. The TT case was not traced.
+
+Port buffers at the pins (ea6219e)
+----------------------------------
+
+The trace above puts 0.085 ps of the 0.157 ps in the top's driver of the
+pin, which the model loads with the slice's wire lumped at the pin. In
+clean-10's slice the first buffer of an input stood 6.0 um from its pin
+(median, Manhattan distance to the cell's corner), because only inputs with
+more than 20 um of wire got a buffer at the pin. The slice's ECO now brings
+the first buffer of every input with more than 2 um of wire to its pin: it
+moves the port buffer there where that is the pin's only load, and inserts
+one otherwise. The moved cells are routed and extracted before the ECO's
+hold repair, since the timer would otherwise keep the wires of their old
+place; a first version without that step read -2.0 ps of hold in the flow
+and was stopped.
+
+On the slice relaid with that change (slice-portpin-1), 215 port buffers
+moved and one was inserted. The median distance from pin to buffer is 1.7
+um; 64 buffers stand over 5 um away, where the rows at the pin are full or
+the pin lies above a macro, and the largest is 16.1 um. The median input
+capacitance of the SS model fell from 1.28 to 0.70 fF. The slice's flow
+figures are clean-10's (+53.0 ps setup, +5.1 ps hold after the ECO), and
+its sign-off run passed every group that it reached before it was stopped
+to free the cores (slice-portpin-signoff-1, 21 groups, slack, electrical,
+LVS, routing and equivalence among them).
+
+``make -k handoff`` on a top relaid on that slice (handoff-portpin-1), and
+again with the top's ECO of e74d8af (handoff-portpin-2), finds every one of
+the 24 worst slacks of the top on the slices' models equal to flat timing's,
+in both modes at SS, TT and FF::
+
+    func_SS   setup top endpoints flat     31.5  model     31.5  difference    +0.0 ps  ok
+    func_SS   hold  into slices   flat    115.7  model    115.7  difference    +0.0 ps  ok
+    func_FF   hold  top endpoints flat     13.1  model     13.1  difference    +0.0 ps  ok
+    func_FF   hold  into slices   flat     45.9  model     45.9  difference    +0.0 ps  ok
+    model against flat timing: PASS (0 faults, limit 10.0 ps)
+
+Endpoint by endpoint the model still reads from -2.1 to +4.2 ps of setup
+against flat at func SS, and from -3.2 to +1.0 ps of hold at func FF,
+mostly on the top's registers behind the slices' outputs; only the worst
+slack of each group is held to the limit.

@@ -188,3 +188,11 @@ ci-trial-11,2026-12-25,c6723ff,both,ci,,,,,,,,.ci/run from a fresh clone with an
 top-holdmargin-1,2026-12-25,15cbb44,vrc_top,eco,17.3,0,8.1,,,,,trial checkout with eco_hold_margin 8 instead of 14: the ECO alone on clean-10's routed top (58 s on five threads); against clean-10's +12.9 and +13.9 the 14 ps target costs 4.4 ps of setup in the flow; not finished or signed off
 top-mut-1,2026-12-25,7b0c5b1,vrc_top,mutants,,,,,,,,only the mutant check on six jobs in 635 s: 30 of 30 and 19 of 20 caught; the misses run catches the busy-way and entry-read survivors (4 and 91) and the test-mode write (90) survives; mutant 19 counted as caught because its run hung (runs/top_mutants_misses.rst)
 ci-trial-12,2026-12-25,a7427fa,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 on an otherwise idle machine with the misses run's new cases: 10 of 10 steps pass in 945 s (sign-off function checks 922 s; make test 190 s)
+top-setupmargin-1,2026-12-25,492e9e2,vrc_top,eco,25.4,0,13.5,,,,,trial checkout with eco_setup_margin 25 and the same setup margin given to the ECO's hold repair; top relaid on clean-10's slice (only the ECO differs): hold repair as in clean-10 (1540 buffers and 435 cells resized) so the margin given to it changed nothing; setup repair resized 20 cells (19 to a faster threshold) and its hold check added 4 buffers; not signed off
+top-setupmargin-2,2026-12-25,492e9e2,vrc_top,eco,31.3,0,13.9,,,,,trial checkout with eco_setup_margin 30 alone on clean-10's slice: setup repair resized 55 cells (49 to a faster threshold) and its hold check added 11 buffers; not signed off
+slice-portpin-1,2026-12-25,ea6219e,vrc_slice,eco,53.0,0,5.1,,,27043,,ECO brings the first buffer of 215 inputs to its pin and inserts 1; clean-10's 53.1 and 5.1 in the flow; pin to buffer median 1.7 um (6.0 in clean-10) with 64 over 5 um where the rows at the pin are full or above a macro; SS model input capacitance median 0.70 fF (1.28); a first version without the route and extraction after the moves read -2.0 ps of hold on the old wires and was stopped
+top-portpin-1,2026-12-25,ea6219e,vrc_top,eco,17.0,0,12.8,,,,,top relaid on slice-portpin-1 with the ECO's setup margin still 10 ps; four threads
+handoff-portpin-1,2026-12-25,ea6219e,both,hand-off,,,,,,,,make -k handoff on the slice-portpin-1 and top-portpin-1 trial build: views of both levels pass; all 24 worst slacks of the top on the slices' models equal flat timing's (0.0 ps) in both modes at SS TT and FF; manifest not kept (no run named)
+slice-portpin-signoff-1,2026-12-25,ea6219e,vrc_slice,sign-off,,,,,,,,signoff run on slice-portpin-1 with six jobs: 21 groups pass (slack electrical lvs parasitics routing placement clocks crossings equiv gatesim and bench among them) before it was stopped by hand after 16 minutes to free the cores for clean-11; mutants power and IR not reached
+top-portpin-2,2026-12-25,e74d8af,vrc_top,eco,27.9,0,13.1,,,,,top relaid on slice-portpin-1 with the ECO's setup margin at 31 ps: setup repair stops at +27.9 ps after resizing 173 cells and adding 152 buffers in its first round and 187 resizes in its second; hold +13.1 ps after its hold check; four threads
+handoff-portpin-2,2026-12-25,e74d8af,both,hand-off,,,,,,,,make -k handoff on slice-portpin-1 and top-portpin-2: views pass; all 24 worst slacks of the models equal flat timing's (0.0 ps); the flat session reads +31.5 ps setup at func SS and +13.1 ps hold at func FF

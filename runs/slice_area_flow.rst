@@ -205,3 +205,20 @@ the core (slice-scanmargin-1-signoff). Release 1.1's clean run at 003fe8f
 gives the same figures (slice-signoff-13), and the top laid out on this
 slice passes its sign-off, flat timing and the hand-off check of the
 models against flat timing (top-signoff-12, flat-13, handoff-6).
+
+Port buffers at every input pin
+-------------------------------
+
+With 20 um as the limit, the top timed on the slice's models read up to
+0.157 ps of hold away from flat timing, most of it the top's driver of a
+pin whose 6 to 16 um of slice wire the model lumps at the pin
+(``runs/handoff.rst``). Since ea6219e the ECO brings the first buffer of
+every input with more than 2 um of wire to its pin, moving the port buffer
+where that is the pin's only load, and routes and extracts the moves before
+its hold repair. The decisions above for ``scan_mode``, ``core_rst_n`` and
+``slice_id`` therefore no longer stand: their buffers move to the pin like
+the others, and ``scan_en`` still keeps its tree. On the trial slice
+(slice-portpin-1) 215 buffers moved and one was inserted, the flow reads
++53.0 ps of setup and +5.1 ps of hold after the ECO, as in clean-10, and the
+final layout has 27,043 cells and 55% of the core in the flow's own
+report.

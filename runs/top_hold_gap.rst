@@ -224,6 +224,47 @@ The slice, whose scan stitches now keep 5 ps in its flow, reads +4.0 ps
 at func FF in sign-off (slice-signoff-13), against +3.9 ps in release
 1.0.
 
+Setup margin of the ECO (e74d8af)
+---------------------------------
+
+The worst setup path of clean-10 starts at the input ``shreq_ready``. Two
+of its three hold buffers, ``hold22397`` and ``hold22398`` (100.3 ps at SS,
+52.4 ps at FF), were placed by the hold repair after the clock tree; they
+already stand in the global route stage's path report. On the final
+layout the worst hold end behind them, ``u_miss_arbiter.shreq_index[5]``,
+keeps 38.2 ps of hold at func FF, 24 ps over the ECO's target, so they
+now carry more delay than hold needs. The ECO's setup repair aimed at
+10 ps, and with the worst path at +12.9 ps after hold repair it reported
+no setup violation and changed nothing.
+
+Trials on clean-10's slice, the top relaid with only the ECO's settings
+changed, flow figures after the ECO on extracted wires:
+
+============================  ==========  =================  =================
+Setup target of the ECO       10 ps       25 ps              30 ps
+                              (clean-10)  (top-setupmargin-  (top-setupmargin-
+                                          1)                 2)
+============================  ==========  =================  =================
+Setup at SS, worst (ps)       +12.9       +25.4              +31.3
+Hold at FF, worst (ps)        +13.9       +13.5              +13.9
+Cells resized by setup        0           20 (19 to a        55 (49 to a
+repair                                    faster threshold)  faster threshold)
+Hold buffers its check adds   0           4                  11
+============================  ==========  =================  =================
+
+The first trial also gave the ECO's hold repair the same setup margin; it
+inserted the same 1,540 buffers and resized the same 435 cells as
+clean-10, so that option was left out. Setup repair mends the path by
+sizing and threshold swaps without giving up hold.
+
+The target is now 31 ps (``eco_setup_margin``): release 1.0's sign-off
+figure, +22.4 ps, plus 8.3 ps, the larger of the two differences seen
+between the flow's worst setup and sign-off's (8.3 ps above the flow in
+release 1.0, 1.4 ps below in clean-10), so that sign-off keeps release
+1.0's margin whichever way it reads the layout. On the top relaid on the
+slice of ea6219e (top-portpin-2) the repair stops at +27.9 ps after
+resizing 173 cells and adding 152 buffers, with hold +13.1 ps at FF.
+
 Not checked
 -----------
 

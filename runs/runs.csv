@@ -196,3 +196,10 @@ handoff-portpin-1,2026-12-25,ea6219e,both,hand-off,,,,,,,,make -k handoff on the
 slice-portpin-signoff-1,2026-12-25,ea6219e,vrc_slice,sign-off,,,,,,,,signoff run on slice-portpin-1 with six jobs: 21 groups pass (slack electrical lvs parasitics routing placement clocks crossings equiv gatesim and bench among them) before it was stopped by hand after 16 minutes to free the cores for clean-11; mutants power and IR not reached
 top-portpin-2,2026-12-25,e74d8af,vrc_top,eco,27.9,0,13.1,,,,,top relaid on slice-portpin-1 with the ECO's setup margin at 31 ps: setup repair stops at +27.9 ps after resizing 173 cells and adding 152 buffers in its first round and 187 resizes in its second; hold +13.1 ps after its hold check; four threads
 handoff-portpin-2,2026-12-25,e74d8af,both,hand-off,,,,,,,,make -k handoff on slice-portpin-1 and top-portpin-2: views pass; all 24 worst slacks of the models equal flat timing's (0.0 ps); the flat session reads +31.5 ps setup at func SS and +13.1 ps hold at func FF
+clean-11,2026-12-25,e74d8af,both,make signoff,,,,,,,,release 1.1: fresh clone and empty build with twelve jobs and --record from 22:33 to 01:43 (11425 s; 20.5 GB peak) with a CI trial beside its last hour; slice and top SIGNOFF PASS (slice-signoff-14 top-signoff-13); own checks pass (own-14 flat-14 ir-sum-5); slice and top layouts byte for byte those of the trials slice-portpin-1 and top-portpin-2 (runs/release_1.1.rst)
+slice-signoff-14,2026-12-25,e74d8af,vrc_slice,sign-off,65.2,0,4.0,,0,27043,5067.1,clean-11: SIGNOFF PASS 28 checks; hold +17.4 ps at SS and setup +220.9 at FF; port skew 21.2 ps; clock slew 38.1 ps; IR 0.796% and 0.759%; mutants 30/30 and 19/20; lines and branches 100%; 59.22 mW; 53.3% of the core placed and 55.5% final
+top-signoff-13,2026-12-25,e74d8af,vrc_top,sign-off,33.1,0,11.0,,0,59918,9195.5,clean-11: SIGNOFF PASS 29 checks in 10057 s (routing last); setup +33.1 ps at func SS (prim_ready into the output assembly's clock gate) and +182.6 at FF; hold +11.0 ps at func FF (idx_data[49]) and +20.5 at SS; port skew 13.5 ps at SS; clock slew 34.5 ps at TT; worst pin slew 258 ps at SS; IR 1.267% and 1.159%; mutants 30/30 and 19/20 (survivor 90); coverage 100%; 488.9 mW; parasitics 3 of 3
+own-14,2026-12-25,e74d8af,both,own checks,,,,,,,,clean-11: scan shift 4 and 38 chains (2181 shifts); X-check; SLVT 2.9% and 11.7%; floorplans 0 faults (55.5% and 69.6%; scan enable nets 33 and 55 pins; channels 11.66 um); fill-write faults 13 of 13 caught: all PASS
+flat-14,2026-12-25,e74d8af,both,flat timing,31.5,0,5.1,,,,,clean-11: flat timing PASS; setup +31.5 ps at func SS in the top; hold +5.1 ps at FF inside a slice; no failing path across a slice boundary
+ir-sum-5,2026-12-25,e74d8af,both,ir sum,,,,,,,,clean-11: VDD 0.796% + 1.267% = 2.063% and VSS 0.759% + 1.159% = 1.917% against 2.5%: pass
+ci-trial-13,2026-12-26,3f094cd,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 beside the last hour of clean-11's top sign-off: 10 of 10 steps pass in 1078 s (sign-off function checks 1059 s; make test 256 s)

@@ -7,7 +7,7 @@ the binning unit to its east, the position shader to its south, and the AHB
 fabric, the GPU PLL and the test controller to its north. These notes give
 what chip integration must provide and what it receives. Figures are from
 the runs named beside them. Unless a figure says otherwise, it comes from
-the clean ``make signoff`` at 003fe8f (run clean-10, release 1.1).
+the clean ``make signoff`` at e74d8af (run clean-11, release 1.1).
 
 Hand-over
 ---------
@@ -135,7 +135,7 @@ scan shift the tester drives both at 100 MHz. Both clock pins are timed as
 driven by a ``BUFx2_ASAP7_75t_R``.
 
 The insertion delay from each clock pin to the block's registers is given
-below from the top's sign-off at 003fe8f (top-signoff-12): the mean arrival
+below from the top's sign-off at e74d8af (top-signoff-13): the mean arrival
 over the top's registers, 10,555 clock pins in all, and the port register
 farthest from that mean with its distance, which the port-skew check holds
 to 5% of the period (46.85 ps on ``core_clk``). The run's report gives the
@@ -146,20 +146,20 @@ register.
 Clock     Corner  Mean (ps)  Farthest port          Spread (ps)
                              register (ps)
 ========  ======  =========  =====================  ===========
-core_clk  SS      670.1      700.9                  30.7
-core_clk  TT      497.1      517.7                  20.7
-core_clk  FF      401.4      416.8                  15.4
-hclk      SS      125.9      119.0                  6.9
-hclk      TT      94.5       89.2                   5.4
-hclk      FF      76.6       70.6                   6.1
+core_clk  SS      694.9      681.4                  13.5
+core_clk  TT      524.7      514.1                  10.6
+core_clk  FF      429.8      421.6                  8.2
+hclk      SS      148.9      146.3                  2.6
+hclk      TT      111.9      108.1                  3.8
+hclk      FF      90.5       86.7                   3.8
 ========  ======  =========  =====================  ===========
 
 The port budgets count from the mean, so the chip's tree should reach the
 block's ``core_clk`` pin earlier than the neighbours' registers by the mean
-insertion delay, 670 ps at SS and 401 ps at FF. The slices have trees of
-their own (256 ps at SS and 153 ps at FF in slice-signoff-13), and the top
+insertion delay, 695 ps at SS and 430 ps at FF. The slices have trees of
+their own (256 ps at SS and 153 ps at FF in slice-signoff-14), and the top
 drives their clock pins that much earlier, so the slices' registers land
-near the top's. The clock slew at the registers is at most 35.6 ps at TT
+near the top's. The clock slew at the registers is at most 34.5 ps at TT
 (60 ps allowed). The hclk tree stands in the strip beside the AHB slave's
 registers; in clean-3 it stood in a channel 95 um from them and reached
 66.65 ps (``runs/top_hclk_tree.rst``). Before the rework of the top's tree, registers behind
@@ -210,14 +210,14 @@ the bumps comes on top.
 =========  =====  ======  ======  ============================
 Level      Share  VDD     VSS     Run
 =========  =====  ======  ======  ============================
-Slice      1.0%   0.80%   0.76%   slice-signoff-13, at 003fe8f
-Top        1.5%   1.27%   1.16%   top-signoff-12, at 003fe8f
-Sum        2.5%   2.06%   1.92%   ir-sum-4 (scripts/check_ir_sum.py)
+Slice      1.0%   0.80%   0.76%   slice-signoff-14, at e74d8af
+Top        1.5%   1.27%   1.16%   top-signoff-13, at e74d8af
+Sum        2.5%   2.06%   1.92%   ir-sum-5 (scripts/check_ir_sum.py)
 =========  =====  ======  ======  ============================
 
 Both shares are met on the denser M8 and M9 grid (``runs/top_ir_grid.rst``). The worst point is in ``u_slice2``
-at (339.8, 34.5) um. The workload takes 488.8 mW at TT (top-signoff-12),
-473.7 mW of it in the eight slices (59.21 mW each, slice-signoff-13).
+at (339.8, 34.5) um. The workload takes 488.9 mW at TT (top-signoff-13),
+473.8 mW of it in the eight slices (59.22 mW each, slice-signoff-14).
 
 Test
 ----
@@ -244,7 +244,7 @@ slice ``s`` chains 0 to 2
 An inverted chain gives out the complement of what was shifted in, because
 ASAP7's scan flop has only an inverted output. A full load takes 2,117
 shifts, about 21 us at 100 MHz. The lengths, polarities and order were
-traced on the final netlists of the clean run at 003fe8f (clean-10), and a
+traced on the final netlists of the clean run at e74d8af (clean-11), and a
 pattern was flushed through all 38 chains in simulation (``make
 scan-shift-top``). The
 flop order of each chain is written by the stitching to
@@ -311,17 +311,17 @@ of the slice and of the block are registered.
 Open items
 ----------
 
-The clean ``make signoff`` at 003fe8f (clean-10, release 1.1) gives
-SIGNOFF PASS for the slice (slice-signoff-13) and for the top
-(top-signoff-12), and the project's own checks pass, and so do the
-hand-off views with their checks (handoff-6). These items stay open:
+The clean ``make signoff`` at e74d8af (clean-11, release 1.1) gives
+SIGNOFF PASS for the slice (slice-signoff-14) and for the top
+(top-signoff-13), and the project's own checks pass, and so do the
+hand-off views with their checks (handoff-7). These items stay open:
 
 ===========================  ==================  ==================  ==================
 Item                         Limit               Figure              Run
 ===========================  ==================  ==================  ==================
-One slice's miss rate at     0.95 of the rule    0.914               top-signoff-12
+One slice's miss rate at     0.95 of the rule    0.914               top-signoff-13
 a 100-cycle round trip
-One slice's miss rate at     0.95 of the rule    0.811               top-signoff-12
+One slice's miss rate at     0.95 of the rule    0.811               top-signoff-13
 a 48-cycle round trip
 ===========================  ==================  ==================  ==================
 
@@ -332,10 +332,12 @@ both data-store pairs and frees an entry on its write on arrival, and the
 nine fixed cycles of a miss entry cap the two figures at 0.917 and 0.842.
 
 Each slice input whose wire from the pin to its first cell is longer than
-20 um gets a buffer at the pin on the routed slice, so the slice's timing
-model holds only the pin's own capacitance (at most 3.5 fF at SS). A chip
-timed with the models reads every worst slack within 0.2 ps of flat timing,
-and within 0.1 ps at FF (handoff-6, at 003fe8f). The top drives the pins that all eight slices share
+2 um has that buffer brought to the pin on the routed slice, so the
+slice's timing model holds little more than the pin's own capacitance
+(median 0.70 fF at SS). Where the rows at a pin are full or the pin lies
+over a macro the buffer stands up to 16 um away. A chip timed with the
+models reads every worst slack as flat timing does, to 0.1 ps, in both
+modes at every corner (handoff-7, at e74d8af). The top drives the pins that all eight slices share
 (``scan_en``, ``scan_mode``, the lookup, queue-state and fill buses)
 through buffer trees of its own in the spine, one buffer per column of
 two slices.
@@ -343,6 +345,7 @@ two slices.
 The top's hold at FF had 0.5 ps in hand in release 1.0 (top-signoff-7).
 Release 1.1's flow repairs hold on the top's extracted wires to 14 ps,
 because sign-off's extraction reads the worst input paths up to 7.7 ps
-faster than the flow's, and sign-off reads +12.1 ps at func FF
-(top-signoff-12, on the input ``idx_data[14]``). The chip's timing must keep the constraints' minimum input delay
+faster than the flow's, and sign-off reads +11.0 ps at func FF
+(top-signoff-13, on the input ``idx_data[49]``), with +33.1 ps of setup at
+func SS. The chip's timing must keep the constraints' minimum input delay
 (0 ps from the mean clock arrival) at the block's inputs.

@@ -485,3 +485,58 @@ With a hold target of 8 ps the ECO gains 4.4 ps of setup in the flow
 here, and release 1.0's sign-off read 8.3 ps above its flow, so most of
 the loss lies in sign-off's reading of each layout's worst path
 (``runs/top_hold_gap.rst``).
+
+clean-11 at e74d8af, release 1.1
+--------------------------------
+
+ea6219e brings the first buffer of each slice input to its pin and e74d8af
+aims the top's ECO setup repair at 31 ps; both answer aims that clean-10
+missed (``runs/release_1.1.rst``). With clean-10's build kept aside, the
+same command ran on a fresh clone of e74d8af from 22:33 to 01:43 (11,425
+s, 20.5 GB peak) on twelve jobs, with no other layout or sign-off run on
+the machine; a CI trial (ci-trial-13, four threads) ran beside the top's
+sign-off for its last hour::
+
+    make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+=================================  ===========  ===================================
+Step                               Wall time    Result
+=================================  ===========  ===================================
+Kit copy, synthesis, slice flow    3 min        slice final, GDS and views
+and views
+Slice sign-off                     13 min       SIGNOFF PASS, 28 checks
+Top layout to GDS                  7 min        no router violation
+Own checks (beside the top run)    not timed    all pass
+Top sign-off                       2 h 48 min   SIGNOFF PASS, 29 checks
+IR sum                             0 min        pass
+=================================  ===========  ===================================
+
+- The slice's and the top's final DEFs are byte for byte those of the
+  trials slice-portpin-1 and top-portpin-2.
+- Slice sign-off (slice-signoff-14): ``SIGNOFF PASS vrc_slice: 28
+  passed``. Setup +65.2 ps at func SS, hold +4.0 ps at func FF, port skew
+  21.2 ps, IR 0.796% and 0.759%, mutants 30 of 30 and 19 of 20, 59.22 mW.
+- Top layout: +27.9 ps setup and +13.1 ps hold after the ECO, worst
+  broadcast tree pin 216.7 ps, no router violation.
+- Own checks (own-14, flat-14), every one passing: scan shift through 4
+  and 38 chains (2,181 shifts), the X-check, flat timing (+31.5 ps setup
+  at func SS in the top, +5.1 ps hold at FF inside a slice), SLVT 2.9% and
+  11.7%, both floorplan checks with 0 faults, and all 13 fill-write faults
+  caught.
+- Top sign-off (top-signoff-13): ``SIGNOFF PASS vrc_top: 29 passed; not
+  applicable: frozen, antenna, rebuilt, faults, record``. Setup +33.1 ps
+  at func SS (``prim_ready`` into the output assembly's clock gate; the
+  ``shreq_ready`` paths follow at +38.5 ps), hold +11.0 ps at func FF
+  (``idx_data[49]`` into ``u_index_input.main_beat[49]``), port skew 13.5
+  ps at SS, clock slew 34.5 ps at TT, worst pin slew 258 ps at SS, IR drop
+  1.267% and 1.159%, mutants 30 of 30 and 19 of 20 (survivor 90), lines
+  and branches 100%, 488.9 mW, parasitics 3 of 3. The routing check
+  reported last, after 10,057 s.
+- IR sum (ir-sum-5): ``VDD slice 0.796 % + top 1.267 % = 2.063 %`` and
+  ``VSS slice 0.759 % + top 1.159 % = 1.917 %``, both under 2.5%.
+- On the same build afterwards, once the run's rows were in the run table:
+  ``make handoff`` (handoff-7), ``make bench-netlist`` (bench-netlist-9),
+  ``make check-withdrawn`` (withdrawn-8) and ``make top-layout-picture``.
+
+Sign-off reads the top's worst setup 5.2 ps above the flow's (+27.9 ps),
+and its hold at func FF 2.1 ps below the flow's (+13.1 ps).

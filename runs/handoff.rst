@@ -306,8 +306,9 @@ slacks are 135.879 ps (model) and 135.722 ps (flat), 0.157 ps apart:
   table as written; the other 0.07 ps lies between the table's points and
   the slice's path through its port buffer, and was not split further.
 
-The path has 136 ps of hold slack. The 0.2 ps stays listed as a weakness
-of release 1.1 against the 0.1 ps aim. The TT case was not traced.
+The path has 136 ps of hold slack. The 0.2 ps was a miss of release 1.1's
+first clean run against the 0.1 ps aim; the TT case was not traced. The
+port buffers at the pins below remove it.
 
 Port buffers at the pins (ea6219e)
 ----------------------------------
@@ -349,3 +350,22 @@ Endpoint by endpoint the model still reads from -2.1 to +4.2 ps of setup
 against flat at func SS, and from -3.2 to +1.0 ps of hold at func FF,
 mostly on the top's registers behind the slices' outputs; only the worst
 slack of each group is held to the limit.
+
+On the clean run at e74d8af (release 1.1)
+-----------------------------------------
+
+After clean-11's rows were added to the run table (dcbf89a), ``make -k
+handoff HANDOFF_SLICE_RUN=slice-signoff-14 HANDOFF_TOP_RUN=top-signoff-13``
+ran on clean-11's build (run handoff-7, 354 s). The views of both levels
+pass against the layout, every one of the 24 worst slacks of the top on
+the slices' models equals flat timing's, as in handoff-portpin-2, whose
+layouts clean-11 repeats byte for byte, and the manifest was written::
+
+    func_SS   setup top endpoints flat     31.5  model     31.5  difference    +0.0 ps  ok
+    func_FF   hold  top endpoints flat     13.1  model     13.1  difference    +0.0 ps  ok
+    model against flat timing: PASS (0 faults, limit 10.0 ps)
+    build/handoff/manifest.tsv: 29 files, slice from slice-signoff-14 (e74d8af), top from top-signoff-13 (e74d8af)
+
+Endpoint by endpoint the model reads from -2.1 to +4.2 ps of setup against
+flat at func SS (up to +7.0 ps at FF) and from -3.2 to +1.0 ps of hold at
+func FF; only the worst slack of each group is held to the limit.

@@ -50,9 +50,11 @@ memory during the top's sign-off, and whose top then failed the
 electrical check on the slices' ``scan_mode`` pins (top-portbuf-signoff-1).
 Release 1.1 carries both, with designed trees to the slices' shared pins.
 
-Release 1.1 (``runs/release_1.1.rst``, clean-10 at 003fe8f) replaces
-this release. It brings the miss-table change, the slice's area flow and
-port buffers, the top's broadcast trees and its hold repair to 14 ps, and
-flat timing by the cells' tables, and it is signed off at both levels with
-the same two miss rates pending (0.914 and 0.811). The figures above stay
+Release 1.1 (``runs/release_1.1.rst``, clean-11 at e74d8af, after a
+first clean run at 003fe8f) replaces this release. It brings the
+miss-table change, the slice's area flow and its buffers at the input pins,
+the top's broadcast trees, its hold repair to 14 ps and its setup repair to
+31 ps, and flat timing by the cells' tables, and it is signed off at both
+levels (top setup +33.1 ps and hold +11.0 ps) with the same two miss rates
+pending (0.914 and 0.811). The figures above stay
 those of clean-4.

@@ -265,6 +265,13 @@ release 1.0, 1.4 ps below in clean-10), so that sign-off keeps release
 slice of ea6219e (top-portpin-2) the repair stops at +27.9 ps after
 resizing 173 cells and adding 152 buffers, with hold +13.1 ps at FF.
 
+Release 1.1's clean run at e74d8af (clean-11) lays out that same top, and
+sign-off reads +33.1 ps of setup at func SS (``prim_ready`` into the output
+assembly's clock gate, the ``shreq_ready`` paths at +38.5 ps) and +11.0 ps
+of hold at func FF (top-signoff-13): 5.2 ps above the flow for setup and
+2.1 ps below it for hold. The setup margin of release 1.0 is kept, and hold
+stays over the +5 ps aimed at.
+
 Not checked
 -----------
 

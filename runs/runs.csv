@@ -206,3 +206,4 @@ ci-trial-13,2026-12-26,3f094cd,both,ci,,,,,,,,.ci/run from a fresh clone with an
 handoff-7,2026-12-26,dcbf89a,both,hand-off,,,,,,,,make -k handoff on clean-11's build (354 s): views of both levels pass; all 24 worst slacks of the top on the slices' models equal flat timing's (0.0 ps) in both modes at SS TT and FF; endpoint by endpoint -2.1 to +4.2 ps of setup at func SS and -3.2 to +1.0 ps of hold at func FF; manifest written with 29 files from slice-signoff-14 and top-signoff-13 at e74d8af
 bench-netlist-9,2026-12-26,e74d8af,both,netlist bench,,,,,,,,make bench-netlist on clean-11's final netlists: both runs pass with 1.0000 triangles per clock and latencies 8 and 9
 withdrawn-8,2026-12-26,e74d8af,both,check,,,,,,,,make check-withdrawn on clean-11's build: 61 files and none names the withdrawn macro
+ci-trial-14,2026-12-26,62e6e78,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 on an otherwise idle machine at release 1.1's records: 10 of 10 steps pass in 1009 s (sign-off function checks 991 s; make test 239 s)

@@ -40,6 +40,14 @@ $(BENCH_BUILD)/verilator/vrc_tb: $(BENCH_BUILD)/verilator/Vvrc_tb.mk
 bench: $(BENCH_BUILD)/verilator/vrc_tb
 	sh tb/run_bench.sh $(BENCH_BUILD)/verilator-runs $(BENCH_BUILD)/verilator/vrc_tb
 
+# Misses per clock of the streams that the specification's section Throughput
+# quotes. A measurement, not a run of make test: it fails only on the bench's own
+# checks.
+.PHONY: bench-rates
+bench-rates: $(BENCH_BUILD)/verilator/vrc_tb tb/rates tb/run_bench.sh
+	BENCH_RUNS=tb/rates sh tb/run_bench.sh $(BENCH_BUILD)/rates $(BENCH_BUILD)/verilator/vrc_tb
+	grep -h '^rates: ' $(BENCH_BUILD)/rates/*.log
+
 bench-files:
 	mkdir -p $(BENCH_BUILD)
 	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_BUILD)/files.f

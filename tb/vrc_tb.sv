@@ -1359,18 +1359,23 @@ module vrc_tb;
     drain();
   endtask
 
-  task automatic test_misses();
-    logic [31:0] sum = 0;
-    real spread;
-    real single;
-    real shorter;
-
+  // The table depth from slice 5, with the shader held, and the bench drained after it
+  task automatic measure_miss_table();
     shader_hold = 1'b1;
     fill_miss_table(5);
     shader_hold = 1'b0;
     while (background_running)
       @(negedge core_clk);
     drain();
+  endtask
+
+  task automatic test_misses();
+    logic [31:0] sum = 0;
+    real spread;
+    real single;
+    real shorter;
+
+    measure_miss_table();
 
     set_shader(32, 32);
     segment(1'b1);
@@ -1414,6 +1419,133 @@ module vrc_tb;
     // Fill write-through by an entry's own read, in every slice
     for (int slice = 0; slice < SLICES; slice++)
       write_through_case(slice);
+  endtask
+
+  // Measurement: misses per clock of the streams that the specification's Throughput
+  // section quotes, over its wave window of W = min(R, MISS_ENTRIES) requests, and as a
+  // share of its rule, min(1, MISS_ENTRIES / R), for every stream. Not a run of tb/runs:
+  // it fails only on the bench's own checks, or when a stream gives too few requests.
+
+  bit     rate_watch = 1'b0;
+  longint rate_held_log[longint];
+  bit     rate_ready_low_log[longint];
+
+  always @(posedge core_clk)
+    if (rate_watch) begin
+      rate_held_log[core_edge] = flights.size();
+      rate_ready_low_log[core_edge] = idx_valid && !idx_ready;
+    end
+
+  // Stream kinds: 0 every index new, the slices in rotation; 1 every index new, each in a
+  // random slice and set; 2 one new index a triangle in rotation, the other two hit;
+  // 3 one new index a triangle, all in slice 0, the other two hit; 4 every index new in
+  // slice 0, set n mod 64 for the n-th; 5 every index new in slice 0, random sets
+  task automatic rate_stream(int kind, int round_trip, index_t base, output real per_clock,
+                             output real of_rule);
+    int new_per_triangle = kind == 2 || kind == 3 ? 1 : 3;
+    int depth = miss_entries;
+    int first;
+    int last;
+    int triangles;
+    int held_low;
+    int held_high;
+    int stalled;
+    index_t hot [48];
+    wave_window(round_trip, depth, first, last);
+    triangles = (last + 2 * depth + new_per_triangle) / new_per_triangle;
+    for (int number = 0; number < 48; number++)
+      hot[number] = 32'h0070_0000 + index_t'(number);
+    set_shader(8, 8);
+    segment(1'b0);
+    if (new_per_triangle == 1) begin
+      for (int number = 0; number < 16; number++)
+        send(make_triangle(hot[3 * number], hot[3 * number + 1], hot[3 * number + 2], number, number == 0));
+      drain();
+    end
+    set_shader(round_trip, round_trip);
+    segment(new_per_triangle == 3);
+    rate_held_log.delete();
+    rate_ready_low_log.delete();
+    rate_watch = 1'b1;
+    for (int number = 0; number < triangles; number++) begin
+      triangle_t triangle;
+      index_t fresh = base + index_t'(number);
+      case (kind)
+        0: triangle = cold_triangle(base, number);
+        1: triangle = make_triangle(index_for($urandom_range(7), $urandom_range(63), int'(base) + 3 * number),
+                                    index_for($urandom_range(7), $urandom_range(63), int'(base) + 3 * number + 1),
+                                    index_for($urandom_range(7), $urandom_range(63), int'(base) + 3 * number + 2),
+                                    number);
+        2: triangle = make_triangle(fresh, hot[(2 * number) % 48], hot[(2 * number + 1) % 48], number);
+        3: triangle = make_triangle(index_for(0, number % 64, int'(base) + number), hot[(2 * number) % 48],
+                                    hot[(2 * number + 1) % 48], number);
+        4: triangle = cold_triangle(base, number, 0);
+        default: triangle = make_triangle(index_for(0, $urandom_range(63), int'(base) + 3 * number),
+                                          index_for(0, $urandom_range(63), int'(base) + 3 * number + 1),
+                                          index_for(0, $urandom_range(63), int'(base) + 3 * number + 2), number);
+      endcase
+      triangle.draw_start = number == 0 && new_per_triangle == 3;
+      send(triangle);
+    end
+    drain();
+    rate_watch = 1'b0;
+    wave_fraction(round_trip, depth, of_rule);
+    per_clock = log_rate(request_log, first, last);
+    held_low = -1;
+    held_high = 0;
+    stalled = 0;
+    for (longint cycle = request_log[first]; cycle <= request_log[last]; cycle++) begin
+      int held;
+      if (!rate_held_log.exists(cycle)) begin
+        fail($sformatf("no record of the block's triangles on core edge %0d", cycle));
+        return;
+      end
+      held = int'(rate_held_log[cycle]);
+      if (held_low < 0 || held < held_low)
+        held_low = held;
+      if (held > held_high)
+        held_high = held;
+      stalled += int'(rate_ready_low_log[cycle]);
+    end
+    $display("rates: stream %0d, round trip %0d: %0.4f misses per clock, %0.4f of the rule; requests %0d to %0d; %0d to %0d triangles held; idx_ready low in %0d of %0d cycles",
+             kind, round_trip, per_clock, of_rule, first, last, held_low, held_high, stalled,
+             request_log[last] - request_log[first]);
+  endtask
+
+  task automatic test_rates();
+    real per_clock;
+    real of_rule;
+    real low;
+    real high;
+    int round_trips [6] = '{32, 64, 72, 80, 100, 256};
+    int single_trips [6] = '{256, 100, 48, 1, 4, 12};
+    index_t base = 32'h0100_0000;
+
+    measure_miss_table();
+
+    foreach (round_trips[n]) begin
+      rate_stream(0, round_trips[n], base, per_clock, of_rule);
+      base += 32'h0001_0000;
+    end
+    low = 2.0;
+    high = 0.0;
+    for (int draw = 0; draw < 8; draw++) begin
+      rate_stream(1, 32, base, per_clock, of_rule);
+      base += 32'h0001_0000;
+      low = per_clock < low ? per_clock : low;
+      high = per_clock > high ? per_clock : high;
+    end
+    $display("rates: stream 1, round trip 32, eight draws: %0.4f to %0.4f misses per clock", low, high);
+    rate_stream(2, 32, base, per_clock, of_rule);
+    base += 32'h0001_0000;
+    rate_stream(3, 256, base, per_clock, of_rule);
+    base += 32'h0001_0000;
+    foreach (single_trips[n]) begin
+      rate_stream(4, single_trips[n], base, per_clock, of_rule);
+      base += 32'h0001_0000;
+      rate_stream(5, single_trips[n], base, per_clock, of_rule);
+      base += 32'h0001_0000;
+    end
   endtask
 
   // Test: the 512-wide grid and a cold start past 256 triangles
@@ -2137,6 +2269,7 @@ module vrc_tb;
       "missreset": test_miss_reset();
       "scrub": test_scrub();
       "random": test_random();
+      "rates": test_rates();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

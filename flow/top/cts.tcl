@@ -88,10 +88,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Late gates
-# shreq_ready reaches the miss arbiter 515 ps after the clock and fans out to
-# the gates of about 600 request registers, which the tree clocks some 150 ps
-# before the registers behind them. Each gate whose enable still misses gets
-# its clock one buffer later, and the buffer is kept through repair.
+# The tree clocks a gate about 110 ps before the registers behind it, so its
+# enable has that much less time. idx_valid, fill_valid and prim_ready reach
+# gate enables from the ports at their input budget. Each gate whose enable
+# still misses gets its clock one buffer later, and the buffer is kept through
+# repair.
 for {set round 0} {$round < $late_gate_rounds} {incr round} {
   set late_gates {}
   foreach gate [get_cells -filter "ref_name =~ ICG*" *] {

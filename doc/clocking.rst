@@ -131,12 +131,20 @@ M5 to M7.
 
 A clock gate is clocked about 110 ps before the mean, because its own
 delay and its branch follow it, so its enable has that much less time than
-a register's data. No port input therefore drives a gate enable:
-``shreq_ready`` steers only the miss arbiter's south output register, and
-the spine moves on the state of the skid register behind it. A gate whose
-enable still misses after the tree takes one buffer more on its clock
-(about 21 ps at SS), and never more, so that its registers stay in the
-port registers' window.
+a register's data. Three port inputs drive gate enables: ``idx_valid``
+(with ``idx_ready``) those of the west input register and the skid
+register in the index input, ``fill_valid`` (with ``fill_ready``) that of
+the south fill register in the fill router, and ``prim_ready`` that of the
+east output register in the output assembly. ``shreq_ready`` drives none:
+it steers only the miss arbiter's south output register, and the spine
+moves on the state of the skid register behind it. A gate whose enable
+still misses after the tree takes one buffer more on its clock (about
+21 ps at SS), and never more, so that its registers stay in the port
+registers' window. In release 1.1's tree no gate takes it: after the tree,
+on placement's estimate, the four enables behind those ports keep +50.7
+to +101.7 ps at SS (top-cts-8), and in sign-off ``prim_ready`` into the
+east output register's gate is the top's worst setup path, +33.1 ps at
+func SS (top-signoff-13).
 
 ``hclk`` has a small tree of its own in the strip along the north edge,
 where the AHB slave sits.

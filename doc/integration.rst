@@ -286,10 +286,15 @@ AHB fabric        Decodes the block's window into ``ahb_hsel``. Uses word
 
 The lookup and retire latency bounds hold without slice conflicts, and a
 draw-start triangle first waits for the drain and the tag sweep. Misses
-spread over the slices run at one per clock. A cold stream into one slice
-runs at about half a miss per clock, and that slice adds nine cycles to
-each shader round trip, which shows when the round trip is short. The
-*Erigeron-VRC specification*, section Throughput, gives the figures.
+spread over the slices run at one per clock up to a shader round trip of
+about 76 cycles. Beyond it the assembly queue sets the rate, because a
+triangle with a miss keeps its entry for about R + 20 cycles: with every
+index new and the slices in rotation the block gives 0.919 misses per
+clock at R = 80 and 0.330 at R = 256 (bench-rates-1). A cold stream into
+one slice runs at about 0.86 of a miss per clock at short round trips,
+and that slice adds nine cycles to each shader round trip, which shows
+when the round trip is short. The *Erigeron-VRC specification*, section
+Throughput, gives the figures and the streams they come from.
 
 Estimates
 ---------
@@ -325,11 +330,17 @@ One slice's miss rate at     0.95 of the rule    0.811               top-signoff
 a 48-cycle round trip
 ===========================  ==================  ==================  ==================
 
-The miss rates bind only when one slice takes every miss: misses spread
-over the slices run at the rule (1.000 at R = 32), and a single slice
-reaches 0.965 at a 256-cycle round trip. Each slice spreads its fills over
+The miss rates bind only when one slice takes every miss. Misses spread
+over the slices in rotation reach 1.000 of the rule at R = 32
+(top-bench-1) and more than the rule at longer round trips, where the
+assembly queue sets their rate (bench-rates-1). A single slice reaches
+0.965 at a 256-cycle round trip on a stream whose n-th index lies in set
+n mod 64, and 0.964 over random sets. Each slice spreads its fills over
 both data-store pairs and frees an entry on its write on arrival, and the
 nine fixed cycles of a miss entry cap the two figures at 0.917 and 0.842.
+With one new index a triangle, all in one slice, the queue caps the slice
+at 0.74 of the rule at R = 256 (bench-rates-1); the rule is read for
+streams in which every index is new.
 
 Each slice input whose wire from the pin to its first cell is longer than
 2 um has that buffer brought to the pin on the routed slice, so the
@@ -337,10 +348,10 @@ slice's timing model holds little more than the pin's own capacitance
 (median 0.70 fF at SS). Where the rows at a pin are full or the pin lies
 over a macro the buffer stands up to 16 um away. A chip timed with the
 models reads every worst slack as flat timing does, to 0.1 ps, in both
-modes at every corner (handoff-7, at e74d8af). The top drives the pins that all eight slices share
-(``scan_en``, ``scan_mode``, the lookup, queue-state and fill buses)
-through buffer trees of its own in the spine, one buffer per column of
-two slices.
+modes at every corner (handoff-7, at e74d8af). The top drives the pins
+that all eight slices share (``scan_en``, ``scan_mode``, the lookup,
+queue-state and fill buses) through buffer trees of its own in the spine,
+one buffer per column of two slices.
 
 The top's hold at FF had 0.5 ps in hand in release 1.0 (top-signoff-7).
 Release 1.1's flow repairs hold on the top's extracted wires to 14 ps,

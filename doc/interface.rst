@@ -448,5 +448,28 @@ the edge it arrives, so the buffer adds no cycle to the lookup path. The
 arbiter and the slices are reset on the same edges, so after a core reset
 every buffer is empty and every slice holds three credits again.
 
+The slice relies on the following timing at its pins. Edges are those on
+which the slice registers an input at its input register or an output in
+its output register. Each figure is the one that the top gives, and it is
+the rule for any user of the slice.
+
+- ``head_seq`` is registered at the slice's edge, and the compare that is
+  registered on the next edge decides old and live ways with it. The
+  specification's "two cycles behind the queue" counts both registers:
+  the top registers the queue head once before the pin, and the slice
+  once at its edge.
+- A retire read of a way reaches the slice's input register three or more
+  edges after the slice registers the result, or the broadcast, that made
+  the way ready.
+- A lookup sent on a credit that ``lookup_pop`` returned reaches the
+  slice's input register four or more edges after the slice registers
+  that ``lookup_pop``.
+- ``retire_pulse`` is high for one cycle for each triangle that leaves the
+  block. The slice registers it six or more edges after it registers the
+  last read data of that triangle, and registers a ``head_seq`` past the
+  triangle's sequence number on the next edge.
+- The slice registers ``lookup_seq`` 0 to 31 ahead of ``head_seq``, modulo
+  256, on every edge on which it registers a ``lookup_valid`` bit high.
+
 The slice port budgets are in the *Erigeron-VRC specification*, section
 Timing budgets.

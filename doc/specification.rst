@@ -295,23 +295,30 @@ macros of its pair. The victim rule favours the low ways, and the set's low
 bit in the pair spreads them, so fills and reads fall about evenly on the
 two pairs.
 
-Reads from the macros have priority, then writes from entries, then fills
-on arrival. A fill is written straight from the slice input register on
-the edge on which its entry records it, unless a macro read or an entry's
-write takes its pair on that edge. The entry is freed on that edge.
-Otherwise the entry holds the fill, and it is written in the first cycle in
-which its pair has no read from the macros, without waiting for its
-broadcast. A retire read that the miss table serves leaves the macros of
-its pair idle, so a fill can be written to that pair on the same edge. At
-the full rate of one triangle per clock a slice has three reads in eight
-cycles, so a fill rarely waits more than a cycle.
+Reads from the macros have priority, then the write of a held fill, then
+fills on arrival. A fill is written straight from the slice input register
+on the edge on which its entry records it, unless a macro read or a held
+fill's write takes its pair on that edge. The entry is freed on that edge.
+Otherwise the entry holds the fill, which is written later without waiting
+for its broadcast. The data store writes at most one held fill per clock
+for the whole slice, through its one entry multiplexer. Each pair's
+candidate is its lowest-numbered held entry, chosen one cycle ahead. In a
+cycle with a retire read the write goes to the pair that the read leaves
+free if that pair has a candidate, else to the read's own pair when an
+entry serves the read. With no read, pair 0's candidate goes first, so
+with fills held in both pairs the pair-1 fill waits a cycle although its
+pair is free. A retire read that the miss table serves leaves the macros
+of its pair idle, which is why a fill can be written to that pair on the
+same edge. At the full rate of one triangle per clock a slice has three
+reads in eight cycles, so a fill rarely waits more than a cycle.
 
 A retire read of a way whose entry still holds the fill takes the data from
-the entry. The entry's multiplexer serves both that read and the fill write,
-so when such a read finds its own pair otherwise free the fill is written
-through in the same cycle. A read of an entry only happens after the
-entry's broadcast, because the queue marks no slot ready before it, so a
-retire read never meets an entry that has no fill.
+the entry in the read's second cycle. The entry multiplexer serves both
+that read and the fill write, so in that cycle it writes the entry's fill
+through when no macro read takes its pair, and no other held fill is
+written. A read of an entry only happens after the entry's broadcast,
+because the queue marks no slot ready before it, so a retire read never
+meets an entry that has no fill.
 
 The macro model leaves the read port unknown after a write. The slice
 output register takes the macro output only on the edge after a read.
@@ -387,7 +394,12 @@ slices that an older one leaves idle. The workload run is the measure (the
 *Erigeron-VRC verification plan* gives it).
 
 *Misses.* Misses must run at one per clock or at ``MISS_ENTRIES`` per
-shader round trip, whichever is less. The round trip R is counted at the
+shader round trip, whichever is less. The requirements also fix the
+assembly queue at 32 entries, and a triangle that waits for a fill keeps
+its entry, so the rule is read as follows: for streams in which
+every index is new, one miss per clock or E = ``MISS_ENTRIES`` (one
+slice's table) per round trip, whichever is less, which is min(1, E / R)
+misses per clock for the whole block. The round trip R is counted at the
 ports, from the edge on which a request transfers on ``shreq_*`` to the
 edge on which its fill transfers on ``fill_*``. This is the delay that the
 bench's shader is set to. An entry is allocated four edges before its
@@ -396,38 +408,43 @@ after the fill transfers, and a lookup already past the compare stage can
 take the entry on the next edge, so a tag can come back on ``shreq_*``
 eight edges after its fill at the earliest. A held fill frees its entry two
 edges later than that. With every entry busy, the compare stage must first
-see the freed entry, so the allocation comes five edges after the fill and
-the tag comes back after nine. Each entry therefore serves one miss per
-R + 9 cycles, and a slice with all the misses reaches at most
-``MISS_ENTRIES / (R + 9)`` misses per clock. Counted from allocation to
-release the rule holds as written, but at the ports a slice reaches
-R / (R + 9) of it, which is 0.966 at R = 256, 0.917 at R = 100 and 0.842 at
-R = 48 (derived). The nine cycles are port and partition registers that the
-timing budgets need. The rule holds at every round trip, so one slice with
-all the misses can reach 0.95 of it only where R is at least 171.
+see the freed entry, so the allocation comes five or six edges after the
+fill and the tag comes back after nine or ten, by the phase of the stalled
+lookup's retries (section Lookup, victim choice and stalls). Each entry
+therefore serves at most one miss per R + 9 cycles, and a slice with all
+the misses reaches at most ``MISS_ENTRIES / (R + 9)`` misses per clock.
+Counted from allocation to release the rule holds as written, but at the
+ports a slice reaches R / (R + 9) of it, which is 0.966 at R = 256, 0.917
+at R = 100 and 0.842 at R = 48 (derived). The nine cycles are port and
+partition registers that the timing budgets need. The rule holds at every
+round trip, so one slice with all the misses can reach 0.95 of it only
+where R is at least 171.
 
 The rate is measured over whole waves in steady state. A wave is the
-misses that the rule allows in one round trip, which is W = min(R, E)
-requests for one slice with E = ``MISS_ENTRIES``, and W = min(R, 8E) for
-misses spread over all slices. The window opens at request 2W, once the
-table has filled and the first wave's fills have come back, and closes at
-request (2 + k)W, where k is the smallest number of waves that makes at
-least 1,000 requests. Because it spans whole waves, the window starts and
-ends at the same point of a wave. The figure is the number of requests in
-the window divided by the cycles between its first and last request, over
-the rule's rate min(1, E / R). For example, one slice with 40 entries at
-R = 256 is measured from request 80 to request 1,080, which is 25 waves.
+misses that the rule allows in one round trip, W = min(R, E) requests. The
+window opens at request 2W, once the table has filled and the first wave's
+fills have come back, and closes at request (2 + k)W, where k is the
+smallest number of waves that makes at least 1,000 requests. Because it
+spans whole waves, the window starts and ends at the same point of a wave.
+The figure is the number of requests in the window divided by the cycles
+between its first and last request, over the rule's rate min(1, E / R).
+For example, one slice with 40 entries at R = 256 is measured from request
+80 to request 1,080, which is 25 waves.
 
 Misses are also held back by the following, whichever binds first.
 
-==================================  ================  ======================
-Limit                               Misses per clock  Applies to
-==================================  ================  ======================
-``shreq_*``, one transfer a clock   1                 the whole block
-Credit loop at the slice boundary   1                 one slice
-Tag port shared with the scrub      about 0.86        one slice
-Miss entries                        40 / (R + 9)      one slice
-==================================  ================  ======================
+=================================  ===========================  ===============
+Limit                              Misses per clock             Applies to
+=================================  ===========================  ===============
+``shreq_*``, one transfer a clock  1                            the whole block
+Assembly queue, 32 triangles       about 96 / (R + 20) with     the whole block
+                                   three new indices a
+                                   triangle, 32 / (R + 20)
+                                   with one
+Credit loop at the slice boundary  1                            one slice
+Tag port shared with the scrub     about 0.86                   one slice
+Miss entries                       40 / (R + 9)                 one slice
+=================================  ===========================  ===============
 
 A slice holds three credits and the credit loop is three edges long, so one
 slice alone can push a request on every clock. The tag port only binds when
@@ -436,19 +453,47 @@ triangle and one scrub visit for every two triangles, so lookups get at
 most 6/7 of its cycles (derived). In a cold stream the victim is the
 lowest-numbered free way, so most misses fill the low ways. These lie in
 both data-store pairs, so the two pairs share the fill writes and the macro
-reads about evenly. Spread over the slices, these limits fall away and the
-``shreq_*`` port sets the rate.
+reads about evenly. The queue's row is derived in *Queue* below. With the
+misses spread over the slices the slices' limits fall away: the
+``shreq_*`` port sets the rate up to a round trip of about 76 cycles, where
+96 / (R + 20) reaches 1, and the queue beyond it. With every request
+answered R cycles after it transfers and ``shreq_ready`` and ``prim_ready``
+high, the block gives the following (bench-rates-1, over the window
+above).
+
+=========  ================  ================================================
+R          Misses per clock  Stream
+=========  ================  ================================================
+32 to 72   1.000             every index new and consecutive, so that the
+                             slices take them in rotation
+80         0.919             the same
+100        0.761             the same
+256        0.330             the same
+32         0.982 to 1.000    every index new, each in a random slice and set
+                             (eight draws)
+32         0.589             one new index a triangle, the other two hits,
+                             the slices in rotation
+256        0.115, which is   one new index a triangle, all of them in one
+           0.74 of 40 / 256  slice
+=========  ================  ================================================
+
+In the runs at R = 80 to 256 the block holds 32 to 34 triangles in every
+cycle of the window, and ``idx_ready`` is low in 70% to 89% of its cycles.
 
 The bench measures the rate as ``miss_rate_fraction`` in its misses run
 (the *Erigeron-VRC verification plan* defines it). Misses spread over the
-slices at R = 32 reach 1.0 of the rule. One slice reaches 0.9646 at
-R = 256, 0.9141 at R = 100 and 0.8108 at R = 48 (the bench's misses run on
-the RTL with the pair map above), so it meets 0.95 of the rule only at the
-longest round trip. At R = 100 that is within 0.003 of the 0.917 that the
-nine cycles allow. The same run gives an entry's next request 9 to 15
-edges after its fill (mean 10.44) at R = 256 and 8 to 24 edges (mean
-11.45) at R = 48. The rest beyond nine is the wait for a held fill's write
-and for the next lookup that can take the freed entry.
+slices in rotation at R = 32 reach 1.0 of the rule (top-bench-1). One
+slice reaches 0.9646 at R = 256, 0.9141 at R = 100 and 0.8108 at R = 48
+(top-signoff-13, the bench's misses run on the RTL with the pair map
+above), on a stream whose n-th index lies in set n mod 64, so it meets
+0.95 of the rule only at the longest round trip. At R = 100 that is within
+0.003 of the 0.917 that the nine cycles allow. Over random sets one slice
+gives 0.964, 0.913 and 0.806 of the rule (bench-rates-1), and with one new
+index a triangle the queue's cap applies. The misses run also gives an
+entry's next request 9 to 15 edges after its fill (mean 10.44) at R = 256
+and 8 to 24 edges (mean 11.45) at R = 48. The rest beyond nine is the wait
+for a held fill's write, for the next lookup that can take the freed
+entry, and for the phase of a stalled lookup's retries.
 
 *Queue.* A triangle holds its queue entry from allocation until its
 primitive leaves. Without conflicts the entry is allocated on edge 1 after
@@ -458,7 +503,12 @@ the entry is held for 14 cycles. At one triangle per clock about 14
 entries are in use, and the other 18 absorb request FIFO waits, retire
 conflicts and short drops of ``prim_ready``. The queue was sized for the
 two latency bounds, so a pipeline change that lengthens either must be
-checked against it.
+checked against it. A triangle with a miss holds its entry about R + 20
+cycles: ``shreq_valid`` rises on edge 8, so the request transfers on edge 9
+at the earliest and the fill on F = R + 9, ``prim_valid`` rises on F + 11
+and the primitive transfers on F + 12. The 32 entries therefore pass at
+most about 32 / (R + 20) triangles per clock, and three times that many
+misses, whatever the miss tables hold.
 
 Timing budgets
 --------------
@@ -506,8 +556,9 @@ Size
 
 The requirements estimate 26,000 cells per slice and 18,000 at the top.
 The miss table moves the slice size most, because each entry holds a
-128-bit fill, its index and its state, and has a share of the two entry
-multiplexers that serve retire reads and fill writes. ``MISS_ENTRIES`` was
+128-bit fill, its index and its state, and has a share of the data
+store's one entry multiplexer, which serves both retire reads from entries
+and the writes of held fills. ``MISS_ENTRIES`` was
 set at the first synthesis to the value in the accepted range of 16 to 40
 that comes nearest the estimate.
 

@@ -78,12 +78,16 @@ sends isolated triangles into an idle block.
 set to it. Each measurement takes the window of whole waves that the same
 section defines, and the run fails when a stream is too short for it.
 
-- Indices spread over all slices with R = 32. The window is requests 64 to
-  1,088, and the ratio is the measured misses per clock over 1.
-- All indices hash to one slice, in 390 triangles (1,170 requests) with
-  R = 256. With 40 entries the window is requests 80 to 1,080, and the
-  ratio is the measured misses per clock over ``MISS_ENTRIES / 256``. The
-  nine fixed cycles of an entry hold it to at most 0.966.
+- Consecutive indices, which the hash gives to the slices in rotation,
+  with R = 32. The window is requests 64 to 1,088, and the ratio is the
+  measured misses per clock over 1. The bench takes the wave for this
+  stream as min(R, 8 ``MISS_ENTRIES``), which at R = 32 is the
+  specification's wave of 32 requests.
+- All indices hash to one slice, the n-th of them in set n mod 64, in 390
+  triangles (1,170 requests) with R = 256. With 40 entries the window is
+  requests 80 to 1,080, and the ratio is the measured misses per clock
+  over ``MISS_ENTRIES / 256``. The nine fixed cycles of an entry hold it
+  to at most 0.966.
 
 ``miss_rate_fraction`` is the lesser of the two. The same single-slice
 stream is also run with R = 100 and R = 48, and the run prints those
@@ -91,6 +95,9 @@ ratios as ``single_slice_miss_fraction_r100`` and
 ``single_slice_miss_fraction_r48``. They are held to no bound in the bench,
 because the nine fixed cycles alone keep one slice below 0.95 of the rule
 at either round trip.
+
+Over random sets the same single-slice stream gives 0.964, 0.913 and 0.806
+of the rule at R = 256, 100 and 48 (bench-rates-1, below).
 
 In each single-slice stream the run also times every miss entry, from the
 edge on which a fill crosses ``fill_*`` to the next request with the same
@@ -114,7 +121,9 @@ keep the pair busy.
 Runs
 ----
 
-The bench has at most twelve runs, selected by ``+test=NAME``.
+The bench has twelve runs, listed in ``tb/runs`` and selected by
+``+test=NAME``. One more name, ``rates``, is a measurement that no run of
+``make test`` or of sign-off makes (below).
 
 ==============  ============================================================
 Run             What it drives
@@ -156,6 +165,19 @@ random          random traffic with every feature, stray fills and a reset
 The hit on the fill edge that the pipeline model found has no directed case
 in this bench. The hazards run meets it only when a random shader delay
 puts a fill on that edge. The slice testbench drives it directly.
+
+*Miss rates of other streams.* ``make bench-rates`` runs the bench with
+``+test=rates +seed=1`` and prints misses per clock for the streams that
+the specification's section Throughput quotes: every index new with the
+slices in rotation at round trips of 32 to 256 cycles, every index new in
+random slices and sets (eight draws at R = 32), one new index a triangle
+in rotation and in one slice, and one slice with its sets in order or
+random at round trips of 1 to 256. Each stream is measured over the
+specification's wave window of min(R, ``MISS_ENTRIES``) requests and as a
+share of its rule, with the triangles the block holds and the cycles with
+``idx_ready`` low in that window. It holds the figures to no bound and
+fails only on the bench's own checks or on a stream too short for its
+window. Its last run is bench-rates-1.
 
 Slice testbench
 ---------------

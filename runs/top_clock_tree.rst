@@ -87,3 +87,29 @@ under any more, so both rows have left the pending list::
     FAIL  clocks       16 of 18 items passed, 4225 s
             fail pending/port_skew/*: nothing fails under the pending row vrc_top:clocks:port_skew/*: remove the row
             fail pending/slew/*: nothing fails under the pending row vrc_top:clocks:slew/*: remove the row
+
+Release 1.1's tree
+------------------
+
+``make top-cts`` at 2442e17, whose RTL, constraints and flow are those of
+e74d8af (run top-cts-8, 22 s for the stage), reports::
+
+    clock tree: 0 gates clocked one buffer later
+
+Timed from each port to the gates that it reaches, on the same database
+with placement's estimate at SS, the enables keep:
+
+=============  =================================================  =========
+Port           Gate                                               Slack
+=============  =================================================  =========
+idx_valid      ``u_index_input.u_main_gate`` (west input)         +64.2 ps
+idx_valid      ``u_index_input.u_skid_gate`` (skid register)      +101.7 ps
+fill_valid     ``u_fill_router.u_south_gate`` (south fill)        +59.1 ps
+prim_ready     ``u_output_assembly.u_prim_gate`` (east output)    +50.7 ps
+shreq_ready    none                                               no path
+=============  =================================================  =========
+
+The report came from a script outside the repository that loads the
+stage's database as the next stage does and runs ``report_checks -from``
+each port ``-to`` each gate's enable. In sign-off the last of these is the
+top's worst setup path, +33.1 ps at func SS (top-signoff-13).

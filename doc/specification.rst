@@ -407,7 +407,7 @@ request can transfer. A fill written on arrival frees its entry three edges
 after the fill transfers, and a lookup already past the compare stage can
 take the entry on the next edge, so a tag can come back on ``shreq_*``
 eight edges after its fill at the earliest. A held fill frees its entry two
-edges later than that. With every entry busy, the compare stage must first
+or more edges later than that. With every entry busy, the compare stage must first
 see the freed entry, so the allocation comes five or six edges after the
 fill and the tag comes back after nine or ten, by the phase of the stalled
 lookup's retries (section Lookup, victim choice and stalls). Each entry

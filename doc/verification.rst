@@ -97,7 +97,9 @@ because the nine fixed cycles alone keep one slice below 0.95 of the rule
 at either round trip.
 
 Over random sets the same single-slice stream gives 0.964, 0.913 and 0.806
-of the rule at R = 256, 100 and 48 (bench-rates-1, below).
+of the rule at R = 256, 100 and 48 (bench-rates-1, below). With one new
+index a triangle the assembly queue's cap of the specification's section
+Throughput applies instead.
 
 In each single-slice stream the run also times every miss entry, from the
 edge on which a fill crosses ``fill_*`` to the next request with the same

@@ -211,3 +211,4 @@ top-bench-1,2026-12-26,2442e17,vrc_top,sign-off bench,,,,,,,,signoff run --only 
 top-cts-8,2026-12-26,2442e17,vrc_top,clock tree,36.5,0,5.6,,,,,make top-cts with the RTL constraints and flow of e74d8af: 0 gates clocked one buffer later; gate enables from idx_valid +64.2 and +101.7 ps and from fill_valid +59.1 and prim_ready +50.7 ps at SS on placement's estimate; shreq_ready reaches no gate (runs/top_clock_tree.rst)
 bench-rates-1,2026-12-26,8582705,vrc_top,bench,,,,,,,,make bench-rates: every index new in rotation 1.000 at R = 32 to 72 and 0.919 0.761 0.330 at R = 80 100 256; random slices 0.982 to 1.000 at R = 32; one new index a triangle 0.589 in rotation at R = 32 and 0.115 in one slice at R = 256; one slice over random sets 0.964 0.913 0.806 of the rule; one slice at R = 1 to 12 0.857 (runs/miss_rate_streams.rst)
 top-bench-2,2026-12-26,8582705,vrc_top,sign-off bench,,,,,,,,signoff run --only bench with the rates measurement in the bench: PASS 16 of 16 in 114 s with top-bench-1's figures
+ci-trial-15,2026-12-26,b702369,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 on an otherwise idle machine with the rates measurement in the bench: 10 of 10 steps pass in 750 s (sign-off function checks 741 s; make test 101 s)

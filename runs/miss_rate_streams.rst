@@ -43,12 +43,13 @@ with random sets. At R = 1, 4 and 12 streams 4 and 5 both give 0.8569 to
 Findings
 --------
 
-- Past a round trip of about 76 cycles the assembly queue sets the rate of
-  spread misses. A triangle with a miss holds its entry about R + 20
-  cycles, so 32 entries pass about 96 / (R + 20) misses per clock with
-  three new indices a triangle: 0.96, 0.80 and 0.35 at R = 80, 100 and
-  256, against 0.919, 0.761 and 0.330 measured. The three requests of a
-  triangle leave on three clocks, which holds the entry a little longer.
+- Past a round trip of about 68 cycles (rates-knee-1, below) the assembly
+  queue sets the rate of misses spread over the slices in rotation. A
+  triangle with a miss holds its entry about R + 20 cycles, so 32 entries
+  pass at most about 96 / (R + 20) misses per clock with three new indices
+  a triangle: 0.96, 0.80 and 0.35 at R = 80, 100 and 256, against 0.919,
+  0.761 and 0.330 measured. The three requests of a triangle leave on
+  three clocks, which holds the entry a little longer.
   In those runs the block holds 32 to 34 triangles and ``idx_ready`` is
   low in 70% to 89% of the window.
 - With one new index a triangle the cap is 32 / (R + 20): 0.615 at R = 32
@@ -63,3 +64,46 @@ Findings
 The specification's section Throughput, the integration notes, the
 verification plan and the README now give these figures with their
 streams. The RTL is unchanged.
+
+Knee of the queue's cap
+-----------------------
+
+bench-rates-1 runs the consecutive stream from one starting index
+(0x0100_0000), which gives 1.000 up to R = 72. Runs rates-knee-1 and
+rates-knee-2 (479c93b) repeat stream 0 from 64 starting indices each:
+0x5C58_7DE8, 0x0100_0000 and 62 multiples of 8 drawn at random. They also
+run stream 1 over 32 draws at R = 32 and 72. For these runs the bench's
+``test_rates`` task was replaced by those loops and its watchdog raised to
+40,000,000 edges, and the binary was run with ``+test=rates`` and
+``+seed=1`` or ``+seed=2``. That change is not committed, so make cannot
+repeat the two runs. Both end in BENCH PASS. Misses per clock, lowest to
+highest:
+
+====  ===============  ===============  =====================================
+R     rates-knee-1     rates-knee-2     Stream
+====  ===============  ===============  =====================================
+32    1.000            1.000            0, every index new and consecutive
+48    1.000            1.000            0
+64    1.000            1.000            0
+66    0.998 to 1.000   0.998 to 1.000   0
+68    0.994 to 1.000   0.996 to 1.000   0
+70    0.976 to 1.000   0.976 to 1.000   0
+72    0.956 to 1.000   0.956 to 1.000   0
+76    0.921 to 0.958   0.921 to 0.958   0
+80    0.889 to 0.919   0.889 to 0.919   0
+100   0.749 to 0.765   0.746 to 0.765   0
+256   0.328 to 0.331   0.327 to 0.331   0
+32    0.972 to 1.000   0.959 to 1.000   1, every index new in a random slice
+                                        and set
+72    0.834 to 0.898   0.824 to 0.906   1
+====  ===============  ===============  =====================================
+
+At R = 72, 5 and 9 of the 64 starting indices give 1.000, 0x0100_0000
+among them, and 0x5C58_7DE8 gives 0.956. The rate therefore leaves one
+miss per clock at about R = 68, some cycles before the queue's bound
+reaches 1 at R = 76, at a point that depends on the stream. Random slices
+fall further. We take the cause to be a slice whose backlog is briefly
+larger and fills the queue behind it, but this was not traced. In the
+consecutive streams at R = 76 to 256 the block holds 31 to 34 triangles
+and ``idx_ready`` is low in 68% to 89% of the window. Why one starting
+index gives a lower rate than another was not traced.

@@ -212,3 +212,5 @@ top-cts-8,2026-12-26,2442e17,vrc_top,clock tree,36.5,0,5.6,,,,,make top-cts with
 bench-rates-1,2026-12-26,8582705,vrc_top,bench,,,,,,,,make bench-rates: every index new in rotation 1.000 at R = 32 to 72 and 0.919 0.761 0.330 at R = 80 100 256; random slices 0.982 to 1.000 at R = 32; one new index a triangle 0.589 in rotation at R = 32 and 0.115 in one slice at R = 256; one slice over random sets 0.964 0.913 0.806 of the rule; one slice at R = 1 to 12 0.857 (runs/miss_rate_streams.rst)
 top-bench-2,2026-12-26,8582705,vrc_top,sign-off bench,,,,,,,,signoff run --only bench with the rates measurement in the bench: PASS 16 of 16 in 114 s with top-bench-1's figures
 ci-trial-15,2026-12-26,b702369,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 on an otherwise idle machine with the rates measurement in the bench: 10 of 10 steps pass in 750 s (sign-off function checks 741 s; make test 101 s)
+rates-knee-1,2026-12-26,479c93b,vrc_top,bench,,,,,,,,bench rates run changed to 64 starting indices (0x5C587DE8 0x01000000 and 62 random multiples of 8) with +seed=1; change not committed: consecutive new indices 1.000 at R = 32 to 64 and 0.994 to 1.000 at 68 and 0.956 to 1.000 at 72 and 0.921 to 0.958 at 76 and 0.889 to 0.919 at 80; random slices 0.972 to 1.000 at R = 32 and 0.834 to 0.898 at 72 over 32 draws; BENCH PASS (runs/miss_rate_streams.rst)
+rates-knee-2,2026-12-26,479c93b,vrc_top,bench,,,,,,,,as rates-knee-1 with +seed=2: 0.996 to 1.000 at R = 68 and 0.956 to 1.000 at 72 and 0.746 to 0.765 at 100 and 0.327 to 0.331 at 256; random slices 0.959 to 1.000 at R = 32 and 0.824 to 0.906 at 72; BENCH PASS (runs/miss_rate_streams.rst)

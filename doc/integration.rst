@@ -286,15 +286,17 @@ AHB fabric        Decodes the block's window into ``ahb_hsel``. Uses word
 
 The lookup and retire latency bounds hold without slice conflicts, and a
 draw-start triangle first waits for the drain and the tag sweep. Misses
-spread over the slices run at one per clock up to a shader round trip of
-about 76 cycles. Beyond it the assembly queue sets the rate, because a
+spread over the slices in rotation run at one per clock up to a shader
+round trip of about 68 cycles, and at 0.956 to 1.000 at R = 72 by the
+starting index. Beyond it the assembly queue sets the rate, because a
 triangle with a miss keeps its entry for about R + 20 cycles: with every
-index new and the slices in rotation the block gives 0.919 misses per
-clock at R = 80 and 0.330 at R = 256 (bench-rates-1). A cold stream into
-one slice runs at about 0.86 of a miss per clock at short round trips,
-and that slice adds nine cycles to each shader round trip, which shows
-when the round trip is short. The *Erigeron-VRC specification*, section
-Throughput, gives the figures and the streams they come from.
+index new and the slices in rotation the block gives 0.889 to 0.919
+misses per clock at R = 80 and 0.327 to 0.331 at R = 256 (rates-knee-1
+and rates-knee-2). A cold stream into one slice runs at about 0.86 of a
+miss per clock at short round trips, and that slice adds nine cycles to
+each shader round trip, which shows when the round trip is short. The
+*Erigeron-VRC specification*, section Throughput, gives the figures and
+the streams they come from.
 
 Estimates
 ---------

@@ -453,32 +453,40 @@ triangle and one scrub visit for every two triangles, so lookups get at
 most 6/7 of its cycles (derived). In a cold stream the victim is the
 lowest-numbered free way, so most misses fill the low ways. These lie in
 both data-store pairs, so the two pairs share the fill writes and the macro
-reads about evenly. The queue's row is derived in *Queue* below. With the
-misses spread over the slices the slices' limits fall away: the
-``shreq_*`` port sets the rate up to a round trip of about 76 cycles, where
-96 / (R + 20) reaches 1, and the queue beyond it. With every request
+reads about evenly. The queue's row is derived in *Queue* below. It is an
+upper bound, and the rate falls below it. With the misses spread over the
+slices in rotation the slices' limits fall away. The ``shreq_*`` port then
+sets the rate up to a round trip of about 68 cycles, and the queue beyond
+it, although its bound only reaches 1 at R = 76. With every request
 answered R cycles after it transfers and ``shreq_ready`` and ``prim_ready``
-high, the block gives the following (bench-rates-1, over the window
-above).
+high, the block gives the following over the window above. The streams
+with every index new come from rates-knee-1 and rates-knee-2, each over 64
+starting indices and 32 random draws, and the two with one new index a
+triangle from bench-rates-1.
 
 =========  ================  ================================================
 R          Misses per clock  Stream
 =========  ================  ================================================
-32 to 72   1.000             every index new and consecutive, so that the
+32 to 64   1.000             every index new and consecutive, so that the
                              slices take them in rotation
-80         0.919             the same
-100        0.761             the same
-256        0.330             the same
-32         0.982 to 1.000    every index new, each in a random slice and set
-                             (eight draws)
+68         0.994 to 1.000    the same, by the starting index
+72         0.956 to 1.000    the same, by the starting index
+76         0.921 to 0.958    the same
+80         0.889 to 0.919    the same
+100        0.746 to 0.765    the same
+256        0.327 to 0.331    the same
+32         about 0.96 to     every index new, each in a random slice and set
+           1.000
+72         0.82 to 0.91      the same
 32         0.589             one new index a triangle, the other two hits,
                              the slices in rotation
 256        0.115, which is   one new index a triangle, all of them in one
            0.74 of 40 / 256  slice
 =========  ================  ================================================
 
-In the runs at R = 80 to 256 the block holds 32 to 34 triangles in every
-cycle of the window, and ``idx_ready`` is low in 70% to 89% of its cycles.
+In the consecutive streams at R = 76 to 256 the block holds 31 to 34
+triangles in every cycle of the window, and ``idx_ready`` is low in 68% to
+89% of its cycles.
 
 The bench measures the rate as ``miss_rate_fraction`` in its misses run
 (the *Erigeron-VRC verification plan* defines it). Misses spread over the

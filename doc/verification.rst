@@ -170,16 +170,19 @@ puts a fill on that edge. The slice testbench drives it directly.
 
 *Miss rates of other streams.* ``make bench-rates`` runs the bench with
 ``+test=rates +seed=1`` and prints misses per clock for the streams that
-the specification's section Throughput quotes: every index new with the
-slices in rotation at round trips of 32 to 256 cycles, every index new in
-random slices and sets (eight draws at R = 32), one new index a triangle
-in rotation and in one slice, and one slice with its sets in order or
-random at round trips of 1 to 256. Each stream is measured over the
+the specification's section Throughput quotes, each from one starting
+index: every index new with the slices in rotation at round trips of 32
+to 256 cycles, every index new in random slices and sets (eight draws at
+R = 32), one new index a triangle in rotation and in one slice, and one
+slice with its sets in order or random at round trips of 1 to 256. Each stream is measured over the
 specification's wave window of min(R, ``MISS_ENTRIES``) requests and as a
 share of its rule, with the triangles the block holds and the cycles with
 ``idx_ready`` low in that window. It holds the figures to no bound and
 fails only on the bench's own checks or on a stream too short for its
-window. Its last run is bench-rates-1.
+window. Its last run is bench-rates-1. The section's ranges over starting
+indices and random draws come from rates-knee-1 and rates-knee-2, which
+ran the first two streams from a changed copy of the task that is not
+committed (``runs/miss_rate_streams.rst``).
 
 Slice testbench
 ---------------

@@ -106,3 +106,19 @@ At a7427fa, with the two new cases of the misses run, a fresh clone on
 four threads with an empty home passed all ten steps in 945 s on an
 otherwise idle machine (ci-trial-12). ``make test`` took 190 s of it and
 the sign-off function checks 922 s.
+
+At d40f6f5 a fresh clone on four threads with an empty home passed all
+ten steps in 751 s (ci-trial-16). The same clone run with only
+``/usr/local/bin``, ``/usr/bin`` and ``/bin`` on the path failed
+``make test`` (ci-trial-17), because ``python3`` is then the system's
+Python 3.13, which refuses a pip install and has no pytest::
+
+    error: externally-managed-environment
+    /usr/bin/python3: No module named pytest
+    === make test: FAIL (0 s)
+
+Every other step passed. At 08f9703 ``.ci/run`` also installs the
+distribution's python3-pytest and calls pip only where pytest is still
+missing. With python3-pytest removed first, the minimal path passed all
+ten steps in 742 s (ci-trial-18), and the usual path in 743 s
+(ci-trial-19).

@@ -214,3 +214,7 @@ top-bench-2,2026-12-26,8582705,vrc_top,sign-off bench,,,,,,,,signoff run --only 
 ci-trial-15,2026-12-26,b702369,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 on an otherwise idle machine with the rates measurement in the bench: 10 of 10 steps pass in 750 s (sign-off function checks 741 s; make test 101 s)
 rates-knee-1,2026-12-26,479c93b,vrc_top,bench,,,,,,,,bench rates run changed to 64 starting indices (0x5C587DE8 0x01000000 and 62 random multiples of 8) with +seed=1; change not committed: consecutive new indices 1.000 at R = 32 to 64 and 0.994 to 1.000 at 68 and 0.956 to 1.000 at 72 and 0.921 to 0.958 at 76 and 0.889 to 0.919 at 80; random slices 0.972 to 1.000 at R = 32 and 0.834 to 0.898 at 72 over 32 draws; BENCH PASS (runs/miss_rate_streams.rst)
 rates-knee-2,2026-12-26,479c93b,vrc_top,bench,,,,,,,,as rates-knee-1 with +seed=2: 0.996 to 1.000 at R = 68 and 0.956 to 1.000 at 72 and 0.746 to 0.765 at 100 and 0.327 to 0.331 at 256; random slices 0.959 to 1.000 at R = 32 and 0.824 to 0.906 at 72; BENCH PASS (runs/miss_rate_streams.rst)
+ci-trial-16,2026-12-26,d40f6f5,both,ci,,,,,,,,.ci/run from a fresh clone with an empty home and THREADS=4 beside ci-trial-17: 10 of 10 steps pass in 751 s (sign-off function checks 743 s; make test 101 s)
+ci-trial-17,2026-12-26,d40f6f5,both,ci,,,,,,,,.ci/run as ci-trial-16 with only /usr/local/bin /usr/bin and /bin on the path: 9 of 10 steps; make test fails because the system Python 3.13 refuses pip and has no pytest (runs/ci_time.rst)
+ci-trial-18,2026-12-26,08f9703,both,ci,,,,,,,,.ci/run as ci-trial-17 with python3-pytest removed first and no other run on the machine: 10 of 10 steps pass in 742 s; pytest comes from the distribution's package
+ci-trial-19,2026-12-26,08f9703,both,ci,,,,,,,,.ci/run as ci-trial-16: 10 of 10 steps pass in 743 s; a minimal-path trial beside it lost the package lock to it and is not counted
